@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size, as a ceiling: twice the estimate of about 50,000 cells
-cells = 100000
+# planned size, as a ceiling: twice the estimate of about 37,000 cells from the first synthesis
+cells = 74000
 
 [limits]
 ir_drop_pct = 2.0
@@ -73,3 +73,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 40178
+
+# outline at RTL freeze: 339.12 x 86.40 um, a 4:1 core raised to the upright stream buffers' height
+[[goal]]
+figure = "die_area_um2"
+max = 29300
