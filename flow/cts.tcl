@@ -156,45 +156,38 @@ set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [list [$root_net getName] [$pclk_net getName]] {*}$tree_options
 
 # macro clock pins back on the tree
-# Each SRAM clock pin gets a buffer of its own just outside the halo, fed from the net that feeds the
-# nearest leaf buffer of the ungated tree, so the SRAM is clocked with the registers around it. The
-# pin's 25 fF would slow a shared leaf.
-set leaves {}
-set nets [list $root_net]
+# Each SRAM clock pin gets a buffer of its own just outside the halo, since the pin's 25 fF would slow
+# a shared leaf. The SRAM models ask 50 ps of hold at every input, against the few ps of a register,
+# while their inputs have setup slack to spare. So the SRAMs are clocked about CLOCK_MACRO_LEAD ps
+# ahead of the registers, from higher in the ungated tree than the nearest leaf. A second buffer
+# beside the upper net's driver carries the long wire, so that level keeps its timing.
+set tree_nets {}
+set nets [list [list $root_net 0]]
 while {[llength $nets]} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net depth
     set nets [lrange $nets 1 end]
+    dict lappend tree_nets $depth $net
     foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
         set inst [$load getInst]
-        set pin [get_pins -quiet [$inst getName]/[[$load getMTerm] getName]]
-        if {$pin ne "" && [get_property $pin is_register_clock]} {
-            if {[$net getFirstOutput] ne "NULL"} { dict set leaves [[$net getFirstOutput] getInst] 1 }
-            continue
-        }
         set output [$inst findITerm Y]
         if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-        lappend nets [$output getNet]
+        lappend nets [list [$output getNet] [expr {$depth + 1}]]
     }
 }
-set leaves [dict keys $leaves]
 set macro_buffer [[ord::get_db] findMaster $::env(CLOCK_MACRO_CELL)]
+set feed_master [[ord::get_db] findMaster $::env(CLOCK_MACRO_FEED_CELL)]
+proc place_feed {buffer feed} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $feed
+    lassign [[[$feed getFirstOutput] getInst] getLocation] x y
+    $buffer setLocation $x $y
+}
 set count 0
+set macro_buffers {}
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 0
-    foreach inst $leaves {
-        lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf buffer of the ungated tree found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
     set macro_box [[$iterm getInst] getBBox]
     if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
         set x [expr {[$macro_box xMin] - $halo - [$macro_buffer getWidth]}]
@@ -207,11 +200,62 @@ foreach iterm $macro_clock_pins {
     set inst [odb::dbInst_create $block $macro_buffer $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect [[$best findITerm A] getNet]
     set net [odb::dbNet_create $block ${name}_out]
     [$inst findITerm Y] connect $net
     $iterm connect $net
+
+    set feed_buffer [odb::dbInst_create $block $feed_master ${name}_feed]
+    $feed_buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_feed_out]
+    [$feed_buffer findITerm Y] connect $net
+    [$inst findITerm A] connect $net
+    place_feed $feed_buffer $root_net
+    lappend macro_buffers $feed_buffer $iterm
 }
+
+# SRAM clock lead
+# At each depth of the ungated tree the net whose driver stands nearest to the SRAM pin is tried as
+# the feed, and the one whose arrival at the pin at SS lies closest to CLOCK_MACRO_LEAD ps ahead of
+# the registers' mean is kept.
+set ::clock_tree_built 1
+read_sdc -mode func $::env(SDC_FILE)
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    lappend arrivals [rising_arrival $pin slow]
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set lead_report [open $::env(REPORT_DIR)/cts_macro_lead.rpt w]
+puts $lead_report [format "register mean at SS %.1f ps, lead aimed at %s ps" $mean $::env(CLOCK_MACRO_LEAD)]
+foreach {buffer iterm} $macro_buffers {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best_error ""
+    dict for {depth nets} $tree_nets {
+        set nearest ""
+        foreach net $nets {
+            lassign [[[$net getFirstOutput] getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+        }
+        place_feed $buffer $nearest
+        estimate_parasitics -placement
+        set lead [expr {$mean - [rising_arrival $pin slow]}]
+        set error [expr {abs($lead - $::env(CLOCK_MACRO_LEAD))}]
+        if {$best_error eq "" || $error < $best_error} {
+            set best_error $error
+            set choice $nearest
+            set chosen [format "depth %d, %s, lead %.1f ps" $depth [$nearest getName] $lead]
+        }
+    }
+    place_feed $buffer $choice
+    estimate_parasitics -placement
+    puts $lead_report [format "%-52s %s" [get_full_name $pin] $chosen]
+}
+close $lead_report
 detailed_placement
 
 # timing behind the tree
@@ -250,7 +294,10 @@ set_dont_touch [get_cells $clock_cells]
 # modes, with a margin for the routed wires and the early derate.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 add_shift_mode
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+source flow/hold_report.tcl
+hold_paths $reports/cts_hold_paths.rpt $::env(CTS_HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
+hold_buffers $reports/cts_hold_buffers.txt
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_legality.rpt
 

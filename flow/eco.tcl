@@ -33,7 +33,7 @@ if {$round} {
     if {$setup_before < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $hold_margin
 
     # Only new and resized cells may move, so the rest of the routing stays.
     set changed {}

@@ -81,7 +81,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 add_shift_mode
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+source flow/hold_report.tcl
+hold_paths $reports/global_route_hold_paths.rpt $::env(GRT_HOLD_MARGIN)
+repair_hold $::env(GRT_HOLD_MARGIN)
+hold_buffers $reports/global_route_hold_buffers.txt
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion_after_repair.rpt
 check_placement -verbose -report_file_name $reports/global_route_legality.rpt

@@ -24,6 +24,15 @@ if {![info exists ::clock_tree_built]} {
 read_sdc -mode func $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# hold repair
+# The kit's delay cells are barred with the other weak cells, but a hold miss is mended with fewer of
+# them than of buffers, so they are freed for hold repair alone.
+proc repair_hold {margin} {
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $::env(HOLD_DELAY_CELLS)
+}
+
 # The shift mode joins for hold repair and reports. Its setup at 10 ns needs no repair.
 proc add_shift_mode {} {
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)

@@ -29,20 +29,49 @@ proc clock_port {net} {
     return $port
 }
 
+# clock gate of each scan flop
+# The first clock gate above a flop names its branch of the tree, and "free" stands for the ungated
+# branch.
+proc clock_branch {net} {
+    global branch_of
+    if {[info exists branch_of($net)]} { return $branch_of($net) }
+    set branch free
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_clock_gate]} {
+            set branch [$inst getName]
+        } else {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                    set branch [clock_branch [$input getNet]]
+                }
+            }
+        }
+    }
+    set branch_of($net) $branch
+    return $branch
+}
+
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set port [clock_port [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set port [clock_port $clock_net]
     if {$port ni {clk pclk}} {
         error "scan_stitch: [$inst getName] is clocked from '$port', neither clk nor pclk"
     }
     set location [$inst getLocation]
-    dict lappend flops $port [list [lindex $location 0] [lindex $location 1] $inst]
+    dict lappend flops $port [list [lindex $location 0] [lindex $location 1] $inst [clock_branch $clock_net]]
 }
 
 # chains
-# The core flops are cut into SCAN_CORE_CHAINS slices of equal count from west to east. Each slice is
-# threaded in bands of SCAN_BAND um, alternately eastward and westward, and the APB flops form a chain of their own.
+# The core flops are cut into SCAN_CORE_CHAINS slices of equal count from west to east, and the APB
+# flops form a chain of their own. Within a chain the flops of one clock gate are threaded together,
+# in bands of SCAN_BAND um alternately eastward and westward, so that a shift path crosses between
+# branches of the tree only where one gate's flops end. Such a crossing adds the skew between the
+# branches to the path's hold requirement, and each one needed a hold buffer.
 set band [expr {round($::env(SCAN_BAND) * [$block getDefUnits])}]
 set core_flops [lsort -integer -index 0 [dict get $flops clk]]
 set slices $::env(SCAN_CORE_CHAINS)
@@ -55,18 +84,30 @@ for {set k 0} {$k < $slices} {incr k} {
 dict set chains $::env(SCAN_APB_CHAIN) [dict get $flops pclk]
 
 dict for {k members} $chains {
-    set rows {}
+    set groups {}
     foreach member $members {
-        lassign $member x y inst
-        dict lappend rows [expr {$y / $band}] $member
+        dict lappend groups [lindex $member 3] $member
+    }
+    set centres {}
+    dict for {branch group} $groups {
+        set sum_x 0
+        foreach member $group { incr sum_x [lindex $member 0] }
+        lappend centres [list [expr {$sum_x / [llength $group]}] $branch]
     }
     set order {}
     set eastward 1
-    foreach row [lsort -integer [dict keys $rows]] {
-        set sorted [lsort -integer -index 0 [dict get $rows $row]]
-        if {!$eastward} { set sorted [lreverse $sorted] }
-        set eastward [expr {!$eastward}]
-        lappend order {*}[lmap member $sorted { lindex $member 2 }]
+    foreach centre [lsort -integer -index 0 $centres] {
+        set rows {}
+        foreach member [dict get $groups [lindex $centre 1]] {
+            lassign $member x y inst
+            dict lappend rows [expr {$y / $band}] $member
+        }
+        foreach row [lsort -integer [dict keys $rows]] {
+            set sorted [lsort -integer -index 0 [dict get $rows $row]]
+            if {!$eastward} { set sorted [lreverse $sorted] }
+            set eastward [expr {!$eastward}]
+            lappend order {*}[lmap member $sorted { lindex $member 2 }]
+        }
     }
 
     # A chain must not end on a synchronizer's first stage, whose output the scan-out port would then
@@ -192,8 +233,15 @@ set chain_file [open $::env(STAGE_OUT).chains w]
 set lengths {}
 dict for {k order} $chains {
     set domain [expr {$k == $::env(SCAN_APB_CHAIN) ? "pclk" : "clk"}]
-    puts $report [format "chain %d  %-4s  %5d flops  first %s  last %s" $k $domain [llength $order] \
-        [[lindex $order 0] getName] [[lindex $order end] getName]]
+    set crossings 0
+    set previous ""
+    foreach flop $order {
+        set branch [clock_branch [[$flop findITerm CLK] getNet]]
+        if {$previous ne "" && $branch ne $previous} { incr crossings }
+        set previous $branch
+    }
+    puts $report [format "chain %d  %-4s  %5d flops  %3d branch crossings  first %s  last %s" $k $domain \
+        [llength $order] $crossings [[lindex $order 0] getName] [[lindex $order end] getName]]
     if {$domain eq "clk"} { lappend lengths [llength $order] }
     foreach flop $order {
         puts $chain_file "$k [$flop getName]"
