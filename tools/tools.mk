@@ -40,10 +40,25 @@ cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { t
 tail -1 $(EQ_DIR)/eqcheck.out
 endef
 
+# hand-off SDC of one mode, with $(1) the constraints and $(2) the file written
+define handoff_sdc
+STAGE_IN=$(PNR_DIR)/6_final.odb SPEF_SLOW=$(PNR_DIR)/6_final_slow.spef SPEF_FAST=$(PNR_DIR)/6_final_fast.spef \
+    HANDOFF_SOURCE=$(1) HANDOFF_SDC=$(2) \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit flow/handoff_sdc.tcl > $(basename $(2)).log 2>&1 || \
+    { tail -30 $(basename $(2)).log; rm -f $(2); false; }
+endef
+
 # Liberty view at one corner, with $(1) slow or fast, and the abstract LEF with the slow view
 define write_views
 STAGE_IN=$(PNR_DIR)/6_final.odb VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_views.sdc \
     VIEW_SPEF=$(PNR_DIR)/6_final_$(1).spef VIEWS_DIR=$(VIEWS_DIR) \
     laypnr -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || \
     { tail -30 $(VIEWS_DIR)/views_$(1).log; false; }
+endef
+
+# the views read back, with $(1) slow or fast and $(2) netlist or model
+define read_views
+VIEW_CORNER=$(1) READ_AS=$(2) VIEWS_DIR=$(VIEWS_DIR) READ_DIR=$(VIEWS_READ_DIR) TOP=$(TOP) \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit scripts/read_views.tcl > $(VIEWS_READ_DIR)/$(2)_$(1).log 2>&1 || \
+    { tail -30 $(VIEWS_READ_DIR)/$(2)_$(1).log; false; }
 endef
