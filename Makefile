@@ -90,20 +90,36 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/stream_gds.py
 	    > $(PNR_DIR)/6_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_gds.log; rm -f $@; false; }
 
 # hand-off views
-# The Liberty views are written from constraints without set_driving_cell.
+# Each mode's SDC is rewritten with the reference pins of its port budgets found on the final layout, so
+# that it reads without the sign-off installation. The Liberty views come from it without set_driving_cell.
 views: $(VIEWS_DIR)/$(TOP).gds
 
-$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEWS_DIR)/$(TOP)_views.sdc
+	$(call handoff_sdc,$(SDC_FILE),$(VIEWS_DIR)/$(TOP)_func.sdc)
+	$(call handoff_sdc,$(SHIFT_SDC_FILE),$(VIEWS_DIR)/$(TOP)_shift.sdc)
+	grep -v '^set_driving_cell' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/$(TOP)_views.sdc
 	$(call write_views,slow)
 	$(call write_views,fast)
 	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
 	cp $(PNR_DIR)/6_final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
-	cp $(SDC_FILE) $(VIEWS_DIR)/$(TOP)_func.sdc
-	cp $(SHIFT_SDC_FILE) $(VIEWS_DIR)/$(TOP)_shift.sdc
 	cp $(PNR_DIR)/6_final.gds $@
+
+# The views are read back alone, with the kit, one corner a session: the netlist with its parasitics
+# and both modes, then the Liberty model in an empty top.
+VIEWS_READ_DIR = build/views_read
+
+.PHONY: read-views
+read-views:
+	rm -rf $(VIEWS_READ_DIR)
+	mkdir -p $(VIEWS_READ_DIR)
+	$(call read_views,slow,netlist)
+	$(call read_views,fast,netlist)
+	$(call read_views,slow,model)
+	$(call read_views,fast,model)
+	cat $(VIEWS_READ_DIR)/compare_slow.txt $(VIEWS_READ_DIR)/compare_fast.txt
 
 # checks
 ci-flow: place
