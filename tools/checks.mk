@@ -15,9 +15,9 @@ CHECK_SPEF_FAST ?=
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
-.PHONY: checks scan-shift skew slvt network
+.PHONY: checks scan-shift skew slvt network scan-enable
 
-checks: scan-shift skew slvt network
+checks: scan-shift skew slvt network scan-enable
 
 # scan shift through every chain, four-state, without cell delays
 CHECK_SCAN_DIR = $(CHECKS_DIR)/scan
@@ -34,13 +34,14 @@ scan-shift:
 slvt:
 	python3 scripts/slvt_share.py --netlist $(CHECK_NETLIST)
 
-# one timing session a corner, both at once, with $(1) the script and $(2) its folder
+# one timing session a corner, both at once, with $(1) the script, $(2) its folder and $(3) the
+# constraints if not the functional mode's
 define corner_sessions
 mkdir -p $(2)
 rm -f $(2)/slow.log $(2)/fast.log $(2)/slow.spef $(2)/fast.spef
 for corner in slow fast; do \
     spef=$(CHECK_SPEF_SLOW); [ $$corner = fast ] && spef=$(CHECK_SPEF_FAST); \
-    ( CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$$spef CHECK_WORK=$(2) \
+    ( CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_SDC=$(or $(3),constraints/func.sdc) CHECK_SPEF=$$spef CHECK_WORK=$(2) \
         timeout $(CHECK_TIMEOUT) laypnr -no_splash -threads $$(($(CHECK_THREADS) / 2)) -exit $(1) \
         > $(2)/$$corner.log 2>&1 || echo "FAIL $$corner session: exit $$?" >> $(2)/$$corner.log ) & \
 done; wait
@@ -54,3 +55,7 @@ skew:
 # reduction and broadcast path group
 network:
 	$(call corner_sessions,scripts/network_group.tcl,$(CHECKS_DIR)/network)
+
+# scan_en tree against its budget in the shift mode
+scan-enable:
+	$(call corner_sessions,scripts/scan_enable.tcl,$(CHECKS_DIR)/scan_enable,constraints/shift.sdc)
