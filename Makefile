@@ -161,4 +161,4 @@ ci:
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
 signoff: gds views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) checks check-layout xcheck
+	$(MAKE) checks check-layout xcheck read-views
