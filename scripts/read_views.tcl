@@ -366,11 +366,19 @@ foreach constraint $constraints {
     }
 }
 
-# A budget that counts from a register inside the block counts from the model's clock latency
-# instead, the mean of its shortest and longest tree path. The block's timer takes the register's
-# late arrival for an input's setup and its early one for hold (the reverse at outputs), so the
-# latency is scaled by the same cell derates.
+# A budget that counts from a register inside the block counts from the registers' mean clock
+# latency instead, the figure that the integration notes give, since the model has no register to
+# name. The block's timer takes the register's late arrival for an input's setup and its early one
+# for hold (the reverse at outputs), so the latency is scaled by the same cell derates. The SRAMs are
+# clocked ahead of the registers, so the mean of the model's shortest and longest tree path is not
+# the registers' mean.
 set latency {}
+set tree {}
+set register_mean {}
+foreach row [read_table netlist_${corner}_latency.tsv] {
+    lassign $row clock shortest mean longest
+    dict set register_mean $clock $mean
+}
 set rows {}
 foreach clock [lsort -unique [lmap constraint $budgets {
     set words [lrange $constraint 1 end]
@@ -381,8 +389,12 @@ foreach clock [lsort -unique [lmap constraint $budgets {
     if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> shortest longest]} {
         fail "the model gives no latency of $clock"
     }
-    dict set latency $clock [expr {($shortest + $longest) / 2}]
-    lappend rows [list $clock [ps $shortest] [ps [dict get $latency $clock]] [ps $longest]]
+    if {![dict exists $register_mean $clock]} {
+        fail "the netlist gives no register latency of $clock"
+    }
+    dict set latency $clock [dict get $register_mean $clock]
+    dict set tree $clock [list $shortest $longest]
+    lappend rows [list $clock [ps $shortest] [ps [expr {($shortest + $longest) / 2}]] [ps $longest]]
 }
 table model_${corner}_latency.tsv $latency_header $rows
 
@@ -441,7 +453,9 @@ foreach row [read_table netlist_${corner}_latency.tsv] {
         lappend misses "$clock: no budget counts from it in the model"
         continue
     }
-    compare $clock "latency" [dict get $latency $clock] $mean both
+    lassign [dict get $tree $clock] model_shortest model_longest
+    compare $clock "shortest tree" $model_shortest $shortest both
+    compare $clock "longest tree" $model_longest $longest both
 }
 foreach row [read_table netlist_$corner.tsv] {
     lassign $row scene group setup_slack setup_arrival hold_slack hold_arrival
