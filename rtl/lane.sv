@@ -342,13 +342,23 @@ module lane
   assign combine_read = ram_enable && !ram_write && phase == 2'd0;
   assign writeback = ram_enable && ram_write && !ram_sample;
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   /* verilator lint_off TICKCOUNT */
   always @(posedge clk) begin
-    if (rst_n && writeback) begin
+    if (checks_armed && rst_n && writeback) begin
       assert (phase == 2'd3 && $past(combine_read, 23) && $past(ram_addr, 23) == ram_addr)
         else $error("lane write-back of address %0d without its combine read 23 cycles before", ram_addr);
     end
-    if (rst_n && combine_read) begin
+    if (checks_armed && rst_n && combine_read) begin
       assert (!($past(combine_read, 4) && $past(ram_addr, 4) == ram_addr)
               && !($past(combine_read, 8) && $past(ram_addr, 8) == ram_addr)
               && !($past(combine_read, 12) && $past(ram_addr, 12) == ram_addr)
@@ -358,5 +368,6 @@ module lane
     end
   end
   /* verilator lint_on TICKCOUNT */
+`endif
 
 endmodule

@@ -388,10 +388,21 @@ module sequencer
   // A PRB complete on both streams counts from its start to its last symbol's departure.
   assign busy = active || start || |stage_valid[SLICE_STAGE:0] || egress_busy;
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(weight_request && estimate_request)) else $error("weight and estimate reads in one cycle");
     end
   end
+`endif
 
 endmodule

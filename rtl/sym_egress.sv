@@ -138,10 +138,21 @@ module sym_egress (
 
   assign busy = m_sym_tvalid | !ring_empty;
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset, since the state before it is arbitrary.
+  logic checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && push) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && push) begin
       assert (count != 3'(RING) || take_head) else $error("symbol pushed into a full output FIFO");
     end
   end
+`endif
 
 endmodule
