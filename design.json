@@ -35,15 +35,15 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
-      "+test=modulations",
-      "+test=fullscale",
-      "+test=layers",
+      "+test=modulations,fullscale,layers",
       "+test=saturation",
       "+test=registers",
       "+test=framing +seed=1",
       "+test=core_reset +seed=1",
       "+test=apb_reset +seed=1",
-      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+      "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=seg_done_clear",
+      "+test=apb_after_core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -270,8 +270,9 @@ Found while writing the specification
        ``irq`` stays low.
      - Minor
      - The event wins, and the bit stays 1.
-     - No run aims at that cycle yet. The bench would have to place the write
-       on the cycle of a segment end.
+     - The seg_done_clear run. It takes each segment's last symbol on every
+       core cycle from twelve before to twelve after a W1C write of seg_done,
+       and checks that every event shows in ``IRQ_STATUS`` and on ``irq``.
    * - 23
      - An APB read starts in the first ``pclk`` cycle after ``rst_n`` rises.
        The APB side may still see the core in reset and end it with
@@ -279,8 +280,11 @@ Found while writing the specification
      - Minor
      - Specified. Within four ``pclk`` cycles of ``rst_n`` rising an access
        may end either way. Later accesses are performed.
-     - The core_reset and reset_sweep runs, which access the block in the
-       first cycle after each reset.
+     - The apb_after_core_reset run, which opens a ``COMBINE`` write and a
+       read at each ``pclk`` edge from three before to eight after ``rst_n``
+       rises (runs record *APB accesses after a core reset*). The core_reset
+       and reset_sweep runs access the block in the first cycle after each
+       reset.
    * - 24
      - The demapper holds ``m_sym_tready`` at 0 while the core resets.
        ``m_sym_tvalid`` falls before the symbol is transferred, which a
@@ -354,3 +358,20 @@ Each runs record gives the lines from the reports.
      - Serious
      - M5 straps over the macros at 1.08 um pitch and 0.216 um width: 1.82%.
      - Sign-off ir (runs record of the first whole sign-off).
+   * - 31
+     - From a random start state the RTL's own assertions in the lanes, the
+       sequencer and the symbol egress fired before the first reset had acted
+       (apb_after_core_reset with start seeds 7, 8, 9, 11 and 12 of 12), so a
+       random-start run passed only on a lucky seed.
+     - Minor
+     - The assertions start with the first reset. They are left out of
+       synthesis, and the netlist is unchanged.
+     - The apb_after_core_reset run from the random start of seed 7.
+   * - 32
+     - The hold repair spent 5,145 buffers at the clock tree stage, half on
+       SRAM inputs (the models ask 50 ps of hold) and a third on scan shift
+       paths that hopped between clock-gate branches.
+     - Minor
+     - Chains threaded by clock gate, SRAMs clocked ahead of the registers,
+       and delay cells for hold: 1,295 at the clock tree stage.
+     - The runs record of the hold repair, and sign-off slack and clocks.

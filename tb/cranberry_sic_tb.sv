@@ -34,6 +34,7 @@ module cranberry_sic_tb;
   localparam int RESTART_CYCLES = 40;
   localparam int APB_ACCESS_CYCLES = 8;
   localparam int IRQ_CYCLES = 4;
+  localparam int APB_WINDOW_CYCLES = 4;
   localparam int SYMBOL_CYCLES_LIMIT = 40178;
 
   // A reset acts at most three edges after its input falls and ends at least two edges after it rises.
@@ -354,6 +355,10 @@ module cranberry_sic_tb;
   int sym_stall_left = 0;
   bit sym_hold_off = 1'b0;
 
+  // A segment's last symbol waits for m_sym_tready until the clk edge before tlast_release_ns.
+  bit tlast_hold = 1'b0;
+  realtime tlast_release_ns = 0.0;
+
   // Handshakes of the next rising edge, as sampled at the falling edge before it
   bit smp_fire = 1'b0;
   bit coef_fire = 1'b0;
@@ -420,6 +425,8 @@ module cranberry_sic_tb;
 
     if (sym_hold_off) begin
       m_sym_tready = 1'b0;
+    end else if (tlast_hold && m_sym_tvalid && m_sym_tlast && $realtime < tlast_release_ns) begin
+      m_sym_tready = 1'b0;
     end else if (sym_stall_left > 0) begin
       sym_stall_left--;
       m_sym_tready = 1'b0;
@@ -455,6 +462,7 @@ module cranberry_sic_tb;
   int sym_received = 0;
   int sym_ignored = 0;
   longint tlast_cycle [$];
+  realtime tlast_edge_ns = 0.0;
 
   int rst_low_samples = 0;
   int rst_high_samples = 0;
@@ -523,7 +531,10 @@ module cranberry_sic_tb;
       if (int'(cycle - last_sym_cycle) > widest_sym_gap) widest_sym_gap = int'(cycle - last_sym_cycle);
     end
     last_sym_cycle = cycle;
-    if (m_sym_tlast) tlast_cycle.push_back(cycle);
+    if (m_sym_tlast) begin
+      tlast_cycle.push_back(cycle);
+      tlast_edge_ns = $realtime + clk_low_ns;
+    end
     sym_received++;
   endfunction
 
@@ -610,6 +621,8 @@ module cranberry_sic_tb;
 
   int apb_cycles = 0;
   bit apb_first_after_reset = 1'b0;
+  realtime apb_setup_ns = 0.0;
+  realtime apb_end_ns = 0.0;
   realtime rst_rise_ns = 0.0;
   int presetn_low_samples = 0;
 
@@ -620,6 +633,7 @@ module cranberry_sic_tb;
     rdata = '0;
     outcome = APB_ABANDONED;
     @(posedge pclk);
+    apb_setup_ns = $realtime;
     #(PCLK_SKEW_NS);
     if (!presetn) return;
     psel = 1'b1;
@@ -642,6 +656,7 @@ module cranberry_sic_tb;
     rdata = prdata;
     outcome = pslverr ? APB_SLVERR : APB_OKAY;
     apb_cycles = access_cycles;
+    apb_end_ns = $realtime + PCLK_PERIOD_NS / 2.0;
     if (pslverr && !write && prdata !== '0) fail($sformatf("APB read of 0x%03h ended with pslverr and data 0x%08h", address, prdata));
     if (access_cycles > APB_ACCESS_CYCLES && !apb_first_after_reset) begin
       fail($sformatf("APB access to 0x%03h took %0d access cycles, over %0d", address, access_cycles, APB_ACCESS_CYCLES));
@@ -709,7 +724,7 @@ module cranberry_sic_tb;
 
   // Accesses that start four pclk cycles or more after rst_n rises are performed.
   task automatic wait_apb_after_core_reset();
-    while ($realtime < rst_rise_ns + 4.0 * PCLK_PERIOD_NS) @(posedge pclk);
+    while ($realtime < rst_rise_ns + real'(APB_WINDOW_CYCLES) * PCLK_PERIOD_NS) @(posedge pclk);
   endtask
 
   task automatic wait_irq(logic level);
@@ -1527,10 +1542,250 @@ module cranberry_sic_tb;
     stream_case(10, 10, 10, 0);
   endtask
 
+  // W1C clear of seg_done against a segment end. Each segment's last symbol is held and taken at a chosen
+  // clk edge around an access to IRQ_STATUS, a W1C write of seg_done in one trial and a read in the next.
+  // Both accesses open at the same pclk edge against clk, so they cross alike and are performed in the same
+  // core cycle, and the read tells whether the event came before the write's cycle. Every event must be
+  // seen exactly once, by that read or by the bit after the write.
+  localparam int CLEAR_FIRST = -11;
+  localparam int CLEAR_LAST = 13;
+  localparam int CLEAR_SPAN = 8;
+  localparam int CLEAR_TRIALS = CLEAR_LAST - CLEAR_FIRST + 1;
+
+  realtime clk_rise_ns = 0.0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+
+  task automatic wait_last_symbol();
+    int waited = 0;
+    while (!(sym_next == sym_limit - 1 && m_sym_tvalid && m_sym_tlast)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail("the segment's last symbol does not come");
+    end
+  endtask
+
+  task automatic test_seg_done_clear();
+    realtime now_ns;
+    longint period_ps;
+    longint sample_ps;
+    longint edge_ps;
+    longint event_ps;
+    logic [31:0] data;
+    logic [31:0] segments_done;
+    logic [31:0] probe;
+    apb_outcome_t outcome;
+    bit seen_before [CLEAR_TRIALS];
+    bit kept_after [CLEAR_TRIALS];
+    int segment;
+    int flip;
+    int seen;
+
+    load_case("short");
+    configure_case();
+    write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_DONE);
+    restart_block();
+    read_ok(ADDR_SEG_COUNT, segments_done);
+    period_ps = longint'((clk_high_ns + clk_low_ns) * 1000.0);
+    tlast_hold = 1'b1;
+    segment = 0;
+
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      for (int write = 0; write < 2; write++) begin
+        tlast_release_ns = 1.0e12;
+        queue_clear();
+        expect_segments(segment % case_segments, 1);
+        queue_segments(segment % case_segments, 1);
+        segment++;
+        wait_last_symbol();
+
+        // The access opens at the next pclk edge and the bridge samples it at the one after (sample_ps).
+        // Edges of clk closer than 20 ps to that sample are avoided, since the order of coinciding edges
+        // is the simulator's choice.
+        do begin
+          @(posedge pclk);
+          now_ns = $realtime;
+          sample_ps = longint'((now_ns + 2.0 * PCLK_PERIOD_NS) * 1000.0);
+          edge_ps = longint'(clk_rise_ns * 1000.0);
+          edge_ps += ((sample_ps - edge_ps) / period_ps + 1) * period_ps;
+        end while (edge_ps - sample_ps < 20 || edge_ps - sample_ps > period_ps - 20);
+        event_ps = edge_ps + (CLEAR_FIRST + trial) * period_ps;
+        tlast_release_ns = real'(event_ps - period_ps) / 1000.0 + clk_skew_ns / 2.0;
+
+        if (write) apb_write(ADDR_IRQ_STATUS, IRQ_SEG_DONE, outcome);
+        else apb_read(ADDR_IRQ_STATUS, probe, outcome);
+        if (outcome != APB_OKAY) fail($sformatf("IRQ_STATUS access ended %s", outcome.name()));
+        wait_symbols();
+        if (longint'(tlast_edge_ns * 1000.0) != event_ps) begin
+          fail($sformatf("the last symbol was taken at %0.3f ns, not at %0.3f ns", tlast_edge_ns, real'(event_ps) / 1000.0));
+        end
+
+        // One event per segment, in SEG_COUNT, the bit and irq
+        segments_done++;
+        read_expect(ADDR_SEG_COUNT, segments_done, 32'hFFFF);
+        read_ok(ADDR_IRQ_STATUS, data);
+        if ((data & ~IRQ_SEG_DONE) != 0) fail($sformatf("IRQ_STATUS is 0x%08h after a segment end", data));
+        wait_irq(data[4]);
+        if (write) begin
+          kept_after[trial] = data[4];
+        end else begin
+          seen_before[trial] = probe[4];
+          if (!data[4]) fail("seg_done is clear after a segment end that no write cleared");
+        end
+        if (data[4]) write_ok(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+        read_expect(ADDR_IRQ_STATUS, 32'h0);
+        wait_irq(1'b0);
+      end
+    end
+    tlast_hold = 1'b0;
+
+    // The read sees the event up to some offset and never after it. There the write shares the event's
+    // core cycle, and the sweep must reach eight cycles either side of it.
+    flip = CLEAR_TRIALS;
+    for (int trial = CLEAR_TRIALS - 1; trial >= 0; trial--) if (!seen_before[trial]) flip = trial;
+    for (int trial = flip; trial < CLEAR_TRIALS; trial++) begin
+      if (seen_before[trial]) fail($sformatf("a read at offset %0d saw the event that a read at offset %0d missed",
+                                             CLEAR_FIRST + trial, CLEAR_FIRST + flip));
+    end
+    if (flip - CLEAR_SPAN < 0 || flip + CLEAR_SPAN >= CLEAR_TRIALS) begin
+      fail($sformatf("the write meets the event at offset %0d, so the sweep does not reach %0d cycles either side",
+                     CLEAR_FIRST + flip, CLEAR_SPAN));
+    end
+
+    seen = 0;
+    for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
+      $display("seg_done clear: event at offset %3d, write %3d cycles from the event, read saw it %0d, bit after the write %0d",
+               CLEAR_FIRST + trial, flip - trial, seen_before[trial], kept_after[trial]);
+      if (seen_before[trial] && kept_after[trial]) fail($sformatf("the write at offset %0d did not clear an earlier event", CLEAR_FIRST + trial));
+      if (seen_before[trial] || kept_after[trial]) seen++;
+    end
+    $display("seg_done clear: %0d segments, %0d events seen in IRQ_STATUS and on irq, %0d lost", 2 * CLEAR_TRIALS,
+             CLEAR_TRIALS + seen, CLEAR_TRIALS - seen);
+    if (seen != CLEAR_TRIALS) fail($sformatf("%0d of %0d segment ends were lost to a W1C write", CLEAR_TRIALS - seen, CLEAR_TRIALS));
+  endtask
+
+  // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
+  // a COMBINE write, then its read-back, or a lone COMBINE read, at one pclk edge from three before to eight
+  // after rst_n rises. Each sweep starts the reset one core cycle later against pclk, so twelve sweeps cover a
+  // pclk period. An access that opens four pclk cycles or more after the release must be performed, and one
+  // that ends before it must end with pslverr. Misses are listed and fail the run at its end.
+  localparam int RELEASE_FIRST = -3;
+  localparam int RELEASE_LAST = 8;
+  localparam int RELEASE_SHIFTS = 12;
+  localparam int RELEASE_OFFSETS = RELEASE_LAST - RELEASE_FIRST + 1;
+
+  string release_misses [$];
+
+  function automatic void release_check(bit ok, string what, int shift, realtime rise_ns, realtime setup_ns,
+                                        realtime end_ns, apb_outcome_t outcome);
+    if (ok) return;
+    release_misses.push_back($sformatf("%s: reset shift %0d, rst_n rose at %0.3f ns, setup at %0.3f ns, ended %s at %0.3f ns",
+                                       what, shift, rise_ns, setup_ns - rise_ns, outcome.name(), end_ns - rise_ns));
+  endfunction
+
+  task automatic test_apb_after_core_reset();
+    realtime rise_ns;
+    realtime setup_ns;
+    realtime end_ns;
+    realtime readback_setup_ns;
+    realtime readback_end_ns;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [31:0] settled;
+    logic [31:0] expected;
+    apb_outcome_t outcome;
+    apb_outcome_t readback_outcome;
+    apb_outcome_t settled_outcome;
+    int okay [2][RELEASE_OFFSETS];
+    int trials;
+    int offset_index;
+    string kind;
+
+    foreach (okay[i, j]) okay[i][j] = 0;
+    trials = 0;
+    for (int shift = 0; shift < RELEASE_SHIFTS; shift++) begin
+      for (int offset = RELEASE_FIRST; offset <= RELEASE_LAST; offset++) begin
+        for (int write = 0; write < 2; write++) begin
+          offset_index = offset - RELEASE_FIRST;
+          kind = write ? "COMBINE write" : "COMBINE read";
+          value = 32'(random_range(0, 30));
+          if (value >= COMBINE_RESET) value++;
+          if (!write) write_ok(ADDR_COMBINE, value);
+
+          @(posedge pclk);
+          repeat (shift) @(posedge clk);
+          fork
+            core_reset();
+            begin
+              @(negedge rst_n);
+              rise_ns = $realtime + real'(CORE_RESET_CYCLES) * (clk_high_ns + clk_low_ns);
+              @(posedge pclk);
+              while ($realtime + PCLK_PERIOD_NS < rise_ns + real'(offset) * PCLK_PERIOD_NS - 0.0005) @(posedge pclk);
+              apb_transfer(write, ADDR_COMBINE, value, data, outcome);
+              setup_ns = apb_setup_ns;
+              end_ns = apb_end_ns;
+              if (write) begin
+                apb_read(ADDR_COMBINE, readback, readback_outcome);
+                readback_setup_ns = apb_setup_ns;
+                readback_end_ns = apb_end_ns;
+              end
+            end
+          join
+          if (rst_rise_ns - rise_ns > 0.0005 || rise_ns - rst_rise_ns > 0.0005) fail("rst_n did not rise when expected");
+          if (setup_ns - rise_ns < real'(offset) * PCLK_PERIOD_NS - 0.0005
+              || setup_ns - rise_ns >= real'(offset + 1) * PCLK_PERIOD_NS - 0.0005) begin
+            fail($sformatf("the access opened %0.3f ns after rst_n rose, outside offset %0d", setup_ns - rise_ns, offset));
+          end
+          trials++;
+          if (outcome == APB_OKAY) okay[write][offset_index]++;
+
+          release_check(outcome == APB_OKAY || setup_ns - rise_ns < real'(APB_WINDOW_CYCLES) * PCLK_PERIOD_NS,
+                        {kind, " not performed"}, shift, rise_ns, setup_ns, end_ns, outcome);
+          release_check(outcome != APB_OKAY || end_ns > rise_ns, {kind, " performed in reset"},
+                        shift, rise_ns, setup_ns, end_ns, outcome);
+          if (!write && outcome == APB_OKAY) begin
+            release_check(data == COMBINE_RESET, $sformatf("%s returned %0d", kind, data), shift, rise_ns, setup_ns, end_ns, outcome);
+          end
+          if (write) begin
+            release_check(readback_outcome == APB_OKAY || readback_setup_ns - rise_ns < real'(APB_WINDOW_CYCLES) * PCLK_PERIOD_NS,
+                          "COMBINE read-back not performed", shift, rise_ns, readback_setup_ns, readback_end_ns, readback_outcome);
+          end
+
+          // The value that the swept accesses left
+          wait_apb_after_core_reset();
+          apb_read(ADDR_COMBINE, settled, settled_outcome);
+          release_check(settled_outcome == APB_OKAY, "COMBINE read after the window not performed", shift, rise_ns,
+                        apb_setup_ns, apb_end_ns, settled_outcome);
+          if (settled_outcome == APB_OKAY) begin
+            expected = (write && outcome == APB_OKAY) ? value : COMBINE_RESET;
+            release_check(settled == expected, $sformatf("%s of %0d, COMBINE then reads %0d", kind, value, settled),
+                          shift, rise_ns, setup_ns, end_ns, outcome);
+            if (write && readback_outcome == APB_OKAY) begin
+              release_check(readback == settled, $sformatf("COMBINE read-back returned %0d, then %0d", readback, settled),
+                            shift, rise_ns, readback_setup_ns, readback_end_ns, readback_outcome);
+            end
+          end
+        end
+      end
+    end
+
+    for (int offset = RELEASE_FIRST; offset <= RELEASE_LAST; offset++) begin
+      $display("after core reset: setup %3d to %3d ns from rst_n rising, writes %2d OKAY of %0d, reads %2d OKAY of %0d",
+               offset * 10, offset * 10 + 10, okay[1][offset - RELEASE_FIRST], RELEASE_SHIFTS, okay[0][offset - RELEASE_FIRST],
+               RELEASE_SHIFTS);
+    end
+    foreach (release_misses[i]) $display("after core reset: miss %s", release_misses[i]);
+    $display("after core reset: %0d trials, %0d misses", trials, release_misses.size());
+    if (release_misses.size() != 0) fail($sformatf("%0d accesses around the core reset release broke the interface rules", release_misses.size()));
+  endtask
+
   // Main
 
   initial begin : main
     real period_ps;
+    string tests [$];
+    int from;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1544,11 +1799,23 @@ module cranberry_sic_tb;
     pclk_phase_ns = real'(random32() % 1000) / 100.0;
     $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase_ns);
 
-    case (test_name)
-      "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep": deadline_ns = 150000.0;
-      "modulations", "fullscale", "layers", "saturation": deadline_ns = 60000.0;
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // A run may name several tests, separated by commas.
+    from = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    deadline_ns = 0.0;
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
+          "apb_after_core_reset": deadline_ns += 150000.0;
+        "modulations", "fullscale", "layers", "saturation": deadline_ns += 60000.0;
+        default: fail($sformatf("unknown test '%s'", tests[i]));
+      endcase
+    end
 
     fork
       run_clk();
@@ -1582,18 +1849,27 @@ module cranberry_sic_tb;
     if (!(s_smp_tready && s_coef_tready) || m_sym_tvalid) fail("the block is not halted and discarding after reset");
     wait_apb_after_core_reset();
 
-    case (test_name)
-      "workload": test_workload();
-      "stalls": test_stalls();
-      "modulations", "fullscale", "layers": run_case(test_name);
-      "saturation": test_saturation();
-      "registers": test_registers();
-      "framing": test_framing();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "reset_sweep": test_reset_sweep();
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    // A test after the first finds the block halted by a core reset, as after power-up.
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        core_reset();
+        wait_apb_after_core_reset();
+      end
+      case (tests[i])
+        "workload": test_workload();
+        "stalls": test_stalls();
+        "modulations", "fullscale", "layers": run_case(tests[i]);
+        "saturation": test_saturation();
+        "registers": test_registers();
+        "framing": test_framing();
+        "core_reset": test_core_reset();
+        "apb_reset": test_apb_reset();
+        "reset_sweep": test_reset_sweep();
+        "seg_done_clear": test_seg_done_clear();
+        "apb_after_core_reset": test_apb_after_core_reset();
+        default: fail($sformatf("unknown test '%s'", tests[i]));
+      endcase
+    end
 
     $display("%0d symbols checked in %0d core cycles", sym_received, cycle);
     $display("BENCH PASS");
