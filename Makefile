@@ -146,6 +146,14 @@ doc/images/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || \
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
 
+# hold paths and hold buffers by class, at the clock tree and global route stages
+.PHONY: hold-classes
+hold-classes:
+	python3 scripts/hold_classes.py --paths $(PNR_DIR)/reports/cts_hold_paths.rpt \
+	    --buffers $(PNR_DIR)/reports/cts_hold_buffers.txt --margin $(CTS_HOLD_MARGIN)
+	python3 scripts/hold_classes.py --paths $(PNR_DIR)/reports/global_route_hold_paths.rpt \
+	    --buffers $(PNR_DIR)/reports/global_route_hold_buffers.txt --margin $(GRT_HOLD_MARGIN)
+
 clean-layout:
 	rm -rf $(PNR_DIR)
 

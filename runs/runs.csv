@@ -9,3 +9,7 @@ route_final_timing,final with GDS,42.1,0,8.8,0,0,7113.2,uncommitted
 signoff_first_pass,sign-off (ir failed),54.9,0,9.3,0,0,7171.7,826fcde
 signoff_pass,sign-off PASS,54.6,0,9.2,0,0,7170.8,3566ded
 signoff_rebuild,make signoff from a clean clone (PASS),54.6,0,9.2,0,0,7170.8,fdb49a8
+hold_lead30_trial,final in a scratch build (flow figures),29.3,0,10.2,0,0,6769.7,uncommitted
+hold_margin15_probe,final in a scratch build (flow figures),32.7,0,14.2,0,0,6912.3,uncommitted
+hold_repair,sign-off PASS with the recorded figures,38.3,0,9.2,0,0,6777.4,0b58f78
+views_read,hand-off views read back (PASS),,,,,,,0b58f78
