@@ -16,9 +16,10 @@ Views
 ``make views`` builds these views from the routed database into
 ``build/views/``, as ``cranberry_sic.gds``, ``.lef`` and ``.v``,
 ``cranberry_sic_slow.lib`` and ``_fast.lib``, ``cranberry_sic_slow.spef`` and
-``_fast.spef``, and ``cranberry_sic_func.sdc`` and ``_shift.sdc``. The die is
-339.12 x 86.40 um (29,300 um2) and the core 336.96 x 84.24 um, with the supply
-pins on M9.
+``_fast.spef``, and ``cranberry_sic_func.sdc`` and ``_shift.sdc``.
+``make read-views`` then reads them back with nothing but the kit, as an
+integrator would, and compares the Liberty model with the netlist (runs record
+*Hand-off views read back alone*).
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +32,44 @@ pins on M9.
        only, because their models have no layout. The SoC merges the real
        memories in their place.
    * - LEF
-     - Outline, pins and routing obstructions
+     - Outline, pins, supply pins on M9, and obstructions that close M1 to M7
+       except a 2 um band along the edge where the pins are
    * - Netlist
      - Verilog netlist of the routed block, with scan chains
    * - Liberty
-     - Interface timing at the slow (SS) and fast (FF) corners
+     - Interface timing at the slow (SS) and fast (FF) corners, functional
+       mode, with the clock tree's shortest and longest path
    * - SPEF
-     - Parasitics of the routed block
+     - Parasitics of the routed block at each corner
    * - SDC
-     - Constraints for the functional and scan-shift modes
+     - Constraints for the functional and scan-shift modes, arranged as in
+       ``constraints/``
+
+The delivered SDC is generated from the final layout. Each port budget counts
+from a named register whose clock arrives within 0.3 ps of the registers' mean
+at both corners, so the files read in any STA with the netlist and SPEF and need
+nothing from the sign-off installation. The Liberty model has no arcs at the
+``scan_out`` pins, since it is written in the functional mode, and it leaves out
+the clock-crossing exceptions. Scan timing at the SoC therefore needs the
+netlist. Against the netlist with SPEF, the model is at most 9.4 ps more
+optimistic in input setup at SS and 4.8 ps in input hold at FF, and 4 to 21 ps
+more pessimistic at the outputs.
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%.
-Timing and power figures that depend on them are estimates until the real
-memories' views replace them. The runs table says which database the views
-come from and whether it has signed off.
+Every timing figure on a path into or out of an SRAM, the SRAMs' share of power,
+and the static drop are estimates until the real memories' views replace them.
+The Liberty model and SPEF rest on those views where the block's internal paths
+touch an SRAM, but no port path passes through one.
+
+Outline and placement
+=====================
+
+The die is 339.12 x 86.40 um (29,300 um2), with a core of 336.96 x 84.24 um
+that leaves a margin of 1.08 um on every side. The outline is fixed since RTL
+freeze. The parent keeps its own cells, blockages and wires on M4 and M5 at
+least 2 um away from the north, south and west edges along the pin spans, so
+its router reaches the pins the way the abstract allows. The east edge has no
+pins, and instances may abut there.
 
 Pins and power
 ==============
@@ -66,12 +91,23 @@ Pins and power
      - ``clk``, ``rst_n``, ``pclk``, ``presetn``, APB, ``irq``, ``scan_*``
      - 104
 
-Signals use M1 to M7 inside the block and the power grid uses M8 and M9, so the
-block leaves no layer free for SoC signals to cross it. The supply pins ``VDD``
-and ``VSS`` are straps on M9 across the whole block, where the SoC grid lands.
-The block keeps its own static drop within 2% of the supply on each rail,
-counted from its M9 pins. The SoC grid's drop up to those pins adds to it and
-must be kept within the SoC's own share.
+Signals use M1 to M7 inside the block, and the abstract closes those layers.
+The block's grid has horizontal M8 straps and vertical M9 straps, both 1.6 um
+wide. The supply pins ``VDD`` (15 straps) and ``VSS`` (16 straps) are the M9
+straps, which run the full height of the block at 21.6 um pitch for each net,
+the two nets 10.8 um apart. The SoC grid lands on them. The LEF leaves M8 open
+between the block's straps, but the SoC should route no signals there, since
+the straps carry the block's current.
+
+In the workload run the block draws 76.4 mW at TT (0.7 V), about 109 mA on
+each rail. Of that, 22.9 mW is logic (5.6 mW clock network, 10.2 mW registers,
+7.1 mW combinational logic, 1.1 mW leakage) and 53.5 mW the SRAM models, whose
+figure comes from their typical-only Liberty and is an estimate (whole sign-off
+of commit 0b58f78). The block keeps its own static drop within 2% of the
+supply on each rail, counted from its M9 pins: VDD 1.82%, VSS 1.27% in the same
+run, with the SRAMs counted at 3 mW per stream buffer and 1 mW per coefficient
+buffer as the specification estimates. The SoC grid's drop up to those pins
+adds to it and must be kept within the SoC's own share.
 
 Timing budgets
 ==============
@@ -104,9 +140,9 @@ block, for inputs and outputs alike.
      - 4.5 ns
 
 The budgets assume that each input is driven by a ``BUFx2_ASAP7_75t_L`` and that
-each output drives 5 fF. The Liberty views give the block's own clock latency,
-against which the front end's, the channel estimator's and the demapper's clocks
-are balanced. ``rst_n`` and ``presetn`` are asynchronous and have no budget.
+each output drives 5 fF. Each budget counts from the block's registers' mean
+clock arrival, given below, and the delivered SDC names a register at that
+arrival. ``rst_n`` and ``presetn`` are asynchronous and have no budget.
 
 Clocks
 ======
@@ -114,6 +150,33 @@ Clocks
 ``clk`` is the 1.125 GHz core clock and ``pclk`` the 100 MHz APB clock. They are
 asynchronous to each other, and the block synchronizes everything that passes
 between them. Both enter on the west edge. In scan shift both run at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers' mean latency from the pin, SS / TT / FF (ps)
+     - Skew inside the block, SS (ps)
+   * - ``clk``
+     - 297.8 / 224.1 / 183.2
+     - 31.8 over the registers, 65.7 with the SRAM clock pins
+   * - ``pclk``
+     - 120.1 / 86.3 / 66.9
+     - under 2 at the port registers
+
+The figures are from the whole sign-off of commit 0b58f78 and the project's
+skew script on the same layout. The SRAMs are clocked up to 66 ps ahead of the
+registers at SS on purpose, to meet their 50 ps input hold without padding, and
+the port registers lie within 13 ps of the mean. The specification allows 80 ps
+of skew along the strip.
+
+The parent builds one ``clk`` tree to the six instances and balances it so that
+each instance's ``clk`` pin, plus the latency above, lines up with the registers
+of that instance's front end, channel estimator and demapper. The instances
+exchange no signals, so their ``clk`` pins need not be balanced against each
+other beyond what the SoC's own paths ask. The parent should budget about 5 ps
+more hold at each interface than the block's figures show, for the difference
+between the views and flat timing of the SoC.
 
 Resets
 ======
@@ -198,7 +261,20 @@ while the block is halted and ``STATUS.busy`` is 0, followed by a restart.
 Test
 ====
 
-The block has eight scan chains. Chains 0 to 6 are on ``clk`` and chain 7 on
-``pclk``. The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in
-functional mode, where ``scan_out`` is 0 and ``scan_in`` is ignored. The chain
-lengths are in the scan report of the layout run that made the views.
+The block has eight scan chains. Chains 0 to 6 are on ``clk``, with 1,204 or
+1,205 flops each, and chain 7 on ``pclk`` with 59. Every flop inverts, so a
+pattern comes out of a chain of odd length inverted. The scan report of the
+layout run that made the views lists each chain's first and last flop.
+
+The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in
+functional mode, where ``scan_out`` is 0 and ``scan_in`` is ignored. For test it
+sets ``scan_mode`` to 1 and leaves it there, which passes ``rst_n`` and
+``presetn`` straight to the registers and opens ``scan_in`` and ``scan_out``. It
+holds ``rst_n`` and ``presetn`` at 1 while the chains shift. ``scan_en`` is 1 for
+shift and 0 for capture. It changes with the shift clocks at 10 ns and must be
+stable at the block's pin 4.5 ns after the clock edge that precedes the next
+edge at the flops, the same budget as the scan inputs. Inside the block the
+``scan_en`` tree reaches its last SE pin 615.5 ps after the pin at SS (379.9 ps
+at FF), with a transition of at most 203.8 ps, and meets that budget with 4.7 ns
+to spare (project's scan_en check on the layout of commit 0b58f78). Neither
+sign-off mode times the ``scan_en`` tree, since both hold it constant.

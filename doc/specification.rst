@@ -636,7 +636,10 @@ chains. Seven are in the core domain, balanced within 10% of each other, and one
 is in the ``pclk`` domain. The layout's scan stage swaps the flops for scan
 flops after the floorplan and stitches the chains by location after the first
 global placement. The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread
-until then.
+until then. Within a chain the flops behind one clock gate are threaded
+together, so a shift path crosses from one gate's branch of the tree to
+another's only a few times per chain. Such a crossing adds the skew between the
+branches to the path's hold requirement.
 
 ASAP7's scan flop has only an inverted output, so each flop inverts the data
 that passes through it. A pattern comes out of a chain of n flops inverted when
@@ -648,6 +651,15 @@ and gates ``scan_in`` and ``scan_out``, so both are constant in ``func``. In
 analysis. In ``shift`` they hold both at 1 and clock ``clk`` and ``pclk`` at
 10 ns. A scan-shift simulation of the final netlist flushes a pattern through
 every chain.
+
+Since both modes hold ``scan_en`` constant, neither times the tree that carries
+it to every scan flop's SE pin and every clock gate's test enable. The tester
+switches ``scan_en`` between the last shift and the capture, and again after it,
+with the shift clocks stopped or at 10 ns. It must keep ``scan_en`` stable from
+the end of its 4.5 ns budget until the next clock edge at every flop. A check of
+its own times the tree in the shift mode with the case analysis lifted, against
+that budget at both corners. The tree's latest arrival and transition are given
+with the measured figures.
 
 Floorplan
 =========
@@ -801,6 +813,16 @@ and the macros' clock pins, and the registers on port paths must lie within
 at the north end of their pin edges and the coefficient buffers' at the north
 end of theirs. Clock buffers and flops are LVT.
 
+The SRAM models ask 50 ps of hold at every input, where a register asks a few.
+Their inputs have over 100 ps of setup slack at SS, so the SRAMs are clocked
+ahead of the registers instead of padding hundreds of data paths with delay.
+Each SRAM clock pin has a buffer of its own beside the macro, fed from the
+ungated tree at the depth whose arrival at SS lies nearest to 20 ps before the
+registers' mean, through a second buffer beside that net's driver. The SRAMs at
+the two ends of the strip are too far from the upper levels of the tree to gain
+much, and the others lead by 12 to 35 ps at placement. The lead counts against
+the 80 ps of skew.
+
 ``pclk`` drives only the APB side of the bridge, the ``irq`` register and their
 scan chain, and gets a small tree of its own. Each clock gate is placed near
 the registers that it drives, and its branch is balanced with the rest of its
@@ -909,8 +931,9 @@ a review or a failing test, written in its commit.
 Measured
 --------
 
-These figures come from the run that signed off (commit 3566ded, recorded in
-``runs/signoff.csv`` and described in the runs record of that pass).
+These figures come from the whole sign-off of the layout of commit 0b58f78, which passed with its
+figures recorded in ``runs/signoff.csv`` (runs record *Hold repair at its cause*), and from the
+project's own scripts on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -920,28 +943,40 @@ These figures come from the run that signed off (commit 3566ded, recorded in
      - Value
    * - Cells at four lanes
      - Synthesis
-     - 37,036 (46,220 placed, fill excluded)
+     - 37,036 (41,616 placed, fill and taps excluded)
    * - Cell area (um2)
      - Synthesis / routed
-     - 5,522 / 7,171
+     - 5,522 / 6,777
    * - Core (um) and utilization
      - Floorplan
      - 336.96 x 84.24, 45.5%
-   * - Setup WNS at SS (ps)
+   * - Setup WNS at SS, func / shift (ps)
      - Sign-off
-     - +54.6
+     - +38.3 / +109.8
    * - Hold WNS at FF (ps)
      - Sign-off
      - +9.2
+   * - Hold cells in the final netlist
+     - Layout
+     - 1,754
    * - Reduction and broadcast group, slack (ps) and longest net (um)
      - Own script, routed
-     - +60.5 at SS, +11.6 hold at FF, 147.6
+     - +38.4 at SS, +11.9 hold at FF, 148.5
+   * - Clock latency of the registers, SS / FF (ps)
+     - Sign-off
+     - 297.8 / 183.2
    * - Clock skew (ps)
-     - Sign-off / own script with macro pins
-     - 22.1 / 29.3 at SS
+     - Sign-off / own script with SRAM pins
+     - 31.8 / 65.7 at SS
+   * - ``scan_en`` tree, latest arrival after the port and slowest transition (ps)
+     - Own script, SS / FF
+     - 615.5 and 203.8 / 379.9 and 133.5
    * - SLVT share of cells
      - Own script
      - 9.2%
+   * - Power in the workload run at TT, logic and SRAM models (mW)
+     - Sign-off (estimate)
+     - 22.9 and 53.5
    * - Static drop per rail
      - Sign-off (estimate)
      - VDD 1.82%, VSS 1.27%
