@@ -13,3 +13,4 @@ hold_lead30_trial,final in a scratch build (flow figures),29.3,0,10.2,0,0,6769.7
 hold_margin15_probe,final in a scratch build (flow figures),32.7,0,14.2,0,0,6912.3,uncommitted
 hold_repair,sign-off PASS with the recorded figures,38.3,0,9.2,0,0,6777.4,0b58f78
 views_read,hand-off views read back (PASS),,,,,,,0b58f78
+release_1_0,make signoff from a clean clone (PASS),38.3,0,9.2,0,0,6777.4,866f8ff
