@@ -47,7 +47,7 @@ place: $(PNR_DIR)/3_3_place.odb
 $(PNR_DIR)/3_1_global_place.odb: $(PNR_DIR)/2_3_scan_swap.odb flow/global_place.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,global_place,$<,3_1_global_place)
 
-$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch.tcl flow/clock_report.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,scan_stitch,$<,3_2_scan_stitch)
 
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_SCRIPTS)

@@ -30,29 +30,8 @@ proc clock_port {net} {
 }
 
 # clock gate of each scan flop
-# The first clock gate above a flop names its branch of the tree, and "free" stands for the ungated
-# branch.
-proc clock_branch {net} {
-    global branch_of
-    if {[info exists branch_of($net)]} { return $branch_of($net) }
-    set branch free
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        set inst [$driver getInst]
-        set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-        if {$cell ne "" && [get_property $cell is_clock_gate]} {
-            set branch [$inst getName]
-        } else {
-            foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                    set branch [clock_branch [$input getNet]]
-                }
-            }
-        }
-    }
-    set branch_of($net) $branch
-    return $branch
-}
+# clock_branch names the first clock gate above a flop, or "root" for the ungated branch.
+source flow/clock_report.tcl
 
 set flops {}
 foreach inst [$block getInsts] {
