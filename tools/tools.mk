@@ -48,17 +48,32 @@ STAGE_IN=$(PNR_DIR)/6_final.odb SPEF_SLOW=$(PNR_DIR)/6_final_slow.spef SPEF_FAST
     { tail -30 $(basename $(2)).log; rm -f $(2); false; }
 endef
 
-# Liberty view at one corner, with $(1) slow or fast, and the abstract LEF with the slow view
+# Liberty view, with $(1) func or shift and $(2) slow or fast
 define write_views
-STAGE_IN=$(PNR_DIR)/6_final.odb VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_views.sdc \
-    VIEW_SPEF=$(PNR_DIR)/6_final_$(1).spef VIEWS_DIR=$(VIEWS_DIR) \
-    laypnr -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/views_$(1).log 2>&1 || \
-    { tail -30 $(VIEWS_DIR)/views_$(1).log; false; }
+STAGE_IN=$(PNR_DIR)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1)_model.sdc \
+    VIEW_SPEF=$(PNR_DIR)/6_final_$(2).spef VIEWS_DIR=$(VIEWS_DIR) \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit flow/views.tcl > $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 || \
+    { tail -30 $(VIEWS_DIR)/views_$(1)_$(2).log; false; }
 endef
 
-# the views read back, with $(1) slow or fast and $(2) netlist or model
+# abstract LEF, closed by scripts/abstract_lef.py
+define write_abstract
+STAGE_IN=$(PNR_DIR)/6_final.odb ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit tools/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || \
+    { tail -30 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/$(TOP).lef; false; }
+endef
+
+# the views read back, with $(1) slow or fast, $(2) netlist or model, and $(3) the model's mode
 define read_views
-VIEW_CORNER=$(1) READ_AS=$(2) VIEWS_DIR=$(VIEWS_DIR) READ_DIR=$(VIEWS_READ_DIR) TOP=$(TOP) \
-    laypnr -no_splash -threads $(PNR_THREADS) -exit scripts/read_views.tcl > $(VIEWS_READ_DIR)/$(2)_$(1).log 2>&1 || \
-    { tail -30 $(VIEWS_READ_DIR)/$(2)_$(1).log; false; }
+VIEW_CORNER=$(1) READ_AS=$(2) VIEW_MODE=$(3) VIEWS_DIR=$(VIEWS_DIR) READ_DIR=$(VIEWS_READ_DIR) TOP=$(TOP) \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit scripts/read_views.tcl \
+    > $(VIEWS_READ_DIR)/$(2)$(if $(3),_$(3))_$(1).log 2>&1 || \
+    { tail -30 $(VIEWS_READ_DIR)/$(2)$(if $(3),_$(3))_$(1).log; false; }
+endef
+
+# trial parent routed against the abstract, with $(1) the LEF and $(2) the folder
+define parent_route
+ABSTRACT_LEF=$(1) PARENT_DIR=$(2) \
+    laypnr -no_splash -threads $(PNR_THREADS) -exit flow/parent.tcl > $(2)/parent.log 2>&1 || \
+    { tail -30 $(2)/parent.log; false; }
 endef
