@@ -91,24 +91,42 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb scripts/stream_gds.py
 
 # hand-off views
 # Each mode's SDC is rewritten with the reference pins of its port budgets found on the final layout, so
-# that it reads without the sign-off installation. The Liberty views come from it without set_driving_cell.
+# that it reads without the sign-off installation. Each mode's Liberty views come from its own model
+# constraints, which leave out set_driving_cell and, in the shift mode, time scan_en instead of holding it.
+# Integration takes the text views into its own database, so they are also kept in views/ (make
+# update-views), and sign-off compares them with the ones built here.
+HANDOFF_VIEWS = $(TOP).lef $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shift_slow.lib $(TOP)_shift_fast.lib \
+    $(TOP)_func.sdc $(TOP)_shift.sdc
+
 views: $(VIEWS_DIR)/$(TOP).gds
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl \
-    $(SDC_FILE) $(SHIFT_SDC_FILE)
+    tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py $(SDC_FILE) $(SHIFT_SDC_FILE)
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(call handoff_sdc,$(SDC_FILE),$(VIEWS_DIR)/$(TOP)_func.sdc)
 	$(call handoff_sdc,$(SHIFT_SDC_FILE),$(VIEWS_DIR)/$(TOP)_shift.sdc)
-	grep -v '^set_driving_cell' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/$(TOP)_views.sdc
-	$(call write_views,slow)
-	$(call write_views,fast)
+	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func_model.sdc
+	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift_model.sdc
+	$(call write_views,func,slow)
+	$(call write_views,func,fast)
+	$(call write_views,shift,slow)
+	$(call write_views,shift,fast)
+	$(call write_abstract)
+	python3 scripts/view_note.py $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
 	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef
 	cp $(PNR_DIR)/6_final_fast.spef $(VIEWS_DIR)/$(TOP)_fast.spef
 	cp $(PNR_DIR)/6_final.gds $@
 
+# committed copies of the text views
+.PHONY: update-views
+update-views: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) views/
+
 # The views are read back alone, with the kit, one corner a session: the netlist with its parasitics
-# and both modes, then the Liberty model in an empty top.
+# and both modes, then each mode's Liberty model in an empty top.
 VIEWS_READ_DIR = build/views_read
 
 .PHONY: read-views
@@ -117,9 +135,30 @@ read-views:
 	mkdir -p $(VIEWS_READ_DIR)
 	$(call read_views,slow,netlist)
 	$(call read_views,fast,netlist)
-	$(call read_views,slow,model)
-	$(call read_views,fast,model)
-	cat $(VIEWS_READ_DIR)/compare_slow.txt $(VIEWS_READ_DIR)/compare_fast.txt
+	$(call read_views,slow,model,func)
+	$(call read_views,fast,model,func)
+	$(call read_views,slow,model,shift)
+	$(call read_views,fast,model,shift)
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS_READ_DIR)/compare_$(mode)_$(corner).txt))
+
+# A trial parent places the block from its abstract alone, wires every signal pin to a pin of its own
+# and lays its M9 supply straps on the block's supply pins. The router must leave no violation and no
+# open net, and each supply must be one piece through the block.
+PARENT_DIR = build/parent
+PARENT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+
+.PHONY: parent-route
+parent-route:
+	rm -rf $(PARENT_DIR)
+	mkdir -p $(PARENT_DIR)
+	$(call parent_route,$(PARENT_LEF),$(PARENT_DIR))
+	python3 scripts/check_parent.py --def $(PARENT_DIR)/parent.def --lef $(TECH_LEF) --lef $(PARENT_LEF) \
+	    --drc $(PARENT_DIR)/parent_drc.rpt --log $(PARENT_DIR)/parent.log
+
+doc/images/parent.png: parent-route flow/parent_picture.tcl
+	DEF_FILE=$(PARENT_DIR)/parent.def IMAGE=$@ IMAGE_WIDTH=1600 ABSTRACT_LEF=$(PARENT_LEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit flow/parent_picture.tcl > $(PARENT_DIR)/picture.log 2>&1 || \
+	    { tail -20 $(PARENT_DIR)/picture.log; false; }
 
 # checks
 ci-flow: place
@@ -132,7 +171,7 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
 
 # layout pictures
-picture: doc/images/placed.png doc/images/routed.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/parent.png
 
 doc/images/placed.png: $(PNR_DIR)/3_3_place.odb scripts/picture.tcl
 	mkdir -p doc/images
@@ -169,4 +208,4 @@ ci:
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
 signoff: gds views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) checks check-layout xcheck read-views
+	$(MAKE) checks check-layout xcheck read-views parent-route

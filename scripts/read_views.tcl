@@ -1,4 +1,5 @@
-# Hand-off views read back as the SoC reads them, at one corner (VIEW_CORNER) as netlist or Liberty model (READ_AS)
+# Hand-off views read back as the SoC reads them, at one corner (VIEW_CORNER), as the netlist or as
+# the Liberty model (READ_AS) of one mode (VIEW_MODE)
 
 set corner $::env(VIEW_CORNER)
 set read_as $::env(READ_AS)
@@ -8,7 +9,8 @@ set top $::env(TOP)
 set_thread_count $::env(PNR_THREADS)
 
 # The model may differ from the netlist by this much (ps) in clock latency and clock-to-output time,
-# and may be this much more optimistic in setup at SS and in hold at FF.
+# and may be this much more optimistic in setup at SS and in hold at FF, and in the shift mode in
+# both checks at both corners.
 set tolerance 10.0
 
 proc fail {message} {
@@ -43,6 +45,17 @@ proc read_table {name} {
     return [lmap row $rows { split $row \t }]
 }
 
+# The model's constraints leave out the port drive, which the SoC's constraints give.
+proc drive {sdc} {
+    set file [open $sdc]
+    set lines [regexp -all -inline -line {^\s*set_driving_cell\s.*$} [read $file]]
+    close $file
+    if {![llength $lines]} {
+        fail "[file tail $sdc] sets no port drive"
+    }
+    return $lines
+}
+
 proc ps {value} {
     expr {$value eq "" ? "-" : [format %.1f $value]}
 }
@@ -60,22 +73,40 @@ set groups {
     scan_outputs  to   {scan_out[*]}
 }
 
+# scan groups
+# scan_en carries a budget from each clock's reference register, and the paths that it launches on
+# one clock into the other's registers are false, so it is timed launched and captured on one clock.
+set scan_groups {
+    scan_in_clk   from {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+    scan_in_pclk  from {scan_in[7]}
+    scan_out_clk  to   {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+    scan_out_pclk to   {scan_out[7]}
+    scan_en_clk   clk  {scan_en}
+    scan_en_pclk  pclk {scan_en}
+}
+
 # Worst slack of a group and, at outputs, the data arrival there, which is the clock-to-output time.
 proc group_timing {scene direction patterns side} {
-    set ends [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -scenes $scene \
-        -group_path_count 1 -endpoint_path_count 1]
+    if {$direction in {from to}} {
+        set ends [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -scenes $scene \
+            -group_path_count 1 -endpoint_path_count 1]
+    } else {
+        set clock [get_clocks $direction]
+        set ends [find_timing_paths -from $clock -through [get_ports $patterns] -to $clock -path_delay $side \
+            -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    }
     if {![llength $ends]} {
         return {- -}
     }
     lassign [lindex [lsort -real -index 0 [lmap end $ends {
         list [get_property $end slack] [get_property $end arrival]
     }]] 0] slack arrival
-    return [list [ps $slack] [expr {$direction eq "from" ? "-" : [ps $arrival]}]]
+    return [list [ps $slack] [expr {$direction eq "to" ? [ps $arrival] : "-"}]]
 }
 
-proc interface_timing {scene} {
+proc interface_timing {scene groups} {
     set rows {}
-    foreach {group direction patterns} $::groups {
+    foreach {group direction patterns} $groups {
         set setup [group_timing $scene $direction $patterns max]
         set hold [group_timing $scene $direction $patterns min]
         if {([lindex $setup 0] eq "-") != ([lindex $hold 0] eq "-")} {
@@ -98,7 +129,7 @@ set timing_header {scene group setup_slack setup_arrival hold_slack hold_arrival
 set latency_header {clock shortest mean longest}
 
 if {$read_as eq "netlist"} {
-    # netlist with parasitics and both modes
+    # netlist with parasitics, both modes, and the shift mode as its model is written
     read_verilog [view $top.v]
     link_design $top
 
@@ -119,6 +150,11 @@ if {$read_as eq "netlist"} {
     }
     read_sdc -mode func [view ${top}_func.sdc]
     read_sdc -mode shift [view ${top}_shift.sdc]
+    read_sdc -mode shift_model [view ${top}_shift_model.sdc]
+    set_mode shift_model
+    foreach line [drive [view ${top}_shift.sdc]] {
+        eval $line
+    }
     foreach query $queries {
         rename $query {}
         rename watched_$query $query
@@ -128,6 +164,7 @@ if {$read_as eq "netlist"} {
     }
     define_scene func -mode func -liberty $libs
     define_scene shift -mode shift -liberty $libs
+    define_scene shift_model -mode shift_model -liberty $libs
     read_spef [view ${top}_$corner.spef]
 
     # Every driver with a load must have its parasitics from the SPEF. Drivers left open (the adders'
@@ -174,12 +211,17 @@ if {$read_as eq "netlist"} {
     }
     table netlist_${corner}_latency.tsv $latency_header $rows
 
-    table netlist_$corner.tsv $timing_header [concat [interface_timing func] [interface_timing shift]]
+    table netlist_$corner.tsv $timing_header [concat [interface_timing func $groups] \
+        [interface_timing shift $groups] [interface_timing shift_model $scan_groups]]
     exit
 }
 
 # empty top around the Liberty model
-set model [view ${top}_$corner.lib]
+set mode $::env(VIEW_MODE)
+if {$mode ni {func shift}} {
+    fail "VIEW_MODE must be func or shift, not '$mode'"
+}
+set model [view ${top}_${mode}_$corner.lib]
 read_liberty $model
 read_lef [view $top.lef]
 set master [[ord::get_db] findMaster $top]
@@ -245,8 +287,9 @@ if {![dict exists $counts supply] || [dict get $counts supply] != 2} {
     fail "the LEF has not both supply pins"
 }
 
-# The block routes its whole core on M1 to M7, so those layers must be closed to the SoC's wires
-# everywhere more than 5 um inside the outline (sampled every 0.5 um).
+# The block routes its whole core on M1 to M7, and its supply straps on M8, so those layers must be
+# closed to the SoC's wires everywhere more than 5 um inside the outline (sampled every 0.5 um). M9
+# belongs to the SoC between the supply pins and carries no obstruction.
 set closed {}
 foreach obstruction [$master getObstructions] {
     dict lappend closed [[$obstruction getTechLayer] getName] \
@@ -254,7 +297,10 @@ foreach obstruction [$master getObstructions] {
             expr {$value / double($dbu)}
         }]
 }
-foreach name {M1 M2 M3 M4 M5 M6 M7} {
+if {[dict exists $closed M9]} {
+    fail "the LEF has [llength [dict get $closed M9]] obstructions on M9"
+}
+foreach name {M1 M2 M3 M4 M5 M6 M7 M8} {
     if {![dict exists $closed $name]} {
         fail "the LEF has no obstruction on $name"
     }
@@ -312,8 +358,9 @@ close $netlist
 read_verilog $work/top.v
 link_design ${top}_top
 
-# The top takes the clocks, case analysis, drive, load, derates and port budgets of the hand-off SDC,
-# as the SoC's constraints would. Derates on named cells are left out, since the model holds none.
+# The top takes the clocks, case analysis, load, derates and port budgets that the model was written
+# with, and the drive of the hand-off SDC, as the SoC's constraints would. Derates on named cells are
+# left out, since the model holds none.
 set constraints {}
 proc record {command args} {
     lappend ::constraints [list $command {*}$args]
@@ -333,8 +380,11 @@ $reader eval {
     proc all_inputs {} { list @all_inputs {} }
     proc all_clocks {} { list @all_clocks {} }
 }
-if {[catch {$reader eval [list source [view ${top}_func.sdc]]} message]} {
-    fail "the top can't carry ${top}_func.sdc: $message"
+if {[catch {$reader eval [list source [view ${top}_${mode}_model.sdc]]} message]} {
+    fail "the top can't carry ${top}_${mode}_model.sdc: $message"
+}
+foreach line [drive [view ${top}_$mode.sdc]] {
+    $reader eval $line
 }
 interp delete $reader
 
@@ -350,7 +400,7 @@ proc constrain {constraint} {
     $command {*}[lmap word $words { objects $word }]
 }
 
-set_mode func
+set_mode $mode
 set budgets {}
 set derates {}
 foreach constraint $constraints {
@@ -396,7 +446,7 @@ foreach clock [lsort -unique [lmap constraint $budgets {
     dict set tree $clock [list $shortest $longest]
     lappend rows [list $clock [ps $shortest] [ps [expr {($shortest + $longest) / 2}]] [ps $longest]]
 }
-table model_${corner}_latency.tsv $latency_header $rows
+table model_${mode}_${corner}_latency.tsv $latency_header $rows
 
 set factor {early 1.0 late 1.0}
 foreach constraint $derates {
@@ -427,21 +477,27 @@ foreach constraint $budgets {
     }
     constrain [list $command {*}$words]
 }
-define_scene func -mode func -liberty [concat $libs $model]
+define_scene $mode -mode $mode -liberty [concat $libs $model]
 
-set model_timing [interface_timing func]
-table model_$corner.tsv $timing_header $model_timing
+if {$mode eq "func"} {
+    set model_timing [interface_timing func $groups]
+} else {
+    set model_timing [interface_timing shift $scan_groups]
+}
+table model_${mode}_$corner.tsv $timing_header $model_timing
 
 # model against netlist
 set misses {}
-set lines [list [format "%-14s %-14s %9s %9s %9s" $corner item model netlist difference]]
+set lines [list [format "%-14s %-14s %9s %9s %9s" "$mode $corner" item model netlist difference]]
 proc compare {group item model netlist bound} {
     if {$model eq "-" && $netlist eq "-"} return
     if {$model eq "-" || $netlist eq "-"} {
         lappend ::misses "$group $item: timed in one view only"
         return
     }
-    set difference [expr {$model - $netlist}]
+    # Both values are rounded to 0.1 ps, so their difference is rounded too, or a difference of 10.0
+    # could exceed the tolerance by a float's error.
+    set difference [expr {round(($model - $netlist) * 10) / 10.0}]
     lappend ::lines [format "%-14s %-14s %9.1f %9.1f %+9.1f" $group $item $model $netlist $difference]
     if {($bound eq "both" && abs($difference) > $::tolerance) || ($bound eq "optimistic" && $difference > $::tolerance)} {
         lappend ::misses "$group $item differs by [format %+.1f $difference] ps"
@@ -457,20 +513,32 @@ foreach row [read_table netlist_${corner}_latency.tsv] {
     compare $clock "shortest tree" $model_shortest $shortest both
     compare $clock "longest tree" $model_longest $longest both
 }
+# The shift model is held to the netlist under the constraints that it was written with.
+set netlist_scene [dict get {func func shift shift_model} $mode]
+set setup_bound [expr {$corner eq "slow" || $mode eq "shift" ? "optimistic" : ""}]
+set hold_bound [expr {$corner eq "fast" || $mode eq "shift" ? "optimistic" : ""}]
+set compared 0
 foreach row [read_table netlist_$corner.tsv] {
     lassign $row scene group setup_slack setup_arrival hold_slack hold_arrival
-    if {$scene ne "func"} continue
+    if {$scene ne $netlist_scene} continue
     set match [lsearch -inline -index 1 $model_timing $group]
+    if {$match eq ""} {
+        fail "$group is in the netlist's table but not in the model's"
+    }
     lassign $match - - model_setup_slack model_setup_arrival model_hold_slack model_hold_arrival
-    compare $group "setup slack" $model_setup_slack $setup_slack [expr {$corner eq "slow" ? "optimistic" : ""}]
-    compare $group "hold slack" $model_hold_slack $hold_slack [expr {$corner eq "fast" ? "optimistic" : ""}]
+    compare $group "setup slack" $model_setup_slack $setup_slack $setup_bound
+    compare $group "hold slack" $model_hold_slack $hold_slack $hold_bound
     compare $group "late arrival" $model_setup_arrival $setup_arrival both
     compare $group "early arrival" $model_hold_arrival $hold_arrival both
+    incr compared
 }
-set file [open $work/compare_$corner.txt w]
+if {$compared != [llength $model_timing]} {
+    fail "the netlist's table has $compared groups of $netlist_scene, the model's [llength $model_timing]"
+}
+set file [open $work/compare_${mode}_$corner.txt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 if {[llength $misses]} {
-    fail "model against netlist at $corner: [join $misses {; }]"
+    fail "$mode model against netlist at $corner: [join $misses {; }]"
 }
