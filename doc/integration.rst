@@ -14,11 +14,16 @@ Views
 =====
 
 ``make views`` builds these views from the routed database into
-``build/views/``, as ``cranberry_sic.gds``, ``.lef`` and ``.v``,
-``cranberry_sic_slow.lib`` and ``_fast.lib``, ``cranberry_sic_slow.spef`` and
-``_fast.spef``, and ``cranberry_sic_func.sdc`` and ``_shift.sdc``.
-``make read-views`` then reads them back with nothing but the kit, as an
-integrator would, and compares the Liberty model with the netlist (runs record
+``build/views/``, as ``cranberry_sic.gds``, ``.lef`` and ``.v``, the Liberty
+models ``cranberry_sic_func_slow.lib``, ``_func_fast.lib``, ``_shift_slow.lib``
+and ``_shift_fast.lib``, ``cranberry_sic_slow.spef`` and ``_fast.spef``, and
+``cranberry_sic_func.sdc`` and ``_shift.sdc``. The text views that integration
+takes into its own database (LEF, Liberty and SDC) are also kept in ``views/``,
+and sign-off checks that they equal the ones just built. GDS, netlist and SPEF
+stay build products, and the release record gives their checksums.
+``make read-views`` reads the views back with nothing but the kit, as an
+integrator would, and compares each Liberty model with the netlist, and
+``make parent-route`` routes a trial parent against the abstract (runs record
 *Hand-off views read back alone*).
 
 .. list-table::
@@ -32,13 +37,14 @@ integrator would, and compares the Liberty model with the netlist (runs record
        only, because their models have no layout. The SoC merges the real
        memories in their place.
    * - LEF
-     - Outline, pins, supply pins on M9, and obstructions that close M1 to M7
-       except a 2 um band along the edge where the pins are
+     - Outline, pins, supply pins on M9, and obstructions that close M1 to M8
+       except where the SoC's router reaches the signal pins
    * - Netlist
      - Verilog netlist of the routed block, with scan chains
    * - Liberty
-     - Interface timing at the slow (SS) and fast (FF) corners, functional
-       mode, with the clock tree's shortest and longest path
+     - Interface timing at the slow (SS) and fast (FF) corners, one model for
+       the functional mode and one for scan shift, each with the clock tree's
+       shortest and longest path
    * - SPEF
      - Parasitics of the routed block at each corner
    * - SDC
@@ -48,12 +54,34 @@ integrator would, and compares the Liberty model with the netlist (runs record
 The delivered SDC is generated from the final layout. Each port budget counts
 from a named register whose clock arrives within 0.3 ps of the registers' mean
 at both corners, so the files read in any STA with the netlist and SPEF and need
-nothing from the sign-off installation. The Liberty model has no arcs at the
-``scan_out`` pins, since it is written in the functional mode, and it leaves out
-the clock-crossing exceptions. Scan timing at the SoC therefore needs the
-netlist. Against the netlist with SPEF, the model is at most 9.4 ps more
+nothing from the sign-off installation.
+
+Each corner has two Liberty models of the same cell, ``cranberry_sic``. The
+functional model has ``clk`` at 889 ps with ``scan_en`` and ``scan_mode`` held
+at 0, so ``scan_in``, ``scan_out`` and ``scan_en`` have no arcs. The shift model
+has both clocks at 10 ns, ``scan_mode`` at 1, the resets held inactive and
+``scan_en`` free. It carries setup and hold of ``scan_in[0]`` to ``[6]`` against
+``clk`` and of ``scan_in[7]`` against ``pclk``, clock-to-output of
+``scan_out[0]`` to ``[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, and
+setup and hold of ``scan_en`` against both clocks. Both models leave out the
+clock-crossing exceptions.
+
+The SoC times one mode at a time, each with its own model and SDC. Functional
+timing uses the functional model. Stitching the chains to the neighbours and
+timing the ``scan_en`` network use the shift model. Because both models define
+the same cell, they are never loaded in one analysis, and each session or scene
+loads one corner. The shift model's arcs at the functional ports are timed with
+the shift clocks and ``scan_en`` free, and must not be used for functional
+timing.
+
+Against the netlist with SPEF, the functional model is at most 9.4 ps more
 optimistic in input setup at SS and 4.8 ps in input hold at FF, and 4 to 21 ps
-more pessimistic at the outputs.
+more pessimistic at the outputs. The shift model is at most 9.3 ps more
+optimistic at the scan inputs and 10.0 ps in ``scan_en`` hold against ``clk`` at
+SS, and 4 to 16 ps more pessimistic at the scan outputs. Most of that optimism
+comes from the way the comparison starts each budget at the registers' mean
+latency, not from the models' arcs. For the last few picoseconds of hold at the
+SoC, the netlist with SPEF is the reference.
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%.
 Every timing figure on a path into or out of an SRAM, the SRAMs' share of power,
@@ -95,9 +123,12 @@ Signals use M1 to M7 inside the block, and the abstract closes those layers.
 The block's grid has horizontal M8 straps and vertical M9 straps, both 1.6 um
 wide. The supply pins ``VDD`` (15 straps) and ``VSS`` (16 straps) are the M9
 straps, which run the full height of the block at 21.6 um pitch for each net,
-the two nets 10.8 um apart. The SoC grid lands on them. The LEF leaves M8 open
-between the block's straps, but the SoC should route no signals there, since
-the straps carry the block's current.
+the two nets 10.8 um apart. The M8 straps and their via arrays carry the
+block's current from those pins down to M7, so M8 belongs to the block and the
+abstract closes it over the whole outline. M9 belongs to the SoC except on the
+supply pins. The SoC's M9 straps must land exactly on the pins, at the same x
+and width, and its own M9 wires may cross the block between them at the M9
+spacing rules. The abstract shows only the pins on M9, with no obstruction.
 
 In the workload run the block draws 76.4 mW at TT (0.7 V), about 109 mA on
 each rail. Of that, 22.9 mW is logic (5.6 mW clock network, 10.2 mW registers,
@@ -277,4 +308,7 @@ edge at the flops, the same budget as the scan inputs. Inside the block the
 ``scan_en`` tree reaches its last SE pin 615.5 ps after the pin at SS (379.9 ps
 at FF), with a transition of at most 203.8 ps, and meets that budget with 4.7 ns
 to spare (project's scan_en check on the layout of commit 0b58f78). Neither
-sign-off mode times the ``scan_en`` tree, since both hold it constant.
+sign-off mode times the ``scan_en`` tree, since both hold it constant. The shift
+model times it: ``scan_en`` has its setup and hold there against each shift
+clock, from that clock's mean register arrival, and a path that it launches on
+one clock into the other clock's registers is false.

@@ -73,3 +73,32 @@ reason = "held in core flops until the acknowledge has crossed; the APB side tak
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pwdata[*]"]
 reason = "registers are word-addressed, so paddr[1:0] are ignored, and pwdata bits above each register's fields are not stored"
+
+# hand-off views kept in views/ (make update-views), equal to the ones that make views writes
+[[rebuilt]]
+committed = "views/cranberry_sic.lef"
+built = "build/views/cranberry_sic.lef"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_func_slow.lib"
+built = "build/views/cranberry_sic_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_func_fast.lib"
+built = "build/views/cranberry_sic_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_shift_slow.lib"
+built = "build/views/cranberry_sic_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_shift_fast.lib"
+built = "build/views/cranberry_sic_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_func.sdc"
+built = "build/views/cranberry_sic_func.sdc"
+
+[[rebuilt]]
+committed = "views/cranberry_sic_shift.sdc"
+built = "build/views/cranberry_sic_shift.sdc"
