@@ -2,6 +2,40 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.0.1
+=============
+
+Release 1.0.1 changes the hand-off views only. The layout is that of release
+1.0, and the final DEF is the same file. The views changed so that SoC
+integration can use them as they stand:
+
+- Liberty models of the scan shift mode at SS and FF sit beside the functional
+  ones. They carry ``scan_in`` setup and hold, ``scan_out`` clock-to-output and
+  ``scan_en`` setup and hold against both clocks, so the SoC can time its scan
+  stitching and the ``scan_en`` network from the models. The four models are
+  named by mode and corner, such as ``cranberry_sic_shift_slow.lib``.
+- The abstract LEF closes M8 over the whole block, since the block's M8 straps
+  carry its current, and shows only the supply pins on M9, where the SoC's
+  straps land and between which its M9 wires may pass. The integration notes
+  now say the same. The edge band is cut back around each signal pin, because
+  a router found no access to ``clk`` through it before.
+- A trial parent, built from the abstract alone, is routed by ``make
+  parent-route`` with no violation and no open net, and with each supply in one
+  piece through the block's pins. ``make signoff`` runs it.
+- The LEF, the four Liberty models and the two SDC files are kept in
+  ``views/``, and sign-off checks that they equal the views it has just built.
+
+Known limitations, beyond those of release 1.0 that still stand (SRAM
+estimates, 9.2 ps of hold margin at FF, three surviving mutants, 45.5%
+utilization):
+
+- The shift model's ``scan_en`` hold against ``clk`` at SS is 10.0 ps more
+  optimistic than the netlist, the read-back check's tolerance. The scan
+  groups were not compared with sign-off.
+- The trial parent routes on M2 to M7. SoC wires on M9 over the block were
+  tried only outside ``make``.
+- There are no TT views, and the GDS view was not read back.
+
 Release 1.0
 ===========
 
