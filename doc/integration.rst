@@ -46,7 +46,8 @@ integrator would, and compares each Liberty model with the netlist, and
        the functional mode and one for scan shift, each with the clock tree's
        shortest and longest path
    * - SPEF
-     - Parasitics of the routed block at each corner
+     - Parasitics of the routed block, one file for each corner. The kit has
+       one set of wire values, so both hold the same extraction
    * - SDC
      - Constraints for the functional and scan-shift modes, arranged as in
        ``constraints/``
