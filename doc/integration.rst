@@ -75,14 +75,17 @@ loads one corner. The shift model's arcs at the functional ports are timed with
 the shift clocks and ``scan_en`` free, and must not be used for functional
 timing.
 
-Against the netlist with SPEF, the functional model is at most 9.4 ps more
-optimistic in input setup at SS and 4.8 ps in input hold at FF, and 4 to 21 ps
-more pessimistic at the outputs. The shift model is at most 9.3 ps more
-optimistic at the scan inputs and 10.0 ps in ``scan_en`` hold against ``clk`` at
-SS, and 4 to 16 ps more pessimistic at the scan outputs. Most of that optimism
-comes from the way the comparison starts each budget at the registers' mean
-latency, not from the models' arcs. For the last few picoseconds of hold at the
-SoC, the netlist with SPEF is the reference.
+With the same arrival at each pin, the models agree with the netlist and SPEF
+to 0.1 ps at the inputs, apart from north input setup, where the functional
+model is 2 ps more pessimistic. ``scan_en`` hold is up to 2.4 ps more optimistic
+in the shift model, because the model lumps the wire load at the pin. At the
+outputs both models are 5.6 to 30.2 ps more pessimistic, since in the netlist the
+launching register shares part of its clock path with the reference register.
+Each port budget in the delivered SDC counts from that reference register's own
+arrival with OCV, 275.4 ps early and 323.4 ps late for ``clk`` at SS (166.0 and
+193.1 ps at FF), and 111.1 and 128.6 ps for ``pclk`` (61.8 and 71.0 ps at FF).
+Counting from the mean latency scaled by the 5% derates instead starts a budget
+up to 9.4 ps off.
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%.
 Every timing figure on a path into or out of an SRAM, the SRAMs' share of power,

@@ -8,10 +8,11 @@ set work $::env(READ_DIR)
 set top $::env(TOP)
 set_thread_count $::env(PNR_THREADS)
 
-# The model may differ from the netlist by this much (ps) in clock latency and clock-to-output time,
-# and may be this much more optimistic in setup at SS and in hold at FF, and in the shift mode in
-# both checks at both corners.
+# The model may differ from the netlist by this much (ps) in clock latency and clock-to-output time.
 set tolerance 10.0
+# It may be more optimistic in setup or hold by no more than the margin that the integration notes
+# ask the SoC to keep for the views.
+set optimism 5.0
 
 proc fail {message} {
     puts "FAIL $message"
@@ -56,8 +57,9 @@ proc drive {sdc} {
     return $lines
 }
 
+# Tables keep three decimals, so that a comparison is not decided by rounding.
 proc ps {value} {
-    expr {$value eq "" ? "-" : [format %.1f $value]}
+    expr {$value eq "" ? "-" : [format %.3f $value]}
 }
 
 # interface groups
@@ -210,6 +212,28 @@ if {$read_as eq "netlist"} {
             [ps [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]] [ps [tcl::mathfunc::max {*}$middle]]]
     }
     table netlist_${corner}_latency.tsv $latency_header $rows
+
+    # Early and late arrival of each reference register that a budget counts from, in each mode, as
+    # the timer sees it. The empty top starts its budgets there, so that a port sees the same arrival
+    # in both views.
+    set rows {}
+    foreach {scene sdc} [list func ${top}_func.sdc shift ${top}_shift.sdc shift_model ${top}_shift_model.sdc] {
+        set file [open [view $sdc]]
+        set text [read $file]
+        close $file
+        set references [regexp -all -inline {\-clock\s+(\S+)\s+-reference_pin\s+\[get_pins\s+\{([^\}]+)\}\]} $text]
+        if {![llength $references]} {
+            fail "$sdc names no reference register"
+        }
+        foreach {- clock pin} $references {
+            with_output_to_variable text [list report_arrival -scene $scene -digits 4 [get_pins $pin]]
+            if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                fail "no arrival of $clock at $pin in $scene"
+            }
+            lappend rows [list $scene $pin [ps $early] [ps $late]]
+        }
+    }
+    table netlist_${corner}_reference.tsv {scene pin early late} $rows
 
     table netlist_$corner.tsv $timing_header [concat [interface_timing func $groups] \
         [interface_timing shift $groups] [interface_timing shift_model $scan_groups]]
@@ -416,19 +440,20 @@ foreach constraint $constraints {
     }
 }
 
-# A budget that counts from a register inside the block counts from the registers' mean clock
-# latency instead, the figure that the integration notes give, since the model has no register to
-# name. The block's timer takes the register's late arrival for an input's setup and its early one
-# for hold (the reverse at outputs), so the latency is scaled by the same cell derates. The SRAMs are
-# clocked ahead of the registers, so the mean of the model's shortest and longest tree path is not
-# the registers' mean.
-set latency {}
-set tree {}
-set register_mean {}
-foreach row [read_table netlist_${corner}_latency.tsv] {
-    lassign $row clock shortest mean longest
-    dict set register_mean $clock $mean
+# A budget that counts from a register inside the block counts, in the empty top, from that
+# register's arrival in the netlist, since the model has no register to name. The block's timer takes
+# the register's late arrival for an input's setup and its early one for hold (the reverse at
+# outputs), and so does the top, so that each port sees the same arrival in both views and the
+# comparison measures the model alone.
+set netlist_scene [dict get {func func shift shift_model} $mode]
+set reference {}
+foreach row [read_table netlist_${corner}_reference.tsv] {
+    lassign $row scene pin early late
+    if {$scene eq $netlist_scene} {
+        dict set reference $pin [dict create early $early late $late]
+    }
 }
+set tree {}
 set rows {}
 foreach clock [lsort -unique [lmap constraint $budgets {
     set words [lrange $constraint 1 end]
@@ -439,39 +464,32 @@ foreach clock [lsort -unique [lmap constraint $budgets {
     if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency} $text -> shortest longest]} {
         fail "the model gives no latency of $clock"
     }
-    if {![dict exists $register_mean $clock]} {
-        fail "the netlist gives no register latency of $clock"
-    }
-    dict set latency $clock [dict get $register_mean $clock]
     dict set tree $clock [list $shortest $longest]
     lappend rows [list $clock [ps $shortest] [ps [expr {($shortest + $longest) / 2}]] [ps $longest]]
 }
 table model_${mode}_${corner}_latency.tsv $latency_header $rows
 
-set factor {early 1.0 late 1.0}
 foreach constraint $derates {
     constrain $constraint
-    if {"-cell_delay" in $constraint} {
-        foreach side {early late} {
-            if {"-$side" in $constraint} {
-                dict set factor $side [lindex $constraint end]
-            }
-        }
-    }
 }
+set budget_clocks {}
 foreach constraint $budgets {
     set words [lassign $constraint command]
     set at [lsearch -exact $words -reference_pin]
     if {$at >= 0} {
+        set pin [lindex [lindex $words $at+1] 1 0]
+        if {![dict exists $reference $pin]} {
+            fail "the netlist gives no arrival at $pin in $netlist_scene"
+        }
         set words [lreplace $words $at $at+1]
-        set clock [lindex $words [lsearch -exact $words -clock]+1]
+        dict set budget_clocks [lindex $words [lsearch -exact $words -clock]+1] 1
         set late [expr {"-min" ni $words}]
         set sign 1
         if {$command eq "set_output_delay"} {
             set late [expr {!$late}]
             set sign -1
         }
-        set shift [expr {$sign * [dict get $latency $clock] * [dict get $factor [expr {$late ? "late" : "early"}]]}]
+        set shift [expr {$sign * [dict get $reference $pin [expr {$late ? "late" : "early"}]]}]
         set at [lsearch -regexp $words {^-?[0-9.]+$}]
         lset words $at [expr {[lindex $words $at] + $shift}]
     }
@@ -495,17 +513,15 @@ proc compare {group item model netlist bound} {
         lappend ::misses "$group $item: timed in one view only"
         return
     }
-    # Both values are rounded to 0.1 ps, so their difference is rounded too, or a difference of 10.0
-    # could exceed the tolerance by a float's error.
-    set difference [expr {round(($model - $netlist) * 10) / 10.0}]
+    set difference [expr {$model - $netlist}]
     lappend ::lines [format "%-14s %-14s %9.1f %9.1f %+9.1f" $group $item $model $netlist $difference]
-    if {($bound eq "both" && abs($difference) > $::tolerance) || ($bound eq "optimistic" && $difference > $::tolerance)} {
-        lappend ::misses "$group $item differs by [format %+.1f $difference] ps"
+    if {($bound eq "both" && abs($difference) > $::tolerance) || ($bound eq "optimistic" && $difference > $::optimism)} {
+        lappend ::misses "$group $item differs by [format %+.3f $difference] ps"
     }
 }
 foreach row [read_table netlist_${corner}_latency.tsv] {
     lassign $row clock shortest mean longest
-    if {![dict exists $latency $clock]} {
+    if {![dict exists $budget_clocks $clock]} {
         lappend misses "$clock: no budget counts from it in the model"
         continue
     }
@@ -514,9 +530,6 @@ foreach row [read_table netlist_${corner}_latency.tsv] {
     compare $clock "longest tree" $model_longest $longest both
 }
 # The shift model is held to the netlist under the constraints that it was written with.
-set netlist_scene [dict get {func func shift shift_model} $mode]
-set setup_bound [expr {$corner eq "slow" || $mode eq "shift" ? "optimistic" : ""}]
-set hold_bound [expr {$corner eq "fast" || $mode eq "shift" ? "optimistic" : ""}]
 set compared 0
 foreach row [read_table netlist_$corner.tsv] {
     lassign $row scene group setup_slack setup_arrival hold_slack hold_arrival
@@ -526,8 +539,8 @@ foreach row [read_table netlist_$corner.tsv] {
         fail "$group is in the netlist's table but not in the model's"
     }
     lassign $match - - model_setup_slack model_setup_arrival model_hold_slack model_hold_arrival
-    compare $group "setup slack" $model_setup_slack $setup_slack $setup_bound
-    compare $group "hold slack" $model_hold_slack $hold_slack $hold_bound
+    compare $group "setup slack" $model_setup_slack $setup_slack optimistic
+    compare $group "hold slack" $model_hold_slack $hold_slack optimistic
     compare $group "late arrival" $model_setup_arrival $setup_arrival both
     compare $group "early arrival" $model_hold_arrival $hold_arrival both
     incr compared
