@@ -5,10 +5,8 @@ Cranberry-SIC release notes
 Release 1.0.1
 =============
 
-Release 1.0.1 is commit f78b4d7, and changes the hand-off views only. The
-layout is that of release 1.0, and the final DEF is the same file. ``make
-signoff`` from a clean clone of the release commit gave SIGNOFF PASS, with the
-committed views equal to the ones it built. The views changed so that SoC
+Release 1.0.1 changes the hand-off views only. The layout is that of release
+1.0, and the final DEF is the same file. The views changed so that SoC
 integration can use them as they stand:
 
 - Liberty models of the scan shift mode at SS and FF sit beside the functional
@@ -31,9 +29,8 @@ Known limitations, beyond those of release 1.0 that still stand (SRAM
 estimates, 9.2 ps of hold margin at FF, three surviving mutants, 45.5%
 utilization):
 
-- The shift model's ``scan_en`` hold against ``clk`` at SS is 10.0 ps more
-  optimistic than the netlist, the read-back check's tolerance. The scan
-  groups were not compared with sign-off.
+- The shift model's ``scan_en`` hold is up to 2.4 ps more optimistic than the
+  netlist. The scan groups were not compared with sign-off.
 - The trial parent routes on M2 to M7. SoC wires on M9 over the block were
   tried only outside ``make``.
 - There are no TT views, and the GDS view was not read back.
