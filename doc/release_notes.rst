@@ -5,8 +5,10 @@ Cranberry-SIC release notes
 Release 1.0.1
 =============
 
-Release 1.0.1 changes the hand-off views only. The layout is that of release
-1.0, and the final DEF is the same file. The views changed so that SoC
+Release 1.0.1 is commit 2baf9b6, and changes the hand-off views only. The
+layout is that of release 1.0, and the final DEF is the same file. ``make
+signoff`` from a clean clone of the release commit gave SIGNOFF PASS, with the
+committed views equal to the ones it built. The views changed so that SoC
 integration can use them as they stand:
 
 - Liberty models of the scan shift mode at SS and FF sit beside the functional

@@ -15,4 +15,6 @@ hold_repair,sign-off PASS with the recorded figures,38.3,0,9.2,0,0,6777.4,0b58f7
 views_read,hand-off views read back (PASS),,,,,,,0b58f78
 release_1_0,make signoff from a clean clone (PASS),38.3,0,9.2,0,0,6777.4,866f8ff
 views_read_shift_parent,hand-off views with shift models read back and trial parent routed (PASS),,,,,0,,c47dc04
-release_1_0_1,make signoff from a clean clone (PASS; views rebuilt 7 of 7; parent route 0 violations),38.3,0,9.2,0,0,6777.4,f78b4d7
+release_1_0_1_first_candidate,make signoff from a clean clone (PASS; view read-back passed by rounding),38.3,0,9.2,0,0,6777.4,f78b4d7
+views_read_reference_arrivals,hand-off views read back with budgets at the reference arrivals (PASS),,,,,,,0b11358
+release_1_0_1,make signoff from a clean clone (PASS; views rebuilt 7 of 7; parent route 0 violations),38.3,0,9.2,0,0,6777.4,2baf9b6
