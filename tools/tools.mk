@@ -56,11 +56,11 @@ STAGE_IN=$(PNR_DIR)/6_final.odb VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEWS
     { tail -30 $(VIEWS_DIR)/views_$(1)_$(2).log; false; }
 endef
 
-# abstract LEF, closed by scripts/abstract_lef.py
+# abstract LEF as the layout tool writes it, with $(1) the file written
 define write_abstract
-STAGE_IN=$(PNR_DIR)/6_final.odb ABSTRACT_LEF=$(VIEWS_DIR)/$(TOP).lef \
+STAGE_IN=$(PNR_DIR)/6_final.odb ABSTRACT_LEF=$(1) \
     laypnr -no_splash -threads $(PNR_THREADS) -exit tools/abstract.tcl > $(VIEWS_DIR)/abstract.log 2>&1 || \
-    { tail -30 $(VIEWS_DIR)/abstract.log; rm -f $(VIEWS_DIR)/$(TOP).lef; false; }
+    { tail -30 $(VIEWS_DIR)/abstract.log; rm -f $(1); false; }
 endef
 
 # the views read back, with $(1) slow or fast, $(2) netlist or model, and $(3) the model's mode
