@@ -101,7 +101,8 @@ HANDOFF_VIEWS = $(TOP).lef $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shif
 views: $(VIEWS_DIR)/$(TOP).gds
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl \
-    tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py $(SDC_FILE) $(SHIFT_SDC_FILE)
+    tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py flow/settings.mk \
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(call handoff_sdc,$(SDC_FILE),$(VIEWS_DIR)/$(TOP)_func.sdc)
@@ -112,7 +113,9 @@ $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/view
 	$(call write_views,func,fast)
 	$(call write_views,shift,slow)
 	$(call write_views,shift,fast)
-	$(call write_abstract)
+	$(call write_abstract,$(VIEWS_DIR)/$(TOP)_raw.lef)
+	python3 scripts/abstract_lef.py --band $(ABSTRACT_BAND) --clearance $(ABSTRACT_PIN_CLEARANCE) \
+	    --closed $(ABSTRACT_CLOSED) --pins-only $(ABSTRACT_PINS_ONLY) $(VIEWS_DIR)/$(TOP)_raw.lef $(VIEWS_DIR)/$(TOP).lef
 	python3 scripts/view_note.py $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
 	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/$(TOP).v
 	cp $(PNR_DIR)/6_final_slow.spef $(VIEWS_DIR)/$(TOP)_slow.spef

@@ -119,3 +119,13 @@ export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = fake.*
+
+# hand-off views
+# The abstract keeps the real shapes in a band along the outline only where the SoC's router reaches
+# the signal pins, cut back around each pin by the kit's spacing of a wide M4 or M5 shape. M8 carries
+# the block's supply current, so the SoC gets no wire on it over the block. M9 shows only the supply
+# pins, where the SoC's straps land, and is free between them.
+export ABSTRACT_BAND = 2
+export ABSTRACT_PIN_CLEARANCE = 0.072
+export ABSTRACT_CLOSED = M1,M2,M3,M4,M5,M6,M7,M8
+export ABSTRACT_PINS_ONLY = M9

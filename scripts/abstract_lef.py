@@ -65,9 +65,6 @@ def main():
         lines = file.read().splitlines()
     if not lines:
         fail(f"{args.source} is empty")
-    # The writer's stamp names the tool, and the hand-off adds its own note line.
-    if lines[0].startswith("# generated-by"):
-        lines = lines[1:]
 
     macros = [index for index, line in enumerate(lines) if re.match(r"MACRO\s", line)]
     if len(macros) != 1:
