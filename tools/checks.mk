@@ -15,7 +15,7 @@ CHECK_SPEF_FAST ?=
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
-.PHONY: checks scan-shift skew slvt network scan-enable
+.PHONY: checks scan-shift skew slvt network scan-enable leakage
 
 checks: scan-shift skew slvt network scan-enable
 
@@ -59,3 +59,11 @@ network:
 # scan_en tree against its budget in the shift mode
 scan-enable:
 	$(call corner_sessions,scripts/scan_enable.tcl,$(CHECKS_DIR)/scan_enable,constraints/shift.sdc)
+
+# leakage at SS with the workload's activity of a sign-off run
+leakage:
+	mkdir -p $(POWER_DIR)
+	STAGE_IN=$(POWER_PNR)/6_final.odb SPEF_SLOW=$(POWER_PNR)/6_final_slow.spef \
+	    ACTIVITY_FILE=$(POWER_SIGNOFF)/activity/activity.tcl REPORT_DIR=$(POWER_DIR) \
+	    laypnr -no_splash -threads $(CHECK_THREADS) -exit scripts/leakage.tcl > $(POWER_DIR)/leakage.log 2>&1 || \
+	    { tail -5 $(POWER_DIR)/leakage.log; false; }
