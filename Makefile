@@ -196,6 +196,19 @@ hold-classes:
 	python3 scripts/hold_classes.py --paths $(PNR_DIR)/reports/global_route_hold_paths.rpt \
 	    --buffers $(PNR_DIR)/reports/global_route_hold_buffers.txt --margin $(GRT_HOLD_MARGIN)
 
+# power, clock gating, cell area and threshold mix of a layout against its own sign-off run; another
+# build is given with POWER_PNR and POWER_SIGNOFF
+POWER_PNR ?= $(PNR_DIR)
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_DIR ?= build/power
+
+.PHONY: power-report
+power-report: leakage
+	python3 scripts/power_report.py --netlist $(POWER_PNR)/6_final.v --def $(POWER_PNR)/6_final.def \
+	    --signoff $(POWER_SIGNOFF) --config signoff/$(TOP).toml --sdc $(SDC_FILE) \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --hold-cells $(HOLD_DELAY_CELLS) --scan-swap $(SCAN_SWAP) \
+	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv --out $(POWER_DIR)
+
 clean-layout:
 	rm -rf $(PNR_DIR)
 
