@@ -294,6 +294,9 @@ set_dont_touch [get_cells $clock_cells]
 # modes, with a margin for the routed wires and the early derate.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 add_shift_mode
+# The shift scenes come after the estimate and would be timed on pin loads alone, which made hold
+# repair pad lane to reduction tree paths that met hold. So they get their own estimate.
+estimate_parasitics -placement
 source flow/hold_report.tcl
 hold_paths $reports/cts_hold_paths.rpt $::env(CTS_HOLD_MARGIN)
 repair_hold $::env(CTS_HOLD_MARGIN)

@@ -81,6 +81,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
 add_shift_mode
+# The shift scenes get wires as in the cts stage.
+estimate_parasitics -global_routing
 source flow/hold_report.tcl
 hold_paths $reports/global_route_hold_paths.rpt $::env(GRT_HOLD_MARGIN)
 repair_hold $::env(GRT_HOLD_MARGIN)
