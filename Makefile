@@ -15,7 +15,7 @@ LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk $(SDC_FILE)
 CORNER_SCRIPTS = flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) flow/hold_report.tcl
 VIEWS_DIR = build/views
 
-.PHONY: synth floorplan place cts global-route route eco final gds views ci-flow eq early picture clean-layout \
+.PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq early picture clean-layout \
     ci check-layout signoff
 
 # synthesis
@@ -56,7 +56,7 @@ $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT
 # clock tree
 cts: $(PNR_DIR)/4_1_cts.odb
 
-$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_place.odb flow/cts.tcl $(CORNER_SCRIPTS)
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_place.odb flow/cts.tcl flow/thresholds.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,cts,$<,4_1_cts)
 
 # routing
@@ -69,17 +69,23 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_1_cts.odb flow/global_route.tcl $(
 $(PNR_DIR)/5_2_route.odb: $(PNR_DIR)/5_1_global_route.odb flow/route.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,route,$<,5_2_route)
 
-# timing ECO on the routed database
-eco: $(PNR_DIR)/5_3_eco.odb
+# threshold recovery on the routed database
+recovery: $(PNR_DIR)/5_3_recovery.odb
 
-$(PNR_DIR)/5_3_eco.odb: $(PNR_DIR)/5_2_route.odb flow/eco.tcl $(CORNER_SCRIPTS)
-	$(call layout_stage,eco,$<,5_3_eco)
+$(PNR_DIR)/5_3_recovery.odb: $(PNR_DIR)/5_2_route.odb flow/recovery.tcl flow/thresholds.tcl $(CORNER_SCRIPTS)
+	$(call layout_stage,recovery,$<,5_3_recovery)
+
+# timing ECO on the routed database
+eco: $(PNR_DIR)/5_4_eco.odb
+
+$(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_recovery.odb flow/eco.tcl $(CORNER_SCRIPTS)
+	$(call layout_stage,eco,$<,5_4_eco)
 
 # final database, netlist, parasitics and GDS
 final: $(PNR_DIR)/6_final.odb gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_3_eco.odb flow/final.tcl $(CORNER_SCRIPTS)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_4_eco.odb flow/final.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,final,$<,6_final)
 
 # The cells keep their own layouts as instances. The SRAM models have none and stay black boxes.

@@ -293,6 +293,13 @@ set_dont_touch [get_cells $clock_cells]
 # Setup is repaired at SS in the functional mode. Hold is repaired at both corners and in both
 # modes, with a margin for the routed wires and the early derate.
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
+
+# threshold recovery ahead of hold repair
+# Cells with setup slack to spare move to higher thresholds before hold repair, so that the repair
+# sees their longer delays and needs fewer delay cells. The routed stage repeats it on extracted wires.
+source flow/thresholds.tcl
+raise_thresholds $::env(CTS_THRESHOLD_MARGIN) $::env(THRESHOLD_STEPS) $reports/cts_thresholds.rpt
+
 add_shift_mode
 # The shift scenes come after the estimate and would be timed on pin loads alone, which made hold
 # repair pad lane to reduction tree paths that met hold. So they get their own estimate.
@@ -300,6 +307,7 @@ estimate_parasitics -placement
 source flow/hold_report.tcl
 hold_paths $reports/cts_hold_paths.rpt $::env(CTS_HOLD_MARGIN)
 repair_hold $::env(CTS_HOLD_MARGIN)
+lower_thresholds $::env(CTS_THRESHOLD_MARGIN) $reports/cts_thresholds.rpt
 hold_buffers $reports/cts_hold_buffers.txt
 detailed_placement
 check_placement -verbose -report_file_name $reports/cts_legality.rpt

@@ -6,11 +6,13 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export SLOW_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
                    $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
+                   $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
                    $(LIB_DIR)/fakeram_256x128.lib \
                    $(LIB_DIR)/fakeregfile_64x64.lib
 export FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))) \
@@ -18,7 +20,9 @@ export FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))
                    $(LIB_DIR)/fakeregfile_64x64.lib
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
-export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*
+# Synthesis and repair use LVT and SLVT. RVT comes in by threshold recovery and as hold repair's delay cells.
+export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* \
+                        *_ASAP7_75t_R
 export SIGNAL_LAYERS = M2-M7
 export PNR_THREADS = 8
 
@@ -96,7 +100,8 @@ export CLOCK_CLUSTER_SIZE = 24
 export CLOCK_CLUSTER_DIAMETER = 20
 export CTS_SETUP_MARGIN = 15
 export CTS_HOLD_MARGIN = 10
-export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export CTS_THRESHOLD_MARGIN = 35
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # global route
 export CLOCK_LAYERS = M6-M7
@@ -104,20 +109,29 @@ export ROUTE_ADJUSTMENT = 0.2
 export GRT_SETUP_MARGIN = 10
 export GRT_HOLD_MARGIN = 10
 
+# threshold recovery
+# Steps of setup slack above the margin, in ps, from the largest down
+export THRESHOLD_STEPS = 200 140 100 70 50 35 20 10 5
+# The kit's RVT library at FF gives the XOR and XNOR cells other arcs than at SS, which the timer then
+# leaves out at FF, so these cells keep their threshold.
+export THRESHOLD_KEEP = XOR2* XNOR2*
+export ROUTE_THRESHOLD_MARGIN = 30
+
 # detailed route
-export FILL_CELLS = $(foreach vt,L SL,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+export FILL_CELLS = $(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
                     DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 export ROUTE_BOTTOM_LAYER = M2
 export ROUTE_TOP_LAYER = M7
 
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 10
 
 # final
 export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # hand-off views

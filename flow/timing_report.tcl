@@ -74,6 +74,7 @@ proc timing_report {stage} {
 
     set cells 0
     set slvt 0
+    set rvt 0
     set area 0.0
     set dbu [$block getDefUnits]
     foreach inst [$block getInsts] {
@@ -82,10 +83,12 @@ proc timing_report {stage} {
         if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
         incr cells
         if {[string match *_SL [$master getName]]} { incr slvt }
+        if {[string match *_R [$master getName]]} { incr rvt }
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     }
     puts $summary [format "cells       %d, %.1f um2 without macros, taps and fill" $cells $area]
     puts $summary [format "slvt        %d cells, %.1f %%" $slvt [expr {100.0 * $slvt / $cells}]]
+    puts $summary [format "rvt         %d cells, %.1f %%" $rvt [expr {100.0 * $rvt / $cells}]]
     close $summary
 
     clock_report $reports/${stage}_clock.rpt
