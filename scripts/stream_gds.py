@@ -52,7 +52,11 @@ def stream():
     if errors:
         return 1
 
-    merged.write(out_file)
+    # Write dates are left out, so the same layout gives the same file and the same checksum.
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    merged.write(out_file, options)
     print(f"stream_gds: wrote {out_file} with {merged.cells()} cells")
     return 0
 
