@@ -12,7 +12,7 @@ include tools/sim.mk
 include tools/checks.mk
 
 LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk $(SDC_FILE)
-CORNER_SCRIPTS = flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) flow/hold_report.tcl
+CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) flow/hold_report.tcl
 VIEWS_DIR = build/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq early picture clean-layout \

@@ -33,6 +33,11 @@ proc repair_hold {margin} {
     set_dont_use $::env(HOLD_DELAY_CELLS)
 }
 
+# Hooks of the layout tool, where it has options beyond OpenROAD's for the procedures above
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # The shift mode joins for hold repair and reports. Its setup at 10 ns needs no repair.
 proc add_shift_mode {} {
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
