@@ -2,6 +2,9 @@
 
 export SYNTH_THREADS ?= 8
 
+# laypnr's own options for procedures of the layout scripts
+export LAYOUT_HOOKS ?= tools/hooks.tcl
+
 # synthesis
 define synthesize
 gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \
