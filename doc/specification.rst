@@ -176,6 +176,8 @@ Weights and estimates are constant over a PRB. Each lane keeps the four weights
 of the layer that it is combining and the four estimates of the layer that it is
 regenerating in registers. Both sets are loaded from the coefficient buffer at
 layer boundaries, eight reads per lane and PRB-layer, never two in one cycle.
+The last layer of a PRB is not regenerated, so its estimates are not read, and a
+PRB of L layers takes 8L - 4 reads per lane (28 at four layers).
 Two sets are needed because regeneration runs 17 cycles behind combining, so
 across a layer boundary a lane combines one layer while it still regenerates the
 previous one.
@@ -615,12 +617,92 @@ the acknowledge. The core's reset state reaches the APB side through another
 reset. The interrupt is the OR of the enabled status bits, formed in the core
 and passed through a ``sync_cell`` to the ``pclk`` output register.
 
-Clock gates sit on each lane's datapath (for idle lanes), on each soft-table
-bank and on the configuration registers. Every gate's enable includes the
-synchronous reset, so a reset reaches the registers behind it, except the
-soft-table gates, whose enable is a write to the bank. The soft table has no
-reset and keeps its contents over a core reset. In ``shift`` mode ``scan_en``
-opens every gate.
+Clock gates sit on each lane's datapath (for idle lanes) and on the larger
+groups of registers that load under an enable. ASAP7 has no flop with an enable,
+so such a register would otherwise be a flop and a feedback mux, clocked in
+every cycle whether it loads or not. Each gate is a ``clock_gate``, and its
+enable is formed from registers in a few levels of logic, with one exception
+given below. A gate whose registers have a reset also opens in reset, so a
+synchronous reset reaches them. The other gates open only for a load. The soft
+table, for example, has no reset and keeps its contents over a core reset. In
+``shift`` mode ``scan_en`` opens every gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 34 24
+
+   * - Unit
+     - Gate
+     - Registers (flops)
+     - Opens for
+   * - ``lane`` (each)
+     - ``u_gate``
+     - The multiply, accumulate and subtract pipeline (478)
+     - Lane active, or reset
+   * - ``lane``
+     - ``g_phase[0]`` to ``g_phase[3]``
+     - Registers that load in one phase of the frame: ``lane_symbol`` and
+       write-back port 1 (46); ``combine_word``, ``partial_i``, ``partial_q``
+       and write-back port 2 (222); ``regen_word`` and write-back port 3 (160);
+       write-back port 0 (32)
+     - Lane active and the phase
+   * - ``lane``
+     - ``g_coefficient[p]``, two gates
+     - ``weight[p]`` and ``estimate[p]`` (24 each)
+     - The load of that port's weight or estimate
+   * - ``lane``
+     - ``u_beat_gate``
+     - ``hold_addr``, ``hold_data`` (104)
+     - A sample beat for the lane
+   * - ``sample_ingress``
+     - ``u_tag_gate``, ``u_steer_gate``
+     - Tagged beat (109), beat to the lanes (104)
+     - A beat taken, a tagged beat
+   * - ``coef_ingress``
+     - ``u_tag_gate``, ``u_write_gate``
+     - Tagged beat (81), coefficient-buffer write address and data (54)
+     - A beat taken, a tagged beat
+   * - ``coef_ingress``
+     - ``u_descriptor_gate``
+     - Descriptor table, first descriptor and layer counts (168)
+     - A tagged beat of port 0 or with ``s_coef_tlast``
+   * - ``sym_egress``
+     - ``g_entry[0]`` to ``g_entry[6]``
+     - One output FIFO entry each (46)
+     - A push into that entry
+   * - ``sym_egress``
+     - ``u_output_gate``
+     - ``m_sym_tdata``, ``m_sym_tuser`` (45)
+     - A symbol moving into the output register
+   * - ``sequencer``
+     - ``u_config_gate``
+     - Configuration registers (17)
+     - A write to one of them, or reset
+   * - ``sequencer``
+     - ``u_position_gate``
+     - Next PRB, layer and subcarrier to dispatch (37)
+     - A start, a dispatch, a restart, or reset
+   * - ``sequencer``
+     - ``u_stage_gate``
+     - Frame stages (195)
+     - Phase 0, or reset
+   * - ``slicer``
+     - ``g_bank[0]`` to ``g_bank[3]``
+     - One soft-table bank each (384)
+     - A write to that bank
+   * - ``apb_bridge``
+     - ``u_hold_gate``
+     - ``read_hold``, ``error_hold`` (33)
+     - A register access
+
+Of the 8,493 registers, 7,637 sit behind a gate. The other 856 are clocked in
+every cycle: the reduction tree, the slicer's pipeline and the broadcast, the
+pin registers of the streams, counters, valid bits and handshakes, and the
+``pclk`` side of the bridge.
+
+The enable of the output gate in ``sym_egress`` depends on ``m_sym_tready``, so
+that input's budget ends at the gate, which is clocked ahead of the registers
+behind it.
 
 The minimum reset lengths follow from these crossings. The core reset must last
 four ``pclk`` periods (45 core cycles), so that the APB side always sees it

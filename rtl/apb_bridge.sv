@@ -7,6 +7,7 @@ module apb_bridge (
   input  logic        presetn_sync,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   // paddr[1:0] are not decoded
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] paddr,
@@ -96,12 +97,19 @@ module apb_bridge (
 
   // Read data and error hold
   // Left out of the core reset, so that a read acknowledged just before a core reset still returns
-  // its data.
-  always_ff @(posedge clk) begin
-    if (reg_access) begin
-      read_hold <= reg_rdata;
-      error_hold <= reg_error;
-    end
+  // its data. Their gate therefore opens on an access alone.
+  logic hold_clk;
+
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (reg_access),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= reg_rdata;
+    error_hold <= reg_error;
   end
 
   // APB side

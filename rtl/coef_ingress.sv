@@ -9,6 +9,7 @@ module coef_ingress
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [63:0]                   s_coef_tdata,
   input  logic                          s_coef_tvalid,
@@ -125,15 +126,23 @@ module coef_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      in_data <= pin_data;
-      in_tlast <= pin_tlast;
-      in_port <= port;
-      in_layer <= layer;
-      in_slot <= slot;
-      in_prb <= prb;
-    end
+  // clocked only by a beat taken
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (pin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    in_data <= pin_data;
+    in_tlast <= pin_tlast;
+    in_port <= port;
+    in_layer <= layer;
+    in_slot <= slot;
+    in_prb <= prb;
   end
 
   assign idle = !pin_valid && !in_valid;
@@ -163,18 +172,36 @@ module coef_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      coef_write_addr <= {in_slot, in_layer[1:0], in_port[1:0]};
-      coef_write_data <= in_data[COEF_WORD_BITS-1:0];
-    end
+  // clocked only by a tagged beat
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    coef_write_addr <= {in_slot, in_layer[1:0], in_port[1:0]};
+    coef_write_data <= in_data[COEF_WORD_BITS-1:0];
   end
 
-  // descriptors and layer counts of the four slots
+  // Descriptors and layer counts of the four slots. Their gate opens on a port 0 or a last beat, straight
+  // from the tagged registers, and the halt condition stays in the load terms below to keep the enable
+  // path short.
   layer_t     layer_table [COEF_SLOTS][MAX_LAYERS];
   logic [1:0] last_layer [COEF_SLOTS];
+  logic       descriptor_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_descriptor_gate (
+    .clk       (clk),
+    .enable    (in_valid && (in_port == 4'd0 || in_tlast)),
+    .scan_en   (scan_en),
+    .gated_clk (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (keep && in_port == 4'd0) begin
       first_descriptor <= descriptor;
       layer_table[in_slot][in_layer[1:0]] <= descriptor.layer;

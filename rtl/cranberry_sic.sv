@@ -78,6 +78,7 @@ module cranberry_sic
     .presetn_sync (apb_rst_n),
     .clk          (clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .paddr        (paddr),
     .psel         (psel),
     .penable      (penable),
@@ -204,6 +205,7 @@ module cranberry_sic
   ) u_sample_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .s_smp_tdata  (s_smp_tdata),
     .s_smp_tvalid (s_smp_tvalid),
     .s_smp_tready (s_smp_tready),
@@ -226,6 +228,7 @@ module cranberry_sic
   ) u_coef_ingress (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .s_coef_tdata    (s_coef_tdata),
     .s_coef_tvalid   (s_coef_tvalid),
     .s_coef_tready   (s_coef_tready),
@@ -326,6 +329,7 @@ module cranberry_sic
   sym_egress u_sym_egress (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .push             (sym_push),
     .push_data        ({symbol_q, symbol_i}),
     .push_user        (sym_user),

@@ -62,6 +62,19 @@ module lane
     .gated_clk (datapath_clk)
   );
 
+  // Registers that load in one phase of the frame get a gate of their own, so they are clocked one
+  // cycle in four while the lane is active. Gate k opens for the edge that ends phase k.
+  logic [3:0] phase_clk;
+
+  for (genvar index = 0; index < 4; index++) begin : g_phase
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (active_q && phase == 2'(index)),
+      .scan_en   (scan_en),
+      .gated_clk (phase_clk[index])
+    );
+  end
+
   // sample word waiting for slot 2
   logic                      hold_valid;
   logic [RING_ADDR_BITS-1:0] hold_addr;
@@ -83,11 +96,19 @@ module lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      hold_addr <= beat_addr;
-      hold_data <= beat_data;
-    end
+  // The lane takes one sample beat in four, so the held word is clocked only by its beat.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    hold_addr <= beat_addr;
+    hold_data <= beat_data;
   end
 
   // stream buffer pins
@@ -97,7 +118,9 @@ module lane
   logic [WORD_BITS-1:0]      ram_write_data;
   logic [WORD_BITS-1:0]      ram_read_data;
   logic [WORD_BITS-1:0]      sample_word;
+  /* verilator lint_off MULTIDRIVEN */
   logic [WORD_BITS-1:0]      writeback_word;
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,16 +190,38 @@ module lane
     .read_data  (cbuf_read_data)
   );
 
-  // weights of the combined layer, estimates of the regenerated layer
-  logic [2*SAMPLE_BITS-1:0] weight [PORTS_PER_LANE];
-  logic [2*SAMPLE_BITS-1:0] estimate [PORTS_PER_LANE];
+  // Weights of the combined layer, estimates of the regenerated layer. Each port's weight and estimate
+  // has its own gate, which opens only for its load at a layer boundary. The arrays are packed, because
+  // an unpacked array written under several clocks is read as a memory that the mutation prover can't map.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [PORTS_PER_LANE-1:0][2*SAMPLE_BITS-1:0] weight;
+  logic [PORTS_PER_LANE-1:0][2*SAMPLE_BITS-1:0] estimate;
+  /* verilator lint_on MULTIDRIVEN */
 
-  always_ff @(posedge datapath_clk) begin
-    if (loaded_valid && !loaded_estimate) begin
-      weight[loaded_port] <= cbuf_read_data[23:0];
+  for (genvar port = 0; port < PORTS_PER_LANE; port++) begin : g_coefficient
+    logic weight_clk;
+    logic estimate_clk;
+
+    clock_gate u_weight_gate (
+      .clk       (clk),
+      .enable    (active_q && loaded_valid && !loaded_estimate && loaded_port == 2'(port)),
+      .scan_en   (scan_en),
+      .gated_clk (weight_clk)
+    );
+
+    clock_gate u_estimate_gate (
+      .clk       (clk),
+      .enable    (active_q && loaded_valid && loaded_estimate && loaded_port == 2'(port)),
+      .scan_en   (scan_en),
+      .gated_clk (estimate_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      weight[port] <= cbuf_read_data[23:0];
     end
-    if (loaded_valid && loaded_estimate) begin
-      estimate[loaded_port] <= cbuf_read_data[47:24];
+
+    always_ff @(posedge estimate_clk) begin
+      estimate[port] <= cbuf_read_data[47:24];
     end
   end
 
@@ -188,10 +233,11 @@ module lane
 
   assign select_port = phase - 2'd2;
 
+  always_ff @(posedge phase_clk[1]) begin
+    combine_word <= ram_read_data;
+  end
+
   always_ff @(posedge datapath_clk) begin
-    if (phase == 2'd1) begin
-      combine_word <= ram_read_data;
-    end
     combine_sample <= combine_word[32*select_port +: 32];
     weight_sample <= weight[select_port];
   end
@@ -247,10 +293,11 @@ module lane
   always_ff @(posedge datapath_clk) begin
     accumulator_i <= (phase == 2'd1 ? '0 : accumulator_i) + PARTIAL_BITS'(term_i);
     accumulator_q <= (phase == 2'd1 ? '0 : accumulator_q) + PARTIAL_BITS'(term_q);
-    if (phase == 2'd1) begin
-      partial_i <= accumulator_i;
-      partial_q <= accumulator_q;
-    end
+  end
+
+  always_ff @(posedge phase_clk[1]) begin
+    partial_i <= accumulator_i;
+    partial_q <= accumulator_q;
   end
 
   // regeneration: symbol from the broadcast, word of the regeneration read, one estimate a cycle
@@ -258,13 +305,15 @@ module lane
   logic [WORD_BITS-1:0]     regen_word;
   logic [2*SAMPLE_BITS-1:0] estimate_sample;
 
+  always_ff @(posedge phase_clk[0]) begin
+    lane_symbol <= symbol;
+  end
+
+  always_ff @(posedge phase_clk[2]) begin
+    regen_word <= ram_read_data;
+  end
+
   always_ff @(posedge datapath_clk) begin
-    if (phase == 2'd0) begin
-      lane_symbol <= symbol;
-    end
-    if (phase == 2'd2) begin
-      regen_word <= ram_read_data;
-    end
     estimate_sample <= estimate[phase];
   end
 
@@ -325,11 +374,10 @@ module lane
   assign residual[31:16] = subtract_saturate(regen_sample[31:16], cancel_q);
   assign residual[15:0] = subtract_saturate(regen_sample[15:0], cancel_i);
 
-  always_ff @(posedge datapath_clk) begin
-    for (int port = 0; port < PORTS_PER_LANE; port++) begin
-      if (writeback_port == 2'(port)) begin
-        writeback_word[32*port +: 32] <= residual;
-      end
+  // Port p of the write-back word loads in phase p - 1.
+  for (genvar port = 0; port < PORTS_PER_LANE; port++) begin : g_writeback
+    always_ff @(posedge phase_clk[(port + 3) % 4]) begin
+      writeback_word[32*port +: 32] <= residual;
     end
   end
 

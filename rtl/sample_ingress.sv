@@ -9,6 +9,7 @@ module sample_ingress
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   input  logic [8*SAMPLE_BITS-1:0]      s_smp_tdata,
   input  logic                          s_smp_tvalid,
@@ -120,15 +121,23 @@ module sample_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      in_data <= pin_data;
-      in_tlast <= pin_tlast;
-      in_beat <= beat;
-      in_addr <= write_addr;
-      in_prb_end <= prb_end;
-      in_segment_end <= segment_end;
-    end
+  // clocked only by a beat taken
+  logic tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (pin_valid),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    in_data <= pin_data;
+    in_tlast <= pin_tlast;
+    in_beat <= beat;
+    in_addr <= write_addr;
+    in_prb_end <= prb_end;
+    in_segment_end <= segment_end;
   end
 
   assign idle = !pin_valid && !in_valid;
@@ -151,11 +160,19 @@ module sample_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      beat_addr <= in_addr;
-      beat_data <= in_data;
-    end
+  // clocked only by a tagged beat
+  logic steer_clk;
+
+  clock_gate u_steer_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (steer_clk)
+  );
+
+  always_ff @(posedge steer_clk) begin
+    beat_addr <= in_addr;
+    beat_data <= in_data;
   end
 
 endmodule

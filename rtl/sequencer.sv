@@ -207,7 +207,17 @@ module sequencer
   assign desc_slot = slot;
   assign desc_layer = layer;
 
-  always_ff @(posedge clk) begin
+  // position, clocked only on a start, a dispatch or a reset
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (!rst_n || restarting || start || dispatch),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (!rst_n || restarting) begin
       active <= 1'b0;
       slot <= '0;
@@ -233,7 +243,7 @@ module sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge position_clk) begin
     if (start) begin
       last_layer <= desc_last_layer;
     end
@@ -256,35 +266,44 @@ module sequencer
   logic [INDEX_BITS-1:0]     stage_index [SLICE_STAGE+1];
   logic [SLICE_STAGE:0]      stage_last;
 
-  always_ff @(posedge clk) begin
+  // The stages shift on the edge that ends phase 0, so their gate opens then, and in reset for
+  // stage_valid. The phase is 0 throughout a reset, so the fields without a reset load only in phase 0.
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (phase == 2'd0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
-    end else if (phase == 2'd0) begin
+    end else begin
       stage_valid <= {stage_valid[STAGES-2:0], dispatch};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == 2'd0) begin
-      stage_regen <= {stage_regen[STAGES-2:0], !layer_end};
-      stage_addr[0] <= ring_base + RING_ADDR_BITS'(subcarrier);
-      stage_slot[0] <= slot;
-      stage_layer[0] <= layer;
-      stage_first <= {stage_first[ESTIMATE_STAGE-1:0], subcarrier == '0};
-      stage_desc[0] <= desc;
-      stage_index[0] <= index_base + INDEX_BITS'(subcarrier);
-      stage_last <= {stage_last[SLICE_STAGE-1:0], subcarrier_end && layer_end && segment_end};
-      for (int stage = 1; stage < STAGES; stage++) begin
-        stage_addr[stage] <= stage_addr[stage-1];
-      end
-      for (int stage = 1; stage <= ESTIMATE_STAGE; stage++) begin
-        stage_slot[stage] <= stage_slot[stage-1];
-        stage_layer[stage] <= stage_layer[stage-1];
-      end
-      for (int stage = 1; stage <= SLICE_STAGE; stage++) begin
-        stage_desc[stage] <= stage_desc[stage-1];
-        stage_index[stage] <= stage_index[stage-1];
-      end
+  always_ff @(posedge stage_clk) begin
+    stage_regen <= {stage_regen[STAGES-2:0], !layer_end};
+    stage_addr[0] <= ring_base + RING_ADDR_BITS'(subcarrier);
+    stage_slot[0] <= slot;
+    stage_layer[0] <= layer;
+    stage_first <= {stage_first[ESTIMATE_STAGE-1:0], subcarrier == '0};
+    stage_desc[0] <= desc;
+    stage_index[0] <= index_base + INDEX_BITS'(subcarrier);
+    stage_last <= {stage_last[SLICE_STAGE-1:0], subcarrier_end && layer_end && segment_end};
+    for (int stage = 1; stage < STAGES; stage++) begin
+      stage_addr[stage] <= stage_addr[stage-1];
+    end
+    for (int stage = 1; stage <= ESTIMATE_STAGE; stage++) begin
+      stage_slot[stage] <= stage_slot[stage-1];
+      stage_layer[stage] <= stage_layer[stage-1];
+    end
+    for (int stage = 1; stage <= SLICE_STAGE; stage++) begin
+      stage_desc[stage] <= stage_desc[stage-1];
+      stage_index[stage] <= stage_index[stage-1];
     end
   end
 

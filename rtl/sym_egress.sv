@@ -6,6 +6,7 @@
 module sym_egress (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [31:0] push_data,
@@ -26,10 +27,13 @@ module sym_egress (
   localparam int DEPTH = 8;
   localparam int RING = DEPTH - 1;
 
-  // ring behind the output register
-  logic [31:0] ring_data [RING];
-  logic [12:0] ring_user [RING];
-  logic        ring_last [RING];
+  // Ring behind the output register. The entries are packed, because an unpacked array written under
+  // several clocks is read as a memory that the mutation prover can't map.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [RING-1:0][31:0] ring_data;
+  logic [RING-1:0][12:0] ring_user;
+  logic [RING-1:0]       ring_last;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  write_ptr;
   logic [2:0]  read_ptr;
   logic [2:0]  count;
@@ -71,11 +75,21 @@ module sym_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      ring_data[write_ptr] <= push_data;
-      ring_user[write_ptr] <= push_user;
-      ring_last[write_ptr] <= push_last;
+  // one gate per entry
+  for (genvar entry = 0; entry < RING; entry++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && write_ptr == 3'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      ring_data[entry] <= push_data;
+      ring_user[entry] <= push_user;
+      ring_last[entry] <= push_last;
     end
   end
 
@@ -108,11 +122,21 @@ module sym_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_head) begin
-      m_sym_tdata <= head_data;
-      m_sym_tuser <= head_user;
-    end
+  // output data, clocked once per symbol
+  // The gate enable depends on m_sym_tready, so that port's input budget now ends at the gate, which
+  // is clocked ahead of the registers.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (take_head),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    m_sym_tdata <= head_data;
+    m_sym_tuser <= head_user;
   end
 
   // credits: free entries not promised to a dispatched subcarrier-layer
