@@ -201,12 +201,14 @@ foreach iterm $macro_clock_pins {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_out]
+    $net setSigType CLOCK
     [$inst findITerm Y] connect $net
     $iterm connect $net
 
     set feed_buffer [odb::dbInst_create $block $feed_master ${name}_feed]
     $feed_buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_feed_out]
+    $net setSigType CLOCK
     [$feed_buffer findITerm Y] connect $net
     [$inst findITerm A] connect $net
     place_feed $feed_buffer $root_net
@@ -216,9 +218,13 @@ foreach iterm $macro_clock_pins {
 # SRAM clock lead
 # At each depth of the ungated tree the net whose driver stands nearest to the SRAM pin is tried as
 # the feed, and the one whose arrival at the pin at SS lies closest to CLOCK_MACRO_LEAD ps ahead of
-# the registers' mean is kept.
+# the registers' mean is kept. The feed wires are long and the router puts clock nets on the upper
+# layers, so the choice is made with their wire values. With the stage's own M5 values, and the feed
+# nets taken as signal nets, the east end's stream buffer came out 60 ps further ahead when routed.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
+guard_macro_hold
+set_wire_rc -clock -layer $::env(CLOCK_LEAD_WIRE_LAYER)
 estimate_parasitics -placement
 set arrivals {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -256,12 +262,14 @@ foreach {buffer iterm} $macro_buffers {
     puts $lead_report [format "%-52s %s" [get_full_name $pin] $chosen]
 }
 close $lead_report
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 detailed_placement
 
 # timing behind the tree
 # The port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(SDC_FILE)
+guard_macro_hold
 estimate_parasitics -placement
 set reports $::env(REPORT_DIR)
 clock_report $reports/cts_clock_before_repair.rpt

@@ -24,12 +24,31 @@ if {![info exists ::clock_tree_built]} {
 read_sdc -mode func $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SRAM hold guard band
+# Sign-off's extraction put an SRAM clock pin up to 6 ps later at FF than the flow's own, so the SRAM
+# inputs' hold is repaired and reported against a larger uncertainty than the constraints give.
+proc guard_macro_hold {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [sta::is_clock $pin]} { lappend pins $pin }
+        }
+    }
+    if {[llength $pins]} {
+        set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $pins
+    }
+}
+guard_macro_hold
+
 # hold repair
 # The kit's delay cells are barred with the other weak cells, but a hold miss is mended with fewer of
 # them than of buffers, so they are freed for hold repair alone.
+set ::hold_repair_options {}
+
 proc repair_hold {margin} {
     unset_dont_use $::env(HOLD_DELAY_CELLS)
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$::hold_repair_options
     set_dont_use $::env(HOLD_DELAY_CELLS)
 }
 
