@@ -375,3 +375,56 @@ Each runs record gives the lines from the reports.
      - Chains threaded by clock gate, SRAMs clocked ahead of the registers,
        and delay cells for hold: 1,295 at the clock tree stage.
      - The runs record of the hold repair, and sign-off slack and clocks.
+
+Review of the clock gates of release 1.1
+========================================
+
+Commit 4958d68 put registers that reload their own value behind 68 new clock
+gates. It changes neither the pipeline nor the memories and their access
+schedule, but it changes the clock plan, so it was reviewed like the plan, by
+working cases through the old and the new RTL. The old and new RTL ran side by
+side with every port compared in every cycle: the testbench's twelve runs, and
+96 random-traffic runs of 25.8 million cycles in all, with PRBs of one to four
+layers, core resets while busy and idle, framing halts, restarts, descriptor
+errors, stalls of the south port and a full output FIFO. No port differed in
+any cycle, and the SRAM writes were the same. Each gate was also seen to pass
+every edge with ``scan_en`` at 1. The review found no functional fault. It found
+the faults below in the text, all mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 33
+     - The sequencer's stage gate comment said that the phase is 0 throughout a
+       reset. At the first edge of a reset the phase still has its old value,
+       so the stage fields without a reset shift once (random traffic, seed 1,
+       core cycle 42,080).
+     - Minor
+     - The comment says that they may shift once and why that does no harm
+       (``stage_valid`` clears at the same edge). The netlist is unchanged.
+     - The bench's core_reset and reset_sweep runs.
+   * - 34
+     - The specification said that a scan chain crosses between clock-gate
+       branches only a few times. With 77 gates each core chain crosses 12 to
+       23 times.
+     - Minor
+     - The specification gives the figure. Hold repair covers the crossings,
+       and sign-off times shift hold at FF.
+     - Sign-off slack in the shift mode, and the scan shift script.
+   * - 35
+     - The specification said that only gates over registers with a reset open
+       in reset, but the lane's datapath gate does too; it said eight
+       coefficient reads per PRB-layer where the last layer takes four; and it
+       said that every stream input goes straight to a flop, while
+       ``m_sym_tready`` reaches the output FIFO's pointers and the output gate's
+       enable.
+     - Minor
+     - The specification is corrected in each place, and its RTL freeze section
+       names the two changes after the freeze.
+     - None needed; the text now matches the RTL.

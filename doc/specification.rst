@@ -175,9 +175,10 @@ Coefficient registers
 Weights and estimates are constant over a PRB. Each lane keeps the four weights
 of the layer that it is combining and the four estimates of the layer that it is
 regenerating in registers. Both sets are loaded from the coefficient buffer at
-layer boundaries, eight reads per lane and PRB-layer, never two in one cycle.
-The last layer of a PRB is not regenerated, so its estimates are not read, and a
-PRB of L layers takes 8L - 4 reads per lane (28 at four layers).
+layer boundaries, never two reads in one cycle. Each lane reads four weights for
+every layer and four estimates for every regenerated layer. The last layer of a
+PRB is not regenerated, so a PRB of L layers takes 8L - 4 reads per lane (28 at
+four layers).
 Two sets are needed because regeneration runs 17 cycles behind combining, so
 across a layer boundary a lane combines one layer while it still regenerates the
 previous one.
@@ -623,7 +624,8 @@ so such a register would otherwise be a flop and a feedback mux, clocked in
 every cycle whether it loads or not. Each gate is a ``clock_gate``, and its
 enable is formed from registers in a few levels of logic, with one exception
 given below. A gate whose registers have a reset also opens in reset, so a
-synchronous reset reaches them. The other gates open only for a load. The soft
+synchronous reset reaches them, and so does the lane's datapath gate. The other
+gates open only for a load. The soft
 table, for example, has no reset and keeps its contents over a core reset. In
 ``shift`` mode ``scan_en`` opens every gate.
 
@@ -720,8 +722,9 @@ flops after the floorplan and stitches the chains by location after the first
 global placement. The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` unread
 until then. Within a chain the flops behind one clock gate are threaded
 together, so a shift path crosses from one gate's branch of the tree to
-another's only a few times per chain. Such a crossing adds the skew between the
-branches to the path's hold requirement.
+another's about once per gate that the chain passes, 12 to 23 times in each core
+chain of release 1.1. Such a crossing adds the skew between the branches to the
+path's hold requirement.
 
 ASAP7's scan flop has only an inverted output, so each flop inverts the data
 that passes through it. A pattern comes out of a chain of n flops inverted when
@@ -953,9 +956,11 @@ outputs alike.
      - ``pclk`` (10 ns), and every clock at 10 ns in ``shift``
      - 4.5 ns
 
-Every stream input goes straight to a flop near its pin and every stream output
-comes from one, so a north input keeps 889 - 355 - 27 = 507 ps inside the block
-before OCV, and a south output 522 ps. Ports are driven by
+Every stream input except ``m_sym_tready`` goes straight to a flop near its pin,
+and every stream output comes from one, so a north input keeps
+889 - 355 - 27 = 507 ps inside the block before OCV, and a south output 522 ps.
+``m_sym_tready`` also reaches the output FIFO's pointers and the output gate's
+enable. Ports are driven by
 ``BUFx2_ASAP7_75t_L`` and load 5 fF in every mode.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Their paths to the first
@@ -1005,8 +1010,10 @@ ceiling is 100,000 cells.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 4cce0b3, the last change to ``rtl/`` and
-``macros/``. The outline at freeze is the one in the table above (die
+The RTL was frozen at commit 4cce0b3. Two later changes have their reasons in
+their commits: b386414 arms the RTL's own assertions at the first reset, and
+4958d68 puts registers that reload their own value behind clock gates, for the
+power and area of release 1.1. The outline at freeze is the one in the table above (die
 339.12 x 86.40 um, 29,300 um2). A later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 

@@ -267,7 +267,8 @@ module sequencer
   logic [SLICE_STAGE:0]      stage_last;
 
   // The stages shift on the edge that ends phase 0, so their gate opens then, and in reset for
-  // stage_valid. The phase is 0 throughout a reset, so the fields without a reset load only in phase 0.
+  // stage_valid. The fields without a reset may also shift once at the first edge of a reset, which
+  // does no harm, since stage_valid clears at that edge.
   logic stage_clk;
 
   clock_gate u_stage_gate (
