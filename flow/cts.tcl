@@ -149,11 +149,16 @@ foreach iterm [$root_net getITerms] {
 set tree_options [list -buf_list $::env(CLOCK_TREE_CELLS) -max_skew $::env(CLOCK_MAX_SKEW) \
     -max_sink_slew $::env(CLOCK_SINK_SLEW) -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER)]
+# The tree builder otherwise takes SLVT buffers where they are faster. They leak ten times as much as
+# LVT, and 670 of them behind the clock gates were 60% of the standard cells' leakage at SS.
+set_dont_use $::env(CLOCK_TREE_DONT_USE)
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 
 # register tree from the root, and the APB clock's tree
 set pclk_net [[$block findBTerm pclk] getNet]
 clock_tree_synthesis -clk_nets [list [$root_net getName] [$pclk_net getName]] {*}$tree_options
+unset_dont_use $::env(CLOCK_TREE_DONT_USE)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # macro clock pins back on the tree
 # Each SRAM clock pin gets a buffer of its own just outside the halo, since the pin's 25 fF would slow
