@@ -221,7 +221,7 @@ clean-layout:
 # floorplan and scan targets of the placed design
 check-layout: place
 	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/2_3_scan_swap.def --placed $(PNR_DIR)/3_3_place.def \
-	    --settings flow/settings.mk $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # landing checks, as CI runs them
 ci:

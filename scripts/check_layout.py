@@ -24,16 +24,53 @@ WEST_PORTS = ("clk", "rst_n", "pclk", "presetn", "paddr", "psel", "penable", "pw
 
 
 class Result:
-    def __init__(self):
+    def __init__(self, pending=None):
         self.failed = 0
         self.passed = 0
+        self.open = 0
+        self.pending = dict(pending or {})
+        self.seen = set()
 
+    # A miss listed in the pending file is printed as open with its reason. A listed item that
+    # passes, or that names no check, fails, so that the list stays true.
     def check(self, name, ok, detail):
+        self.seen.add(name)
+        if name in self.pending:
+            if ok:
+                print(f"FAIL {name}: {detail}; it passes, so its pending row must go")
+                self.failed += 1
+            else:
+                print(f"OPEN {name}: {detail} (pending: {self.pending[name]})")
+                self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
         else:
             self.failed += 1
+
+    def close(self):
+        for name in sorted(set(self.pending) - self.seen):
+            print(f"FAIL {name}: listed as pending, but no such check ran")
+            self.failed += 1
+        print(f"{self.passed} passed, {self.open} open, {self.failed} failed")
+        return 1 if self.failed else 0
+
+
+# rows of the pending file that name this script's checks
+PENDING_PREFIX = "check_layout/"
+
+
+def pending_rows(path):
+    rows = {}
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split(None, 1)
+            if fields and fields[0].startswith(PENDING_PREFIX):
+                rows[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 # LEF sizes
@@ -313,9 +350,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--core-chains", type=int, default=7)
+    parser.add_argument("--pending", help="the project's pending list, for rows that start with check_layout/")
     arguments = parser.parse_args()
 
-    result = Result()
+    if arguments.pending and not os.path.exists(arguments.pending):
+        print(f"FAIL inputs: {arguments.pending} missing")
+        return 1
+    result = Result(pending_rows(arguments.pending))
     for path in [arguments.floorplan, arguments.placed, arguments.settings, *arguments.lef]:
         if not os.path.exists(path):
             result.check("inputs", False, f"{path} missing")
@@ -337,8 +378,7 @@ def main():
     layers = {pin: design.pins[pin][1] for pin in supply}
     result.check("settings/supply_pins", len(supply) == 2 and all(value and set(value) == {"M9"} for value in layers.values()),
                  f"supply pins {layers or 'missing'}, on M9")
-    print(f"{result.passed} passed, {result.failed} failed")
-    return 1 if result.failed else 0
+    return result.close()
 
 
 if __name__ == "__main__":

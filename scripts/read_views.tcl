@@ -505,9 +505,27 @@ if {$mode eq "func"} {
 table model_${mode}_$corner.tsv $timing_header $model_timing
 
 # model against netlist
+# A miss that the project's pending list names (read_views/MODE_CORNER/GROUP/ITEM) is printed as
+# open with its reason. A listed item that agrees, or that names no comparison, is a miss itself.
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
+if {[file exists $pending_file]} {
+    set file [open $pending_file]
+    foreach row [split [read $file] \n] {
+        set key [lindex $row 0]
+        if {[string match "read_views/${mode}_$corner/*" $key]} {
+            dict set pending $key [string trim [string range $row [string length $key] end]]
+        }
+    }
+    close $file
+}
+set seen {}
 set misses {}
 set lines [list [format "%-14s %-14s %9s %9s %9s" "$mode $corner" item model netlist difference]]
 proc compare {group item model netlist bound} {
+    set key "read_views/${::mode}_${::corner}/$group/[string map {{ } _} $item]"
+    lappend ::seen $key
+    set listed [dict exists $::pending $key]
     if {$model eq "-" && $netlist eq "-"} return
     if {$model eq "-" || $netlist eq "-"} {
         lappend ::misses "$group $item: timed in one view only"
@@ -516,7 +534,13 @@ proc compare {group item model netlist bound} {
     set difference [expr {$model - $netlist}]
     lappend ::lines [format "%-14s %-14s %9.1f %9.1f %+9.1f" $group $item $model $netlist $difference]
     if {($bound eq "both" && abs($difference) > $::tolerance) || ($bound eq "optimistic" && $difference > $::optimism)} {
-        lappend ::misses "$group $item differs by [format %+.3f $difference] ps"
+        if {$listed} {
+            lappend ::lines "OPEN $key: differs by [format %+.3f $difference] ps (pending: [dict get $::pending $key])"
+        } else {
+            lappend ::misses "$group $item differs by [format %+.3f $difference] ps"
+        }
+    } elseif {$listed} {
+        lappend ::misses "$key is listed as pending but agrees ([format %+.3f $difference] ps)"
     }
 }
 foreach row [read_table netlist_${corner}_latency.tsv] {
@@ -552,6 +576,11 @@ set file [open $work/compare_${mode}_$corner.txt w]
 puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
+foreach key [dict keys $pending] {
+    if {$key ni $seen} {
+        lappend misses "$key is listed as pending but names no comparison"
+    }
+}
 if {[llength $misses]} {
     fail "$mode model against netlist at $corner: [join $misses {; }]"
 }
