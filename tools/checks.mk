@@ -67,3 +67,28 @@ leakage:
 	    ACTIVITY_FILE=$(POWER_SIGNOFF)/activity/activity.tcl REPORT_DIR=$(POWER_DIR) \
 	    laypnr -no_splash -threads $(CHECK_THREADS) -exit scripts/leakage.tcl > $(POWER_DIR)/leakage.log 2>&1 || \
 	    { tail -5 $(POWER_DIR)/leakage.log; false; }
+
+# logic power at TT with both clocks running and no traffic, from a simulation of the final netlist
+IDLE_PNR ?= $(PNR_DIR)
+IDLE_DIR ?= build/idle
+IDLE_SEED ?= 1
+IDLE_MACRO_MW = $(shell python3 -c 'import tomllib; limits = tomllib.load(open("signoff/$(TOP).limits.toml", "rb")); \
+    print(" ".join(f"{name} {mw}" for name, mw in limits["power"]["macro_mw"].items()))')
+
+.PHONY: idle-power
+idle-power:
+	mkdir -p $(IDLE_DIR)
+	rm -f $(IDLE_DIR)/idle.vcd $(IDLE_DIR)/idle_power.tsv
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); from scan_shift import KIT_SUFFIX, write_models; \
+	    from netlist import Netlist; masters = {i.master for i in Netlist(sys.argv[1]).instances.values()}; \
+	    missing = write_models({m for m in masters if KIT_SUFFIX.search(m)}, sys.argv[3:], sys.argv[2]); \
+	    sys.exit(f"no kit model for {missing}" if missing else 0)' $(IDLE_PNR)/6_final.v $(IDLE_DIR)/cells.v $(CHECK_CELL_MODELS)
+	poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --two-state=random:$(IDLE_SEED) \
+	    --two-state-module $(TOP) --top idle_tb $(IDLE_DIR)/cells.v $(CHECK_MACRO_MODELS) $(IDLE_PNR)/6_final.v \
+	    scripts/idle_tb.sv +vcd=$(IDLE_DIR)/idle.vcd > $(IDLE_DIR)/idle_sim.log 2>&1 || { tail -20 $(IDLE_DIR)/idle_sim.log; false; }
+	grep "^IDLE PASS" $(IDLE_DIR)/idle_sim.log
+	IDLE_DB=$(IDLE_PNR)/6_final.odb IDLE_SPEF=$(IDLE_PNR)/6_final_slow.spef IDLE_VCD=$(IDLE_DIR)/idle.vcd \
+	    IDLE_SCOPE=idle_tb/dut IDLE_MACRO_MW="$(IDLE_MACRO_MW)" REPORT_DIR=$(IDLE_DIR) \
+	    laypnr -no_splash -threads $(CHECK_THREADS) -exit scripts/idle_power.tcl > $(IDLE_DIR)/idle_power.log 2>&1 || \
+	    { tail -20 $(IDLE_DIR)/idle_power.log; false; }
+	grep "^idle power:" $(IDLE_DIR)/idle_power.log
