@@ -36,10 +36,10 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 299.1 ps at SS and 179.8 ps at FF, this register within 0.3 ps
-set core_edge [list -clock clk -reference_pin [get_pins {g_lane[2].u_lane.ii_high[8]$_DFF_P_/CLK}]]
-# pclk mean arrival 119.9 ps at SS and 66.5 ps at FF, this register within 0.1 ps
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.pslverr$_SDFF_PP0_/CLK}]]
+# clk mean arrival 338.8 ps at SS and 198.9 ps at FF, this register within 0.2 ps
+set core_edge [list -clock clk -reference_pin [get_pins {u_slicer.g_bank[1].entries[147]$_DFFE_PP_/CLK}]]
+# pclk mean arrival 132.8 ps at SS and 74.4 ps at FF, this register within 0.2 ps
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.prdata[23]$_SDFF_PP0_/CLK}]]
 
 # Chain 7 and the APB side shift on pclk, the rest on clk.
 set core_inputs [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast s_coef_tdata[*] s_coef_tvalid s_coef_tlast
