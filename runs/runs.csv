@@ -18,3 +18,9 @@ views_read_shift_parent,hand-off views with shift models read back and trial par
 release_1_0_1_first_candidate,make signoff from a clean clone (PASS; view read-back passed by rounding),38.3,0,9.2,0,0,6777.4,f78b4d7
 views_read_reference_arrivals,hand-off views read back with budgets at the reference arrivals (PASS),,,,,,,0b11358
 release_1_0_1,make signoff from a clean clone (PASS; views rebuilt 7 of 7; parent route 0 violations),38.3,0,9.2,0,0,6777.4,2baf9b6
+power_baseline,power and area of release 1.0.1 by unit and class (make power-report),38.3,0,9.2,0,0,6777.4,3135ebe
+rvt_threshold_trial,DRC and LVS of the release layout with a third of its cells at RVT (PASS),,,,,0,,37372d5
+threshold_recovery_release_rtl,release RTL with RVT threshold recovery and RVT delay cells (slack PASS),33.2,0,12.8,0,0,6757.6,37372d5
+clock_gates_previous_flow,RTL clock gates on the previous flow (function PASS; hold 7.7 ps),95.5,0,7.7,0,0,6428.0,4958d68
+recovery_first_combined,clock gates and threshold recovery (skew 90.6 ps; SRAM hold 5.5 ps; SS leakage -33%),35.1,0,5.5,0,0,6295.0,9440716
+recovery_final,whole sign-off with --record (PASS; SS leakage -68%; logic 16.1 mW; 803 hold cells),33.6,0,9.3,0,0,6298.3,3a0f5c7
