@@ -22,5 +22,6 @@ power_baseline,power and area of release 1.0.1 by unit and class (make power-rep
 rvt_threshold_trial,DRC and LVS of the release layout with a third of its cells at RVT (PASS),,,,,0,,37372d5
 threshold_recovery_release_rtl,release RTL with RVT threshold recovery and RVT delay cells (slack PASS),33.2,0,12.8,0,0,6757.6,37372d5
 clock_gates_previous_flow,RTL clock gates on the previous flow (function PASS; hold 7.7 ps),95.5,0,7.7,0,0,6428.0,4958d68
-recovery_first_combined,clock gates and threshold recovery (skew 90.6 ps; SRAM hold 5.5 ps; SS leakage -33%),35.1,0,5.5,0,0,6295.0,9440716
+recovery_first_combined,clock gates and threshold recovery (skew 90.6 ps over 80; SRAM hold 5.5 ps),35.1,0,5.5,0,0,6257.4,4958d68
+recovery_lead_guard,SRAM lead on routed wire values and hold guard band (SLVT clock trees; SS leakage -33%),34.5,0,10.0,0,0,6295.0,9440716
 recovery_final,whole sign-off with --record (PASS; SS leakage -68%; logic 16.1 mW; 803 hold cells),33.6,0,9.3,0,0,6298.3,3a0f5c7
