@@ -61,9 +61,10 @@ that path but one inside a lane multiplier (+38.3 ps), set by where setup repair
 
 Tries that did not go in: ``repair_timing -recover_power 100`` at the clock tree stage changed
 nothing measurable (6,717 um2 before and after). The first combined layout (clock gates, threshold
-recovery, hold hook) met power, area and hold cells but gave SS leakage of 0.514 mW, 33% under the
-baseline, against the 40% asked, with skew 90.6 ps and sign-off hold 5.5 ps. Those three led to the
-tree, lead and guard band changes above.
+recovery, hold hook) met power, area and hold cells, but its skew was 90.6 ps and an SRAM input had
+5.5 ps of hold at sign-off, which led to the lead and guard band changes. That layout still had
+SLVT clock trees, and its SS leakage was 0.514 mW, 33% under the baseline against the 40% asked,
+which led to the tree change.
 
 .. code-block:: text
 
