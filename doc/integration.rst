@@ -76,16 +76,15 @@ the shift clocks and ``scan_en`` free, and must not be used for functional
 timing.
 
 With the same arrival at each pin, the models agree with the netlist and SPEF
-to 0.1 ps at the inputs, apart from north input setup, where the functional
-model is 2 ps more pessimistic. ``scan_en`` hold is up to 2.4 ps more optimistic
-in the shift model, because the model lumps the wire load at the pin. At the
-outputs both models are 5.6 to 30.2 ps more pessimistic, since in the netlist the
+to 0.1 ps at the inputs. ``scan_en`` hold is up to 3.5 ps more optimistic in the
+shift model, because the model lumps the wire load at the pin. At the outputs
+both models are up to 33.7 ps more pessimistic, since in the netlist the
 launching register shares part of its clock path with the reference register.
 Each port budget in the delivered SDC counts from that reference register's own
-arrival with OCV, 275.4 ps early and 323.4 ps late for ``clk`` at SS (166.0 and
-193.1 ps at FF), and 111.1 and 128.6 ps for ``pclk`` (61.8 and 71.0 ps at FF).
+arrival with OCV, 312.1 ps early and 366.0 ps late for ``clk`` at SS (183.6 and
+213.8 ps at FF), and 123.6 and 142.3 ps for ``pclk`` (69.2 and 79.2 ps at FF).
 Counting from the mean latency scaled by the 5% derates instead starts a budget
-up to 9.4 ps off.
+up to 9.4 ps off (release 1.0.1).
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%.
 Every timing figure on a path into or out of an SRAM, the SRAMs' share of power,
@@ -134,15 +133,19 @@ supply pins. The SoC's M9 straps must land exactly on the pins, at the same x
 and width, and its own M9 wires may cross the block between them at the M9
 spacing rules. The abstract shows only the pins on M9, with no obstruction.
 
-In the workload run the block draws 76.4 mW at TT (0.7 V), about 109 mA on
-each rail. Of that, 22.9 mW is logic (5.6 mW clock network, 10.2 mW registers,
-7.1 mW combinational logic, 1.1 mW leakage) and 53.5 mW the SRAM models, whose
-figure comes from their typical-only Liberty and is an estimate (whole sign-off
-of commit 0b58f78). The block keeps its own static drop within 2% of the
-supply on each rail, counted from its M9 pins: VDD 1.82%, VSS 1.27% in the same
-run, with the SRAMs counted at 3 mW per stream buffer and 1 mW per coefficient
-buffer as the specification estimates. The SoC grid's drop up to those pins
-adds to it and must be kept within the SoC's own share.
+In the workload run the block draws 69.6 mW at TT (0.7 V), about 99 mA on each
+rail. Of that, 16.1 mW is logic (3.8 mW clock network, 6.2 mW registers, 6.1 mW
+combinational logic) and 53.5 mW the SRAM models, whose figure comes from their
+typical-only Liberty and is an estimate (whole sign-off recorded in commit
+c817d75). With the clocks running and no traffic, the logic draws 5.0 mW and the
+SRAM models 53.3 mW, since the models charge their clock in every cycle. At one
+segment every 40,178 cycles the logic averages about 11.5 mW, and the block
+about 65 mW. Leakage of the standard cells is 0.027 mW at TT and 0.246 mW at SS
+(0.63 V, 100 C), where 82% of the cells are RVT. The block keeps its own static
+drop within 2% of the supply on each rail, counted from its M9 pins: VDD 1.80%,
+VSS 1.27% in the same run, with the SRAMs counted at 3 mW per stream buffer and
+1 mW per coefficient buffer as the specification estimates. The SoC grid's drop
+up to those pins adds to it and must be kept within the SoC's own share.
 
 Timing budgets
 ==============
@@ -193,17 +196,18 @@ between them. Both enter on the west edge. In scan shift both run at 10 ns.
      - Registers' mean latency from the pin, SS / TT / FF (ps)
      - Skew inside the block, SS (ps)
    * - ``clk``
-     - 297.8 / 224.1 / 183.2
-     - 31.8 over the registers, 65.7 with the SRAM clock pins
+     - 336.8 / 250.4 / 201.7
+     - 39.6 over the registers, 64.2 with the SRAM clock pins
    * - ``pclk``
-     - 120.1 / 86.3 / 66.9
+     - 133.1 / 96.3 / 74.9
      - under 2 at the port registers
 
-The figures are from the whole sign-off of commit 0b58f78 and the project's
-skew script on the same layout. The SRAMs are clocked up to 66 ps ahead of the
-registers at SS on purpose, to meet their 50 ps input hold without padding, and
-the port registers lie within 13 ps of the mean. The specification allows 80 ps
-of skew along the strip.
+The figures are from the whole sign-off recorded in commit c817d75 and the
+project's skew script on the same layout. Most registers sit behind one of the
+77 clock gates, which adds about 40 ps to the latency of release 1.0.1. The
+SRAMs are clocked about 35 ps ahead of the registers at SS on purpose, to meet
+their 50 ps input hold with few delay cells, and the port registers lie within
+19 ps of the mean. The specification allows 80 ps of skew along the strip.
 
 The parent builds one ``clk`` tree to the six instances and balances it so that
 each instance's ``clk`` pin, plus the latency above, lines up with the registers
@@ -309,9 +313,9 @@ holds ``rst_n`` and ``presetn`` at 1 while the chains shift. ``scan_en`` is 1 fo
 shift and 0 for capture. It changes with the shift clocks at 10 ns and must be
 stable at the block's pin 4.5 ns after the clock edge that precedes the next
 edge at the flops, the same budget as the scan inputs. Inside the block the
-``scan_en`` tree reaches its last SE pin 615.5 ps after the pin at SS (379.9 ps
-at FF), with a transition of at most 203.8 ps, and meets that budget with 4.7 ns
-to spare (project's scan_en check on the layout of commit 0b58f78). Neither
+``scan_en`` tree reaches its last SE pin 682.4 ps after the pin at SS (397.0 ps
+at FF), with a transition of at most 295.5 ps, and meets that budget with 4.5 ns
+to spare (project's scan_en check on the layout of release 1.1). Neither
 sign-off mode times the ``scan_en`` tree, since both hold it constant. The shift
 model times it: ``scan_en`` has its setup and hold there against each shift
 clock, from that clock's mean register arrival, and a path that it launches on

@@ -2,6 +2,77 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.1
+===========
+
+Release 1.1 takes power and area back from the layout of release 1.0.1 inside
+the same outline. Its function is that of release 1.0.1: the symbol stream, the
+register map, the throughput (17,472 cycles a segment) and the behaviour at every
+port are unchanged. Against release 1.0.1, on the sign-off workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0.1
+     - 1.1
+   * - Logic power at TT
+     - 22.9 mW
+     - 16.1 mW
+   * - Leakage of the standard cells at SS (0.63 V, 100 C)
+     - 0.769 mW
+     - 0.246 mW
+   * - Cell area
+     - 6,777 um2
+     - 6,298 um2
+   * - Hold cells
+     - 1,754
+     - 803
+   * - Setup at SS, hold at FF
+     - +38.3 ps, +9.2 ps
+     - +33.6 ps, +9.3 ps
+
+What changed:
+
+- RTL (commit 4958d68). Registers that reload their own value are clocked
+  through 68 new clock gates, 77 in all. The lanes' phase-loaded words,
+  coefficient registers and held sample beat, the ingress tag and steering
+  registers, the egress FIFO entries and output word, the sequencer's position
+  and pipeline stages and the APB read hold are gated, so 7,637 of the 8,493
+  registers sit behind a gate and their feedback muxes are gone. The reason was
+  the baseline: registers drew 10.2 mW and the clock tree 5.6 mW, mostly on
+  registers that held their value. The specification lists every gate. The
+  change was reviewed against the old RTL cycle by cycle at the ports (design
+  review rows 33 to 35), and the testbench, mutants, reset runs and four-state
+  check pass on it. The pipeline, the memories and their access schedule are
+  unchanged, and the SRAM accesses per subcarrier-layer were counted against the
+  specification.
+- Threshold recovery. RVT cells are part of the library set. Cells move to the
+  highest threshold that their setup slack allows, once before hold repair and
+  once on the routed database, and hold repair draws its delay cells from RVT.
+  The clock trees are built without SLVT buffers.
+- Hold repair pads only the ends that miss its margin, and the shift mode is
+  timed with wires when hold is repaired, which gave back the reduction tree's
+  setup.
+- The SRAM clock lead is chosen on the routed layers' wire values and aims at
+  35 ps, and SRAM inputs are repaired against 6 ps more hold uncertainty, the
+  spread between the flow's extraction and sign-off's at FF.
+- The GDS carries no write dates, so the same layout gives the same file.
+- ``make power-report`` and ``make idle-power`` measure power, clock-gating
+  coverage, SS leakage, area by function and the logic power with no traffic.
+
+The hand-off views are rebuilt from the new layout. The pins, the outline, the
+abstract's layers and the supply pins are those of release 1.0.1. The clock
+latency at SS is 337 ps, against 298 ps in release 1.0.1, because most registers
+now sit behind a gate.
+
+Still open in release 1.1: the placed design fills 43.8% of the core against
+the specification's starting 46%, since the outline is kept; hold at FF is
+0.3 ps over the +9 ps kept for this release; two mutants survive (the
+coefficient buffer's read enable, the reset of ``core_irq``); the operating-point
+power rests on a halted idle state; the SRAM figures are estimates from
+typical-only views.
+
 Release 1.0.1
 =============
 
