@@ -205,7 +205,7 @@ between them. Both enter on the west edge. In scan shift both run at 10 ns.
 The figures are from the whole sign-off recorded in commit c817d75 and the
 project's skew script on the same layout. Most registers sit behind one of the
 77 clock gates, which adds about 40 ps to the latency of release 1.0.1. The
-SRAMs are clocked about 35 ps ahead of the registers at SS on purpose, to meet
+SRAMs are clocked 4 to 49 ps ahead of the registers at SS on purpose, to meet
 their 50 ps input hold with few delay cells, and the port registers lie within
 19 ps of the mean. The specification allows 80 ps of skew along the strip.
 

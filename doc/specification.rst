@@ -896,17 +896,19 @@ latency from the tree root. Skew must stay within 80 ps over every core register
 and the macros' clock pins, and the registers on port paths must lie within
 44 ps (5% of the period) of the mean arrival. The stream buffers' clock pins are
 at the north end of their pin edges and the coefficient buffers' at the north
-end of theirs. Clock buffers and flops are LVT.
+end of theirs. Clock buffers are LVT, and the trees are built without SLVT.
 
 The SRAM models ask 50 ps of hold at every input, where a register asks a few.
 Their inputs have over 100 ps of setup slack at SS, so the SRAMs are clocked
 ahead of the registers instead of padding hundreds of data paths with delay.
 Each SRAM clock pin has a buffer of its own beside the macro, fed from the
-ungated tree at the depth whose arrival at SS lies nearest to 20 ps before the
-registers' mean, through a second buffer beside that net's driver. The SRAMs at
-the two ends of the strip are too far from the upper levels of the tree to gain
-much, and the others lead by 12 to 35 ps at placement. The lead counts against
-the 80 ps of skew.
+ungated tree at the depth whose arrival at SS lies nearest to 35 ps before the
+registers' mean, through a second buffer beside that net's driver. The choice is
+made with the wire values of the upper layers on which the clock is routed,
+since the feed wires are long. Only one net per depth is tried, so the aim is
+met roughly: the SRAMs lead by 4 to 49 ps when routed, each within 16 ps of the
+estimate on which it was chosen.
+The lead counts against the 80 ps of skew.
 
 ``pclk`` drives only the APB side of the bridge, the ``irq`` register and their
 scan chain, and gets a small tree of its own. Each clock gate is placed near
@@ -919,8 +921,11 @@ Timing plan
 Every path in the ``clk`` domain is a single-cycle path at 889 ps. There are no
 multicycle or false paths inside it. Setup is met at the slow corner (SS,
 0.63 V, 100 C) with 5% OCV and 27 ps of uncertainty, and hold at the fast corner
-(FF) with 8 ps. Flops and clock buffers are LVT, and SLVT cells go only where a
-path needs them, at most 35% of all cells.
+(FF) with 8 ps. Synthesis maps to LVT, and SLVT cells go only where a path
+needs them, at most 35% of all cells. After the clock tree and again after
+routing, every cell other than the clock network moves to the highest threshold
+(RVT, LVT, SLVT) that its setup slack allows, with 35 and 30 ps kept, so most
+cells end at RVT and leak far less at SS.
 
 The reduction and broadcast paths form their own path group: the lane output
 registers to the reduction tree, the tree's transport registers to the slicer,
@@ -1020,9 +1025,9 @@ a review or a failing test, written in its commit.
 Measured
 --------
 
-These figures come from the whole sign-off of the layout of commit 0b58f78, which passed with its
-figures recorded in ``runs/signoff.csv`` (runs record *Hold repair at its cause*), and from the
-project's own scripts on the same layout.
+These figures come from the whole sign-off of the release 1.1 layout, recorded in
+``runs/signoff.csv`` (runs record *Power and area recovery*), and from the project's own scripts on
+the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -1032,43 +1037,49 @@ project's own scripts on the same layout.
      - Value
    * - Cells at four lanes
      - Synthesis
-     - 37,036 (41,616 placed, fill and taps excluded)
+     - 32,479 (36,462 placed, fill and taps excluded)
    * - Cell area (um2)
      - Synthesis / routed
-     - 5,522 / 6,777
+     - 5,036 / 6,298
    * - Core (um) and utilization
-     - Floorplan
-     - 336.96 x 84.24, 45.5%
+     - Floorplan / placed
+     - 336.96 x 84.24, 45.5% at freeze / 43.8% in release 1.1
    * - Setup WNS at SS, func / shift (ps)
      - Sign-off
-     - +38.3 / +109.8
+     - +33.6 / +45.6
    * - Hold WNS at FF (ps)
      - Sign-off
-     - +9.2
+     - +9.3
    * - Hold cells in the final netlist
      - Layout
-     - 1,754
+     - 803
    * - Reduction and broadcast group, slack (ps) and longest net (um)
      - Own script, routed
-     - +38.4 at SS, +11.9 hold at FF, 148.5
+     - +30.4 at SS, +11.3 hold at FF, 175.2
    * - Clock latency of the registers, SS / FF (ps)
      - Sign-off
-     - 297.8 / 183.2
+     - 336.8 / 201.7
    * - Clock skew (ps)
      - Sign-off / own script with SRAM pins
-     - 31.8 / 65.7 at SS
+     - 39.6 / 64.2 at SS
    * - ``scan_en`` tree, latest arrival after the port and slowest transition (ps)
      - Own script, SS / FF
-     - 615.5 and 203.8 / 379.9 and 133.5
-   * - SLVT share of cells
+     - 682.4 and 295.5 / 397.0 and 198.3
+   * - Threshold mix of cells, LVT / SLVT / RVT
      - Own script
-     - 9.2%
+     - 15.7% / 3.8% / 80.5%
    * - Power in the workload run at TT, logic and SRAM models (mW)
      - Sign-off (estimate)
-     - 22.9 and 53.5
+     - 16.1 and 53.5
+   * - Logic power with the clocks running and no traffic, TT (mW)
+     - Own script
+     - 5.0
+   * - Leakage of the standard cells at SS, workload activity (mW)
+     - Own script
+     - 0.246
    * - Static drop per rail
      - Sign-off (estimate)
-     - VDD 1.82%, VSS 1.27%
+     - VDD 1.80%, VSS 1.27%
    * - ``symbol_cycles``
      - Workload run
      - 17,472

@@ -44,7 +44,8 @@ SRAM clock lead (commit 4b39821). The end lanes' stream buffers had no usable le
 was chosen on estimates in which the feed wires were signal nets with M5 values, while the router
 lays clock nets on M6 and M7. The east stream buffer came out 60 ps further ahead than aimed and the
 skew reached 90.6 ps against the 80 ps limit. With the feed nets marked as clock and M7 values for
-the choice, the routed leads land within about 10 ps of the aim, which is now 35 ps. Sign-off put SRAM
+the choice, each routed lead lands within 16 ps of the estimate on which it was chosen (4 to 49 ps
+at SS, with 35 ps aimed and one candidate net per tree depth). Sign-off put SRAM
 clock pins up to 6 ps later at FF than the flow's extraction, and an SRAM input held 5.5 ps of hold
 at sign-off where the flow saw 11.3 ps, so the flow repairs SRAM inputs against 14 ps of
 uncertainty in place of 8.
