@@ -5,8 +5,10 @@ Cranberry-SIC release notes
 Release 1.1
 ===========
 
-Release 1.1 takes power and area back from the layout of release 1.0.1 inside
-the same outline. Its function is that of release 1.0.1: the symbol stream, the
+Release 1.1 is commit 41e16fe. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS, with the recorded figures and the committed views matched, and a
+GDS equal byte for byte to the working build's. It takes power and area back
+from the layout of release 1.0.1 inside the same outline. Its function is that of release 1.0.1: the symbol stream, the
 register map, the throughput (17,472 cycles a segment) and the behaviour at every
 port are unchanged. Against release 1.0.1, on the sign-off workload:
 

@@ -25,3 +25,4 @@ clock_gates_previous_flow,RTL clock gates on the previous flow (function PASS; h
 recovery_first_combined,clock gates and threshold recovery (skew 90.6 ps over 80; SRAM hold 5.5 ps),35.1,0,5.5,0,0,6257.4,4958d68
 recovery_lead_guard,SRAM lead on routed wire values and hold guard band (SLVT clock trees; SS leakage -33%),34.5,0,10.0,0,0,6295.0,9440716
 recovery_final,whole sign-off with --record (PASS; SS leakage -68%; logic 16.1 mW; 803 hold cells),33.6,0,9.3,0,0,6298.3,3a0f5c7
+release_1_1,make signoff from a clean clone (PASS; record 18 of 18; views rebuilt 7 of 7; GDS equal to the working build's),33.6,0,9.3,0,0,6298.3,41e16fe
