@@ -164,7 +164,9 @@ fell to +45.6 ps because recovery also spends shift slack, which has no target.
 
 Operating point. At one segment every 40,178 cycles the block is busy for 17,472 of them. Taking the
 workload's 15.8 us before its streams as idle, the busy logic power is about 19.9 mW, and the average
-logic power at that rate is (17,472 x 19.9 + 22,706 x 5.0) / 40,178, about 11.5 mW. The SRAM models
+logic power at that rate is (17,472 x 19.9 + 22,706 x 5.0) / 40,178, about 11.5 mW. A segment's
+15.5 us of work then takes about 310 nJ in the logic and 1,140 nJ with the SRAM models, against
+4,368 nJ for the whole 62.8 us workload run (``workload_energy_nj``). The SRAM models
 charge their clock whether or not they are enabled (37.3 mW idle against 37.5 mW busy, plus the 16 mW
 that the limits add), so the block draws about 65 mW on average. The idle figure is for the halted
 block after reset, where the frame phase counters still run and the sequencer's stage gate still
