@@ -227,8 +227,7 @@ foreach iterm $macro_clock_pins {
 # layers, so the choice is made with their wire values. With the stage's own M5 values, and the feed
 # nets taken as signal nets, the east end's stream buffer came out 60 ps further ahead when routed.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-guard_macro_hold
+read_functional_constraints
 set_wire_rc -clock -layer $::env(CLOCK_LEAD_WIRE_LAYER)
 estimate_parasitics -placement
 set arrivals {}
@@ -273,8 +272,7 @@ detailed_placement
 # timing behind the tree
 # The port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc -mode func $::env(SDC_FILE)
-guard_macro_hold
+read_functional_constraints
 estimate_parasitics -placement
 set reports $::env(REPORT_DIR)
 clock_report $reports/cts_clock_before_repair.rpt

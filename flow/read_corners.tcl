@@ -21,13 +21,13 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 if {![info exists ::clock_tree_built]} {
     set ::clock_tree_built 0
 }
-read_sdc -mode func $::env(SDC_FILE)
-set_dont_use $::env(DONT_USE_CELLS)
 
-# SRAM hold guard band
+# functional constraints, with an SRAM hold guard band
 # Sign-off's extraction put an SRAM clock pin up to 6 ps later at FF than the flow's own, so the SRAM
-# inputs' hold is repaired and reported against a larger uncertainty than the constraints give.
-proc guard_macro_hold {} {
+# inputs' hold is repaired and reported against a larger uncertainty than the constraints give. Each
+# stage that reads the constraints again does it here, so the guard band goes with them.
+proc read_functional_constraints {} {
+    read_sdc -mode func $::env(SDC_FILE)
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -39,7 +39,8 @@ proc guard_macro_hold {} {
         set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) $pins
     }
 }
-guard_macro_hold
+read_functional_constraints
+set_dont_use $::env(DONT_USE_CELLS)
 
 # hold repair
 # The kit's delay cells are barred with the other weak cells, but a hold miss is mended with fewer of

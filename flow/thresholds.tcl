@@ -81,23 +81,32 @@ proc electrical_drivers {file} {
     return [lsort -unique $drivers]
 }
 
+# Cells on the worst path to each endpoint under the margin, in path order, each once
+proc cells_under_margin {margin} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+        -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [get_property $pin instance]]
+            if {$inst ne "NULL"} { dict set cells [$inst getName] $inst }
+        }
+    }
+    return [dict values $cells]
+}
+
 # Paths that later repairs pushed under the margin get their RVT cells back at LVT, round by round.
 proc lower_thresholds {margin report_file} {
     set report [open $report_file a]
     set lowered 0
     for {set round 0} {$round < 20} {incr round} {
         set changed 0
-        foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
-            -endpoint_path_count 1] {
-            foreach pin [[$path_end path] pins] {
-                set inst [sta::sta_to_db_inst [get_property $pin instance]]
-                if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-                set name [[$inst getMaster] getName]
-                if {[lsearch -exact $::env(HOLD_DELAY_CELLS) $name] >= 0} continue
-                if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} continue
-                swap_cell [$inst getName] ${base}_ASAP7_75t_L
-                incr changed
-            }
+        foreach inst [cells_under_margin $margin] {
+            if {[$inst isDoNotTouch]} continue
+            set name [[$inst getMaster] getName]
+            if {[lsearch -exact $::env(HOLD_DELAY_CELLS) $name] >= 0} continue
+            if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} continue
+            swap_cell [$inst getName] ${base}_ASAP7_75t_L
+            incr changed
         }
         incr lowered $changed
         if {!$changed} break
@@ -109,10 +118,6 @@ proc lower_thresholds {margin report_file} {
 
 proc raise_thresholds {margin steps report_file} {
     set report [open $report_file w]
-    set before [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict incr before [[$inst getMaster] getName]
-    }
     puts $report [format "start  setup %.1f ps, hold %.1f ps, margin %s ps" [worst_slack -max] [worst_slack -min] $margin]
     set taken_back [dict create]
     set total 0
@@ -134,21 +139,14 @@ proc raise_thresholds {margin steps report_file} {
         set back 0
         while {$rounds < 40} {
             incr rounds
-            set missed [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
-                -endpoint_path_count 1]
-            if {![llength $missed]} break
             set reverted 0
-            foreach path_end $missed {
-                foreach pin [[$path_end path] pins] {
-                    set inst [sta::sta_to_db_inst [get_property $pin instance]]
-                    if {$inst eq "NULL"} continue
-                    set name [$inst getName]
-                    if {![dict exists $moved $name]} continue
-                    swap_cell $name [dict get $moved $name]
-                    dict unset moved $name
-                    dict incr taken_back $name
-                    incr reverted
-                }
+            foreach inst [cells_under_margin $margin] {
+                set name [$inst getName]
+                if {![dict exists $moved $name]} continue
+                swap_cell $name [dict get $moved $name]
+                dict unset moved $name
+                dict incr taken_back $name
+                incr reverted
             }
             incr back $reverted
             if {!$reverted} break
