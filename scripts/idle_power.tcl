@@ -1,37 +1,11 @@
 # Power at TT of a layout database with the activity of an idle simulation
 # (IDLE_DB, IDLE_SPEF, IDLE_VCD, IDLE_SCOPE, SDC_FILE, PLATFORM_DIR, SLOW_LIBS, REPORT_DIR, and IDLE_MACRO_MW)
 
-foreach name {IDLE_DB IDLE_SPEF IDLE_VCD IDLE_SCOPE SDC_FILE PLATFORM_DIR SLOW_LIBS REPORT_DIR} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "idle power: $name is not set"
-    }
-}
-foreach name {IDLE_DB IDLE_SPEF IDLE_VCD SDC_FILE} {
-    if {![file isfile $::env($name)]} {
-        error "idle power: $name names no file: $::env($name)"
-    }
-}
-file mkdir $::env(REPORT_DIR)
-
-# libraries
-set libs {}
-foreach vt {RVT LVT SLVT} {
-    set found [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]]
-    if {![llength $found]} {
-        error "idle power: no $vt Liberty at TT in $::env(PLATFORM_DIR)/lib/NLDM"
-    }
-    lappend libs {*}$found
-}
-# The SRAM models have a typical view only, which the slow list carries.
-foreach lib $::env(SLOW_LIBS) {
-    if {![string match asap7sc7p5t_* [file tail $lib]]} {
-        lappend libs $lib
-    }
-}
+source [file join [file dirname [info script]] power_inputs.tcl]
+require_inputs "idle power" {IDLE_DB IDLE_SPEF IDLE_VCD IDLE_SCOPE SDC_FILE PLATFORM_DIR SLOW_LIBS REPORT_DIR} \
+    {IDLE_DB IDLE_SPEF IDLE_VCD SDC_FILE}
 suppress_message STA 1212
-foreach lib $libs {
-    read_liberty $lib
-}
+read_power_libraries "idle power" TT
 
 # database and parasitics
 # The kit has one set of wire values, so the slow extraction is also the typical one.

@@ -1,41 +1,10 @@
 # Leakage at SS of a layout database with the workload's activity
 # (STAGE_IN, SPEF_SLOW, SDC_FILE, ACTIVITY_FILE, REPORT_DIR, PLATFORM_DIR, SLOW_LIBS)
 
-foreach name {STAGE_IN SPEF_SLOW SDC_FILE ACTIVITY_FILE REPORT_DIR PLATFORM_DIR SLOW_LIBS} {
-    if {![info exists ::env($name)] || $::env($name) eq ""} {
-        error "leakage: $name is not set"
-    }
-}
-foreach name {STAGE_IN SPEF_SLOW SDC_FILE ACTIVITY_FILE} {
-    if {![file isfile $::env($name)]} {
-        error "leakage: $name names no file: $::env($name)"
-    }
-}
-file mkdir $::env(REPORT_DIR)
-
-# libraries
-# Every Vt is read at SS, RVT too, so that a netlist that starts to use it needs no change here. The
-# SRAM models have a typical view only, which the flow's slow list carries for both corners.
-set libs {}
-foreach vt {LVT SLVT RVT} {
-    set found [lsort [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
-    if {![llength $found]} {
-        error "leakage: no $vt Liberty at SS in $::env(PLATFORM_DIR)/lib/NLDM"
-    }
-    lappend libs {*}$found
-}
-set macro_libs {}
-foreach lib $::env(SLOW_LIBS) {
-    if {![string match asap7sc7p5t_* [file tail $lib]]} {
-        lappend macro_libs $lib
-    }
-}
-if {![llength $macro_libs]} {
-    error "leakage: SLOW_LIBS names no macro Liberty"
-}
-foreach lib [concat $libs $macro_libs] {
-    read_liberty $lib
-}
+source [file join [file dirname [info script]] power_inputs.tcl]
+require_inputs leakage {STAGE_IN SPEF_SLOW SDC_FILE ACTIVITY_FILE REPORT_DIR PLATFORM_DIR SLOW_LIBS} \
+    {STAGE_IN SPEF_SLOW SDC_FILE ACTIVITY_FILE}
+read_power_libraries leakage SS
 
 # database and parasitics
 read_db $::env(STAGE_IN)

@@ -117,38 +117,37 @@ def read_def_components(path):
     return components
 
 
+def read_tsv(path, header):
+    """(line number, line, fields) of each row of a tab-separated table with this exact header."""
+    with open(path) as lines:
+        found = next(lines, "").rstrip("\n").split("\t")
+        if found != header:
+            raise ReportError(f"{path}: unexpected header {found}")
+        for number, line in enumerate(lines, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ReportError(f"{path}:{number}: cannot read {line.strip()[:80]!r}")
+            yield number, line, fields
+
+
 def read_power_table(path):
     """{instance: (cell, internal, switching, leakage, total)} in watts."""
     rows = {}
-    with open(path) as lines:
-        header = next(lines, "").rstrip("\n").split("\t")
-        if header != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            raise ReportError(f"{path}: unexpected header {header}")
-        for number, line in enumerate(lines, 2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != 6:
-                    raise ValueError
-                rows[fields[0]] = (fields[1], *map(float, fields[2:]))
-            except ValueError:
-                raise ReportError(f"{path}:{number}: cannot read {line.strip()[:80]!r}") from None
+    for number, line, fields in read_tsv(path, ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]):
+        try:
+            rows[fields[0]] = (fields[1], *map(float, fields[2:]))
+        except ValueError:
+            raise ReportError(f"{path}:{number}: cannot read {line.strip()[:80]!r}") from None
     return rows
 
 
 def read_leakage_table(path):
     rows = {}
-    with open(path) as lines:
-        header = next(lines, "").rstrip("\n").split("\t")
-        if header != ["instance", "cell", "vt", "leakage_w"]:
-            raise ReportError(f"{path}: unexpected header {header}")
-        for number, line in enumerate(lines, 2):
-            fields = line.rstrip("\n").split("\t")
-            try:
-                if len(fields) != 4:
-                    raise ValueError
-                rows[fields[0]] = float(fields[3])
-            except ValueError:
-                raise ReportError(f"{path}:{number}: cannot read {line.strip()[:80]!r}") from None
+    for number, line, fields in read_tsv(path, ["instance", "cell", "vt", "leakage_w"]):
+        try:
+            rows[fields[0]] = float(fields[3])
+        except ValueError:
+            raise ReportError(f"{path}:{number}: cannot read {line.strip()[:80]!r}") from None
     return rows
 
 
