@@ -81,11 +81,59 @@ eco: $(PNR_DIR)/5_4_eco.odb
 $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_recovery.odb flow/eco.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,eco,$<,5_4_eco)
 
+# functional ECO on the released layout
+# Release 1.2 is release 1.1's routed layout with a functional patch. The start is rebuilt from release
+# 1.1's own commit, in a folder of its own, and must be the released layout byte for byte. With
+# IMPLEMENTATION = full, the final stage takes the whole flow's layout of the current RTL instead.
+IMPLEMENTATION ?= eco
+START_COMMIT = 41e16fe536543de169091fec3d3b9820160d78c0
+START_DEF_SHA256 = a74b7b08764625c3a5406205b82fd94bae89ea0c022a8f470be5ca5fe127ccc9
+START_DIR ?= build/start
+START_PNR = $(START_DIR)/build/pnr
+
+.PHONY: start patch
+start: $(START_PNR)/6_final.odb
+
+$(START_PNR)/6_final.odb:
+	rm -rf $(START_DIR)
+	mkdir -p $(START_DIR)
+	git archive $(START_COMMIT) | tar -x -C $(START_DIR)
+	$(MAKE) -C $(START_DIR) gds > $(START_DIR)/build.log 2>&1 || { tail -30 $(START_DIR)/build.log; false; }
+	echo "$(START_DEF_SHA256)  $(START_PNR)/6_final.def" | sha256sum -c
+
+# The patch: new and changed logic found by simulating the new and the start netlists side by side
+patch: $(PNR_DIR)/7_1_patch.odb
+
+$(PNR_DIR)/patch.tcl: $(SYNTH_DIR)/$(TOP).v $(START_PNR)/6_final.odb scripts/eco_patch.py scripts/netlist.py
+	mkdir -p $(PNR_DIR)/reports
+	python3 scripts/eco_patch.py --new $(SYNTH_DIR)/$(TOP).v --start $(START_PNR)/6_final.v \
+	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	    --scan-swap "$(SCAN_SWAP)" --tcl $@ --report $(PNR_DIR)/reports/patch_cones.rpt
+
+$(PNR_DIR)/7_1_patch.odb: $(PNR_DIR)/patch.tcl flow/patch.tcl $(CORNER_SCRIPTS)
+	ECO_PATCH=$(PNR_DIR)/patch.tcl ECO_CHAIN_EDITS=$(PNR_DIR)/7_1_patch.chain_edits \
+	    $(call layout_stage,patch,$(START_PNR)/6_final.odb,7_1_patch)
+	python3 scripts/eco_chains.py --start $(START_PNR)/3_2_scan_stitch.chains \
+	    --edits $(PNR_DIR)/7_1_patch.chain_edits --out $(PNR_DIR)/7_1_patch.chains
+
+# timing and hold repair of what the patch disturbed, on the routed database
+# The round aims above the release's setup bound, since the patch loads nets of paths that had slack.
+$(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_patch.odb flow/eco.tcl $(CORNER_SCRIPTS)
+	ECO_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(call layout_stage,eco,$<,7_2_eco)
+
+ifeq ($(IMPLEMENTATION),eco)
+FINAL_IN = $(PNR_DIR)/7_2_eco.odb
+SCAN_CHAINS = $(PNR_DIR)/7_1_patch.chains
+else
+FINAL_IN = $(PNR_DIR)/5_4_eco.odb
+SCAN_CHAINS = $(PNR_DIR)/3_2_scan_stitch.chains
+endif
+
 # final database, netlist, parasitics and GDS
 final: $(PNR_DIR)/6_final.odb gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_4_eco.odb flow/final.tcl $(CORNER_SCRIPTS)
+$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,final,$<,6_final)
 
 # The cells keep their own layouts as instances. The SRAM models have none and stay black boxes.

@@ -130,6 +130,8 @@ export ROUTE_TOP_LAYER = M7
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
+# setup margin of the repair round after a functional patch
+export PATCH_SETUP_MARGIN = 30
 
 # final
 export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)
