@@ -7,7 +7,7 @@ CHECK_TIMEOUT ?= 1800
 
 # final layout, or an earlier stage given on the command line
 CHECK_NETLIST ?= $(PNR_DIR)/6_final.v
-CHECK_CHAINS ?= $(PNR_DIR)/3_2_scan_stitch.chains
+CHECK_CHAINS ?= $(SCAN_CHAINS)
 CHECK_DB ?= $(PNR_DIR)/6_final.odb
 CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
