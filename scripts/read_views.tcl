@@ -193,23 +193,56 @@ if {$read_as eq "netlist"} {
         fail "$partial drivers partly annotated by ${top}_$corner.spef"
     }
 
-    # Clock latency of the registers, each taken midway between its early and late arrival, which
-    # leaves out the derates as the model's tree paths do.
+    # tree derates
+    # The derates are taken from the timer's own copy of the func constraints. Those on named cells
+    # are left out, since they name only the macros, which no clock tree passes through.
+    set_mode func
+    write_sdc -digits 6 $work/netlist_${corner}_func.sdc
+    set_mode shift_model
+    set file [open $work/netlist_${corner}_func.sdc]
+    set derate {early {} late {}}
+    foreach line [regexp -all -inline -line {^set_timing_derate\s[^\[]*$} [read $file]] {
+        if {"-data" in $line || "-cell_check" in $line} continue
+        foreach side {early late} {
+            if {"-$side" in $line} {
+                dict lappend derate $side [lindex $line end]
+            }
+        }
+    }
+    close $file
+    dict for {side factors} $derate {
+        set factors [lsort -unique -real $factors]
+        if {[llength $factors] > 1} {
+            fail "the clock trees have $side derates of [join $factors {, }], which no one factor removes"
+        }
+        dict set derate $side [expr {[llength $factors] ? [lindex $factors 0] : 1.0}]
+    }
+    puts "clock tree derates: early [dict get $derate early], late [dict get $derate late]"
+
+    # Clock latency of the registers, with the derates removed as in the model's tree paths. The
+    # shortest is taken from the early arrivals and the longest from the late ones. A midway between
+    # the two would not do, because the clock pins' capacitance ranges also part early from late.
     set rows {}
     foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+        set earliest {}
+        set latest {}
         set middle {}
         foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
             if {[get_property [get_cells -of_objects $pin] is_macro]} continue
             with_output_to_variable text [list report_arrival -scene func -digits 4 $pin]
             if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+                set early [expr {$early / [dict get $derate early]}]
+                set late [expr {$late / [dict get $derate late]}]
+                lappend earliest $early
+                lappend latest $late
                 lappend middle [expr {($early + $late) / 2}]
             }
         }
         if {![llength $middle]} {
             fail "$clock reaches no register"
         }
-        lappend rows [list $clock [ps [tcl::mathfunc::min {*}$middle]] \
-            [ps [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]] [ps [tcl::mathfunc::max {*}$middle]]]
+        lappend rows [list $clock [ps [tcl::mathfunc::min {*}$earliest]] \
+            [ps [expr {[tcl::mathop::+ {*}$middle] / [llength $middle]}]] [ps [tcl::mathfunc::max {*}$latest]]]
     }
     table netlist_${corner}_latency.tsv $latency_header $rows
 
