@@ -104,11 +104,12 @@ $(START_PNR)/6_final.odb:
 # The patch: new and changed logic found by simulating the new and the start netlists side by side
 patch: $(PNR_DIR)/7_1_patch.odb
 
-$(PNR_DIR)/patch.tcl: $(SYNTH_DIR)/$(TOP).v $(START_PNR)/6_final.odb scripts/eco_patch.py scripts/netlist.py
+$(PNR_DIR)/patch.tcl: $(SYNTH_DIR)/$(TOP).v $(START_PNR)/6_final.odb scripts/eco_patch.py scripts/netlist.py flow/settings.mk
 	mkdir -p $(PNR_DIR)/reports
 	python3 scripts/eco_patch.py --new $(SYNTH_DIR)/$(TOP).v --start $(START_PNR)/6_final.v \
 	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	    --scan-swap "$(SCAN_SWAP)" --tcl $@ --report $(PNR_DIR)/reports/patch_cones.rpt
+	    --scan-swap "$(SCAN_SWAP)" --start-def $(START_PNR)/6_final.def --band $(ABSTRACT_BAND) \
+	    --tcl $@ --report $(PNR_DIR)/reports/patch_cones.rpt
 
 $(PNR_DIR)/7_1_patch.odb: $(PNR_DIR)/patch.tcl flow/patch.tcl $(CORNER_SCRIPTS)
 	ECO_PATCH=$(PNR_DIR)/patch.tcl ECO_CHAIN_EDITS=$(PNR_DIR)/7_1_patch.chain_edits \

@@ -83,7 +83,39 @@ proc eco_reconnect {inst_name pin where net_name} {
 }
 
 proc eco_clock {name neighbours} { lappend ::eco_clock $name $neighbours }
+set ::eco_band {}
+proc eco_band {name} { dict set ::eco_band $name 1 }
 proc eco_scan {name neighbours} { lappend ::eco_scan $name $neighbours }
+
+# dead logic
+# A gate whose outputs reach no pin any more after the patch is removed, and so on back through its cone.
+# Gates that drove nothing in the start already are no part of the change and stay.
+proc drives_something {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && [$other getInst] ne $inst} { return 1 }
+        }
+    }
+    return 0
+}
+
+proc removable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} { return 0 }
+    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} { return 0 }
+    if {![llength [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? 1 : [continue]} }]]} { return 0 }
+    return [expr {![drives_something $inst]}]
+}
+
+set dead_in_start {}
+foreach inst [$block getInsts] {
+    if {[removable $inst]} { dict set dead_in_start [$inst getName] 1 }
+}
+
 
 source $::env(ECO_PATCH)
 puts $report "patch: [llength $::eco_new] cells created, [dict size $::eco_touched] nets touched"
@@ -146,25 +178,35 @@ foreach inst $::eco_new {
 }
 
 # clocks and scan of the new cells, from their nearest neighbours
-proc nearest {inst names} {
+# Neighbours whose nets on the given pins lie in the abstract's edge band are passed over, since those
+# nets would be routed again.
+proc nearest {inst names pins} {
     lassign [inst_center $inst] x y
     set best ""
     set best_distance 0
     foreach name $names {
-        lassign [inst_center [eco_inst $name]] nx ny
+        set neighbour [eco_inst $name]
+        set in_band 0
+        foreach pin $pins {
+            set net [[$neighbour findITerm $pin] getNet]
+            if {$net ne "NULL" && [dict exists $::eco_band [$net getName]]} { set in_band 1 }
+        }
+        if {$in_band} continue
+        lassign [inst_center $neighbour] nx ny
         set distance [expr {abs($nx - $x) + abs($ny - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $name
             set best_distance $distance
         }
     }
+    if {$best eq ""} { error "every neighbour of [$inst getName] has a net in the abstract's band" }
     return [eco_inst $best]
 }
 
 foreach {name neighbours} $::eco_clock {
     set inst [eco_inst $name]
-    set neighbour [nearest $inst $neighbours]
     set pins [expr {[string match ICG* [[$inst getMaster] getName]] ? {CLK SE} : {CLK}}]
+    set neighbour [nearest $inst $neighbours $pins]
     foreach pin $pins {
         set net [[$neighbour findITerm $pin] getNet]
         [$inst findITerm $pin] connect $net
@@ -176,7 +218,7 @@ foreach {name neighbours} $::eco_clock {
 set chain_edits [open $::env(ECO_CHAIN_EDITS) w]
 foreach {name neighbours} $::eco_scan {
     set flop [eco_inst $name]
-    set next [nearest $flop $neighbours]
+    set next [nearest $flop $neighbours {SI SE}]
     set scan_in [[$next findITerm SI] getNet]
     set output [[$flop findITerm QN] getNet]
     if {$output eq "NULL"} {
@@ -192,31 +234,12 @@ foreach {name neighbours} $::eco_scan {
 }
 close $chain_edits
 
-# dead logic
-# A gate of the start whose outputs reach no pin any more is removed, and so on back through its cone.
-proc drives_something {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]]} { return 1 }
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal] && [$other getInst] ne $inst} { return 1 }
-        }
-    }
-    return 0
-}
-
 set removed {}
 set sweep 1
 while {$sweep} {
     set sweep 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} continue
-        if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
-        if {![llength [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? 1 : [continue]} }]]} continue
-        if {[drives_something $inst]} continue
+        if {[dict exists $dead_in_start [$inst getName]] || ![removable $inst]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { eco_touch $net }
@@ -233,7 +256,7 @@ foreach name [dict keys $::eco_touched] {
         odb::dbNet_destroy $net
     }
 }
-puts $report "dead logic: [llength $removed] cells removed"
+puts $report "dead logic: [llength $removed] cells removed; [dict size $dead_in_start] cells that drove nothing in the start kept"
 foreach name $removed { puts $report "removed $name" }
 
 # legalization with every start cell locked
@@ -269,6 +292,9 @@ foreach name [dict keys $::eco_touched] {
     if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts $report "nets routed again: [dict size $::eco_touched]"
+foreach name [dict keys $::eco_touched] {
+    if {[dict exists $::eco_band $name]} { puts $report "band net routed again: $name" }
+}
 global_route -end_incremental
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $reports/patch_drc.rpt -bottom_routing_layer $::env(ROUTE_BOTTOM_LAYER) \

@@ -169,6 +169,30 @@ class Model:
         return self.words[net]
 
 
+# nets of the start whose wires enter the abstract's edge band
+# The abstract keeps the real wiring in a band along the die's edges, so that the SoC's router sees the
+# pins' surroundings. A net routed again there would change the abstract, so the patch leaves such nets be.
+def band_nets(path, band):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x1, y1, x2, y2 = (int(value) for value in re.search(
+        r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    width = band * units
+    inner = (x1 + width, y1 + width, x2 - width, y2 - width)
+    section = text[text.index("\nNETS "):text.index("END NETS")]
+    names = set()
+    for entry in section.split("\n    - ")[1:]:
+        name = entry.split(None, 1)[0]
+        for xa, ya, xb, yb in re.findall(r"\( (-?\d+) (-?\d+)(?: \d+)? \)(?: \( (\*|-?\d+) (\*|-?\d+)(?: \d+)? \))?", entry):
+            points = [(int(xa), int(ya))]
+            if xb:
+                points.append((int(xa) if xb == "*" else int(xb), int(ya) if yb == "*" else int(yb)))
+            if any(not (inner[0] < x < inner[2] and inner[1] < y < inner[3]) for x, y in points):
+                names.add(name)
+                break
+    return names
+
+
 # names in the layout's database: escaped names keep their brackets behind a backslash
 def db_name(netlist, bit):
     base, _, rest = bit.partition("[")
@@ -189,6 +213,9 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--scan-swap", required=True, help="PLAIN:SCAN pairs of the scan stage")
     parser.add_argument("--physical", default=r"^(TAPCELL|FILLER|DECAP)")
+    parser.add_argument("--start-def", required=True, help="routed DEF of the start layout")
+    parser.add_argument("--band", type=float, required=True,
+                        help="width of the abstract's edge band (um): nets with wires in it are not touched")
     parser.add_argument("--tcl", required=True, help="patch written for the layout stage")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -200,15 +227,16 @@ def main():
     new = Model(Netlist(args.new), library, directions, physical)
     start = Model(Netlist(args.start), library, directions, physical)
 
-    # start nets by word, for reuse; clock and scan nets are left out
-    clock_nets = set()
+    # start nets by word, for reuse; clock and scan nets and nets in the abstract's band are left out
+    band = band_nets(args.start_def, args.band)
+    left_out = {net for net in start.driver if db_name(start.netlist, net) in band}
     for name, instance in start.netlist.instances.items():
         for pin in ("CLK", "GCLK", "SE", "SI"):
             if instance.pins.get(pin):
-                clock_nets.add(start.netlist.net(instance.pins[pin][0]))
+                left_out.add(start.netlist.net(instance.pins[pin][0]))
     by_word = {}
     for net, source in start.driver.items():
-        if net in clock_nets:
+        if net in left_out:
             continue
         value = start.value(net)
         ones = bin(value).count("1")
@@ -263,20 +291,29 @@ def main():
             nets[net] = ("const", net[-1])
             return nets[net]
         source = new.driver.get(net)
-        if source and source[0] == "port":
-            nets[net] = ("start", db_name(start.netlist, source[1]))
-            return nets[net]
-        if source and source[0] in new.sequential:
-            owner, pin = source
-            if owner in start.netlist.instances:
-                start_net = start.pin_net(owner, pin)
-                if start_net is None:
-                    raise NetlistError(f"{owner} pin {pin} is unconnected in the start")
-                nets[net] = ("start", db_name(start.netlist, start_net))
-            else:
-                nets[net] = ("new", new_net_name(net))
-            return nets[net]
         value = new.value(net)
+        fixed = None
+        if source and source[0] == "port":
+            fixed = start.netlist.net(source[1])
+        elif source and source[0] in new.sequential:
+            owner, pin = source
+            if owner not in start.netlist.instances:
+                nets[net] = ("new", new_net_name(net))
+                return nets[net]
+            fixed = start.pin_net(owner, pin)
+            if fixed is None:
+                raise NetlistError(f"{owner} pin {pin} is unconnected in the start")
+        if fixed is not None:
+            # A port or register output in the band is reached through a copy of it elsewhere, if any.
+            if db_name(start.netlist, fixed) not in band:
+                nets[net] = ("start", db_name(start.netlist, fixed))
+                return nets[net]
+            if value in by_word:
+                nets[net] = ("start", db_name(start.netlist, by_word[value][0]))
+                return nets[net]
+            report.append(f"band     {db_name(start.netlist, fixed)} gains a load: no copy of it lies outside the band")
+            nets[net] = ("start", db_name(start.netlist, fixed))
+            return nets[net]
         ones = bin(value).count("1")
         if MIN_ONES <= ones <= WORD_BITS - MIN_ONES:
             if value in by_word:
@@ -383,6 +420,8 @@ def main():
         for kind, cell, pin, (where, net) in edits:
             out.write(f"eco_{kind} {tcl_word(cell)} {pin} {where} {tcl_word(net)}\n")
         out.write("\n".join(lines) + "\n")
+        for name in sorted(band):
+            out.write(f"eco_band {tcl_word(name)}\n")
     with open(args.report, "w") as out:
         out.write("\n".join(report) + "\n")
         out.write(f"gates copied {sum(1 for cell in created if not cell.startswith('eco_inv_'))}, "
