@@ -106,6 +106,7 @@ module cranberry_sic
   logic [DECISION_BITS-1:0]  table_read_data;
   logic                      halted;
   logic                      restarting;
+  logic                      restart;
   logic                      discard;
   logic                      prb_free;
   logic                      sample_frame_error;
@@ -138,6 +139,7 @@ module cranberry_sic
   logic                      sym_last;
   logic                      segment_done;
   logic                      egress_busy;
+  logic [SAT_COUNT_BITS-1:0] sat_count;
 
   sequencer u_sequencer (
     .clk                (clk),
@@ -158,6 +160,7 @@ module cranberry_sic
     .table_read_data    (table_read_data),
     .halted             (halted),
     .restarting         (restarting),
+    .restart            (restart),
     .discard            (discard),
     .prb_free           (prb_free),
     .sample_frame_error (sample_frame_error),
@@ -189,7 +192,8 @@ module cranberry_sic
     .sym_user           (sym_user),
     .sym_last           (sym_last),
     .segment_done       (segment_done),
-    .egress_busy        (egress_busy)
+    .egress_busy        (egress_busy),
+    .sat_count          (sat_count)
   );
 
   // ingresses
@@ -286,6 +290,7 @@ module cranberry_sic
   logic signed [SUM_BITS-1:0]    sum_q;
   logic signed [SYMBOL_BITS-1:0] symbol_i;
   logic signed [SYMBOL_BITS-1:0] symbol_q;
+  logic                          symbol_saturated;
   regen_symbol_t                 decision;
 
   reduce_tree #(
@@ -310,6 +315,7 @@ module cranberry_sic
     .exponent         (slice_exponent),
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
+    .symbol_saturated (symbol_saturated),
     .decision         (decision),
     .table_write      (table_write),
     .table_addr       (table_addr),
@@ -334,10 +340,13 @@ module cranberry_sic
     .push_data        ({symbol_q, symbol_i}),
     .push_user        (sym_user),
     .push_last        (sym_last),
+    .push_saturated   (symbol_saturated),
+    .restart          (restart),
     .dispatch         (dispatch),
     .credit_available (credit_available),
     .segment_done     (segment_done),
     .busy             (egress_busy),
+    .sat_count        (sat_count),
     .m_sym_tdata      (m_sym_tdata),
     .m_sym_tuser      (m_sym_tuser),
     .m_sym_tvalid     (m_sym_tvalid),

@@ -26,6 +26,9 @@ package cranberry_sic_pkg;
   localparam int PRB_BITS = 7;
   localparam int INDEX_BITS = 11;
 
+  // saturated symbols of one segment: at most 6,144 plus 8 of a cut segment
+  localparam int SAT_COUNT_BITS = 13;
+
   // layer descriptor, bits 63:48 of a coefficient beat
   typedef struct packed {
     logic [1:0] exponent;
@@ -56,8 +59,9 @@ package cranberry_sic_pkg;
   localparam logic [9:0] ADDR_COMBINE = 10'h005;
   localparam logic [9:0] ADDR_SEGMENT = 10'h006;
   localparam logic [9:0] ADDR_SEG_COUNT = 10'h007;
+  localparam logic [9:0] ADDR_SAT_COUNT = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_0401;
+  localparam logic [31:0] ID_VALUE = 32'h5349_0402;
   localparam logic [4:0] COMBINE_RESET = 5'd16;
   localparam logic [6:0] SEGMENT_RESET = 7'd90;
 

@@ -30,6 +30,7 @@ module sequencer
 
   output logic                          halted,
   output logic                          restarting,
+  output logic                          restart,
   output logic                          discard,
   output logic                          prb_free,
   input  logic                          sample_frame_error,
@@ -64,7 +65,8 @@ module sequencer
   output logic [12:0]                   sym_user,
   output logic                          sym_last,
   input  logic                          segment_done,
-  input  logic                          egress_busy
+  input  logic                          egress_busy,
+  input  logic [SAT_COUNT_BITS-1:0]     sat_count
 );
 
   // frame phase, equal to the phase of the edge that ends the cycle
@@ -94,7 +96,8 @@ module sequencer
   assign table_write = write_strobe && reg_addr[11:10] == 2'b01;
   assign table_addr = reg_addr[9:2];
   assign table_write_data = reg_wdata[DECISION_BITS-1:0];
-  assign reg_error = !(reg_addr[11:5] == '0 || reg_addr[11:10] == 2'b01);
+  assign reg_error = !(reg_addr[11:5] == '0 || reg_addr == ADDR_SAT_COUNT || reg_addr[11:10] == 2'b01);
+  assign restart = restart_write;
 
   always_comb begin
     reg_rdata = '0;
@@ -115,6 +118,8 @@ module sequencer
         reg_rdata = 32'(last_prb);
       end else if (reg_addr == ADDR_SEG_COUNT) begin
         reg_rdata = 32'(segment_count);
+      end else if (reg_addr == ADDR_SAT_COUNT) begin
+        reg_rdata = 32'(sat_count);
       end
     end
   end

@@ -1,5 +1,6 @@
 // Scales the total sum to the combined symbol and decides the regenerated symbol.
-// The sum is rounded half-up at the COMBINE shift and saturated to 16 bits. The decision is either the
+// The sum is rounded half-up at the COMBINE shift and saturated to 16 bits, and a flag beside the symbol
+// marks one whose I or Q part was saturated. The decision is either the
 // nearest hard QAM level, clamped to the layer's modulation, or the entry of the soft table picked by the
 // symbol's upper bits. The soft table is written over APB, has no reset and clocks each bank only on a write.
 module slicer
@@ -18,6 +19,7 @@ module slicer
 
   output logic signed [SYMBOL_BITS-1:0]   symbol_i,
   output logic signed [SYMBOL_BITS-1:0]   symbol_q,
+  output logic                            symbol_saturated,
   output regen_symbol_t                   decision,
 
   input  logic                            table_write,
@@ -52,9 +54,17 @@ module slicer
     return shifted[SYMBOL_BITS-1:0];
   endfunction
 
+  function automatic logic out_of_range(input logic signed [SUM_BITS:0] value, input logic [4:0] amount);
+    logic signed [SUM_BITS:0] shifted;
+    shifted = value >>> amount;
+    return shifted > (SUM_BITS+1)'(32767) || shifted < -(SUM_BITS+1)'(32768);
+  endfunction
+
+  // The flag comes from the rounding registers, so the reduction tree's paths gain no load.
   always_ff @(posedge clk) begin
     symbol_i <= scale(rounded_i, rounded_shift);
     symbol_q <= scale(rounded_q, rounded_shift);
+    symbol_saturated <= out_of_range(rounded_i, rounded_shift) || out_of_range(rounded_q, rounded_shift);
   end
 
   // soft table, one clock gate per bank

@@ -2,8 +2,11 @@
 // The FIFO is a seven-entry ring in front of the stream's output register. Every symbol passes through the
 // ring, so m_sym_tready steers only the output register and the ring's read pointer. The sequencer takes a
 // credit for every subcarrier-layer that it dispatches, and the credit returns when the symbol leaves, so a push
-// always finds a free entry.
-module sym_egress (
+// always finds a free entry. Each symbol carries its saturation flag to the output register, and the flagged
+// symbols transferred in a segment are counted into SAT_COUNT when its last symbol is transferred.
+module sym_egress
+  import cranberry_sic_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -12,10 +15,13 @@ module sym_egress (
   input  logic [31:0] push_data,
   input  logic [12:0] push_user,
   input  logic        push_last,
+  input  logic        push_saturated,
+  input  logic        restart,
   input  logic        dispatch,
   output logic        credit_available,
   output logic        segment_done,
   output logic        busy,
+  output logic [SAT_COUNT_BITS-1:0] sat_count,
 
   output logic [31:0] m_sym_tdata,
   output logic [12:0] m_sym_tuser,
@@ -33,6 +39,7 @@ module sym_egress (
   logic [RING-1:0][31:0] ring_data;
   logic [RING-1:0][12:0] ring_user;
   logic [RING-1:0]       ring_last;
+  logic [RING-1:0]       ring_saturated;
   /* verilator lint_on MULTIDRIVEN */
   logic [2:0]  write_ptr;
   logic [2:0]  read_ptr;
@@ -90,6 +97,7 @@ module sym_egress (
       ring_data[entry] <= push_data;
       ring_user[entry] <= push_user;
       ring_last[entry] <= push_last;
+      ring_saturated[entry] <= push_saturated;
     end
   end
 
@@ -97,16 +105,19 @@ module sym_egress (
   logic [31:0] head_data;
   logic [12:0] head_user;
   logic        head_last;
+  logic        head_saturated;
 
   always_comb begin
     head_data = ring_data[0];
     head_user = ring_user[0];
     head_last = ring_last[0];
+    head_saturated = ring_saturated[0];
     for (int entry = 1; entry < RING; entry++) begin
       if (read_ptr == 3'(entry)) begin
         head_data = ring_data[entry];
         head_user = ring_user[entry];
         head_last = ring_last[entry];
+        head_saturated = ring_saturated[entry];
       end
     end
   end
@@ -134,9 +145,12 @@ module sym_egress (
     .gated_clk (output_clk)
   );
 
+  logic out_saturated;
+
   always_ff @(posedge output_clk) begin
     m_sym_tdata <= head_data;
     m_sym_tuser <= head_user;
+    out_saturated <= head_saturated;
   end
 
   // credits: free entries not promised to a dispatched subcarrier-layer
@@ -162,6 +176,46 @@ module sym_egress (
 
   assign busy = m_sym_tvalid | !ring_empty;
 
+  // saturated symbols transferred since the last segment end or restart
+  // A restart clears the count, so the symbols of a cut segment that leave after it count in the next segment.
+  logic                      segment_end;
+  logic [SAT_COUNT_BITS-1:0] sat_running;
+  logic                      running_clk;
+  logic                      sat_clk;
+
+  assign segment_end = pop & m_sym_tlast;
+
+  clock_gate u_running_gate (
+    .clk       (clk),
+    .enable    (!rst_n | restart | (pop & (out_saturated | m_sym_tlast))),
+    .scan_en   (scan_en),
+    .gated_clk (running_clk)
+  );
+
+  always_ff @(posedge running_clk) begin
+    if (!rst_n || restart || segment_end) begin
+      sat_running <= '0;
+    end else if (pop && out_saturated) begin
+      sat_running <= sat_running + 1'b1;
+    end
+  end
+
+  // SAT_COUNT, taken when the segment's last symbol is transferred
+  clock_gate u_sat_gate (
+    .clk       (clk),
+    .enable    (!rst_n | segment_end),
+    .scan_en   (scan_en),
+    .gated_clk (sat_clk)
+  );
+
+  always_ff @(posedge sat_clk) begin
+    if (!rst_n) begin
+      sat_count <= '0;
+    end else if (segment_end) begin
+      sat_count <= sat_running + SAT_COUNT_BITS'(out_saturated);
+    end
+  end
+
 `ifndef SYNTHESIS
   // The checks start with the first reset, since the state before it is arbitrary.
   logic checks_armed = 1'b0;
@@ -175,6 +229,12 @@ module sym_egress (
   always @(posedge clk) begin
     if (checks_armed && rst_n && push) begin
       assert (count != 3'(RING) || take_head) else $error("symbol pushed into a full output FIFO");
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && pop && out_saturated && !segment_end && !restart) begin
+      assert (sat_running != '1) else $error("saturation count wrapped");
     end
   end
 `endif
