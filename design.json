@@ -36,10 +36,10 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=modulations,fullscale,layers",
-      "+test=saturation",
+      "+test=saturation,sat_update",
       "+test=registers",
       "+test=framing +seed=1",
-      "+test=core_reset +seed=1",
+      "+test=core_reset,sat_cut +seed=1",
       "+test=apb_reset +seed=1",
       "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=seg_done_clear",

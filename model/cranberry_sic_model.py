@@ -12,6 +12,8 @@ BEATS_PER_SUBCARRIER = PORTS // 4
 MAX_LAYERS = 4
 SOFT_BANKS = 4
 SOFT_ENTRIES = 64
+MAX_PRBS = 128
+OUTPUT_FIFO_ENTRIES = 8
 
 # Number formats, in bits
 SAMPLE_BITS = 12
@@ -21,6 +23,10 @@ LANE_SUM_BITS = 31
 TOTAL_SUM_BITS = 33
 SYMBOL_BITS = 16
 SOFT_ENTRY_BITS = 6
+SAT_COUNT_BITS = 13
+
+# Registers
+ID_VALUE = 0x5349_0402
 
 # Modulations by descriptor code
 MODULATIONS = ("QPSK", "16QAM", "64QAM", "256QAM")
@@ -45,6 +51,7 @@ class SymbolBeat(NamedTuple):
     data: int
     user: int
     last: bool
+    saturated: bool = False
 
 
 class StreamError(ValueError):
@@ -143,6 +150,7 @@ class Prb:
 class PrbResult:
     symbols: list      # (layer position, subcarrier, combined symbol IQ), in output order
     residuals: list    # residual rows after each regenerated layer
+    saturated: list    # flag of each symbol, in output order
 
 
 # Arithmetic
@@ -171,13 +179,38 @@ def combine(weights, residuals):
     return IQ(total_i, total_q)
 
 
-def combined_axis(total, shift, events=None):
+def scaled_axis(total, shift):
+    """Rounded half up and shifted, before the clamp to 16 bits."""
     if not 0 <= shift <= 31:
         raise ValueError(f"shift {shift} outside 0..31")
     rounding = (1 << (shift - 1)) if shift > 0 else 0
-    if events is not None and shift > 0 and total % (1 << shift) == rounding:
-        count_edge(events, "rounding tie " + ("positive" if total > 0 else "negative"))
-    return saturate((total + rounding) >> shift, SYMBOL_BITS, events, "symbol")
+    return (total + rounding) >> shift
+
+
+def combined_axis(total, shift, events=None):
+    scaled = scaled_axis(total, shift)
+    if events is not None and shift > 0:
+        if total % (1 << shift) == 1 << (shift - 1):
+            count_edge(events, "rounding tie " + ("positive" if total > 0 else "negative"))
+        # Rounding alone can carry a part over the top rail or back inside the bottom one.
+        if fits(total >> shift, SYMBOL_BITS) != fits(scaled, SYMBOL_BITS):
+            count_edge(events, "rounding across rail")
+    if events is not None and scaled in (-(1 << (SYMBOL_BITS - 1)), (1 << (SYMBOL_BITS - 1)) - 1):
+        count_edge(events, "symbol on rail")
+    return saturate(scaled, SYMBOL_BITS, events, "symbol")
+
+
+def axis_saturated(total, shift):
+    return not fits(scaled_axis(total, shift), SYMBOL_BITS)
+
+
+def symbol_saturated(total, shift, events=None):
+    """The saturation flag: I or Q, or both, clamped."""
+    parts = (axis_saturated(total.i, shift), axis_saturated(total.q, shift))
+    if events is not None and any(parts):
+        count_edge(events, {(True, False): "saturated I only", (False, True): "saturated Q only",
+                            (True, True): "saturated both"}[parts])
+    return any(parts)
 
 
 def combined_symbol(total, shift, events=None):
@@ -222,6 +255,7 @@ def process_prb(prb, shift, soft_table, events=None):
     residual = [[initial_residual(sample) for sample in row] for row in prb.samples]
     symbols = []
     residuals = []
+    saturated = []
     last_position = len(prb.layers) - 1
 
     for position, layer in enumerate(prb.layers):
@@ -230,6 +264,7 @@ def process_prb(prb, shift, soft_table, events=None):
             total = combine(layer.weights, residual[subcarrier])
             z = combined_symbol(total, shift, events)
             symbols.append((position, subcarrier, z))
+            saturated.append(symbol_saturated(total, shift, events))
 
             # The last layer's residual is never read again, so it is not regenerated.
             if position == last_position:
@@ -242,23 +277,72 @@ def process_prb(prb, shift, soft_table, events=None):
         if position != last_position:
             residuals.append([list(row) for row in residual])
 
-    return PrbResult(symbols, residuals)
+    return PrbResult(symbols, residuals, saturated)
 
 
-def symbol_beat(z, tag, index, last):
+def symbol_beat(z, tag, index, last, saturated=False):
     data = (z.q & 0xFFFF) << 16 | (z.i & 0xFFFF)
-    return SymbolBeat(data, tag << 11 | index, last)
+    return SymbolBeat(data, tag << 11 | index, last, saturated)
 
 
 def process_segment(prbs, shift, soft_table, events=None):
     beats = []
     for prb_index, prb in enumerate(prbs):
         result = process_prb(prb, shift, soft_table, events)
-        for position, subcarrier, z in result.symbols:
+        for (position, subcarrier, z), saturated in zip(result.symbols, result.saturated):
             tag = prb.layers[position].descriptor.tag
-            beats.append(symbol_beat(z, tag, SUBCARRIERS * prb_index + subcarrier, False))
+            beats.append(symbol_beat(z, tag, SUBCARRIERS * prb_index + subcarrier, False, saturated))
     beats[-1] = beats[-1]._replace(last=True)
     return beats
+
+
+# Saturation count register
+
+class SaturationCount:
+    """SAT_COUNT and the running count behind it, stepped one core cycle at a time.
+
+    A read performed in a cycle returns the value held before that cycle's closing edge, so
+    step() returns it before it applies the cycle's transfer, restart and reset.
+    """
+
+    def __init__(self):
+        self.running = 0
+        self.value = 0
+
+    def step(self, transfer=None, restart=False, reset=False):
+        held = self.value
+        if reset:
+            # The reset wins over an update in the same cycle.
+            self.running = 0
+            self.value = 0
+            return held
+        flag = int(transfer is not None and transfer.saturated)
+        if transfer is not None and transfer.last:
+            # A restart in the update cycle still lets the segment's count through.
+            self.value = self.running + flag
+            self.running = 0
+        elif restart:
+            # A symbol transferred in the restart cycle without tlast is counted nowhere.
+            self.running = 0
+        else:
+            self.running += flag
+        if self.running >= 1 << SAT_COUNT_BITS:
+            raise OverflowError(f"running saturation count {self.running} wraps")
+        return held
+
+    def read(self):
+        return self.value
+
+
+def segment_counts(symbols):
+    """SAT_COUNT after each segment of a symbol stream sent without a restart."""
+    counter = SaturationCount()
+    counts = []
+    for beat in symbols:
+        counter.step(beat)
+        if beat.last:
+            counts.append(counter.read())
+    return counts
 
 
 # Stream encodings

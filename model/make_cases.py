@@ -276,6 +276,7 @@ class Case:
     segments: list                       # lists of model.Prb
     designs: list = field(default_factory=list)
     required_edges: tuple = ()
+    saturated: tuple = ()                # SAT_COUNT that each segment must give, if set
 
 
 def designed_case(name, summary, last_prb, segment_designs):
@@ -595,7 +596,83 @@ def saturation_shift():
                 31, 2, edge_table(), segments, required_edges=edges)
 
 
-CASE_BUILDERS = (workload, modulations, fullscale, layers, saturation, saturation_shift, short)
+# Saturated symbols in the two segments of the count case. 0x1555 and 0x0AAA set every bit
+# of the 13-bit count once each, and lie far from 0 and from a whole segment.
+SATURATED_PER_SEGMENT = (0x1555, 0x0AAA)
+COUNT_SHIFT = 5
+COUNT_WEIGHT = 32
+SYMBOL_MAX = (1 << (model.SYMBOL_BITS - 1)) - 1
+
+
+def count_axis(rng, kind):
+    """Samples (a, b) whose sum 32 a + b lands, after rounding at shift 5, above the rails,
+    below them or inside. The sum is 2z or the tie 2z - 1 below it, so that a tie rounds a
+    part over the top rail or back onto the bottom one."""
+    if kind == "high":
+        z = SYMBOL_MAX + 1 if rng.randint(4) == 0 else int(rng.randint(SYMBOL_MAX + 1, 33700))
+    elif kind == "low":
+        z = -SYMBOL_MAX - 2 if rng.randint(4) == 0 else int(rng.randint(-33700, -SYMBOL_MAX - 1))
+    elif rng.randint(3) == 0:
+        z = int(rng.choice((SYMBOL_MAX, SYMBOL_MAX - 1, -SYMBOL_MAX - 1, -SYMBOL_MAX)))
+    else:
+        z = int(rng.randint(-SYMBOL_MAX - 1, SYMBOL_MAX + 1))
+    total = 2 * z - int(rng.randint(2))
+    a = model.clamp(round_half_up(total / COUNT_WEIGHT), -SAMPLE_MAX - 1, SAMPLE_MAX)
+    return a, total - COUNT_WEIGHT * a
+
+
+def count_prb(rng, prb_index, flags):
+    """Four layers, layer l on ports 4l (weight 32) and 4l+1 (weight 1), with zero estimates
+    so that no layer changes the residual of the next. flags gives each symbol's saturation
+    in output order."""
+    samples = random_samples(rng)
+    for number, flagged in enumerate(flags):
+        layer, subcarrier = divmod(number, SUBCARRIERS)
+        if flagged:
+            kinds = [("high", "inside"), ("low", "inside"), ("inside", "high"), ("inside", "low"),
+                     ("high", "high"), ("low", "high"), ("high", "low"), ("low", "low")]
+            kind_i, kind_q = kinds[rng.randint(len(kinds))]
+        else:
+            kind_i, kind_q = "inside", "inside"
+        (a_i, b_i), (a_q, b_q) = count_axis(rng, kind_i), count_axis(rng, kind_q)
+        samples[subcarrier][4 * layer] = IQ(a_i, a_q)
+        samples[subcarrier][4 * layer + 1] = IQ(b_i, b_q)
+    layers = []
+    for layer in range(4):
+        modulation = rng.randint(4)
+        descriptor = Descriptor(prb_index, layer, modulation, bool(rng.randint(2)), rng.randint(4),
+                                rng.randint(4))
+        layers.append(Layer(descriptor, sparse({4 * layer: IQ(COUNT_WEIGHT, 0), 4 * layer + 1: ONE}),
+                            [ZERO] * PORTS))
+    return Prb(samples, layers)
+
+
+def saturation_count():
+    rng = np.random.RandomState(1008)
+    prbs = model.MAX_PRBS
+    symbols = prbs * 4 * SUBCARRIERS
+    segments = []
+    for segment, count in enumerate(SATURATED_PER_SEGMENT):
+        flags = np.zeros(symbols, dtype=bool)
+        flags[rng.permutation(symbols)[:count]] = True
+        # The first segment ends on a saturated symbol and the second on one that is not.
+        if flags[-1] != (segment == 0):
+            swap = int(np.flatnonzero(flags != flags[-1])[0])
+            flags[[swap, -1]] = flags[[-1, swap]]
+        per_prb = 4 * SUBCARRIERS
+        segments.append([count_prb(rng, prb, flags[prb * per_prb:(prb + 1) * per_prb])
+                         for prb in range(prbs)])
+    edges = ("saturated I only", "saturated Q only", "saturated both", "symbol on rail",
+             "rounding across rail", "rounding tie positive", "rounding tie negative",
+             "symbol high", "symbol low")
+    return Case("saturation_count", "Two segments of 128 PRBs x 4 layers at shift 5 with 5,461 "
+                "and 2,730 symbols saturated in I, Q or both, and symbols on the rails that are "
+                "not.", COUNT_SHIFT, prbs - 1, edge_table(), segments, required_edges=edges,
+                saturated=SATURATED_PER_SEGMENT)
+
+
+CASE_BUILDERS = (workload, modulations, fullscale, layers, saturation, saturation_shift,
+                 saturation_count, short)
 
 
 # Output files
@@ -610,6 +687,7 @@ class Summary:
     coefficient_beats: int
     symbols: int
     events: Counter
+    saturated: list
     compared: int = 0
     wrong_decisions: int = 0
     grid_error_rms: float = 0.0
@@ -625,7 +703,7 @@ def coefficient_word(beat):
 
 
 def symbol_word(beat):
-    return f"{int(beat.last) << 45 | beat.user << 32 | beat.data:012x}"
+    return f"{int(beat.saturated) << 46 | int(beat.last) << 45 | beat.user << 32 | beat.data:012x}"
 
 
 def header(case, layout):
@@ -677,6 +755,9 @@ def write_case(case, folder):
     missing = [edge for edge in case.required_edges if not events[edge]]
     if missing:
         raise ValueError(f"{case.name}: never reaches {', '.join(missing)}")
+    counts = model.segment_counts(symbols)
+    if case.saturated and tuple(counts) != tuple(case.saturated):
+        raise ValueError(f"{case.name}: SAT_COUNT {counts}, designed for {list(case.saturated)}")
     per_segment = {sum(len(prb.layers) for prb in prbs) * SUBCARRIERS for prbs in case.segments}
     if len(per_segment) != 1:
         raise ValueError(f"{case.name}: segments differ in symbol count {sorted(per_segment)}")
@@ -700,12 +781,15 @@ def write_case(case, folder):
                 [sample_word(beat) for beat in samples])
     write_lines(folder / "coef.hex", header(case, "{3'b0, tlast, tdata[63:0]}"),
                 [coefficient_word(beat) for beat in coefficients])
-    write_lines(folder / "sym.hex", header(case, "{2'b0, tlast, tuser[12:0], tdata[31:0]}"),
+    write_lines(folder / "sym.hex",
+                header(case, "{1'b0, saturated, tlast, tuser[12:0], tdata[31:0]}"),
                 [symbol_word(beat) for beat in symbols])
+    write_lines(folder / "sat.hex", header(case, "SAT_COUNT after each segment"),
+                [f"{count:08x}" for count in counts])
 
     summary = Summary(case, segments, case.last_prb + 1,
                       sum(len(prb.layers) for prbs in case.segments for prb in prbs),
-                      len(samples), len(coefficients), len(symbols), events)
+                      len(samples), len(coefficients), len(symbols), events, counts)
     grid_statistics(summary, symbols)
     return summary
 
@@ -717,6 +801,8 @@ EDGE_COLUMNS = (
     ("hard clamp", *[f"hard {name} {side}" for name in model.MODULATIONS
                      for side in ("high", "low")]),
     ("rounding tie", "rounding tie positive", "rounding tie negative"),
+    ("on rail", "symbol on rail"),
+    ("across rail", "rounding across rail"),
 )
 
 
@@ -751,6 +837,9 @@ def readme(summaries):
     mix = [[s.case.name] + layer_mix(s.case) for s in summaries]
     sizes = [[s.case.name, s.case.shift, s.segments, s.prbs, s.prb_layers, s.sample_beats,
               s.coefficient_beats, s.symbols] for s in summaries]
+    counts = [[s.case.name, " ".join(str(count) for count in s.saturated),
+               s.events["saturated I only"], s.events["saturated Q only"],
+               s.events["saturated both"]] for s in summaries]
     edges = [[s.case.name] + [sum(s.events[key] for key in keys) for _, *keys in EDGE_COLUMNS]
              for s in summaries]
     grid = [[s.case.name, s.compared, s.wrong_decisions, f"{s.grid_error_rms:.0f}", s.clipped]
@@ -762,8 +851,8 @@ Test cases
 ==========
 
 Every case folder holds the register values, the soft table and the two input streams of
-whole, well-formed segments, together with the symbol stream that the reference model
-expects. The testbench writes the soft table and the registers, restarts the block and
+whole, well-formed segments, together with the symbol stream and the ``SAT_COUNT`` values
+that the reference model expects. The testbench writes the soft table and the registers, restarts the block and
 sends the streams. Framing errors, stalls and resets are made by the testbench from these
 beats. Run ``python3 {GENERATOR}`` to rewrite the folder, and ``--check`` to compare it
 with a fresh run.
@@ -783,8 +872,13 @@ cfg.hex    8 words of 32 bits: COMBINE.shift, SEGMENT.last_prb, sample beats,
 soft.hex   256 soft-table entries (bank * 64 + index), 6-bit two's complement
 smp.hex    ``{{3'b0, tlast, tdata[95:0]}}``, 25 digits
 coef.hex   ``{{3'b0, tlast, tdata[63:0]}}``, 17 digits
-sym.hex    ``{{2'b0, tlast, tuser[12:0], tdata[31:0]}}``, 12 digits
+sym.hex    ``{{1'b0, saturated, tlast, tuser[12:0], tdata[31:0]}}``, 12 digits
+sat.hex    ``SAT_COUNT`` after each segment of the stream, 32 bits
 =========  ====================================================================
+
+The saturated bit is the symbol's saturation flag, which ``SAT_COUNT`` counts. The
+testbench adds the flags of the symbols that it sees leave, so that it can follow a
+segment cut by a restart, and checks them against sat.hex for whole segments.
 
 Cases
 -----
@@ -801,12 +895,22 @@ edge cases set it freely.
 
 {table(["case"] + list(model.MODULATIONS) + ["unscheduled"], mix)}
 
+Saturation count
+----------------
+
+``SAT_COUNT`` after each segment, and the saturated symbols by the part that was
+clamped.
+
+{table(["case", "SAT_COUNT", "I only", "Q only", "I and Q"], counts)}
+
 Edges reached
 -------------
 
 Each figure counts how often the model took the edge in the case, with high and low (or
 both signs) added together. The hard-clamp column adds up the four modulations, and the
-saturation case reaches both clamps of every modulation.
+saturation case reaches both clamps of every modulation. A part on the rail lands exactly
+on 32,767 or -32,768 and is not saturated. Across the rail counts the parts that rounding
+alone carries over the top rail or back onto the bottom one.
 
 {table(["case"] + [name for name, *_ in EDGE_COLUMNS], edges)}
 
@@ -829,7 +933,7 @@ def generate(folder):
         summary = write_case(case, folder / case.name)
         summaries.append(summary)
         written |= {Path(case.name) / name
-                    for name in ("cfg.hex", "soft.hex", "smp.hex", "coef.hex", "sym.hex")}
+                    for name in ("cfg.hex", "soft.hex", "smp.hex", "coef.hex", "sym.hex", "sat.hex")}
         print(f"{case.name:17s} shift {case.shift:2d}, segments x PRBs {summary.segments} x "
               f"{summary.prbs}, {summary.prb_layers} PRB-layers, "
               f"{summary.sample_beats} sample and {summary.coefficient_beats} coefficient beats, "

@@ -74,6 +74,158 @@ class CombinedSymbol(unittest.TestCase):
         self.assertEqual(events["rounding tie negative"], 1)
 
 
+class SaturationFlag(unittest.TestCase):
+
+    def test_rails_at_shift_zero(self):
+        self.assertEqual([model.axis_saturated(y, 0) for y in (32767, 32768, -32768, -32769)],
+                         [False, True, False, True])
+
+    def test_after_rounding(self):
+        # shift 5 on sums of 16 v: v / 2 rounded half up, so 32,767.5 goes over the rail and
+        # -32,768.5 comes back onto it
+        cases = [(65534, False), (65535, True), (-65536, False), (-65537, False), (-65538, True)]
+        for v, expected in cases:
+            with self.subTest(v=v):
+                self.assertEqual(model.axis_saturated(16 * v, 5), expected)
+
+    def test_full_width_sums_at_shift_31(self):
+        for y in (2 ** 32 - 1, -2 ** 32, 2 ** 31, -2 ** 31):
+            with self.subTest(y=y):
+                self.assertFalse(model.axis_saturated(y, 31))
+        self.assertTrue(model.axis_saturated(2 ** 32 - 1, 16))
+
+    def test_symbol_counts_once(self):
+        # the example of the interface: (65,534, -65,538) at shift 1 is sent as (32,767, -32,768)
+        total = IQ(65534, -65538)
+        self.assertEqual(model.combined_symbol(total, 1), IQ(32767, -32768))
+        events = Counter()
+        self.assertTrue(model.symbol_saturated(total, 1, events))
+        self.assertFalse(model.symbol_saturated(IQ(65534, -65536), 1, events))
+        self.assertTrue(model.symbol_saturated(IQ(70000, 0), 1, events))
+        self.assertTrue(model.symbol_saturated(IQ(70000, -70000), 1, events))
+        self.assertEqual(events, Counter({"saturated Q only": 1, "saturated I only": 1,
+                                          "saturated both": 1}))
+
+    def test_rounding_across_the_rail_is_counted(self):
+        events = Counter()
+        for v in (65535, 65534, -65537, -65538):
+            model.combined_axis(16 * v, 5, events)
+        self.assertEqual(events["rounding across rail"], 2)
+        self.assertEqual(events["symbol on rail"], 2)
+
+    def test_flag_travels_with_the_symbol(self):
+        prb = Prb([only(0, IQ(2047, 0)) for _ in range(12)],
+                  [Layer(Descriptor(0), only(0, IQ(2047, 0)), [ZERO] * PORTS),
+                   Layer(Descriptor(0, tag=1), only(0, IQ(1, 0)), [ZERO] * PORTS)])
+        result = model.process_prb(prb, 0, [0] * 256)
+        # layer 0: 2047 * 32752 saturates, layer 1: 32752 does not
+        self.assertEqual(result.saturated, [True] * 12 + [False] * 12)
+        beats = model.process_segment([prb], 0, [0] * 256)
+        self.assertEqual([beat.saturated for beat in beats], [True] * 12 + [False] * 12)
+        self.assertEqual(make_cases.symbol_word(beats[0]), "400000007fff")
+
+
+def beats(flags, last_at=None):
+    """Symbol beats with the given flags, the last one (or the one at last_at) with tlast."""
+    last_at = len(flags) - 1 if last_at is None else last_at
+    return [model.SymbolBeat(0, 0, number == last_at, bool(flag)) for number, flag in enumerate(flags)]
+
+
+class SaturationCount(unittest.TestCase):
+
+    def test_zero_until_the_first_segment(self):
+        counter = model.SaturationCount()
+        for beat in beats([1, 1, 0, 1])[:-1]:
+            self.assertEqual(counter.step(beat), 0)
+        self.assertEqual(counter.read(), 0)
+        self.assertEqual(counter.running, 2)
+
+    def test_update_and_the_read_in_its_cycle(self):
+        counter = model.SaturationCount()
+        for beat in beats([1, 0, 1]):
+            counter.step(beat)
+        self.assertEqual(counter.read(), 2)
+        second = beats([0, 1, 1, 0, 1])
+        for beat in second[:-1]:
+            counter.step(beat)
+            counter.step()
+        # a read in the cycle of the update returns the previous count, one cycle later the new one
+        self.assertEqual(counter.step(second[-1]), 2)
+        self.assertEqual(counter.step(), 3)
+        self.assertEqual(counter.running, 0)
+
+    def test_tlast_symbol_counts(self):
+        self.assertEqual(model.segment_counts(beats([0, 0, 1])), [1])
+        self.assertEqual(model.segment_counts(beats([1, 1, 0])), [2])
+
+    def test_restart_clears_the_running_count_only(self):
+        counter = model.SaturationCount()
+        for beat in beats([1, 1, 1]):
+            counter.step(beat)
+        for beat in beats([1, 1, 0, 0], last_at=-1):
+            counter.step(beat)
+        counter.step(restart=True)
+        self.assertEqual((counter.read(), counter.running), (3, 0))
+
+    def test_symbol_in_the_restart_cycle_is_lost(self):
+        counter = model.SaturationCount()
+        counter.step(beats([1])[0]._replace(last=False))
+        counter.step(beats([1])[0]._replace(last=False), restart=True)
+        self.assertEqual(counter.running, 0)
+
+    def test_restart_in_the_update_cycle(self):
+        counter = model.SaturationCount()
+        first = beats([1, 0, 1])
+        for beat in first[:-1]:
+            counter.step(beat)
+        counter.step(first[-1], restart=True)
+        self.assertEqual((counter.read(), counter.running), (2, 0))
+
+    def test_cut_segment_joins_the_next(self):
+        # Four symbols leave before the restart and are lost with the running count. Three more
+        # were dispatched, leave after it and count with the next segment.
+        counter = model.SaturationCount()
+        cut = beats([1, 1, 0, 1, 1, 0, 1], last_at=-1)
+        for beat in cut[:4]:
+            counter.step(beat)
+        counter.step(restart=True)
+        for beat in cut[4:] + beats([0, 1, 1]):
+            counter.step(beat)
+        self.assertEqual(counter.read(), 4)
+
+    def test_reset_wins(self):
+        counter = model.SaturationCount()
+        for beat in beats([1, 1]):
+            counter.step(beat)
+        second = beats([1, 1])
+        counter.step(second[0])
+        counter.step(second[1], reset=True)
+        self.assertEqual((counter.read(), counter.running), (0, 0))
+
+    def test_largest_count_fits_13_bits(self):
+        # a whole segment of 128 PRBs x 4 layers, and the eight symbols of a cut one before it
+        counter = model.SaturationCount()
+        cut = beats([1] * 20, last_at=-1)
+        counter.step(restart=True)
+        for beat in cut[:model.OUTPUT_FIFO_ENTRIES]:
+            counter.step(beat)
+        for beat in beats([1] * (model.MAX_PRBS * 12 * 4)):
+            counter.step(beat)
+        self.assertEqual(counter.read(), 6152)
+        self.assertLess(counter.read(), 1 << model.SAT_COUNT_BITS)
+
+    def test_wrap_is_refused(self):
+        counter = model.SaturationCount()
+        counter.running = (1 << model.SAT_COUNT_BITS) - 1
+        with self.assertRaises(OverflowError):
+            counter.step(beats([1], last_at=-1)[0])
+
+    def test_id_is_version_2(self):
+        self.assertEqual(model.ID_VALUE >> 16, 0x5349)
+        self.assertEqual((model.ID_VALUE >> 8) & 0xFF, model.LANES)
+        self.assertEqual(model.ID_VALUE & 0xFF, 2)
+
+
 class Combine(unittest.TestCase):
 
     def test_complex_product_without_conjugate(self):
@@ -290,6 +442,18 @@ def residual_error(case):
                 samples += [sample.i - rest.real, sample.q - rest.imag]
         figures.append((rms(errors), rms(samples)))
     return figures
+
+
+class CountCase(unittest.TestCase):
+
+    def test_counts_as_designed(self):
+        case = make_cases.saturation_count()
+        symbols = []
+        for prbs in case.segments:
+            symbols += model.process_segment(prbs, case.shift, case.soft_table)
+        self.assertEqual(model.segment_counts(symbols), [5461, 2730])
+        ends = [beat for beat in symbols if beat.last]
+        self.assertEqual([beat.saturated for beat in ends], [True, False])
 
 
 class FullScale(unittest.TestCase):

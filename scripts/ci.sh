@@ -37,7 +37,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
 step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/function
+    --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 step flow make ci-flow
 step equivalence make eq
 step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \

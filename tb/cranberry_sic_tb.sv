@@ -12,9 +12,10 @@ module cranberry_sic_tb;
   localparam logic [11:0] ADDR_COMBINE = 12'h014;
   localparam logic [11:0] ADDR_SEGMENT = 12'h018;
   localparam logic [11:0] ADDR_SEG_COUNT = 12'h01C;
+  localparam logic [11:0] ADDR_SAT_COUNT = 12'h020;
   localparam logic [11:0] ADDR_SOFT_TABLE = 12'h400;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_0401;
+  localparam logic [31:0] ID_VALUE = 32'h5349_0402;
   localparam logic [31:0] STATUS_HALTED = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
   localparam logic [31:0] COMBINE_RESET = 32'd16;
@@ -36,6 +37,7 @@ module cranberry_sic_tb;
   localparam int IRQ_CYCLES = 4;
   localparam int APB_WINDOW_CYCLES = 4;
   localparam int SYMBOL_CYCLES_LIMIT = 40178;
+  localparam int SAT_COUNT_BITS = 13;
 
   // A reset acts at most three edges after its input falls and ends at least two edges after it rises.
   // Counted in falling-edge samples, the ports must be shut from the fourth sample of a reset to the
@@ -202,6 +204,8 @@ module cranberry_sic_tb;
   logic [99:0] case_smp [SMP_DEPTH];
   logic [67:0] case_coef [COEF_DEPTH];
   logic [47:0] case_sym [SYM_DEPTH];
+  bit case_sym_saturated [SYM_DEPTH];
+  logic [31:0] case_sat [MAX_SEGMENTS + 1];
 
   string case_name = "";
   int case_shift = 0;
@@ -230,6 +234,7 @@ module cranberry_sic_tb;
     int segment;
     int prbs;
     int prb;
+    int flags;
 
     folder = {"tests/cases/", name, "/"};
     case_name = name;
@@ -238,6 +243,7 @@ module cranberry_sic_tb;
     foreach (case_smp[i]) case_smp[i] = '1;
     foreach (case_coef[i]) case_coef[i] = '1;
     foreach (case_sym[i]) case_sym[i] = '1;
+    foreach (case_sat[i]) case_sat[i] = '1;
 
     $readmemh({folder, "cfg.hex"}, case_cfg);
     foreach (case_cfg[i]) if (case_cfg[i] === '1) fail({folder, "cfg.hex: fewer than 8 lines"});
@@ -271,10 +277,15 @@ module cranberry_sic_tb;
     for (int i = 0; i < coef_total; i++) if (case_coef[i][67:65] == 3'b000) clear_lines++;
     check_lines({folder, "coef.hex"}, coef_total, clear_lines, coef_total == COEF_DEPTH || case_coef[coef_total] === '1);
 
+    // The saturation flag is split off, so that the rest of the word compares with the ports.
     $readmemh({folder, "sym.hex"}, case_sym);
     clear_lines = 0;
-    for (int i = 0; i < sym_total; i++) if (case_sym[i][47:46] == 2'b00) clear_lines++;
+    for (int i = 0; i < sym_total; i++) if (case_sym[i][47] == 1'b0) clear_lines++;
     check_lines({folder, "sym.hex"}, sym_total, clear_lines, sym_total == SYM_DEPTH || case_sym[sym_total] === '1);
+    for (int i = 0; i < sym_total; i++) begin
+      case_sym_saturated[i] = case_sym[i][46];
+      case_sym[i][46] = 1'b0;
+    end
 
     // Segments of the sample stream
     segment = 0;
@@ -335,6 +346,17 @@ module cranberry_sic_tb;
                        sym_segment_start[s + 1] - sym_segment_start[s], case_cfg[7]));
       end
     end
+    // SAT_COUNT of each segment, which must equal the flags that the segment sends
+    $readmemh({folder, "sat.hex"}, case_sat);
+    clear_lines = 0;
+    for (int s = 0; s < case_segments; s++) if (case_sat[s][31:SAT_COUNT_BITS] == '0) clear_lines++;
+    check_lines({folder, "sat.hex"}, case_segments, clear_lines, case_sat[case_segments] === '1);
+    for (int s = 0; s < case_segments; s++) begin
+      flags = 0;
+      for (int i = sym_segment_start[s]; i < sym_segment_start[s + 1]; i++) flags += int'(case_sym_saturated[i]);
+      if (flags != int'(case_sat[s])) fail($sformatf("%ssat.hex: segment %0d counts %0d, its symbols carry %0d flags", folder, s, case_sat[s], flags));
+    end
+
     $display("case %s: %0d segments of %0d PRBs, shift %0d, %0d sample beats, %0d coefficient beats, %0d symbols",
              name, case_segments, case_prbs, case_shift, smp_total, coef_total, sym_total);
   endtask
@@ -355,9 +377,11 @@ module cranberry_sic_tb;
   int sym_stall_left = 0;
   bit sym_hold_off = 1'b0;
 
-  // A segment's last symbol waits for m_sym_tready until the clk edge before tlast_release_ns.
+  // A segment's last symbol waits for m_sym_tready until the clk edge before tlast_release_ns, or
+  // while tlast_gate is set.
   bit tlast_hold = 1'b0;
   realtime tlast_release_ns = 0.0;
+  bit tlast_gate = 1'b0;
 
   // Handshakes of the next rising edge, as sampled at the falling edge before it
   bit smp_fire = 1'b0;
@@ -426,6 +450,8 @@ module cranberry_sic_tb;
     if (sym_hold_off) begin
       m_sym_tready = 1'b0;
     end else if (tlast_hold && m_sym_tvalid && m_sym_tlast && $realtime < tlast_release_ns) begin
+      m_sym_tready = 1'b0;
+    end else if (tlast_gate && m_sym_tvalid && m_sym_tlast) begin
       m_sym_tready = 1'b0;
     end else if (sym_stall_left > 0) begin
       sym_stall_left--;
@@ -499,6 +525,86 @@ module cranberry_sic_tb;
   int other_before_error = 0;
   bit other_with_error = 1'b0;
 
+  // SAT_COUNT as the reference model steps it, from the flags of the symbols seen to leave. Where the
+  // bench can't tell the core cycle of a restart write, the running count and the register are kept as
+  // ranges. Every segment end must be followed by a read of SAT_COUNT before the next one.
+  int sat_low = 0;
+  int sat_high = 0;
+  int run_low = 0;
+  int run_high = 0;
+  bit sat_window = 1'b0;
+  int window_flags = 0;
+  longint sat_restart_edge_ps = -1;
+  bit sat_restart_now = 1'b0;
+  int sat_restarts_placed = 0;
+  int sat_updates = 0;
+  bit sat_pending = 1'b0;
+  bit sat_reading = 1'b0;
+  longint sat_pending_cycle = 0;
+  int sat_segment_ends = 0;
+  int sat_exact_reads = 0;
+  int sat_range_reads = 0;
+  string sat_missed [$];
+
+  // A read under way decides itself whether it saw the segment end before this one. The ends of a
+  // segment whose symbols the bench ignores need no read.
+  function automatic void sat_segment_end(int low, int high, bit known = 1'b1);
+    if (sat_pending && !sat_reading) sat_missed.push_back($sformatf("segment end at core cycle %0d", sat_pending_cycle));
+    sat_low = low;
+    sat_high = high;
+    sat_updates++;
+    sat_segment_ends++;
+    sat_pending = known;
+    sat_pending_cycle = cycle;
+  endfunction
+
+  // One transfer, with its flag as a range (0 to 1 for a symbol that the bench does not know)
+  function automatic void sat_transfer(int flag_low, int flag_high, bit last);
+    if (rst_low_samples > 0) return;
+    if (sat_window) begin
+      window_flags += flag_high;
+      if (last) sat_segment_end(0, run_high + window_flags, !sym_ignore);
+      return;
+    end
+    if (last) begin
+      // A restart in the same cycle still lets the completed segment's count through.
+      sat_segment_end(run_low + flag_low, run_high + flag_high, !sym_ignore);
+      run_low = 0;
+      run_high = 0;
+    end else if (sat_restart_now) begin
+      run_low = 0;
+      run_high = 0;
+    end else begin
+      run_low += flag_low;
+      run_high += flag_high;
+    end
+    if (run_low >= 1 << SAT_COUNT_BITS) fail($sformatf("the expected running saturation count reached %0d", run_low));
+  endfunction
+
+  function automatic void sat_core_reset();
+    if (rst_low_samples != 1) return;
+    if (sat_pending) sat_missed.push_back($sformatf("segment end at core cycle %0d, before a core reset", sat_pending_cycle));
+    sat_pending = 1'b0;
+    sat_updates++;
+    sat_low = 0;
+    sat_high = 0;
+    run_low = 0;
+    run_high = 0;
+    window_flags = 0;
+  endfunction
+
+  function automatic void sat_window_open();
+    sat_window = 1'b1;
+    window_flags = 0;
+  endfunction
+
+  // Transfers after the restart's cycle count on, those before it and in it do not.
+  function automatic void sat_window_close();
+    sat_window = 1'b0;
+    run_low = 0;
+    run_high = window_flags;
+  endfunction
+
   function automatic string describe_symbol(logic [47:0] word);
     return $sformatf("tlast %0d layer %0d subcarrier %0d I %0d Q %0d", word[45], word[44:43], word[42:32],
                      $signed(word[15:0]), $signed(word[31:16]));
@@ -510,11 +616,14 @@ module cranberry_sic_tb;
     got = {2'b00, m_sym_tlast, m_sym_tuser, m_sym_tdata};
     if (sym_ignore) begin
       sym_ignored++;
+      sat_transfer(0, 1, m_sym_tlast);
       return;
     end
     if (sym_next < sym_limit && got === case_sym[sym_next]) begin
+      sat_transfer(int'(case_sym_saturated[sym_next]), int'(case_sym_saturated[sym_next]), m_sym_tlast);
       sym_next++;
     end else if (sym_armed && got === case_sym[sym_armed_next]) begin
+      sat_transfer(int'(case_sym_saturated[sym_armed_next]), int'(case_sym_saturated[sym_armed_next]), m_sym_tlast);
       sym_cut_end = sym_next;
       sym_next = sym_armed_next + 1;
       sym_limit = sym_armed_limit;
@@ -586,15 +695,30 @@ module cranberry_sic_tb;
     coef_fire = s_coef_tvalid && s_coef_tready;
     sym_fire = m_sym_tvalid && m_sym_tready;
 
+    // A restart placed at the coming rising edge
+    sat_restart_now = sat_restart_edge_ps >= 0
+        && longint'(($realtime + clk_low_ns) * 1000.0 + 0.5) - sat_restart_edge_ps <= 1
+        && sat_restart_edge_ps - longint'(($realtime + clk_low_ns) * 1000.0 + 0.5) <= 1;
+    if (!rst_n) sat_core_reset();
+
     if (checking) begin
       check_reset_ports();
       check_stream_rules();
       if (sym_fire) check_symbol();
+      if (sat_restart_now && !sym_fire && rst_low_samples == 0) begin
+        run_low = 0;
+        run_high = 0;
+      end
       if (!s_smp_tready || !s_coef_tready) begin
         if (ready_low_from < 0) ready_low_from = cycle;
       end else if (ready_low_from >= 0) begin
         ready_low_cycles = int'(cycle - ready_low_from);
         ready_low_from = -1;
+      end
+
+      if (sat_restart_now) begin
+        sat_restart_edge_ps = -1;
+        sat_restarts_placed++;
       end
 
       while (coef_prbs_in < case_segments * case_prbs && coef_sent >= coef_prb_start[coef_prbs_in + 1]) coef_prbs_in++;
@@ -700,6 +824,58 @@ module cranberry_sic_tb;
     end
   endtask
 
+  // SAT_COUNT against the tracker. A segment end during the read allows the value before or after it.
+  task automatic sat_read_check(string where);
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    int updates;
+    int low;
+    int high;
+    longint pending_cycle;
+    bit was_pending;
+    bit old_value;
+    bit new_value;
+
+    updates = sat_updates;
+    low = sat_low;
+    high = sat_high;
+    pending_cycle = sat_pending_cycle;
+    was_pending = sat_pending;
+    sat_reading = 1'b1;
+    apb_read(ADDR_SAT_COUNT, data, outcome);
+    sat_reading = 1'b0;
+    if (outcome != APB_OKAY) fail($sformatf("SAT_COUNT read %s ended %s", where, outcome.name()));
+    if (data[31:SAT_COUNT_BITS] != '0) fail($sformatf("SAT_COUNT reads 0x%08h %s, with bits above bit %0d set", data, where, SAT_COUNT_BITS - 1));
+    if (sat_updates == updates) begin
+      if (int'(data) < sat_low || int'(data) > sat_high) begin
+        if (sat_low == sat_high) fail($sformatf("SAT_COUNT reads %0d %s, expected %0d", data, where, sat_low));
+        else fail($sformatf("SAT_COUNT reads %0d %s, expected %0d to %0d", data, where, sat_low, sat_high));
+      end
+      if (sat_low == sat_high) sat_exact_reads++;
+      else sat_range_reads++;
+      sat_pending = 1'b0;
+    end else if (sat_updates == updates + 1) begin
+      old_value = int'(data) >= low && int'(data) <= high;
+      new_value = int'(data) >= sat_low && int'(data) <= sat_high;
+      if (!old_value && !new_value) begin
+        fail($sformatf("SAT_COUNT reads %0d %s across a segment end, expected %0d to %0d before it or %0d to %0d after it",
+                       data, where, low, high, sat_low, sat_high));
+      end
+      if (!old_value) begin
+        if (was_pending) sat_missed.push_back($sformatf("segment end at core cycle %0d", pending_cycle));
+        sat_pending = 1'b0;
+      end
+    end else begin
+      fail($sformatf("%0d SAT_COUNT updates during one read %s", sat_updates - updates, where));
+    end
+  endtask
+
+  string sat_context = "";
+
+  task automatic sat_check_pending(string where = "after a segment end");
+    if (sat_pending) sat_read_check({where, sat_context});
+  endtask
+
   // every register but the soft table at its reset value
   task automatic expect_reset_values();
     read_expect(ADDR_ID, ID_VALUE);
@@ -710,6 +886,7 @@ module cranberry_sic_tb;
     read_expect(ADDR_COMBINE, COMBINE_RESET);
     read_expect(ADDR_SEGMENT, SEGMENT_RESET);
     read_expect(ADDR_SEG_COUNT, 32'h0);
+    read_expect(ADDR_SAT_COUNT, 32'h0);
   endtask
 
   task automatic expect_error(input bit write, input logic [11:0] address, input logic [31:0] data);
@@ -799,7 +976,9 @@ module cranberry_sic_tb;
     int waited;
 
     ready_low_cycles = 0;
+    sat_window_open();
     write_ok(ADDR_CTRL, 32'h1);
+    sat_window_close();
     waited = 0;
     forever begin
       @(negedge clk);
@@ -823,6 +1002,7 @@ module cranberry_sic_tb;
     int waited = 0;
     while (smp_sent < smp_queued || coef_sent < coef_queued) begin
       @(negedge clk);
+      sat_check_pending();
       waited++;
       if (waited > limit_cycles) begin
         fail($sformatf("sources stuck: %0d of %0d sample and %0d of %0d coefficient beats taken",
@@ -845,8 +1025,10 @@ module cranberry_sic_tb;
       end
       if (waited > limit_cycles) fail($sformatf("missing symbols: %0d expected symbols of case %s did not come",
                                                 sym_limit - sym_next, case_name));
+      sat_check_pending();
     end
     clk_edges(64);
+    sat_check_pending();
   endtask
 
   task automatic wait_idle();
@@ -938,6 +1120,10 @@ module cranberry_sic_tb;
     core_reset();
     wait_apb_after_core_reset();
     run_case("saturation_shift");
+    core_reset();
+    wait_apb_after_core_reset();
+    sat_read_check("after a core reset");
+    run_case("saturation_count");
   endtask
 
   task automatic test_registers();
@@ -946,7 +1132,7 @@ module cranberry_sic_tb;
     logic [5:0] entry [256];
     bit busy_seen;
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_000A, 32'h0000_0015, 32'h0};
-    logic [11:0] unmapped [8] = '{12'h020, 12'h024, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hA04, 12'hFFC};
+    logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hA04, 12'hFFC};
 
     // Reset values
     expect_reset_values();
@@ -955,6 +1141,7 @@ module cranberry_sic_tb;
     // paddr[1:0] are ignored
     read_expect(ADDR_ID | 12'h3, ID_VALUE);
     read_expect(ADDR_COMBINE | 12'h2, COMBINE_RESET);
+    read_expect(ADDR_SAT_COUNT | 12'h1, 32'h0);
     write_ok(ADDR_SEGMENT | 12'h1, 32'd33);
     read_expect(ADDR_SEGMENT, 32'd33);
 
@@ -976,6 +1163,8 @@ module cranberry_sic_tb;
     read_expect(ADDR_STATUS, STATUS_HALTED);
     write_ok(ADDR_SEG_COUNT, 32'h0000_FFFF);
     read_expect(ADDR_SEG_COUNT, 32'h0);
+    write_ok(ADDR_SAT_COUNT, 32'hFFFF_FFFF);
+    read_expect(ADDR_SAT_COUNT, 32'h0);
     write_ok(ADDR_CTRL, 32'hFFFF_FFFE);
     read_expect(ADDR_CTRL, 32'h0);
     read_expect(ADDR_STATUS, STATUS_HALTED);
@@ -1302,6 +1491,7 @@ module cranberry_sic_tb;
     // Mid-traffic, inside segment 1, with the demapper stalled so that a symbol waits
     wait (tlast_cycle.size() == 1);
     wait_irq(1'b1);
+    sat_check_pending();
     wait (smp_sent >= smp_segment_start[1] + 70);
     sym_hold_off = 1'b1;
     clk_edges(40);
@@ -1331,6 +1521,7 @@ module cranberry_sic_tb;
     read_expect(ADDR_COMBINE, COMBINE_RESET);
     read_expect(ADDR_SEGMENT, SEGMENT_RESET);
     read_expect(ADDR_IRQ_STATUS, 32'h0);
+    sat_read_check("after a core reset");
     if (!(s_smp_tready && s_coef_tready)) fail("the block does not discard beats after the core reset");
 
     // Halted: the rest of segment 1 is taken and discarded.
@@ -1361,6 +1552,18 @@ module cranberry_sic_tb;
     wait_symbols();
   endtask
 
+  // Lets a segment end held by tlast_gate through, and reads its SAT_COUNT before the next one.
+  task automatic pass_segment_end();
+    int ends;
+
+    if (!(tlast_gate && m_sym_tvalid && m_sym_tlast)) return;
+    ends = tlast_cycle.size();
+    tlast_gate = 1'b0;
+    while (tlast_cycle.size() == ends) @(negedge clk);
+    tlast_gate = 1'b1;
+    sat_check_pending();
+  endtask
+
   task automatic test_apb_reset();
     logic [31:0] data;
     logic [31:0] old_value;
@@ -1375,6 +1578,8 @@ module cranberry_sic_tb;
     set_pace(5, 5, 10, 0);
     expect_segments(0, case_segments);
     queue_segments(0, case_segments);
+    // Each segment end waits for the end of a cut, so that its count is read before the next one.
+    tlast_gate = 1'b1;
 
     // A write cut at each cycle of its transfer, then an access in the first cycle after the release
     for (int offset = 0; offset <= 7; offset++) begin
@@ -1410,8 +1615,10 @@ module cranberry_sic_tb;
         read_expect(ADDR_COMBINE, case_shift);
         read_expect(ADDR_SEGMENT, case_last_prb);
         read_expect(ADDR_SOFT_TABLE + 12'h0FC, {26'b0, case_soft[63][5:0]});
+        pass_segment_end();
       end
     end
+    tlast_gate = 1'b0;
 
     // An access offered while the APB side is surely in reset is not accepted.
     write_ok(ADDR_IRQ_ENABLE, 32'h03);
@@ -1780,6 +1987,289 @@ module cranberry_sic_tb;
     if (release_misses.size() != 0) fail($sformatf("%0d accesses around the core reset release broke the interface rules", release_misses.size()));
   endtask
 
+  // SAT_COUNT around its update. The documents give the bridge's latency only as a bound, so the core
+  // cycle of an access is found first from SEG_COUNT, which takes a segment end one core cycle after
+  // SAT_COUNT does: a read returns the new SEG_COUNT only when the last symbol left two core cycles or
+  // more before the read's cycle. Each trial holds a segment's last symbol and lets it go at a chosen clk
+  // edge, against an access that opens at a pclk edge chosen as in the seg_done clear test. Offsets count
+  // clk edges from the first edge after the bridge samples the access.
+  typedef enum {PROBE_SEG_COUNT, PROBE_SAT_COUNT, PROBE_RESTART} probe_t;
+
+  longint probe_segments_done = 0;
+
+  task automatic probe_segment_end(probe_t probe, int offset, int segment, int access, output logic [31:0] data);
+    realtime now_ns;
+    longint period_ps;
+    longint sample_ps;
+    longint edge_ps;
+    longint event_ps;
+    apb_outcome_t outcome;
+
+    period_ps = longint'((clk_high_ns + clk_low_ns) * 1000.0);
+    tlast_release_ns = 1.0e12;
+    queue_clear();
+    expect_segments(segment, 1);
+    queue_segments(segment, 1);
+    wait_last_symbol();
+
+    // Edges of clk closer than 20 ps to the bridge's sample are avoided, since the order of coinciding
+    // edges is the simulator's choice.
+    do begin
+      @(posedge pclk);
+      now_ns = $realtime;
+      sample_ps = longint'((now_ns + 2.0 * PCLK_PERIOD_NS) * 1000.0);
+      edge_ps = longint'(clk_rise_ns * 1000.0);
+      edge_ps += ((sample_ps - edge_ps) / period_ps + 1) * period_ps;
+    end while (edge_ps - sample_ps < 20 || edge_ps - sample_ps > period_ps - 20);
+    event_ps = edge_ps + offset * period_ps;
+    tlast_release_ns = real'(event_ps - period_ps) / 1000.0 + clk_skew_ns / 2.0;
+
+    data = '0;
+    case (probe)
+      PROBE_SEG_COUNT: apb_read(ADDR_SEG_COUNT, data, outcome);
+      PROBE_SAT_COUNT: apb_read(ADDR_SAT_COUNT, data, outcome);
+      default: begin
+        sat_restart_edge_ps = edge_ps + access * period_ps;
+        apb_write(ADDR_CTRL, 32'h1, outcome);
+      end
+    endcase
+    if (outcome != APB_OKAY) fail($sformatf("%s access ended %s", probe.name(), outcome.name()));
+    sat_context = $sformatf(" (%s trial, last symbol at offset %0d, access at offset %0d)", probe.name(), offset, access);
+    wait_symbols();
+    sat_context = "";
+    if (longint'(tlast_edge_ns * 1000.0) != event_ps) begin
+      fail($sformatf("the last symbol was taken at %0.3f ns, not at %0.3f ns", tlast_edge_ns, real'(event_ps) / 1000.0));
+    end
+    if (sat_restart_edge_ps >= 0) fail("the restart's clk edge was never met");
+    probe_segments_done++;
+  endtask
+
+  // True when a read at this offset returned the new SEG_COUNT
+  task automatic seg_count_probe(int offset, output bit seen);
+    logic [31:0] data;
+    probe_segment_end(PROBE_SEG_COUNT, offset, int'(probe_segments_done % 2), 0, data);
+    if (data[15:0] != 16'(probe_segments_done) && data[15:0] != 16'(probe_segments_done - 1)) begin
+      fail($sformatf("SEG_COUNT reads %0d around segment end %0d", data[15:0], probe_segments_done));
+    end
+    seen = data[15:0] == 16'(probe_segments_done);
+    $display("sat update: SEG_COUNT with the last symbol at offset %3d reads the count %s the segment end", offset,
+             seen ? "after" : "before");
+  endtask
+
+  function automatic int segment_unlike(int count);
+    for (int s = 0; s < case_segments; s++) if (int'(case_sat[s]) != count) return s;
+    fail($sformatf("case %s has no segment whose count differs from %0d", case_name, count));
+    return 0;
+  endfunction
+
+  task automatic test_sat_update();
+    logic [31:0] data;
+    int low;
+    int high;
+    int middle;
+    int access;
+    int offset;
+    int segment;
+    int previous;
+    int expected;
+    int last_flag;
+    bit seen;
+    string when;
+
+    load_case("saturation");
+    configure_case();
+    restart_block();
+    read_ok(ADDR_SEG_COUNT, data);
+    probe_segments_done = data[15:0];
+    tlast_hold = 1'b1;
+
+    // The access's core cycle, by bisection between two offsets far apart
+    low = -8;
+    high = 96;
+    seg_count_probe(low, seen);
+    if (!seen) fail($sformatf("a read with the last symbol %0d cycles ahead missed the new SEG_COUNT", -low));
+    seg_count_probe(high, seen);
+    if (seen) fail($sformatf("a read with the last symbol %0d cycles behind saw the new SEG_COUNT", high));
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      seg_count_probe(middle, seen);
+      if (seen) low = middle;
+      else high = middle;
+    end
+    access = low + 2;
+    $display("sat update: the access's core cycle ends at offset %0d", access);
+
+    // Reads from two cycles after the update to one before it, each between counts that differ
+    for (offset = access - 2; offset <= access + 1; offset++) begin
+      if (sat_low != sat_high) fail("the count before the trial is not known exactly");
+      previous = sat_low;
+      segment = segment_unlike(previous);
+      probe_segment_end(PROBE_SAT_COUNT, offset, segment, access, data);
+      expected = offset < access ? int'(case_sat[segment]) : previous;
+      case (offset - access)
+        -2: when = "two core cycles after the update";
+        -1: when = "one core cycle after the update";
+        0: when = "in the update cycle";
+        default: when = "one core cycle before the update";
+      endcase
+      $display("sat update: read %s returned %0d (previous %0d, new %0d)", when, data, previous, case_sat[segment]);
+      if (data != 32'(expected)) begin
+        fail($sformatf("SAT_COUNT read %s returned %0d, expected %0d (previous %0d, new %0d)", when, data, expected,
+                       previous, case_sat[segment]));
+      end
+    end
+
+    // Restarts one cycle after the update, in its cycle and one cycle before it. Only the last, which cuts
+    // the segment before its last symbol, leaves that symbol's flag alone in SAT_COUNT.
+    segment = -1;
+    for (int s = case_segments - 1; s >= 0; s--) begin
+      if (case_sat[s] > 1 && case_sym_saturated[sym_segment_start[s + 1] - 1]) segment = s;
+    end
+    if (segment < 0) fail($sformatf("case %s has no segment that ends on a saturated symbol among others", case_name));
+    last_flag = int'(case_sym_saturated[sym_segment_start[segment + 1] - 1]);
+    for (offset = access - 1; offset <= access + 1; offset++) begin
+      probe_segment_end(PROBE_RESTART, offset, segment, access, data);
+      expected = offset > access ? last_flag : int'(case_sat[segment]);
+      case (offset - access)
+        -1: when = "one core cycle after the update";
+        0: when = "in the update cycle";
+        default: when = "one core cycle before the update";
+      endcase
+      $display("sat update: restart %s, SAT_COUNT expected %0d", when, expected);
+      if (sat_low != expected || sat_high != expected) fail($sformatf("the bench expects %0d to %0d, not %0d", sat_low, sat_high, expected));
+      read_ok(ADDR_STATUS, data);
+      if (data & STATUS_HALTED) fail("the block is halted after a restart");
+    end
+    tlast_hold = 1'b0;
+  endtask
+
+  // Segments cut by a restart, a core reset and an APB reset, each on the first segment of the saturation
+  // case. The cut comes where at least two saturated symbols have left and the next four are saturated.
+  function automatic int cut_point(int segment);
+    int flags;
+    flags = 0;
+    for (int i = sym_segment_start[segment]; i + 4 <= sym_segment_start[segment + 1]; i++) begin
+      if (flags >= 2 && case_sym_saturated[i] && case_sym_saturated[i + 1] && case_sym_saturated[i + 2] && case_sym_saturated[i + 3]) return i;
+      flags += int'(case_sym_saturated[i]);
+    end
+    fail($sformatf("segment %0d of case %s has no place for a cut", segment, case_name));
+    return 0;
+  endfunction
+
+  function automatic int flags_between(int first, int last);
+    int flags;
+    flags = 0;
+    for (int i = first; i < last; i++) flags += int'(case_sym_saturated[i]);
+    return flags;
+  endfunction
+
+  task automatic wait_symbol(int index);
+    int waited = 0;
+    while (sym_next < index) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("symbol %0d of case %s does not come", index, case_name));
+    end
+  endtask
+
+  task automatic test_sat_cut();
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    int cut;
+    int held;
+    int dropped;
+    int carried;
+
+    load_case("saturation");
+    configure_case();
+    restart_block();
+    cut = cut_point(0);
+    if (case_sat[0] == 0) fail("the cut test needs a segment with saturated symbols");
+
+    // A whole segment, then writes that SAT_COUNT ignores
+    queue_clear();
+    expect_segments(0, 1);
+    queue_segments(0, 1);
+    wait_sources();
+    wait_symbols();
+    write_ok(ADDR_SAT_COUNT, 32'h0);
+    sat_read_check("after a write of 0");
+    write_ok(ADDR_SAT_COUNT, 32'hFFFF_FFFF);
+    sat_read_check("after a write of all ones");
+
+    // APB reset alone mid-segment, then reads cut by it at each cycle of their transfer. The segment end is
+    // held back meanwhile.
+    tlast_gate = 1'b1;
+    queue_clear();
+    expect_segments(0, 1);
+    queue_segments(0, 1);
+    wait_symbol(cut);
+    apb_reset();
+    sat_read_check("after an APB reset mid-segment");
+    for (int offset = 0; offset <= APB_ACCESS_CYCLES; offset++) begin
+      fork
+        apb_read(ADDR_SAT_COUNT, data, outcome);
+        begin
+          @(posedge psel);
+          if (offset > 0) pclk_edges(offset);
+          apb_reset_now();
+        end
+      join
+      if (outcome == APB_SLVERR) fail("a SAT_COUNT read cut by the APB reset ended with pslverr");
+      if (outcome == APB_OKAY && int'(data) != sat_low) fail($sformatf("a SAT_COUNT read cut at cycle %0d returned %0d, not %0d", offset, data, sat_low));
+      sat_read_check($sformatf("after a read cut by an APB reset at cycle %0d", offset));
+    end
+    wait_sources();
+    tlast_gate = 1'b0;
+    wait_symbols();
+    $display("sat cut: the segment cut by APB resets counted %0d", sat_low);
+
+    // Restart mid-segment, with the demapper stalled so that the output FIFO is full and nothing leaves
+    // while the restart write crosses
+    queue_clear();
+    expect_segments(0, 1);
+    queue_segments(0, 1);
+    wait_symbol(cut);
+    sym_hold_off = 1'b1;
+    wait_sources();
+    clk_edges(40);
+    held = sym_next;
+    dropped = flags_between(sym_segment_start[0], held);
+    restart_block();
+    sym_armed_next = sym_segment_start[0];
+    sym_armed_limit = sym_segment_start[1];
+    sym_armed = 1'b1;
+    sym_hold_off = 1'b0;
+    queue_clear();
+    queue_segments(0, 1);
+    wait_sources();
+    wait_symbols();
+    carried = flags_between(held, sym_cut_end);
+    $display("sat cut: restart after symbol %0d, %0d saturated symbols dropped, %0d symbols of the cut segment carried with %0d saturated, count %0d",
+             held, dropped, sym_cut_end - held, carried, sat_low);
+    if (dropped == 0 || carried == 0) fail("the restart cut does not separate saturated symbols on both sides");
+    if (sat_low != carried + int'(case_sat[0])) fail($sformatf("the bench expects %0d, not %0d", sat_low, carried + int'(case_sat[0])));
+
+    // Core reset alone mid-segment
+    queue_clear();
+    expect_segments(0, 1);
+    queue_segments(0, 1);
+    wait_symbol(cut);
+    core_reset();
+    sym_limit = sym_next;
+    wait_apb_after_core_reset();
+    sat_read_check("after a core reset mid-segment");
+    wait_sources();
+    configure_case(1'b0);
+    restart_block();
+    queue_clear();
+    expect_segments(0, 1);
+    queue_segments(0, 1);
+    wait_sources();
+    wait_symbols();
+    $display("sat cut: the segment after the core reset counted %0d", sat_low);
+  endtask
+
   // Main
 
   initial begin : main
@@ -1811,8 +2301,8 @@ module cranberry_sic_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
-          "apb_after_core_reset": deadline_ns += 150000.0;
-        "modulations", "fullscale", "layers", "saturation": deadline_ns += 60000.0;
+          "apb_after_core_reset", "saturation", "sat_update", "sat_cut": deadline_ns += 150000.0;
+        "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
@@ -1867,10 +2357,18 @@ module cranberry_sic_tb;
         "reset_sweep": test_reset_sweep();
         "seg_done_clear": test_seg_done_clear();
         "apb_after_core_reset": test_apb_after_core_reset();
+        "sat_update": test_sat_update();
+        "sat_cut": test_sat_cut();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
 
+    // Every segment end of the run, the last one included, has had its SAT_COUNT read.
+    if (sat_pending) sat_missed.push_back($sformatf("segment end at core cycle %0d, the last of the run", sat_pending_cycle));
+    $display("SAT_COUNT: %0d segment ends, %0d reads exact, %0d within a range, %0d restarts placed at a known edge",
+             sat_segment_ends, sat_exact_reads, sat_range_reads, sat_restarts_placed);
+    foreach (sat_missed[i]) $display("SAT_COUNT never read after the %s", sat_missed[i]);
+    if (sat_missed.size() != 0) fail($sformatf("%0d segment ends were not followed by a read of SAT_COUNT", sat_missed.size()));
     $display("%0d symbols checked in %0d core cycles", sym_received, cycle);
     $display("BENCH PASS");
     $finish;

@@ -89,6 +89,28 @@ module xcheck_tb;
     end
   endtask
 
+  task automatic read_expect(logic [11:0] address, logic [31:0] expected);
+    paddr <= address;
+    psel <= 1'b1;
+    @(posedge pclk);
+    penable <= 1'b1;
+    @(posedge pclk);
+    for (int waited = 0; pready !== 1'b1; waited++) begin
+      if (waited == 64) begin
+        $error("no pready for the read of 0x%03h after reset", address);
+        $finish;
+      end
+      @(posedge pclk);
+    end
+    if (pslverr !== 1'b0 || prdata !== expected) begin
+      $error("read of 0x%03h after reset: pslverr %b prdata %h, expected %h", address, pslverr, prdata, expected);
+      $finish;
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    @(posedge pclk);
+  endtask
+
   always @(negedge clk) if (watching) check_controls();
   always @(negedge pclk) if (watching) check_controls();
 
@@ -102,23 +124,10 @@ module xcheck_tb;
     @(posedge pclk);
     presetn <= 1'b1;
 
-    // Idle, then one read of ID through the crossing
+    // Idle, then reads of ID and SAT_COUNT through the crossing
     repeat (10) @(posedge pclk);
-    paddr <= 12'h000;
-    psel <= 1'b1;
-    @(posedge pclk);
-    penable <= 1'b1;
-    @(posedge pclk);
-    for (int waited = 0; pready !== 1'b1; waited++) begin
-      if (waited == 64) begin
-        $error("no pready for the ID read after reset");
-        $finish;
-      end
-      @(posedge pclk);
-    end
-    if (pslverr !== 1'b0 || prdata !== 32'h5349_0401) $error("ID read after reset: pslverr %b prdata %h", pslverr, prdata);
-    psel <= 1'b0;
-    penable <= 1'b0;
+    read_expect(12'h000, 32'h5349_0402);
+    read_expect(12'h020, 32'h0000_0000);
     repeat (10) @(posedge pclk);
 
     $display("XCHECK PASS: %0d checks of the control outputs", checks);
