@@ -102,3 +102,44 @@ built = "build/views/cranberry_sic_func.sdc"
 [[rebuilt]]
 committed = "views/cranberry_sic_shift.sdc"
 built = "build/views/cranberry_sic_shift.sdc"
+
+# faults in the saturation count and the register map of version 2
+[[fault]]
+patch = "tests/faults/sat_flag_i_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_flag_at_32767.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_running_kept_at_tlast.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_running_kept_at_restart.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_update_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_tlast_flag_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/id_version_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sat_count_unmapped.patch"
+fails = "bench"
+
+# Release 1.2 is release 1.1's routed layout with a functional patch (make start rebuilds the start from
+# release 1.1's commit). The SoC routes against release 1.1's abstract, so its ports, pin shapes, pin order
+# and outline stay.
+[frozen]
+start = "build/start/build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "functional ECO of release 1.1: SAT_COUNT and ID version 2"
