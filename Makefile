@@ -122,12 +122,16 @@ $(PNR_DIR)/7_1_patch.odb: $(PNR_DIR)/patch.tcl flow/patch.tcl $(CORNER_SCRIPTS)
 $(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_patch.odb flow/eco.tcl $(CORNER_SCRIPTS)
 	ECO_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(call layout_stage,eco,$<,7_2_eco)
 
+# The floorplan and placement checks read the placement that the final layout keeps: release 1.1's, on the
+# ECO path.
 ifeq ($(IMPLEMENTATION),eco)
 FINAL_IN = $(PNR_DIR)/7_2_eco.odb
 SCAN_CHAINS = $(PNR_DIR)/7_1_patch.chains
+PLACED_DIR = $(START_PNR)
 else
 FINAL_IN = $(PNR_DIR)/5_4_eco.odb
 SCAN_CHAINS = $(PNR_DIR)/3_2_scan_stitch.chains
+PLACED_DIR = $(PNR_DIR)
 endif
 
 # final database, netlist, parasitics and GDS
@@ -268,8 +272,8 @@ clean-layout:
 	rm -rf $(PNR_DIR)
 
 # floorplan and scan targets of the placed design
-check-layout: place
-	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/2_3_scan_swap.def --placed $(PNR_DIR)/3_3_place.def \
+check-layout: $(if $(filter eco,$(IMPLEMENTATION)),start,place)
+	python3 scripts/check_layout.py --floorplan $(PLACED_DIR)/2_3_scan_swap.def --placed $(PLACED_DIR)/3_3_place.def \
 	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # landing checks, as CI runs them

@@ -4,12 +4,15 @@
 No tool computes a functional patch, so this script finds one. Both netlists are simulated with the same
 random words on their inputs, register outputs and macro outputs, which pair by name. A register or clock
 gate of the new netlist that the start lacks is new; one whose data pin sees another function than in the
-start is changed. Each new or changed data pin gets the new netlist's fan-in cone, copied gate by gate until
-a net of the same function, or of its complement, exists in the start, which the patch then reuses. The
-patch is written as Tcl for the layout's database; the layout stage places it, clocks the new registers
-from their neighbours and removes the gates that no longer drive anything.
+start, or reads other registers and ports, is changed. Each new or changed data pin gets the new netlist's
+fan-in cone, copied gate by gate until a net of the same function, or of its complement, over the same
+registers and ports exists in the start, which the patch then reuses. The patch is written as Tcl for the
+layout's database; the layout stage places it, clocks the new registers from their neighbours and removes
+the gates that no longer drive anything.
 
-A reused net is a match under random words, not a proof: the equivalence run after the layout is the proof.
+A reused net is a match under random words and the same support, not a proof: a function that parts from
+another only in a rare case (a wide decode behind a reset, say) can still pass, so the equivalence run
+after the layout is the proof.
 """
 
 import argparse
@@ -22,7 +25,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import Netlist, NetlistError, lef_directions  # noqa: E402
 
-WORD_BITS = 4096
+# Each word holds 4,096 draws with each input at 1 half the time, 2,048 at 1 a sixteenth of the time and 2,048
+# at 1 fifteen sixteenths of the time, then all inputs at 0 and all at 1, so that functions that part only
+# where most inputs agree (wide decodes, counters at zero) are told apart too.
+WORD_BITS = 8194
 MASK = (1 << WORD_BITS) - 1
 # a match must see each value this many times, so that rare functions such as wide decodes are copied
 # instead of paired by chance
@@ -76,13 +82,29 @@ def compile_function(text):
 
 
 # simulation
-def word(name):
+def draws(name, bits):
     digest = b""
     counter = 0
-    while len(digest) * 8 < WORD_BITS:
+    while len(digest) * 8 < bits:
         digest += hashlib.sha256(f"{name}/{counter}".encode()).digest()
         counter += 1
-    return int.from_bytes(digest[:WORD_BITS // 8], "little")
+    return int.from_bytes(digest[:bits // 8], "little")
+
+
+def word(name):
+    even = draws(name, 4096)
+    parts = [draws(f"{name}/{index}", 2048) for index in range(8)]
+    rare = parts[0] & parts[1] & parts[2] & parts[3]
+    common = parts[4] | parts[5] | parts[6] | parts[7]
+    return even | rare << 4096 | common << 6144 | 1 << 8193
+
+
+# boundary variables (ports, register and macro outputs) by name, shared by both netlists
+BOUNDARY = {}
+
+
+def boundary_bit(name):
+    return 1 << BOUNDARY.setdefault(name, len(BOUNDARY))
 
 
 class Model:
@@ -119,6 +141,7 @@ class Model:
                     self.loads.setdefault(net, []).append((instance.name, pin))
         self.library = library
         self.words = {}
+        self.supports = {}
         self.compiled = {}
 
     def pin_net(self, instance, pin):
@@ -134,21 +157,29 @@ class Model:
                 continue
             if current.startswith("1'b"):
                 self.words[current] = MASK if current.endswith("1") else 0
+                self.supports[current] = 0
                 stack.pop()
                 continue
             source = self.driver.get(current)
             if source is None:
                 self.words[current] = 0
+                self.supports[current] = 0
                 stack.pop()
                 continue
             instance, pin = source
             if instance == "port":
                 base = pin.split("[")[0]
-                self.words[current] = (MASK if HELD_PORTS[base] else 0) if base in HELD_PORTS else word(f"port {pin}")
+                if base in HELD_PORTS:
+                    self.words[current] = MASK if HELD_PORTS[base] else 0
+                    self.supports[current] = 0
+                else:
+                    self.words[current] = word(f"port {pin}")
+                    self.supports[current] = boundary_bit(f"port {pin}")
                 stack.pop()
                 continue
             if instance in self.sequential:
                 self.words[current] = word(f"{instance}/{pin}")
+                self.supports[current] = boundary_bit(f"{instance}/{pin}")
                 stack.pop()
                 continue
             cell = self.netlist.instances[instance]
@@ -162,9 +193,12 @@ class Model:
                 stack.extend(missing)
                 continue
             scope = {"MASK": MASK, "ZERO": 0}
+            support = 0
             for name, item in zip(names, inputs):
                 scope[name] = self.words[item] if item is not None else 0
+                support |= self.supports[item] if item is not None else 0
             self.words[current] = eval(code, {}, scope) & MASK
+            self.supports[current] = support
             stack.pop()
         return self.words[net]
 
@@ -244,9 +278,10 @@ def main():
             continue
         rooted = source[0] == "port" or source[0] in start.sequential or not re.match(
             r"^(BUF|HB|INV)", start.netlist.instances[source[0]].master)
-        best = by_word.get(value)
+        key = (value, start.supports[net])
+        best = by_word.get(key)
         if best is None or (rooted and not best[1]):
-            by_word[value] = (net, rooted)
+            by_word[key] = (net, rooted)
 
     # registers, clock gates and macros: new, or with a changed data pin
     report = []
@@ -266,7 +301,10 @@ def main():
         for pin in data_pins:
             before = start.pin_net(name, pin)
             after = new.pin_net(name, pin)
-            if before is None or start.value(before) != new.value(after):
+            # A pin whose cone reads other registers or ports than before has changed, even where the words
+            # agree: a new register behind a rare decode can leave them equal.
+            if before is None or start.value(before) != new.value(after) \
+                    or start.supports[before] != new.supports[after]:
                 targets.append((name, pin))
                 report.append(f"changed  {name} pin {pin}")
     # A register of the start that the new netlist lacks would need its own removal step.
@@ -292,6 +330,7 @@ def main():
             return nets[net]
         source = new.driver.get(net)
         value = new.value(net)
+        key = (value, new.supports[net])
         fixed = None
         if source and source[0] == "port":
             fixed = start.netlist.net(source[1])
@@ -308,18 +347,18 @@ def main():
             if db_name(start.netlist, fixed) not in band:
                 nets[net] = ("start", db_name(start.netlist, fixed))
                 return nets[net]
-            if value in by_word:
-                nets[net] = ("start", db_name(start.netlist, by_word[value][0]))
+            if key in by_word:
+                nets[net] = ("start", db_name(start.netlist, by_word[key][0]))
                 return nets[net]
             report.append(f"band     {db_name(start.netlist, fixed)} gains a load: no copy of it lies outside the band")
             nets[net] = ("start", db_name(start.netlist, fixed))
             return nets[net]
         ones = bin(value).count("1")
         if MIN_ONES <= ones <= WORD_BITS - MIN_ONES:
-            if value in by_word:
-                nets[net] = ("start", db_name(start.netlist, by_word[value][0]))
+            if key in by_word:
+                nets[net] = ("start", db_name(start.netlist, by_word[key][0]))
                 return nets[net]
-            inverse = ~value & MASK
+            inverse = (~value & MASK, key[1])
             if inverse in by_word:
                 name = new_net_name(net)
                 counter[0] += 1
