@@ -233,7 +233,7 @@ module sym_egress
   end
 
   always @(posedge clk) begin
-    if (checks_armed && rst_n && pop && out_saturated && !segment_end && !restart) begin
+    if (checks_armed && rst_n && pop && out_saturated && (segment_end || !restart)) begin
       assert (sat_running != '1) else $error("saturation count wrapped");
     end
   end
