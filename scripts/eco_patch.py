@@ -33,7 +33,7 @@ MASK = (1 << WORD_BITS) - 1
 # a match must see each value this many times, so that rare functions such as wide decodes are copied
 # instead of paired by chance
 MIN_ONES = 64
-SCAN_PINS = {"SE", "SI"}
+WIDE_NET = 32
 HELD_PORTS = {"scan_en": 0, "scan_mode": 0}
 
 
@@ -227,6 +227,14 @@ def band_nets(path, band):
     return names
 
 
+def component_places(path):
+    """{cell: (x, y)} of the placed cells of a DEF, in its units."""
+    text = open(path).read()
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    return {match.group(1): (int(match.group(2)), int(match.group(3)))
+            for match in re.finditer(r"- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section)}
+
+
 # names in the layout's database: escaped names keep their brackets behind a backslash
 def db_name(netlist, bit):
     base, _, rest = bit.partition("[")
@@ -268,6 +276,9 @@ def main():
         for pin in ("CLK", "GCLK", "SE", "SI"):
             if instance.pins.get(pin):
                 left_out.add(start.netlist.net(instance.pins[pin][0]))
+    # All start nets of one function are kept. A net of more than WIDE_NET loads, such as the root of the
+    # core reset's tree, is taken only if no narrower copy exists, since a new load means routing it
+    # again; among narrow copies the one driven nearest the patch's anchor is taken.
     by_word = {}
     for net, source in start.driver.items():
         if net in left_out:
@@ -276,12 +287,29 @@ def main():
         ones = bin(value).count("1")
         if ones < MIN_ONES or WORD_BITS - ones < MIN_ONES:
             continue
-        rooted = source[0] == "port" or source[0] in start.sequential or not re.match(
-            r"^(BUF|HB|INV)", start.netlist.instances[source[0]].master)
-        key = (value, start.supports[net])
-        best = by_word.get(key)
-        if best is None or (rooted and not best[1]):
-            by_word[key] = (net, rooted)
+        by_word.setdefault((value, start.supports[net]), []).append(net)
+    places = component_places(args.start_def)
+
+    def driver_place(net):
+        source = start.driver.get(net)
+        return places.get(db_name(start.netlist, source[0])) if source and source[0] != "port" else None
+
+    anchor = [None]
+
+    def choose(key):
+        candidates = by_word[key]
+        narrow = [net for net in candidates if len(start.loads.get(net, [])) <= WIDE_NET]
+        if not narrow:
+            return min(candidates, key=lambda net: len(start.loads.get(net, [])))
+        if anchor[0] is None:
+            return min(narrow, key=lambda net: (len(start.loads.get(net, [])), net))
+
+        def distance(net):
+            place = driver_place(net)
+            if place is None:
+                return float("inf")
+            return abs(place[0] - anchor[0][0]) + abs(place[1] - anchor[0][1])
+        return min(narrow, key=lambda net: (distance(net), net))
 
     # registers, clock gates and macros: new, or with a changed data pin
     report = []
@@ -348,7 +376,7 @@ def main():
                 nets[net] = ("start", db_name(start.netlist, fixed))
                 return nets[net]
             if key in by_word:
-                nets[net] = ("start", db_name(start.netlist, by_word[key][0]))
+                nets[net] = ("start", db_name(start.netlist, choose(key)))
                 return nets[net]
             report.append(f"band     {db_name(start.netlist, fixed)} gains a load: no copy of it lies outside the band")
             nets[net] = ("start", db_name(start.netlist, fixed))
@@ -356,7 +384,7 @@ def main():
         ones = bin(value).count("1")
         if MIN_ONES <= ones <= WORD_BITS - MIN_ONES:
             if key in by_word:
-                nets[net] = ("start", db_name(start.netlist, by_word[key][0]))
+                nets[net] = ("start", db_name(start.netlist, choose(key)))
                 return nets[net]
             inverse = (~value & MASK, key[1])
             if inverse in by_word:
@@ -364,7 +392,7 @@ def main():
                 counter[0] += 1
                 cell = f"eco_inv_{counter[0]}"
                 created[cell] = "INVx1_ASAP7_75t_L"
-                edits.append(("pin", cell, "A", ("start", db_name(start.netlist, by_word[inverse][0]))))
+                edits.append(("pin", cell, "A", ("start", db_name(start.netlist, choose(inverse)))))
                 edits.append(("pin", cell, "Y", ("new", name)))
                 nets[net] = ("new", name)
                 return nets[net]
@@ -384,7 +412,16 @@ def main():
         edits.append(("pin", cell, pin, nets[net]))
         return nets[net]
 
+    # The anchor of a changed register is its own place; a new one's is the middle of its module's cells.
+    def module_middle(name):
+        prefix = db_name(new.netlist, name).rsplit(".", 1)[0] + "."
+        points = [place for cell, place in places.items() if cell.startswith(prefix)]
+        if not points:
+            return None
+        return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
     for name, pin in targets:
+        anchor[0] = places.get(db_name(start.netlist, name)) if name not in new_instances else module_middle(name)
         net = new.pin_net(name, pin)
         mapped = map_net(net)
         if name in new_instances:
