@@ -428,3 +428,149 @@ the faults below in the text, all mended.
      - The specification is corrected in each place, and its RTL freeze section
        names the two changes after the freeze.
      - None needed; the text now matches the RTL.
+
+Review of the saturation count
+==============================
+
+Version 2 adds ``SAT_COUNT`` and raises the ``ID`` version to 2. The change was
+reviewed against its request by working cases through the interface
+specification and the RTL: segments with no clipping and with every symbol
+clipped, clipping in I only, sums that land on the rails at shifts 0, 1, 16 and
+31, restarts and core resets mid-segment and in the cycle of the update, a read
+in that cycle, an APB reset in a read, stalls on the last symbol, the width
+bound, the register map and scan. Simulations of the slicer and ``sym_egress``
+alone and of the whole block, outside the testbench, stepped the interface's
+rules in every core cycle and found no cycle in which the RTL differed from
+them. The flag matched a 64-bit reference in 20,287 sums, and 6,144 clipped
+symbols after eight clipped ones left over from a cut segment gave 6,152. The
+cost in the specification (35 flops, two gates, 105 cells and 13 cells of the
+read mux) matches the synthesized netlist. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 36
+     - The demapper holds ``m_sym_tready`` at 0 on the last symbol of a
+       segment whose subcarrier-layers were all dispatched, and software
+       writes ``CTRL.restart`` without waiting for ``STATUS.busy`` = 0, for
+       example after a framing error in the next segment. The segment still
+       completes and ``SEG_COUNT`` and seg_done advance, but the restart has
+       cleared the running count, so ``SAT_COUNT`` counts only the symbols
+       transferred after the write. Segment 0 of the saturation case has 25
+       saturated symbols, and ``SAT_COUNT`` took 1. The request asks for the
+       count of the last completed segment. The interface specification gives
+       this case only by implication, and the integration notes say that
+       ``SAT_COUNT`` holds that segment's count once seg_done is seen.
+     - Minor
+     - The interface specification states the case in the table of its
+       section Saturation count. A segment whose last symbol is transferred
+       after a restart write reports only its symbols transferred after the
+       write, and software that needs the whole count waits for
+       ``STATUS.busy`` = 0 before the restart. The integration notes qualify
+       their sentence in the same way. Meeting the request instead needs a
+       bit in the RTL that keeps the running count through a restart while a
+       dispatched symbol with ``m_sym_tlast`` has not left.
+     - The sat_update run restarts one cycle before the update and expects
+       the last symbol's flag alone, which the stated rule makes specified. A
+       trial in that run holds ``m_sym_tready`` at 0 on a last symbol for
+       several cycles, writes ``CTRL.restart``, releases the stream and
+       compares ``SAT_COUNT`` with the rule.
+   * - 37
+     - The running count is forced to 8,191 ahead of a saturated symbol.
+       Without ``m_sym_tlast`` the RTL's assertion fires. With
+       ``m_sym_tlast`` the load of ``SAT_COUNT`` wraps to 0 and nothing is
+       reported, because the assertion leaves out the cycle of the update. It
+       also checks only the 13-bit wrap, while the specification's bound is
+       6,152.
+     - Minor
+     - The assertion checks at every transfer of a saturated symbol, the
+       update included and a restart without the last symbol left out, that
+       the running count plus the flag stays within 6,152. The specification
+       then says that the count stays within the bound rather than that it
+       never wraps. A write of ``SEGMENT`` while running can make a longer
+       segment, which the registers run does, so the check is disarmed from
+       such a write until the next restart.
+     - The bench's sat_bound check sends a segment of 128 PRBs x 4 layers with
+       every symbol saturated after a restart that leaves eight saturated
+       symbols, which must read 6,152 with no assertion. A second run forces
+       the running count to 6,152 ahead of a saturated last symbol and must
+       see the assertion fire.
+   * - 38
+     - The specification says that ``m_sym_tready`` reaches the output FIFO's
+       pointers and the enables of the output gate and the two
+       saturation-count gates. In the synthesized version 2 netlist it also
+       reaches the D inputs of all 26 flops of the running count and
+       ``SAT_COUNT``, through 89 cells against 35 in release 1.1. The RTL
+       forms their next values from ``pop`` and ``segment_end``, although
+       their gates open only in those cases.
+     - Minor
+     - The next values are written without ``m_sym_tready``. The running
+       count goes to 0 in reset, on a restart or with ``m_sym_tlast`` and up
+       by one otherwise, and ``SAT_COUNT`` takes the running count plus the
+       flag. Behind the gates this is the same function, and the input then
+       ends at the gates as the specification says. If the RTL stays, the
+       sections Clocks, resets and crossings and Pins list the two counts.
+     - The bench's ``SAT_COUNT`` checks pass unchanged on the changed RTL. A
+       constraint check, tready_fanout, lists the registers and gates that
+       ``m_sym_tready`` reaches and compares them with the specification.
+   * - 39
+     - The integration notes give chains 0 to 6 with 1,204 or 1,205 flops,
+       the figures of version 1. Version 2 puts 35 more flops on the core
+       chains (8,465 in all, about 1,209 a chain), which changes the parity
+       of some chains and with it whether a pattern comes out inverted. The
+       sentence that the figures were measured on version 1 does not tell the
+       test engineer, who builds patterns from these lengths, that they no
+       longer hold.
+     - Minor
+     - The Test section of the integration notes gives the chain lengths of
+       the version 2 layout from its scan report, or says plainly that the
+       lengths of version 2 come from the scan report delivered with its
+       views.
+     - The scan-shift check on the version 2 netlist, with the lengths that
+       it finds compared against the integration notes.
+   * - 40
+     - The Verification section of the specification carries a comment that
+       its ``SAT_COUNT`` checks are still to be confirmed, and it names only
+       the comparison after whole segments, the value after a core reset and
+       the address decode. It names neither the sat_update run (a read and
+       restarts in and around the cycle of the update) nor the sat_cut run
+       (restart, core reset and APB reset mid-segment, ``presetn`` in a read
+       of ``SAT_COUNT``). No run covers a core reset that meets the update,
+       whose outcome the interface specification fixes.
+     - Minor
+     - The section names the two runs and what they cover, and the comment is
+       removed. A core reset in the cycle of the update joins the sat_update
+       run.
+     - The sat_update run holds the last symbol until the core sees the reset
+       and transfers it in that cycle, then checks that ``SAT_COUNT`` reads 0
+       after the reset and the first segment's count after the restart.
+
+What became of rows 36 to 40:
+
+- 36: the interface specification states the case in the table of its section
+  Saturation count, and the integration notes tell software to wait for
+  ``STATUS.busy`` = 0 before a restart when it needs the count. The RTL keeps
+  its behaviour.
+- 37: the assertion now also covers the cycle of the update and a restart that
+  meets the last symbol. It still checks the 13-bit wrap rather than 6,152,
+  because a write of ``SEGMENT`` while running, which the registers run makes,
+  can lengthen a segment; the specification says so. The synthesized netlist
+  is unchanged.
+- 38: the RTL keeps its next values, and the specification lists the 26 count
+  flops among what ``m_sym_tready`` reaches. The proposed RTL was tried: its
+  synthesis built the read multiplexer differently, the patch's read paths
+  started 50 ps further behind, and the repair round after the patch changed
+  1,178 cells (6.7% SLVT) against 70, so it was not taken (runs record
+  *Functional ECO*). The tready_fanout check was not written.
+- 39: the integration notes give version 2's chain lengths, as the scan-shift
+  check traced them in the patched netlist.
+- 40: the Verification section names the sat_update and sat_cut runs and what
+  they leave out. A core reset that meets the update is not covered, because
+  ``SAT_COUNT`` reads 0 through the reset whichever way the update went, so no
+  port shows the difference.

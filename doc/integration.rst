@@ -65,7 +65,8 @@ has both clocks at 10 ns, ``scan_mode`` at 1, the resets held inactive and
 ``clk`` and of ``scan_in[7]`` against ``pclk``, clock-to-output of
 ``scan_out[0]`` to ``[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, and
 setup and hold of ``scan_en`` against both clocks. Both models leave out the
-clock-crossing exceptions.
+clock-crossing exceptions. Their clock tree paths carry no on-chip-variation
+derate, so the SoC applies its own.
 
 The SoC times one mode at a time, each with its own model and SDC. Functional
 timing uses the functional model. Stitching the chains to the neighbours and
@@ -265,7 +266,7 @@ Start after power-up:
 1. Hold ``rst_n`` and ``presetn`` for their minimum lengths with both clocks
    running, then release them.
 2. Wait four ``pclk`` cycles, then read ``ID`` and check that it is
-   0x5349_0401.
+   0x5349_0402.
 3. Write the soft-table entries of every bank that a soft layer will use.
 4. Write ``COMBINE``, ``SEGMENT`` and ``IRQ_ENABLE``.
 5. With both sources stopped at a segment boundary, write 1 to
@@ -274,7 +275,14 @@ Start after power-up:
    beat of a segment.
 
 In normal operation ``seg_done`` is set and ``SEG_COUNT`` counts up at the end
-of every segment.
+of every segment. By the time software sees ``seg_done``, ``SAT_COUNT`` holds
+the number of symbols of that segment (or of a later one) whose I or Q part was
+saturated, which shows whether ``COMBINE.shift`` suits the signal level. A
+restart written before that segment's last symbol has left cuts its count short,
+so software waits for ``STATUS.busy`` = 0 before a restart when it needs the
+count. The register keeps only the last segment's count, so software that wants every
+segment's count reads it on each ``seg_done``. *Cranberry-SIC interface*,
+section Saturation count, gives how a restart or a reset meets the update.
 
 Restart after a framing error (``smp_frame``, ``coef_frame`` or
 ``coef_index``):
@@ -298,12 +306,30 @@ cut needs to be repeated.
 ``SEGMENT``, ``COMBINE`` and a soft-table bank in use should be changed only
 while the block is halted and ``STATUS.busy`` is 0, followed by a restart.
 
+Version 2
+=========
+
+``ID`` bits 7:0 hold the version, and bits 15:8 the lane count (4) in both
+versions. Version 2 (``ID`` = 0x5349_0402) adds the read-only ``SAT_COUNT`` at
+0x020 and is otherwise the same to software as version 1 (0x5349_0401). On
+version 1 an access to 0x020 ends with ``pslverr`` = 1, so software that serves
+both versions reads ``SAT_COUNT`` only when the version is 2. The unmapped
+ranges, where an access ends with ``pslverr``, are now 0x024 to 0x3FC and 0x800
+to 0xFFC.
+
+Version 2 keeps the port list and the abstract (LEF) of version 1, so the
+parent's floorplan, pin access and routing stay as they are. The figures in
+these notes were measured on layouts of version 1.
+
 Test
 ====
 
-The block has eight scan chains. Chains 0 to 6 are on ``clk``, with 1,204 or
-1,205 flops each, and chain 7 on ``pclk`` with 59. Every flop inverts, so a
-pattern comes out of a chain of odd length inverted. The scan report of the
+The block has eight scan chains. In version 2, chains 0 to 6 are on ``clk``
+with 1,204, 1,204, 1,230, 1,214, 1,204, 1,204 and 1,205 flops, and chain 7 on
+``pclk`` with 59: the functional patch put its 35 new flops into chains 2 and 3
+(version 1 had 1,204 or 1,205 flops in each of chains 0 to 6). Every flop
+inverts, so a pattern comes out of a chain of odd length inverted, which in
+version 2 is chain 6 and chain 7. The scan report of the
 layout run that made the views lists each chain's first and last flop.
 
 The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in

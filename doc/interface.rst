@@ -490,8 +490,8 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5349_0401
-     - [31:16] 0x5349, [15:8] lanes (4), [7:0] version (1)
+     - 0x5349_0402
+     - [31:16] 0x5349, [15:8] lanes (4), [7:0] version (2)
    * - 0x004
      - CTRL
      - WO
@@ -529,6 +529,12 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
      - RO
      - 0x0000_0000
      - [15:0] segments completed, wraps at 65,536
+   * - 0x020
+     - SAT_COUNT
+     - RO
+     - 0x0000_0000
+     - [15:0] symbols of the last completed segment whose I or Q part, or
+       both, was saturated (see Saturation count)
    * - 0x400 to 0x7FC
      - SOFT_TABLE
      - RW
@@ -536,7 +542,7 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
      - [5:0] entry, 6-bit two's complement
 
 Bits not listed read 0 and ignore writes. A write to a read-only register is
-ignored and ends with OKAY. An address not in the table (0x020 to 0x3FC and
+ignored and ends with OKAY. An address not in the table (0x024 to 0x3FC and
 0x800 to 0xFFC) ends with ``pslverr`` = 1, ``prdata`` = 0 and no effect.
 
 Status and interrupt bits
@@ -569,6 +575,79 @@ Status and interrupt bits
 is formed in the core domain and passed through a synchronizer to a ``pclk``
 flop, so it follows a change within four ``pclk`` cycles. After the write that
 clears its cause it can stay 1 for up to four ``pclk`` cycles.
+
+Saturation count
+----------------
+
+``SAT_COUNT`` shows how often the combined symbol clips at the chosen
+``COMBINE.shift``. A symbol is saturated when its I part, its Q part or both lie
+outside -32,768 to 32,767 after rounding and shifting, before the clamp to 16
+bits (see *Cranberry-SIC specification*, section Scaling). A part that lands
+exactly on 32,767 or -32,768 is not saturated. At shift 1, for example, the sum
+(65,534, -65,538) becomes (32,767, -32,769) and is sent as (32,767, -32,768).
+Only its Q part is saturated, and the symbol counts once.
+
+A symbol counts in the segment in which it is transferred on the symbol stream.
+The block keeps a running count, which goes up by one at the rising edge of
+``clk`` at which a saturated symbol is transferred (``m_sym_tvalid`` and
+``m_sym_tready`` both 1). In the core cycle in which the symbol with
+``m_sym_tlast`` is transferred (the cycle of the update), ``SAT_COUNT`` takes
+the running count with that symbol included, at the edge that ends the cycle.
+The running count returns to 0 at the same edge. ``SAT_COUNT`` holds the new
+value from the next core cycle on.
+``SEG_COUNT`` and ``IRQ_STATUS.seg_done`` take the same segment end one core
+cycle later, so a read made after software sees seg_done never returns an
+earlier segment's count. The register keeps only the last segment's count, and
+software that wants every segment's count reads it before the next segment
+ends. After a core reset ``SAT_COUNT`` reads 0 until the first segment
+completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Read performed in the core cycle of the update
+     - Returns the previous segment's count, or 0 before the first segment. A
+       read performed one core cycle later returns the new count.
+   * - Write of 1 to ``CTRL.restart`` in any other core cycle
+     - The running count is cleared at the edge that ends the core cycle in
+       which the write is performed. ``SAT_COUNT`` keeps its value.
+   * - Write of 1 to ``CTRL.restart`` performed in the core cycle of the
+       update
+     - The segment has completed, so ``SAT_COUNT`` still takes its count. The
+       running count starts again from 0.
+   * - Write of 1 to ``CTRL.restart`` while the last symbol of a segment, or
+       more of its symbols, still wait in the output FIFO
+     - The segment still completes when its last symbol is transferred, and
+       ``SEG_COUNT`` and seg_done advance, but ``SAT_COUNT`` counts only its
+       symbols transferred after the write. Software that needs the whole
+       count waits for ``STATUS.busy`` = 0 before the restart, as it does for
+       the symbols themselves.
+   * - Core reset, also in the core cycle of the update
+     - The reset wins. The running count and ``SAT_COUNT`` are 0 while the core
+       is in reset, and ``SAT_COUNT`` reads 0 after it until a segment
+       completes.
+   * - APB reset alone (``presetn``)
+     - ``SAT_COUNT`` and the running count keep their values, because they are
+       core registers. A read cut by ``presetn`` ends as any other access cut by
+       it (see Where requests meet).
+
+A restart does not drop the symbols that were already dispatched (see Halted
+state and restart). Those of the cut segment that are transferred after the
+core cycle of the restart write leave ahead of the new segment's symbols, and
+they count in the segment in which they are transferred, which is the next one
+to complete. A symbol transferred without ``m_sym_tlast`` in the cycle of the
+restart write is counted nowhere. Symbols that leave before that cycle, for
+example while software waits for ``STATUS.busy`` = 0 after a framing error, are
+cleared with the running count and never reach ``SAT_COUNT``.
+
+A segment has at most 128 PRBs x 12 subcarriers x 4 layers = 6,144 symbols, and
+at most eight symbols of a cut segment, as many as the output FIFO holds, can
+join it. The count therefore stays within 6,152, which fits 13 bits, and bits
+15:13 of ``SAT_COUNT`` always read 0. A write of ``SEGMENT`` while the block
+runs, which software does not make, can lengthen a segment beyond that.
 
 Soft table
 ----------
@@ -731,6 +810,9 @@ Where requests meet
      - The bit stays 1. The event is not lost.
    * - ``SEG_COUNT`` read while a segment completes
      - Returns the count before or after the event.
+   * - ``SAT_COUNT`` update in the same core cycle as a read, a restart or a
+       core reset
+     - As given in Saturation count.
    * - ``CTRL.restart`` while symbols are in the output FIFO
      - They leave first. The FIFO is not emptied.
    * - ``CTRL.restart`` while a PRB is in process

@@ -43,13 +43,15 @@ Units
      - Adds the four lane partial sums in two levels, with transport registers,
        in the middle of the strip.
    * - ``slicer``
-     - Scales, rounds and saturates the sum to the 16-bit combined symbol and
-       decides the 6-bit regenerated symbol, hard or from the soft table.
+     - Scales, rounds and saturates the sum to the 16-bit combined symbol,
+       flags a symbol whose I or Q part saturates, and decides the 6-bit
+       regenerated symbol, hard or from the soft table.
    * - ``symbol_broadcast``
      - Carries the regenerated symbol back to the four lanes through registers.
    * - ``sym_egress``
      - Output FIFO of eight symbols and the AXI4-Stream master. Returns credits
-       to the sequencer.
+       to the sequencer, counts the saturated symbols of each segment and
+       holds ``SAT_COUNT``.
    * - ``sequencer``
      - Starts PRBs, dispatches subcarrier-layers, owns the stream-buffer slot
        schedule and holds the configuration and status registers.
@@ -182,6 +184,41 @@ four layers).
 Two sets are needed because regeneration runs 17 cycles behind combining, so
 across a layer boundary a lane combines one layer while it still regenerates the
 previous one.
+
+Saturation flag and count
+-------------------------
+
+The flag is formed in the slicer's scale stage. Each part's value is taken from
+the rounding registers, shifted by the registered shift and compared with the
+16-bit range, and the flag is registered at the same edge as the symbol's I and
+Q parts. It adds no stage to the loop budget. The constraints group every path
+that starts or ends at the reduction tree or the broadcast registers as
+``network`` (see Timing plan). The tree's outputs still load only the rounding
+registers, and the flag register drives only the output FIFO, so no path of
+that group gains a load or a stage.
+
+The flag travels with its symbol as one more bit of each output FIFO entry and
+one more bit beside the stream's output data register, loaded with them. It is
+not a port. ``sym_egress`` keeps a 13-bit running count, which goes up at each
+transfer of a flagged symbol. At the transfer of the symbol with
+``m_sym_tlast`` the running count, with that symbol's flag added, is loaded
+into ``SAT_COUNT`` and the running count returns to 0. The cycle in which a
+write of 1 to ``CTRL.restart`` is performed clears the running count. The
+sequencer returns ``SAT_COUNT`` at 0x020 through its register read mux, with
+bits 31:13 at 0. The cycles of these updates are given in *Cranberry-SIC
+interface*, section Saturation count. The RTL asserts that the running count
+never wraps.
+
+Both counts sit behind clock gates of their own, listed in Clocks, resets and
+crossings. The running count's gate opens for the transfer of a flagged symbol
+or of the last symbol, for a restart and in reset. The gate of ``SAT_COUNT``
+opens for the transfer of the last symbol and in reset. Both are reset
+synchronously by the core reset.
+
+**Cost in cells** (synthesis of the version 2 RTL): 142 cells, 20.7 um2. These
+are the 35 new flops, the two new clock gates and the 105 cells that feed only
+them. Another 13 cells of the register read mux take a ``SAT_COUNT`` bit among
+their inputs.
 
 Number formats
 ==============
@@ -358,6 +395,24 @@ values.
      - 4
      - -32,768
      - Saturated
+   * - 65,534
+     - 1
+     - 32,767
+     - Exactly 32,767, not saturated
+   * - 65,535
+     - 1
+     - 32,767
+     - Saturated from 32,768
+   * - -65,538
+     - 1
+     - -32,768
+     - Saturated from -32,769
+
+A part is saturated when the shifted value, before ``sat16``, lies above 32,767
+or below -32,768. A value of exactly 32,767 or -32,768 passes unchanged and is
+not saturated. A symbol is flagged when its I part, its Q part or both are
+saturated, and ``SAT_COUNT`` counts the flagged symbols of a segment (see
+*Cranberry-SIC interface*, section Saturation count).
 
 Hard decision
 -------------
@@ -622,11 +677,11 @@ Clock gates sit on each lane's datapath (for idle lanes) and on the larger
 groups of registers that load under an enable. ASAP7 has no flop with an enable,
 so such a register would otherwise be a flop and a feedback mux, clocked in
 every cycle whether it loads or not. Each gate is a ``clock_gate``, and its
-enable is formed from registers in a few levels of logic, with one exception
-given below. A gate whose registers have a reset also opens in reset, so a
-synchronous reset reaches them, and so does the lane's datapath gate. The other
-gates open only for a load. The soft
-table, for example, has no reset and keeps its contents over a core reset. In
+enable is formed from registers in a few levels of logic, except at the gates
+that ``m_sym_tready`` reaches, given below. A gate whose registers have a reset
+also opens in reset, so a synchronous reset reaches them, and so does the
+lane's datapath gate. The other gates open only for a load. The soft table, for
+example, has no reset and keeps its contents over a core reset. In
 ``shift`` mode ``scan_en`` opens every gate.
 
 .. list-table::
@@ -670,12 +725,20 @@ table, for example, has no reset and keeps its contents over a core reset. In
      - A tagged beat of port 0 or with ``s_coef_tlast``
    * - ``sym_egress``
      - ``g_entry[0]`` to ``g_entry[6]``
-     - One output FIFO entry each (46)
+     - One output FIFO entry each, with its saturation flag (47)
      - A push into that entry
    * - ``sym_egress``
      - ``u_output_gate``
-     - ``m_sym_tdata``, ``m_sym_tuser`` (45)
+     - ``m_sym_tdata``, ``m_sym_tuser`` and the saturation flag (46)
      - A symbol moving into the output register
+   * - ``sym_egress``
+     - ``u_running_gate``
+     - Running saturation count (13)
+     - A transferred symbol that is flagged or last, a restart, or reset
+   * - ``sym_egress``
+     - ``u_sat_gate``
+     - ``SAT_COUNT`` (13)
+     - A transferred last symbol, or reset
    * - ``sequencer``
      - ``u_config_gate``
      - Configuration registers (17)
@@ -697,14 +760,15 @@ table, for example, has no reset and keeps its contents over a core reset. In
      - ``read_hold``, ``error_hold`` (33)
      - A register access
 
-Of the 8,493 registers, 7,637 sit behind a gate. The other 856 are clocked in
+Of the 8,528 registers, 7,671 sit behind a gate. The other 857 are clocked in
 every cycle: the reduction tree, the slicer's pipeline and the broadcast, the
 pin registers of the streams, counters, valid bits and handshakes, and the
 ``pclk`` side of the bridge.
 
-The enable of the output gate in ``sym_egress`` depends on ``m_sym_tready``, so
-that input's budget ends at the gate, which is clocked ahead of the registers
-behind it.
+The enables of the output gate and of the two saturation-count gates in
+``sym_egress`` depend on ``m_sym_tready``, so that input's budget ends at these
+gates, which are clocked ahead of the registers behind them. It also reaches the
+data inputs of the running count and ``SAT_COUNT`` behind the two new gates.
 
 The minimum reset lengths follow from these crossings. The core reset must last
 four ``pclk`` periods (45 core cycles), so that the APB side always sees it
@@ -927,12 +991,13 @@ routing, every cell other than the clock network moves to the highest threshold
 (RVT, LVT, SLVT) that its setup slack allows, with 35 and 30 ps kept, so most
 cells end at RVT and leak far less at SS.
 
-The reduction and broadcast paths form their own path group: the lane output
-registers to the reduction tree, the tree's transport registers to the slicer,
-and the slicer through the broadcast registers to the lanes. A lane's datapath
-lies up to about 125 um from the middle, so a path that covers that distance
-gets a register at each end and little logic between them. The group is reported
-at both corners, and every run records its longest routed net.
+The reduction and broadcast paths form their own path group (``network`` in
+the constraints): the lane output registers to the reduction tree, the tree's
+transport registers to the slicer, and the slicer through the broadcast
+registers to the lanes. A lane's datapath lies up to about 125 um from the
+middle, so a path that covers that distance gets a register at each end and
+little logic between them. The group is reported at both corners, and every
+run records its longest routed net.
 
 The SRAM read takes the access time of 218 ps plus the 10% derate, 240 ps, and
 lands in the register at the macro pins. The register at the multipliers gives
@@ -964,8 +1029,11 @@ outputs alike.
 Every stream input except ``m_sym_tready`` goes straight to a flop near its pin,
 and every stream output comes from one, so a north input keeps
 889 - 355 - 27 = 507 ps inside the block before OCV, and a south output 522 ps.
-``m_sym_tready`` also reaches the output FIFO's pointers and the output gate's
-enable. Ports are driven by
+``m_sym_tready`` also reaches the output FIFO's pointers, the enables of the
+output gate and the two saturation-count gates, and the data inputs of the 26
+flops of the running count and ``SAT_COUNT``, whose next values the RTL forms
+from the transfer as well as behind the gates (89 cells in the input's cone of
+the synthesized netlist, against 35 in release 1.1). Ports are driven by
 ``BUFx2_ASAP7_75t_L`` and load 5 fF in every mode.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Their paths to the first
@@ -1022,12 +1090,17 @@ power and area of release 1.1. The outline at freeze is the one in the table abo
 339.12 x 86.40 um, 29,300 um2). A later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
+Version 2 adds the saturation count (``SAT_COUNT``) and raises the ID version
+to 2, because software had no view of how often the combined symbol clips. It
+adds no port, and the outline and the abstract stay as they are.
+
 Measured
 --------
 
 These figures come from the whole sign-off of the release 1.1 layout, recorded in
 ``runs/signoff.csv`` (runs record *Power and area recovery*), and from the project's own scripts on
-the same layout.
+the same layout. That layout carries version 1 of the RTL (``ID`` 0x5349_0401),
+without ``SAT_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -1093,6 +1166,23 @@ testbench is self-checking. It compares every symbol with the model bit for bit,
 makes framing errors, stalls and resets itself by changing how the cases' beats
 are delivered, and prints ``symbol_cycles`` from the workload run. Its runs are
 named in the design review table where they cover a case.
+
+For ``SAT_COUNT`` the model flags every symbol whose I or Q part it saturates,
+with a value of exactly 32,767 or -32,768 left unflagged, and counts the flagged
+symbols of each segment. Every testbench run reads ``SAT_COUNT`` after each
+segment end and compares it with the count of the flags of the symbols it saw
+leave; the saturation_count case has two 128-PRB segments at shift 5 that count
+5,461 and 2,730. The sat_update run places a read in the core cycle of the
+update and in the cycles around it, and restarts one cycle before, in and after
+that cycle. The sat_cut run makes an APB reset mid-segment, ``presetn`` at each
+cycle of a read of ``SAT_COUNT``, a restart mid-segment whose leftovers count in
+the next segment, and a core reset mid-segment. The registers run reads ``ID``
+as 0x5349_0402, checks that a read of 0x020 ends with OKAY and that a write
+there is ignored, and that 0x024 and 0x028 end with ``pslverr`` = 1 and
+``prdata`` = 0. Not covered: a core reset that meets the update, whose outcome
+cannot be told apart at the ports, since ``SAT_COUNT`` is 0 through the reset
+either way; a restart while a segment's last symbol waits in the output FIFO;
+and a count near the 6,152 bound (the largest reached is 5,461).
 
 .. list-table::
    :header-rows: 1
