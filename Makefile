@@ -118,9 +118,10 @@ $(PNR_DIR)/7_1_patch.odb: $(PNR_DIR)/patch.tcl flow/patch.tcl $(CORNER_SCRIPTS)
 	    --edits $(PNR_DIR)/7_1_patch.chain_edits --out $(PNR_DIR)/7_1_patch.chains
 
 # timing and hold repair of what the patch disturbed, on the routed database
-# The round aims above the release's setup bound, since the patch loads nets of paths that had slack.
+# The round aims above the release's setup bound, since the patch loads nets of paths that had slack, and
+# mends the slew and load limits on the nets that the patch loaded.
 $(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_patch.odb flow/eco.tcl $(CORNER_SCRIPTS)
-	ECO_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) $(call layout_stage,eco,$<,7_2_eco)
+	ECO_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) ECO_REPAIR_DESIGN=1 $(call layout_stage,eco,$<,7_2_eco)
 
 # The floorplan and placement checks read the placement that the final layout keeps: release 1.1's, on the
 # ECO path.

@@ -30,6 +30,12 @@ if {$round} {
 
     remove_fillers
     global_route -start_incremental
+    # After a functional patch the patch's own nets may break the slew and load limits, which
+    # repair_timing leaves alone.
+    if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+        puts $report "slew limits missed before: [sta::max_slew_violation_count], loads: [sta::max_capacitance_violation_count]"
+        repair_design
+    }
     if {$setup_before < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
