@@ -234,11 +234,11 @@ early: place
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
 
 # layout pictures
-picture: doc/images/placed.png doc/images/routed.png doc/images/parent.png
+picture: doc/images/placed.png doc/images/routed.png doc/images/parent.png $(if $(filter eco,$(IMPLEMENTATION)),doc/images/patch.png)
 
-doc/images/placed.png: $(PNR_DIR)/3_3_place.odb scripts/picture.tcl
+doc/images/placed.png: $(if $(filter eco,$(IMPLEMENTATION)),$(START_PNR)/6_final.odb,$(PNR_DIR)/3_3_place.odb) scripts/picture.tcl
 	mkdir -p doc/images
-	DEF_FILE=$(PNR_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PLACED_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; false; }
 
 # The routed picture shows the signal and clock wires, without the supply grid.
@@ -247,6 +247,14 @@ doc/images/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
 	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE=$@ IMAGE_WIDTH=1600 HIDE_LAYERS="M1 V1 M8 V8 M9" HIDE_SUPPLIES=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || \
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
+
+# The functional patch over the final layout: its cells in red, the places of the gates it removed in blue
+doc/images/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/patch_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
+	    -rd start_def=$(START_PNR)/6_final.def -rd patch=$(PNR_DIR)/patch.tcl \
+	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd out_file=$@ -rd width=1600 > $(PNR_DIR)/picture_patch.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/picture_patch.log; false; }
 
 # hold paths and hold buffers by class, at the clock tree and global route stages
 .PHONY: hold-classes
