@@ -215,6 +215,35 @@ foreach {name neighbours} $::eco_clock {
     puts $report "clock   $name from the net of [$neighbour getName]"
 }
 
+# A start gate drives its registers through a leaf buffer of the tree, which sets their arrival near the
+# other registers'. A new gate sits on the same clock net as a start gate, so it gets a leaf buffer too:
+# without one its registers came 49 ps ahead of the mean arrival, over the port registers' bound.
+set leaf_master [[ord::get_db] findMaster [lindex $::env(CLOCK_TREE_CELLS) 0]]
+set leaf_count 0
+foreach inst $::eco_new {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    incr leaf_count
+    set buffer [odb::dbInst_create $block $leaf_master eco_clkbuf_leaf_$leaf_count]
+    set leaf [odb::dbNet_create $block eco_clknet_leaf_$leaf_count]
+    $leaf setSigType CLOCK
+    $gated setSigType CLOCK
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $leaf
+    lassign [inst_center $inst] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend ::eco_new $buffer
+    eco_touch $leaf
+    puts $report "clock   [$buffer getName] drives the [llength $sinks] registers behind [$inst getName]"
+}
+
 set chain_edits [open $::env(ECO_CHAIN_EDITS) w]
 foreach {name neighbours} $::eco_scan {
     set flop [eco_inst $name]

@@ -444,9 +444,9 @@ def main():
 
     # clocks and scan
     # A new register on an existing clock or gate takes the clock net of the nearest start register on the
-    # same source; one behind a new gate takes that gate's output. A new gate takes the clock and scan
-    # enable nets of the nearest start gate on its source. Each new flop joins a scan chain just ahead of
-    # the nearest start flop on the same root clock.
+    # same source; one behind a new gate takes that gate's output, through a leaf buffer that the layout
+    # stage adds. A new gate takes the clock and scan enable nets of the nearest start gate on its source.
+    # Each new flop joins a scan chain just ahead of the nearest start flop on the same root clock.
     def sinks_of(clock, gates):
         return [load for load, load_pin in new.loads.get(clock, [])
                 if load_pin == "CLK" and load in start.netlist.instances
