@@ -39,7 +39,7 @@
       "+test=saturation,sat_update",
       "+test=registers",
       "+test=framing +seed=1",
-      "+test=core_reset,sat_cut +seed=1",
+      "+test=core_reset,sat_cut,sat_bound +seed=1",
       "+test=apb_reset +seed=1",
       "+test=reset_sweep +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=seg_done_clear",

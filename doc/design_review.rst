@@ -556,12 +556,16 @@ What became of rows 36 to 40:
 - 36: the interface specification states the case in the table of its section
   Saturation count, and the integration notes tell software to wait for
   ``STATUS.busy`` = 0 before a restart when it needs the count. The RTL keeps
-  its behaviour.
+  its behaviour. The sat_update run now holds ``m_sym_tready`` at 0 on the last
+  symbol, and then on the last eight, across a restart write and checks
+  ``SAT_COUNT`` against the stated rule (1 and 8 of the segment's 25).
 - 37: the assertion now also covers the cycle of the update and a restart that
   meets the last symbol. It still checks the 13-bit wrap rather than 6,152,
   because a write of ``SEGMENT`` while running, which the registers run makes,
   can lengthen a segment; the specification says so. The synthesized netlist
-  is unchanged.
+  is unchanged. The sat_bound run reaches 6,152 (eight saturated symbols left
+  by a restart, then 6,144) with no assertion. The second run, which forces the
+  count beyond the bound to see the assertion fire, was not written.
 - 38: the RTL keeps its next values, and the specification lists the 26 count
   flops among what ``m_sym_tready`` reaches. The proposed RTL was tried: its
   synthesis built the read multiplexer differently, the patch's read paths

@@ -1174,15 +1174,20 @@ segment end and compares it with the count of the flags of the symbols it saw
 leave; the saturation_count case has two 128-PRB segments at shift 5 that count
 5,461 and 2,730. The sat_update run places a read in the core cycle of the
 update and in the cycles around it, and restarts one cycle before, in and after
-that cycle. The sat_cut run makes an APB reset mid-segment, ``presetn`` at each
-cycle of a read of ``SAT_COUNT``, a restart mid-segment whose leftovers count in
-the next segment, and a core reset mid-segment. The registers run reads ``ID``
-as 0x5349_0402, checks that a read of 0x020 ends with OKAY and that a write
-there is ignored, and that 0x024 and 0x028 end with ``pslverr`` = 1 and
-``prdata`` = 0. Not covered: a core reset that meets the update, whose outcome
-cannot be told apart at the ports, since ``SAT_COUNT`` is 0 through the reset
-either way; a restart while a segment's last symbol waits in the output FIFO;
-and a count near the 6,152 bound (the largest reached is 5,461).
+that cycle; it also holds ``m_sym_tready`` at 0 on a segment's last symbol, and
+then on its last eight, writes ``CTRL.restart`` and releases the stream, and
+expects the flags of the held symbols alone. The sat_cut run makes an APB reset
+mid-segment, ``presetn`` at each cycle of a read of ``SAT_COUNT``, a restart
+mid-segment whose leftovers count in the next segment, and a core reset
+mid-segment. The sat_bound run leaves eight saturated symbols of a cut segment
+in the output FIFO by a restart and sends a segment of 128 PRBs x 4 layers with
+every symbol saturated behind them (case saturation_bound), which must read
+6,152. The registers run reads ``ID`` as 0x5349_0402, checks that a read of
+0x020 ends with OKAY and that a write there is ignored, and that 0x024 and 0x028
+end with ``pslverr`` = 1 and ``prdata`` = 0. Not covered: a core reset that
+meets the update, whose outcome cannot be told apart at the ports, since
+``SAT_COUNT`` is 0 through the reset either way; and a forced count beyond the
+bound, to see the RTL's assertion fire.
 
 .. list-table::
    :header-rows: 1
@@ -1207,6 +1212,12 @@ and a count near the 6,152 bound (the largest reached is 5,461).
        shift 0
    * - saturation_shift
      - One segment of 3 PRBs at shift 31
+   * - saturation_count
+     - Two segments of 128 PRBs with four layers at shift 5, 5,461 and 2,730
+       symbols saturated
+   * - saturation_bound
+     - One segment of 128 PRBs with four layers at shift 5, every symbol
+       saturated, for the bound of ``SAT_COUNT``
    * - short
      - Four segments of 3 PRBs with two layers, for resets, framing errors and
        stalls

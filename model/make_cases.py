@@ -671,8 +671,22 @@ def saturation_count():
                 saturated=SATURATED_PER_SEGMENT)
 
 
+def saturation_bound():
+    """Every symbol of a longest segment saturated. Eight saturated symbols of a cut segment
+    ahead of it bring SAT_COUNT to its bound of 6,152."""
+    rng = np.random.RandomState(1009)
+    prbs = model.MAX_PRBS
+    per_prb = 4 * SUBCARRIERS
+    segment = [count_prb(rng, prb, [True] * per_prb) for prb in range(prbs)]
+    edges = ("saturated I only", "saturated Q only", "saturated both")
+    return Case("saturation_bound", "One segment of 128 PRBs x 4 layers at shift 5 with every "
+                "symbol saturated, for the bound of SAT_COUNT after a restart.", COUNT_SHIFT,
+                prbs - 1, edge_table(), [segment], required_edges=edges,
+                saturated=(prbs * per_prb,))
+
+
 CASE_BUILDERS = (workload, modulations, fullscale, layers, saturation, saturation_shift,
-                 saturation_count, short)
+                 saturation_count, saturation_bound, short)
 
 
 # Output files

@@ -193,6 +193,20 @@ class SaturationCount(unittest.TestCase):
             counter.step(beat)
         self.assertEqual(counter.read(), 4)
 
+    def test_restart_while_the_segment_end_waits(self):
+        # The last three symbols wait in the output FIFO across the restart. The segment still
+        # completes, with only its symbols transferred after the restart write.
+        counter = model.SaturationCount()
+        segment = beats([1, 1, 0, 1, 0, 1, 1])
+        for beat in segment[:4]:
+            counter.step(beat)
+        for _ in range(5):
+            counter.step()
+        counter.step(restart=True)
+        for beat in segment[4:]:
+            counter.step(beat)
+        self.assertEqual((counter.read(), counter.running), (2, 0))
+
     def test_reset_wins(self):
         counter = model.SaturationCount()
         for beat in beats([1, 1]):
@@ -454,6 +468,21 @@ class CountCase(unittest.TestCase):
         self.assertEqual(model.segment_counts(symbols), [5461, 2730])
         ends = [beat for beat in symbols if beat.last]
         self.assertEqual([beat.saturated for beat in ends], [True, False])
+
+
+    def test_bound_case_reaches_6152(self):
+        case = make_cases.saturation_bound()
+        symbols = model.process_segment(case.segments[0], case.shift, case.soft_table)
+        self.assertEqual(len(symbols), model.MAX_PRBS * 12 * 4)
+        self.assertTrue(all(beat.saturated for beat in symbols))
+        # eight symbols of a cut segment of the same case, left in the output FIFO by a restart
+        counter = model.SaturationCount()
+        for beat in symbols[:16]:
+            counter.step(beat)
+        counter.step(restart=True)
+        for beat in symbols[16:16 + model.OUTPUT_FIFO_ENTRIES] + symbols:
+            counter.step(beat)
+        self.assertEqual(counter.read(), 6152)
 
 
 class FullScale(unittest.TestCase):

@@ -46,3 +46,9 @@ copies lived in the build folder and are not kept.
    * - ``model/test_model.py``
      - the round-half-up rule broken
      - the rounding test fails
+   * - Bench, sat_update run (restart while the last symbols wait)
+     - ``sym_egress`` with the running saturation count cleared by a restart only when the output FIFO's
+       ring is empty (a fault that the restart trials around the update do not see)
+     - ``BENCH FAIL: SAT_COUNT reads 25 after a segment end, expected 8``, in the trial with the last
+       eight symbols held (sign-off's bench check on a copy of the working tree, run
+       ``+test=saturation,sat_update``)

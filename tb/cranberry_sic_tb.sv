@@ -38,6 +38,8 @@ module cranberry_sic_tb;
   localparam int APB_WINDOW_CYCLES = 4;
   localparam int SYMBOL_CYCLES_LIMIT = 40178;
   localparam int SAT_COUNT_BITS = 13;
+  localparam int OUTPUT_FIFO_ENTRIES = 8;
+  localparam int SAT_COUNT_BOUND = 128 * 12 * 4 + OUTPUT_FIFO_ENTRIES;
 
   // A reset acts at most three edges after its input falls and ends at least two edges after it rises.
   // Counted in falling-edge samples, the ports must be shut from the fourth sample of a reset to the
@@ -411,6 +413,11 @@ module cranberry_sic_tb;
   function automatic void queue_segments(int first, int count);
     for (int i = smp_segment_start[first]; i < smp_segment_start[first + count]; i++) queue_smp(case_smp[i]);
     for (int i = coef_segment_start[first]; i < coef_segment_start[first + count]; i++) queue_coef(case_coef[i]);
+  endfunction
+
+  function automatic void queue_prbs(int first, int count);
+    for (int i = 48 * first; i < 48 * (first + count); i++) queue_smp(case_smp[i]);
+    for (int i = coef_prb_start[first]; i < coef_prb_start[first + count]; i++) queue_coef(case_coef[i]);
   endfunction
 
   function automatic void set_pace(int smp_gap, int coef_gap, int stall, int long_stall);
@@ -2141,6 +2148,10 @@ module cranberry_sic_tb;
       if (data & STATUS_HALTED) fail("the block is halted after a restart");
     end
     tlast_hold = 1'b0;
+
+    // Restarts while the same segment's last symbol, then its last eight, wait for m_sym_tready
+    sat_restart_held(segment, 1);
+    sat_restart_held(segment, OUTPUT_FIFO_ENTRIES);
   endtask
 
   // Segments cut by a restart, a core reset and an APB reset, each on the first segment of the saturation
@@ -2170,6 +2181,115 @@ module cranberry_sic_tb;
       waited++;
       if (waited > 20000) fail($sformatf("symbol %0d of case %s does not come", index, case_name));
     end
+  endtask
+
+  // The demapper holds m_sym_tready at 0 while the last symbols of a segment, every subcarrier-layer of it
+  // dispatched, wait in the output FIFO, and CTRL.restart is written meanwhile. The segment still completes
+  // when the stream is released, and SAT_COUNT takes only the flags of its symbols transferred after the
+  // write, which here are exactly the symbols that waited.
+  task automatic sat_restart_held(int segment, int waiting);
+    logic [31:0] segments_before;
+    logic [31:0] data;
+    longint hold_cycle;
+    longint release_cycle;
+    int last;
+    int held;
+    int expected;
+
+    last = sym_segment_start[segment + 1];
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    queue_clear();
+    expect_segments(segment, 1);
+    queue_segments(segment, 1);
+    if (waiting == 1) begin
+      tlast_gate = 1'b1;
+      wait_last_symbol();
+    end else begin
+      wait_symbol(last - waiting);
+      sym_hold_off = 1'b1;
+    end
+    hold_cycle = cycle;
+    wait_sources();
+    clk_edges(24);
+    if (!m_sym_tvalid) fail("no symbol waits for m_sym_tready at the restart");
+    held = sym_next;
+    restart_block();
+    if (sym_next != held) fail("a symbol left while m_sym_tready was held at 0");
+    release_cycle = cycle;
+    tlast_gate = 1'b0;
+    sym_hold_off = 1'b0;
+    wait_symbols();
+
+    expected = flags_between(held, last);
+    $display("sat update: restart with the last %0d symbols held for %0d core cycles, SAT_COUNT expected %0d (whole segment %0d)",
+             last - held, release_cycle - hold_cycle, expected, case_sat[segment]);
+    if (last - held < 1 || last - held > waiting + 1) fail($sformatf("%0d symbols waited at the restart, not about %0d", last - held, waiting));
+    if (expected == int'(case_sat[segment]) || (waiting > 1 && expected == int'(case_sym_saturated[last - 1]))) begin
+      fail("the held symbols carry as many flags as the whole segment or its last symbol, so the trial tells nothing");
+    end
+    if (sat_low != expected || sat_high != expected) fail($sformatf("the bench expects %0d to %0d, not %0d", sat_low, sat_high, expected));
+    read_ok(ADDR_SAT_COUNT, data);
+    if (data != 32'(expected)) begin
+      fail($sformatf("SAT_COUNT reads %0d after a restart with %0d symbols held, expected the %0d flags transferred after the write",
+                     data, last - held, expected));
+    end
+    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+  endtask
+
+  // SAT_COUNT at the specification's bound. A restart leaves eight saturated symbols of a cut segment in the
+  // output FIFO, and a segment of 128 PRBs x 4 layers with every symbol saturated follows them.
+  task automatic test_sat_bound();
+    logic [31:0] segments_before;
+    logic [31:0] data;
+    int held;
+    int carried;
+    int expected;
+
+    load_case("saturation_bound");
+    if (case_prbs != 128 || case_sat[0] != sym_segment_start[1] || sym_segment_start[1] != 12 * 4 * case_prbs) begin
+      fail("case saturation_bound is not a segment of 128 PRBs x 4 layers with every symbol saturated");
+    end
+    configure_case();
+    restart_block();
+    read_ok(ADDR_SEG_COUNT, segments_before);
+
+    // The cut segment: two PRBs, of which the demapper takes 16 symbols and then holds the stream
+    queue_clear();
+    sym_next = 0;
+    sym_limit = sym_prb_start[2];
+    sym_armed = 1'b0;
+    queue_prbs(0, 2);
+    wait_symbol(16);
+    sym_hold_off = 1'b1;
+    wait_sources();
+    clk_edges(40);
+    if (!m_sym_tvalid) fail("no symbol waits at the restart");
+    held = sym_next;
+    restart_block();
+    if (sym_next != held) fail("a symbol left while m_sym_tready was held at 0");
+
+    // The whole segment behind the symbols left in the FIFO
+    sym_armed_next = sym_segment_start[0];
+    sym_armed_limit = sym_segment_start[1];
+    sym_armed = 1'b1;
+    sym_hold_off = 1'b0;
+    queue_clear();
+    queue_segments(0, 1);
+    wait_sources();
+    wait_symbols();
+
+    carried = sym_cut_end - held;
+    expected = flags_between(held, sym_cut_end) + int'(case_sat[0]);
+    read_ok(ADDR_SAT_COUNT, data);
+    $display("sat bound: %0d symbols of the cut segment carried, %0d of them saturated, then %0d saturated symbols; SAT_COUNT %0d, expected %0d",
+             carried, flags_between(held, sym_cut_end), case_sat[0], data, expected);
+    if (sat_low != expected || sat_high != expected) fail($sformatf("the bench expects %0d to %0d, not %0d", sat_low, sat_high, expected));
+    if (data != 32'(expected)) fail($sformatf("SAT_COUNT reads %0d, expected %0d", data, expected));
+    if (carried != OUTPUT_FIFO_ENTRIES) fail($sformatf("%0d symbols of the cut segment left after the restart, not %0d", carried, OUTPUT_FIFO_ENTRIES));
+    if (expected != SAT_COUNT_BOUND) fail($sformatf("the trial reaches %0d, not the bound of %0d", expected, SAT_COUNT_BOUND));
+    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
   endtask
 
   task automatic test_sat_cut();
@@ -2301,7 +2421,7 @@ module cranberry_sic_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
-          "apb_after_core_reset", "saturation", "sat_update", "sat_cut": deadline_ns += 150000.0;
+          "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound": deadline_ns += 150000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
@@ -2359,6 +2479,7 @@ module cranberry_sic_tb;
         "apb_after_core_reset": test_apb_after_core_reset();
         "sat_update": test_sat_update();
         "sat_cut": test_sat_cut();
+        "sat_bound": test_sat_bound();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
