@@ -325,11 +325,11 @@ Test
 ====
 
 The block has eight scan chains. In version 2, chains 0 to 6 are on ``clk``
-with 1,204, 1,204, 1,230, 1,214, 1,204, 1,204 and 1,205 flops, and chain 7 on
+with 1,204, 1,204, 1,217, 1,227, 1,204, 1,204 and 1,205 flops, and chain 7 on
 ``pclk`` with 59: the functional patch put its 35 new flops into chains 2 and 3
 (version 1 had 1,204 or 1,205 flops in each of chains 0 to 6). Every flop
 inverts, so a pattern comes out of a chain of odd length inverted, which in
-version 2 is chain 6 and chain 7. The scan report of the
+version 2 is chains 2, 3, 6 and 7. The scan report of the
 layout run that made the views lists each chain's first and last flop.
 
 The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in
