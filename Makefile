@@ -15,7 +15,7 @@ LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk $(SDC_FILE)
 CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) flow/hold_report.tcl
 VIEWS_DIR = build/views
 
-.PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq early picture clean-layout \
+.PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \
     ci check-layout signoff
 
 # synthesis
@@ -230,6 +230,13 @@ ci-flow: place
 eq: place
 	$(call equivalence,$(PNR_DIR)/3_3_place.odb)
 
+# The final netlist against the RTL, proved in full. Sign-off's rtl check leaves the registers whose logic
+# synthesis restructured (the lanes' multipliers and adders among them) to random runs; this proof covers
+# them, on the ECO path too, where the final netlist is release 1.1's with the patch.
+eq-final: EQ_DIR = build/eq_final
+eq-final: $(PNR_DIR)/6_final.odb
+	$(call equivalence,$(PNR_DIR)/6_final.odb)
+
 early: place
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
 
@@ -292,4 +299,4 @@ ci:
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
 signoff: gds views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) checks check-layout xcheck read-views parent-route
+	$(MAKE) checks check-layout xcheck read-views parent-route eq-final
