@@ -2,6 +2,62 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.2
+===========
+
+Release 1.2 is version 2 of the block (``ID`` = 0x5349_0402). It adds one
+read-only register, ``SAT_COUNT`` at 0x020: the number of symbols of the last
+completed segment whose I or Q part, or both, was saturated to 16 bits when the
+combined sum was rounded and scaled. 0x020 now ends with OKAY; the unmapped range
+is 0x024 to 0x3FC. The streams, the resets, every other register and the
+throughput (17,472 cycles a segment) are those of release 1.1. The interface
+specification, section Saturation count, fixes the cycle of the update and what
+a read in it, a restart and a core reset meeting it give; the integration notes
+give software's view.
+
+The change went in as an ECO on release 1.1's routed layout, not by running the
+flow again: ``make start`` rebuilds release 1.1 from its own commit and checks
+its final DEF's checksum, and scripted stages put the new and changed logic into
+that layout, route only the nets that they touch and repair only what the change
+disturbed (runs record *Functional ECO*). Sign-off's ``frozen`` check found the
+ports, pin shapes, pin order and outline unchanged, with 242 cells added, 61
+removed, 64 resized, 3 moved and 801 nets routed again. The abstract LEF is byte
+for byte release 1.1's, so the SoC's floorplan and routes against it stand. The
+Liberty models, the SDC, the netlist, the SPEF and the GDS are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - 1.2
+   * - Setup at SS, hold at FF
+     - +33.6 ps, +9.3 ps
+     - +36.0 ps, +9.2 ps
+   * - Logic power at TT, leakage of the standard cells at SS
+     - 16.1 mW, 0.246 mW
+     - 16.1 mW, 0.253 mW
+   * - Cell area, hold cells
+     - 6,298 um2, 803
+     - 6,325 um2, 807
+
+What changed for the SoC:
+
+- Software: the new register and the version. Software that serves both
+  versions reads ``SAT_COUNT`` only when ``ID`` reads version 2, since version 1
+  answers 0x020 with ``pslverr``.
+- Test: version 2 has 35 more flops, in chains 2 and 3 (1,217 and 1,227 flops),
+  which changes which chains come out inverted (chains 2, 3, 6 and 7). The
+  integration notes give the lengths.
+- Timing: the new registers sit behind two new clock gates; the clock latency
+  and the port budgets are those that the views give.
+
+Still open in release 1.2: those of release 1.1 (utilization, two surviving
+mutants, the operating-point power, SRAM estimates), and sign-off's ``rtl``
+check leaves 891 registers' next states to random runs, as it left 893 in
+release 1.1; the full proof of the final netlist against the RTL comes from the
+project's equivalence run (``make eq-final``).
+
 Release 1.1
 ===========
 

@@ -26,3 +26,8 @@ recovery_first_combined,clock gates and threshold recovery (skew 90.6 ps over 80
 recovery_lead_guard,SRAM lead on routed wire values and hold guard band (SLVT clock trees; SS leakage -33%),34.5,0,10.0,0,0,6295.0,9440716
 recovery_final,whole sign-off with --record (PASS; SS leakage -68%; logic 16.1 mW; 803 hold cells),33.6,0,9.3,0,0,6298.3,3a0f5c7
 release_1_1,make signoff from a clean clone (PASS; record 18 of 18; views rebuilt 7 of 7; GDS equal to the working build's),33.6,0,9.3,0,0,6298.3,41e16fe
+functional_eco_margin_5,functional ECO with the release's 5 ps repair margin (setup +3.3 ps in the flow; missed the +25 ps bound),3.3,,,,,,8857a81
+functional_eco_band_kept,functional ECO with band nets and the start's dead buffers kept (LEF equal; equiv failed on the patched read and count registers),29.5,,,,,,7544658
+functional_eco_narrow_nets,functional ECO reusing narrow nets only (equiv frozen slack PASS; electrical failed: 18 pins at 0.365 ns slew),,,,,,,c54d92a
+functional_eco_repair_design,functional ECO with repair_design in the round (clocks failed: port skew 49 ps without a leaf buffer),36.0,0,9.3,0,0,,4be53ed
+functional_eco_final,functional ECO with a leaf buffer behind each new gate: whole sign-off with --record (PASS; frozen 242 added 61 removed 3 moved; LEF equal),36.0,0,9.2,0,0,6325.2,d3cff4a
