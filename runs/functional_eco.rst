@@ -57,6 +57,13 @@ The ECO steps
 Synthesis and the whole path after the start, to GDS and views, took about 3 minutes (working build
 of commit d3cff4a).
 
+The patch over the final layout (``make doc/images/patch.png``, working build of commit d3cff4a):
+the layout's cells in grey, the SRAM macros outlined, the patch's cells in red and the places of
+the cells that it removed in blue.
+
+.. image:: ../doc/images/patch.png
+   :width: 100%
+
 Frozen figures and equivalence
 ------------------------------
 
