@@ -44,6 +44,7 @@ step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
     --early build/pnr/3_3_place.def --out build/ci/early
 step layout make check-layout
 step xcheck make xcheck
+step sat-wrap make sat-wrap
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
