@@ -292,6 +292,15 @@ check-layout: $(if $(filter eco,$(IMPLEMENTATION)),start,place)
 	python3 scripts/check_layout.py --floorplan $(PLACED_DIR)/2_3_scan_swap.def --placed $(PLACED_DIR)/3_3_place.def \
 	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
+# registers and clock gates that m_sym_tready reaches, against the table in the specification
+TREADY_NETLIST ?= $(PNR_DIR)/6_final.v
+TREADY_SPEC ?= doc/specification.rst
+
+.PHONY: tready-fanout
+tready-fanout:
+	python3 scripts/tready_fanout.py --netlist $(TREADY_NETLIST) --spec $(TREADY_SPEC) \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
 # landing checks, as CI runs them
 ci:
 	scripts/ci.sh
@@ -299,4 +308,4 @@ ci:
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
 signoff: gds views
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
-	$(MAKE) checks check-layout xcheck read-views parent-route eq-final
+	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap

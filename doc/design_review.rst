@@ -564,14 +564,24 @@ What became of rows 36 to 40:
   because a write of ``SEGMENT`` while running, which the registers run makes,
   can lengthen a segment; the specification says so. The synthesized netlist
   is unchanged. The sat_bound run reaches 6,152 (eight saturated symbols left
-  by a restart, then 6,144) with no assertion. The second run, which forces the
-  count beyond the bound to see the assertion fire, was not written.
+  by a restart, then 6,144) with no assertion. The second run is the sat-wrap
+  simulation of the symbol egress unit alone: it forces the running count to
+  0x1FFE and 0x1FFF ahead of saturated transfers and sees the assertion fire
+  exactly where it must, at the wrap with and without ``m_sym_tlast`` and at a
+  restart that meets the last symbol, and nowhere else. It forces the wrap,
+  not 6,152, since the assertion checks the wrap.
 - 38: the RTL keeps its next values, and the specification lists the 26 count
   flops among what ``m_sym_tready`` reaches. The proposed RTL was tried: its
   synthesis built the read multiplexer differently, the patch's read paths
   started 50 ps further behind, and the repair round after the patch changed
   1,178 cells (6.7% SLVT) against 70, so it was not taken (runs record
-  *Functional ECO*). The tready_fanout check was not written.
+  *Functional ECO*). The tready_fanout check (``make tready-fanout``) traces
+  the input's cone in a netlist and compares the registers and gates that it
+  reaches with a table in the specification's section Timing plan. Writing it
+  showed that the specification's list was short: the input also reaches the
+  FIFO's count, the credits, the output register's valid and last flops and
+  ``segment_done``, as in release 1.1. The table now names all eleven groups,
+  and the check passes on the synthesized and the final netlist.
 - 39: the integration notes give version 2's chain lengths, as the scan-shift
   check traced them in the patched netlist.
 - 40: the Verification section names the sat_update and sat_cut runs and what

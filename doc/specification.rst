@@ -768,7 +768,9 @@ pin registers of the streams, counters, valid bits and handshakes, and the
 The enables of the output gate and of the two saturation-count gates in
 ``sym_egress`` depend on ``m_sym_tready``, so that input's budget ends at these
 gates, which are clocked ahead of the registers behind them. It also reaches the
-data inputs of the running count and ``SAT_COUNT`` behind the two new gates.
+data inputs of the running count and ``SAT_COUNT`` behind the two new gates,
+and of the FIFO's read pointer, count and credits and the output register's
+valid and last flops. Section Timing plan lists them all.
 
 The minimum reset lengths follow from these crossings. The core reset must last
 four ``pclk`` periods (45 core cycles), so that the APB side always sees it
@@ -1029,12 +1031,74 @@ outputs alike.
 Every stream input except ``m_sym_tready`` goes straight to a flop near its pin,
 and every stream output comes from one, so a north input keeps
 889 - 355 - 27 = 507 ps inside the block before OCV, and a south output 522 ps.
-``m_sym_tready`` also reaches the output FIFO's pointers, the enables of the
-output gate and the two saturation-count gates, and the data inputs of the 26
-flops of the running count and ``SAT_COUNT``, whose next values the RTL forms
-from the transfer as well as behind the gates (89 cells in the input's cone of
-the synthesized netlist, against 35 in release 1.1). Ports are driven by
-``BUFx2_ASAP7_75t_L`` and load 5 fF in every mode.
+Ports are driven by ``BUFx2_ASAP7_75t_L`` and load 5 fF in every mode.
+
+``m_sym_tready`` pops the output FIFO, and its path ends at the registers and
+clock gates of ``sym_egress`` in the table below. A transfer moves the ring's
+read pointer and count, returns a credit, reloads the output register's valid
+and last flops and sets ``segment_done``. The input also reaches the enables of
+the output gate and the two saturation-count gates, and the data inputs of the
+26 flops of the running count and ``SAT_COUNT``, whose next values the RTL forms
+from the transfer as well as behind the gates. The input's cone holds 89 cells
+in the synthesized netlist (90 in the final netlist, port buffer included),
+against 35 in release 1.1, where it ended at the first 14 endpoints of the
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or gate
+     - Reached at
+     - Count
+     - Through
+   * - ``u_sym_egress.read_ptr``
+     - Register data
+     - 3
+     - ``take_head``
+   * - ``u_sym_egress.count``
+     - Register data
+     - 3
+     - ``take_head``
+   * - ``u_sym_egress.credits``
+     - Register data
+     - 4
+     - ``pop``
+   * - ``u_sym_egress.m_sym_tvalid``
+     - Register data
+     - 1
+     - ``output_free``
+   * - ``u_sym_egress.m_sym_tlast``
+     - Register data
+     - 1
+     - ``output_free``
+   * - ``u_sym_egress.segment_done``
+     - Register data
+     - 1
+     - ``pop``
+   * - ``u_sym_egress.u_output_gate``
+     - Clock-gate enable
+     - 1
+     - ``take_head``
+   * - ``u_sym_egress.u_running_gate``
+     - Clock-gate enable
+     - 1
+     - ``pop``
+   * - ``u_sym_egress.u_sat_gate``
+     - Clock-gate enable
+     - 1
+     - ``segment_end``
+   * - ``u_sym_egress.sat_running``
+     - Register data
+     - 13
+     - ``pop``, ``segment_end``
+   * - ``u_sym_egress.sat_count``
+     - Register data
+     - 13
+     - ``segment_end``
+
+A register's count is in flops. ``pop`` is a transfer, ``output_free`` is
+``pop`` or an empty output register, ``take_head`` is ``output_free`` with a
+symbol in the ring, and ``segment_end`` is the transfer of a last symbol.
 
 ``rst_n`` and ``presetn`` are asynchronous inputs. Their paths to the first
 flop of their ``reset_sync`` are bounded by a ``set_max_delay`` of one period of
@@ -1186,8 +1250,11 @@ every symbol saturated behind them (case saturation_bound), which must read
 0x020 ends with OKAY and that a write there is ignored, and that 0x024 and 0x028
 end with ``pslverr`` = 1 and ``prdata`` = 0. Not covered: a core reset that
 meets the update, whose outcome cannot be told apart at the ports, since
-``SAT_COUNT`` is 0 through the reset either way; and a forced count beyond the
-bound, to see the RTL's assertion fire.
+``SAT_COUNT`` is 0 through the reset either way. Apart from the testbench, the
+sat-wrap simulation of ``sym_egress`` alone forces the running count to 0x1FFE
+and 0x1FFF ahead of saturated transfers and expects the RTL's assertion to fire
+exactly at the wrap, with and without ``m_sym_tlast``, and at a restart that
+meets the last symbol.
 
 .. list-table::
    :header-rows: 1

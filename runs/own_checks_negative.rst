@@ -52,3 +52,14 @@ copies lived in the build folder and are not kept.
      - ``BENCH FAIL: SAT_COUNT reads 25 after a segment end, expected 8``, in the trial with the last
        eight symbols held (sign-off's bench check on a copy of the working tree, run
        ``+test=saturation,sat_update``)
+   * - ``make sat-wrap``
+     - copies of the symbol egress unit with the count's assertion removed, its compare moved to
+       0x1FFE, its restart exemption removed or inverted, and ``SAT_COUNT`` taken without the last
+       symbol's flag; a missing RTL file
+     - ``SATWRAP FAIL`` in each case, for example ``SATWRAP FAIL: step wrap fired 0 times, expected 1``
+   * - ``make tready-fanout``
+     - copies of the specification without the credits row and with the ``SAT_COUNT`` count at 12;
+       the final netlist with an extra flop on the ``m_sym_tready`` net, and with the port renamed;
+       release 1.1's synthesized netlist
+     - ``tready_fanout: FAIL`` in each case, for example ``tready_fanout: FAIL u_sym_egress.credits
+       (register data, 4) reached but not in the table``

@@ -39,6 +39,7 @@ step cases python3 model/make_cases.py --check
 step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml \
     --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 step flow make ci-flow
+step tready make tready-fanout TREADY_NETLIST=build/synth/cranberry_sic.v
 step equivalence make eq
 step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
     --early build/pnr/3_3_place.def --out build/ci/early
