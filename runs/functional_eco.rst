@@ -121,8 +121,9 @@ build, RTL of commit 0309476.
 3. Band nets left untouched, the start's dead buffers kept (commit 7544658). LEF byte for byte
    release 1.1's; setup +29.5 ps (flow). Sign-off's equiv failed on ``sat_running``, ``sat_count``
    and ``read_hold[12]``: the random words had paired the core reset with a start net that is the
-   reset NORed with a register decode that no word set, and eqcheck's own run pointed at the gate.
-   Matching then also required the same support; equiv failed on ``read_hold[12]`` alone, which the
+   reset NORed with a register decode that no word set, and a run of the project's equivalence tool
+   pointed at the gate. Matching then also required the same support; equiv failed on
+   ``read_hold[12]`` alone, which the
    words had not marked as changed (its new term sits behind the 10-bit SAT_COUNT decode and
    ``sat_count[12]``). A pin whose cone reads other registers now counts as changed. Missed:
    equivalence.
