@@ -52,7 +52,10 @@ What changed for the SoC:
   which changes which chains come out inverted (chains 2, 3, 6 and 7). The
   integration notes give the lengths.
 - Timing: the new registers sit behind two new clock gates; the clock latency
-  and the port budgets are those that the views give.
+  and the port budgets are those that the views give. The specification's
+  section Timing plan now lists every register and gate that ``m_sym_tready``
+  reaches, release 1.1's included, and ``make tready-fanout`` holds the netlist
+  to that list.
 
 Still open in release 1.2: those of release 1.1 (utilization, two surviving
 mutants, the operating-point power, SRAM estimates), and sign-off's ``rtl``
