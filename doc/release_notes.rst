@@ -5,7 +5,7 @@ Cranberry-SIC release notes
 Release 1.2
 ===========
 
-Release 1.2 is commit 36bdf63. ``make signoff`` from a clean clone of it gave
+Release 1.2 is commit e41ab93. ``make signoff`` from a clean clone of it gave
 SIGNOFF PASS, with the recorded figures and the committed views matched, and a
 GDS equal byte for byte to the working build's. It is version 2 of the block (``ID`` = 0x5349_0402). It adds one
 read-only register, ``SAT_COUNT`` at 0x020: the number of symbols of the last

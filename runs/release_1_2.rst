@@ -1,31 +1,33 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 36bdf63: version 2 of the block (``SAT_COUNT`` at 0x020, ``ID`` 0x5349_0402),
+Release 1.2 is commit e41ab93: version 2 of the block (``SAT_COUNT`` at 0x020, ``ID`` 0x5349_0402),
 built as a functional ECO on release 1.1's routed layout (runs record *Functional ECO*).
 
 What was run
 ------------
 
-A clean clone of commit 36bdf63, with no ``build/``, an empty home folder and the locked limits beside
+A clean clone of commit e41ab93, with no ``build/``, an empty home folder and the locked limits beside
 it, ran ``make signoff`` once: ``make start`` (release 1.1 rebuilt from commit 41e16fe by its own
 ``make gds``, its final DEF checked against the released checksum), synthesis of the new RTL, the
 patch, the repair round, the final stage, GDS and the hand-off views, the sign-off command, and the
 project's own scripts (scan shift, skew, SLVT share, network group, ``scan_en`` tree, layout check,
-four-state check, the views read back, the trial parent routed against the abstract, and the final
-netlist's equivalence with the RTL). It ended with exit 0 after 1,832 s (30 min 32 s) at 8 layout
-threads, while a CI run of the same commit shared the machine.
+four-state check, the views read back, the trial parent routed against the abstract, the final
+netlist's equivalence with the RTL, what ``m_sym_tready`` reaches, and the saturation count's wrap
+assertion). It ended with exit 0 after 1,987 s (33 min 7 s) at 8 layout threads, while a CI run of
+the same commit shared the machine. An earlier clean-clone run of commit 36bdf63, which lacked the
+last two scripts, had also passed (30 min 32 s), with the same final files.
 
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  rebuilt      7 of 7 items passed, 2 s
-   PASS  frozen       4 of 4 items passed, 142 s
-   PASS  equiv        6 of 6 items passed, 150 s
-   PASS  slack        36 of 36 items passed, 152 s
-   PASS  clocks       16 of 16 items passed, 396 s
-   PASS  rtl          7 of 7 items passed, 831 s
-   PASS  faults       8 of 8 items passed, 218 s
+   PASS  frozen       4 of 4 items passed, 141 s
+   PASS  equiv        6 of 6 items passed, 188 s
+   PASS  slack        36 of 36 items passed, 162 s
+   PASS  clocks       16 of 16 items passed, 459 s
+   PASS  rtl          7 of 7 items passed, 902 s
+   PASS  faults       8 of 8 items passed, 252 s
    PASS  record       18 of 18 items passed, 0 s
    figures: bench_symbol_cycles=17472 synth_cells=33666 die_area_um2=29300 cell_area_um2=6325.2
    wire_length_um=2.8841e+05 power_mw=69.581 period_ns=0.889 setup_slack_ns=0.036001 hold_slack_ns=0.009207
@@ -42,6 +44,8 @@ threads, while a CI run of the same commit shared the machine.
    clk            longest tree       364.6     364.7      -0.2     (func model against netlist, SS)
    check_parent: PASS
    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate ...   (make eq-final)
+   tready_fanout: PASS
+   SATWRAP PASS: 6 steps, the saturation count wrap flagged 3 times and only where expected
 
 The ``record`` check matched every figure of ``runs/signoff.csv``, as recorded from the working build
 in commit 69d7710, and ``rebuilt`` found the seven text views in ``views/`` equal to the ones just
@@ -53,9 +57,9 @@ judge (the kit has no antenna rules; no macro is a hardened block).
 The same layout three times
 ---------------------------
 
-The final files of the working build from which the figures were recorded, of the clean clone, and
-of a second build of the working tree from synthesis on (``build/pnr`` and ``build/synth`` moved
-aside, ``make gds``, 2 min 11 s) are byte for byte the same:
+The final files of the working build from which the figures were recorded, of both clean clones
+(commits 36bdf63 and e41ab93), and of a second build of the working tree from synthesis on
+(``build/pnr`` and ``build/synth`` moved aside, ``make gds``, 2 min 11 s) are byte for byte the same:
 
 .. code-block:: text
 
@@ -72,9 +76,10 @@ start rebuilt in the clean clone gave release 1.1's GDS (``1ca608f1...``), as in
 CI
 --
 
-``.ci/run`` on a clean clone of the same commit with an empty home folder passed its eight steps
-(model, cases, function, flow, equivalence, early, layout, xcheck) in 17 min 55 s; the layout step
-took 8 min 42 s, most of it rebuilding release 1.1's layout for the placement that it reads.
+``.ci/run`` on a clean clone of commit e41ab93 with an empty home folder passed its ten steps (model,
+cases, function, flow, tready, equivalence, early, layout, xcheck, sat-wrap) in 18 min 30 s; the
+layout step took 9 min 9 s, most of it rebuilding release 1.1's layout for the placement that it
+reads.
 
 What went unchecked
 -------------------

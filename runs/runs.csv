@@ -32,3 +32,4 @@ functional_eco_narrow_nets,functional ECO reusing narrow nets only (equiv frozen
 functional_eco_repair_design,functional ECO with repair_design in the round (clocks failed: port skew 49 ps without a leaf buffer),36.0,0,9.3,0,0,,4be53ed
 functional_eco_final,functional ECO with a leaf buffer behind each new gate: whole sign-off with --record (PASS; frozen 242 added 61 removed 3 moved; LEF equal),36.0,0,9.2,0,0,6325.2,d3cff4a
 release_1_2,make signoff from a clean clone (PASS 32; record 18 of 18; views rebuilt 7 of 7; GDS equal to the working build twice),36.0,0,9.2,0,0,6325.2,36bdf63
+release_1_2_checks,make signoff from a clean clone with the tready_fanout and sat-wrap checks (PASS 32; record 18 of 18; views 7 of 7; same final files),36.0,0,9.2,0,0,6325.2,e41ab93
