@@ -1779,10 +1779,34 @@ module cranberry_sic_tb;
     end
   endtask
 
-  task automatic test_seg_done_clear();
+  // Holds a segment's last symbol and lets it go at the clk edge that lies offset edges after the first one
+  // past the bridge's sample of an access opening at the pclk edge where this returns. The access opens at the
+  // next pclk edge and the bridge samples it at the one after. Edges of clk closer than 20 ps to that sample
+  // are avoided, since the order of coinciding edges is the simulator's choice.
+  task automatic release_last_symbol_at(int segment, int offset, output longint edge_ps, output longint event_ps);
     realtime now_ns;
     longint period_ps;
     longint sample_ps;
+
+    period_ps = longint'((clk_high_ns + clk_low_ns) * 1000.0);
+    tlast_release_ns = 1.0e12;
+    queue_clear();
+    expect_segments(segment, 1);
+    queue_segments(segment, 1);
+    wait_last_symbol();
+
+    do begin
+      @(posedge pclk);
+      now_ns = $realtime;
+      sample_ps = longint'((now_ns + 2.0 * PCLK_PERIOD_NS) * 1000.0);
+      edge_ps = longint'(clk_rise_ns * 1000.0);
+      edge_ps += ((sample_ps - edge_ps) / period_ps + 1) * period_ps;
+    end while (edge_ps - sample_ps < 20 || edge_ps - sample_ps > period_ps - 20);
+    event_ps = edge_ps + offset * period_ps;
+    tlast_release_ns = real'(event_ps - period_ps) / 1000.0 + clk_skew_ns / 2.0;
+  endtask
+
+  task automatic test_seg_done_clear();
     longint edge_ps;
     longint event_ps;
     logic [31:0] data;
@@ -1800,31 +1824,13 @@ module cranberry_sic_tb;
     write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_DONE);
     restart_block();
     read_ok(ADDR_SEG_COUNT, segments_done);
-    period_ps = longint'((clk_high_ns + clk_low_ns) * 1000.0);
     tlast_hold = 1'b1;
     segment = 0;
 
     for (int trial = 0; trial < CLEAR_TRIALS; trial++) begin
       for (int write = 0; write < 2; write++) begin
-        tlast_release_ns = 1.0e12;
-        queue_clear();
-        expect_segments(segment % case_segments, 1);
-        queue_segments(segment % case_segments, 1);
+        release_last_symbol_at(segment % case_segments, CLEAR_FIRST + trial, edge_ps, event_ps);
         segment++;
-        wait_last_symbol();
-
-        // The access opens at the next pclk edge and the bridge samples it at the one after (sample_ps).
-        // Edges of clk closer than 20 ps to that sample are avoided, since the order of coinciding edges
-        // is the simulator's choice.
-        do begin
-          @(posedge pclk);
-          now_ns = $realtime;
-          sample_ps = longint'((now_ns + 2.0 * PCLK_PERIOD_NS) * 1000.0);
-          edge_ps = longint'(clk_rise_ns * 1000.0);
-          edge_ps += ((sample_ps - edge_ps) / period_ps + 1) * period_ps;
-        end while (edge_ps - sample_ps < 20 || edge_ps - sample_ps > period_ps - 20);
-        event_ps = edge_ps + (CLEAR_FIRST + trial) * period_ps;
-        tlast_release_ns = real'(event_ps - period_ps) / 1000.0 + clk_skew_ns / 2.0;
 
         if (write) apb_write(ADDR_IRQ_STATUS, IRQ_SEG_DONE, outcome);
         else apb_read(ADDR_IRQ_STATUS, probe, outcome);
@@ -2005,31 +2011,13 @@ module cranberry_sic_tb;
   longint probe_segments_done = 0;
 
   task automatic probe_segment_end(probe_t probe, int offset, int segment, int access, output logic [31:0] data);
-    realtime now_ns;
     longint period_ps;
-    longint sample_ps;
     longint edge_ps;
     longint event_ps;
     apb_outcome_t outcome;
 
     period_ps = longint'((clk_high_ns + clk_low_ns) * 1000.0);
-    tlast_release_ns = 1.0e12;
-    queue_clear();
-    expect_segments(segment, 1);
-    queue_segments(segment, 1);
-    wait_last_symbol();
-
-    // Edges of clk closer than 20 ps to the bridge's sample are avoided, since the order of coinciding
-    // edges is the simulator's choice.
-    do begin
-      @(posedge pclk);
-      now_ns = $realtime;
-      sample_ps = longint'((now_ns + 2.0 * PCLK_PERIOD_NS) * 1000.0);
-      edge_ps = longint'(clk_rise_ns * 1000.0);
-      edge_ps += ((sample_ps - edge_ps) / period_ps + 1) * period_ps;
-    end while (edge_ps - sample_ps < 20 || edge_ps - sample_ps > period_ps - 20);
-    event_ps = edge_ps + offset * period_ps;
-    tlast_release_ns = real'(event_ps - period_ps) / 1000.0 + clk_skew_ns / 2.0;
+    release_last_symbol_at(segment, offset, edge_ps, event_ps);
 
     data = '0;
     case (probe)
