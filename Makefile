@@ -256,7 +256,7 @@ doc/images/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
 
 # The functional patch over the final layout: its cells in red, the places of the gates it removed in blue
-doc/images/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py
+doc/images/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py scripts/netlist.py
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/patch_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
 	    -rd start_def=$(START_PNR)/6_final.def -rd patch=$(PNR_DIR)/patch.tcl \

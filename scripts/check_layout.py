@@ -7,6 +7,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import lef_sizes  # noqa: E402
+
 STREAM_BUFFER = "fakeram_256x128"
 COEF_BUFFER = "fakeregfile_64x64"
 UPRIGHT = {"N", "FN", "S", "FS"}
@@ -71,20 +74,6 @@ def pending_rows(path):
             if fields and fields[0].startswith(PENDING_PREFIX):
                 rows[fields[0][len(PENDING_PREFIX):]] = fields[1].strip() if len(fields) > 1 else ""
     return rows
-
-
-# LEF sizes
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 # DEF reader

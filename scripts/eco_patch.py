@@ -23,7 +23,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist, NetlistError, lef_directions  # noqa: E402
+from netlist import Netlist, NetlistError, def_components, lef_directions  # noqa: E402
 
 # Each word holds 4,096 draws with each input at 1 half the time, 2,048 at 1 a sixteenth of the time and 2,048
 # at 1 fifteen sixteenths of the time, then all inputs at 0 and all at 1, so that functions that part only
@@ -227,14 +227,6 @@ def band_nets(path, band):
     return names
 
 
-def component_places(path):
-    """{cell: (x, y)} of the placed cells of a DEF, in its units."""
-    text = open(path).read()
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    return {match.group(1): (int(match.group(2)), int(match.group(3)))
-            for match in re.finditer(r"- (\S+) \S+[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", section)}
-
-
 # names in the layout's database: escaped names keep their brackets behind a backslash
 def db_name(netlist, bit):
     base, _, rest = bit.partition("[")
@@ -288,7 +280,7 @@ def main():
         if ones < MIN_ONES or WORD_BITS - ones < MIN_ONES:
             continue
         by_word.setdefault((value, start.supports[net]), []).append(net)
-    places = component_places(args.start_def)
+    places = {name: (x, y) for name, (_, x, y, _) in def_components(args.start_def)[0].items()}
 
     def driver_place(net):
         source = start.driver.get(net)

@@ -1,4 +1,5 @@
-"""Reader for the flat gate-level Verilog netlist that the layout writes, and for LEF pin directions."""
+"""Reader for the flat gate-level Verilog netlist that the layout writes, and for what the scripts need of LEF
+and DEF: pin directions, clocked masters, cell sizes and placed cells."""
 
 import re
 from pathlib import Path
@@ -213,9 +214,8 @@ class Netlist:
         return bit
 
 
-def lef_directions(paths):
-    """Signal pin directions of every macro in the given LEF files: {master: {pin: INPUT|OUTPUT|INOUT}}."""
-    masters = {}
+def lef_statements(paths):
+    """(macro, pin, words) for each statement inside a macro of the given LEF files; pin is None outside pins."""
     for path in paths:
         master = None
         pin = None
@@ -225,19 +225,63 @@ def lef_directions(paths):
                 continue
             if words[0] == "MACRO" and len(words) > 1:
                 master = words[1]
-                masters[master] = {}
+                yield master, None, words
             elif master and words[0] == "PIN" and len(words) > 1:
                 pin = words[1]
-            elif master and pin and words[0] == "DIRECTION" and len(words) > 1:
-                masters[master][pin] = words[1]
-            elif master and pin and words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
-                masters[master].pop(pin, None)
             elif words[0] == "END" and len(words) > 1:
                 if words[1] == pin:
                     pin = None
                 elif words[1] == master:
                     master = None
+            elif master:
+                yield master, pin, words
+
+
+def lef_directions(paths):
+    """Signal pin directions of every macro in the given LEF files: {master: {pin: INPUT|OUTPUT|INOUT}}."""
+    masters = {}
+    for master, pin, words in lef_statements(paths):
+        if words[0] == "MACRO":
+            masters[master] = {}
+        elif pin and words[0] == "DIRECTION" and len(words) > 1:
+            masters[master][pin] = words[1]
+        elif pin and words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+            masters[master].pop(pin, None)
     return masters
+
+
+def lef_clocked_masters(paths):
+    """Masters that a trace through logic stops at: cells with a clock pin, and blocks."""
+    clocked = set()
+    for master, pin, words in lef_statements(paths):
+        if (pin is None and words[:2] == ["CLASS", "BLOCK"]) or (pin and words[:2] == ["USE", "CLOCK"]):
+            clocked.add(master)
+    return clocked
+
+
+def lef_sizes(paths):
+    """{master: (width, height)} in microns."""
+    sizes = {}
+    for master, pin, words in lef_statements(paths):
+        if pin is None and len(words) >= 4 and words[0] == "SIZE":
+            sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_components(path):
+    """Placed cells of a DEF, {name: (master, x, y, orientation)} in DEF units, with the die box and the units
+    per micron."""
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    components = {}
+    for entry in section.split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
+        if match:
+            name, master, x, y, orientation = match.groups()
+            components[name] = (master, int(x), int(y), orientation)
+    return components, die, units
 
 
 class Connectivity:

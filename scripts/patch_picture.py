@@ -3,43 +3,18 @@
 # klayout -zz -r scripts/patch_picture.py -rd def_file=FINAL.def -rd start_def=START.def -rd patch=PATCH.tcl
 #     -rd lef_files="A.lef B.lef" -rd out_file=PICTURE.png -rd width=1600
 
-import re
+import sys
+from pathlib import Path
 
 import klayout.db as db
 import klayout.lay as lay
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import def_components, lef_sizes  # noqa: E402
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths.split():
-        macro = None
-        for line in open(path):
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
-
-
-def read_components(path):
-    """{name: (master, x, y, orientation)} and the die box, in DEF units, and the DEF units per micron."""
-    text = open(path).read()
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
-    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    components = {}
-    for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
-        if match:
-            name, master, x, y, orientation = match.groups()
-            components[name] = (master, int(x), int(y), orientation)
-    return components, die, units
-
-
-sizes = read_sizes(lef_files)  # noqa: F821 (klayout's -rd variables)
-final, die, units = read_components(def_file)  # noqa: F821
-start, _, _ = read_components(start_def)  # noqa: F821
+sizes = lef_sizes(lef_files.split())  # noqa: F821 (klayout's -rd variables)
+final, die, units = def_components(def_file)  # noqa: F821
+start, _, _ = def_components(start_def)  # noqa: F821
 patch_cells = set()
 for line in open(patch):  # noqa: F821
     words = line.split()

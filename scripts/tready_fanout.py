@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Connectivity, Netlist, NetlistError, lef_directions  # noqa: E402
+from netlist import Connectivity, Netlist, NetlistError, lef_clocked_masters, lef_directions  # noqa: E402
 
 PORT = "m_sym_tready"
 HEADER = ["Register or gate", "Reached at", "Count", "Through"]
@@ -18,29 +18,6 @@ BIT = re.compile(r"\[\d+\]$")
 
 class CheckError(Exception):
     pass
-
-
-def clocked_masters(paths):
-    """Masters that stop the trace: cells with a clock pin, and blocks."""
-    clocked = set()
-    for path in paths:
-        master = None
-        pin = None
-        for line in Path(path).read_text().splitlines():
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO" and len(words) > 1:
-                master, pin = words[1], None
-            elif master and words[:2] == ["CLASS", "BLOCK"]:
-                clocked.add(master)
-            elif master and words[0] == "PIN" and len(words) > 1:
-                pin = words[1]
-            elif master and pin and words[:2] == ["USE", "CLOCK"]:
-                clocked.add(master)
-            elif words[0] == "END" and len(words) > 1 and words[1] == master:
-                master = None
-    return clocked
 
 
 def group_of(instance, master):
@@ -169,7 +146,7 @@ def main():
         expected = spec_table(arguments.spec)
         netlist = Netlist(arguments.netlist)
         connectivity = Connectivity(netlist, lef_directions(arguments.lef))
-        endpoints, cone = trace(netlist, connectivity, clocked_masters(arguments.lef))
+        endpoints, cone = trace(netlist, connectivity, lef_clocked_masters(arguments.lef))
     except (CheckError, NetlistError, OSError) as error:
         print(f"tready_fanout: FAIL {error}")
         return 1
