@@ -221,9 +221,9 @@ What went unchecked
 - The tries above were each judged on one layout; no try was repeated at another thread count.
 - The patch's signatures are random words, so its choice of changed pins and reusable nets is a
   heuristic: ``equiv`` and ``make eq-final`` are the proof that the result is right, not the script.
-- Release 1.1 holds cells that drive nothing, repair buffers among them (the sweep of try 2 removed 103
-  such buffers). The ECO keeps them, since removing them is no part of the change: the patch's sweep
-  met 66 and left them. They were not counted over the whole netlist.
+- Release 1.1 holds 66 cells that drive nothing, repair buffers among them, counted by the patch stage
+  over the whole start layout before the patch goes in (try 2's sweep, which did not keep them,
+  removed 103 repair buffers). The ECO keeps them, since removing them is no part of the change.
 - The figures of release 1.1 in the table come from its record, not from a new sign-off of the rebuilt
   start, whose final DEF was only compared by checksum.
 - The clock-skew, clock-report and hand-off SDC scripts still read the tree's arrivals midway between
