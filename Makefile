@@ -2,18 +2,29 @@
 
 TOP = cranberry_sic
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SYNTH_DIR = build/synth
-PNR_DIR = build/pnr
-EQ_DIR = build/eq
+
+# speed grade: 1g125 (1.125 GHz, release 1.2's layout) or 1g25 (1.25 GHz), each in a build folder of its own
+GRADE ?= 1g125
+ifeq ($(filter $(GRADE),1g125 1g25),)
+$(error GRADE is 1g125 or 1g25, not $(GRADE))
+endif
 
 include flow/settings.mk
+include flow/grade_$(GRADE).mk
+
+SYNTH_DIR = $(BUILD)/synth
+PNR_DIR = $(BUILD)/pnr
+EQ_DIR = $(BUILD)/eq
+CHECKS_DIR = $(BUILD)/checks
+IDLE_DIR = $(BUILD)/idle
 include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk $(SDC_FILE)
-CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk $(SDC_FILE) $(SHIFT_SDC_FILE) flow/hold_report.tcl
-VIEWS_DIR = build/views
+LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE)
+CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(SHIFT_SDC_FILE) \
+    flow/hold_report.tcl
+VIEWS_DIR = $(BUILD)/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \
     ci check-layout signoff
@@ -21,7 +32,7 @@ VIEWS_DIR = build/views
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/grade_$(GRADE).mk
 	mkdir -p $(SYNTH_DIR)
 	$(synthesize)
 
@@ -84,8 +95,7 @@ $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_recovery.odb flow/eco.tcl $(CORNER_SCRIPT
 # functional ECO on the released layout
 # Release 1.2 is release 1.1's routed layout with a functional patch. The start is rebuilt from release
 # 1.1's own commit, in a folder of its own, and must be the released layout byte for byte. With
-# IMPLEMENTATION = full, the final stage takes the whole flow's layout of the current RTL instead.
-IMPLEMENTATION ?= eco
+# IMPLEMENTATION = full (the 1.25 GHz grade), the final stage takes the whole flow's layout of the current RTL instead.
 START_COMMIT = 41e16fe536543de169091fec3d3b9820160d78c0
 START_DEF_SHA256 = a74b7b08764625c3a5406205b82fd94bae89ea0c022a8f470be5ca5fe127ccc9
 START_DIR ?= build/start
@@ -190,7 +200,7 @@ update-views: views
 
 # The views are read back alone, with the kit, one corner a session: the netlist with its parasitics
 # and both modes, then each mode's Liberty model in an empty top.
-VIEWS_READ_DIR = build/views_read
+VIEWS_READ_DIR = $(BUILD)/views_read
 
 .PHONY: read-views
 read-views:
@@ -207,7 +217,7 @@ read-views:
 # A trial parent places the block from its abstract alone, wires every signal pin to a pin of its own
 # and lays its M9 supply straps on the block's supply pins. The router must leave no violation and no
 # open net, and each supply must be one piece through the block.
-PARENT_DIR = build/parent
+PARENT_DIR = $(BUILD)/parent
 PARENT_LEF ?= $(VIEWS_DIR)/$(TOP).lef
 
 .PHONY: parent-route
@@ -233,12 +243,12 @@ eq: place
 # The final netlist against the RTL, proved in full. Sign-off's rtl check leaves the registers whose logic
 # synthesis restructured (the lanes' multipliers and adders among them) to random runs; this proof covers
 # them, on the ECO path too, where the final netlist is release 1.1's with the patch.
-eq-final: EQ_DIR = build/eq_final
+eq-final: EQ_DIR = $(BUILD)/eq_final
 eq-final: $(PNR_DIR)/6_final.odb
 	$(call equivalence,$(PNR_DIR)/6_final.odb)
 
 early: place
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
+	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
 
 # layout pictures
 picture: doc/images/placed.png doc/images/routed.png doc/images/parent.png $(if $(filter eco,$(IMPLEMENTATION)),doc/images/patch.png)
@@ -274,8 +284,8 @@ hold-classes:
 # power, clock gating, cell area and threshold mix of a layout against its own sign-off run; another
 # build is given with POWER_PNR and POWER_SIGNOFF
 POWER_PNR ?= $(PNR_DIR)
-POWER_SIGNOFF ?= build/signoff/$(TOP)
-POWER_DIR ?= build/power
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_DIR ?= $(BUILD)/power
 
 .PHONY: power-report
 power-report: leakage
@@ -307,5 +317,5 @@ ci:
 
 # the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
 signoff: gds views
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap

@@ -1,7 +1,9 @@
 # Cranberry-SIC functional mode (ps, fF)
 
 # core clock
-create_clock -name clk -period 889 [get_ports clk]
+# The period is the speed grade's, from CLK_PERIOD: 889 ps at 1.125 GHz, 800 ps at 1.25 GHz.
+set clk_period $::env(CLK_PERIOD)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -65,7 +67,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # resets
 # rst_n is asynchronous to clk and is read only by the first flop of its reset synchronizer here, so we
 # bound that wire to one core period instead of giving the port a budget.
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # An asynchronous input has no hold relation to the clock, and the synchronizer resolves it.
 set_false_path -hold -from [get_ports rst_n]
 # presetn is asynchronous to pclk and goes only to its own reset synchronizer, bounded to one pclk period.
@@ -78,9 +80,9 @@ set_false_path -hold -from [get_ports presetn]
 # or data held stable while its request crosses. The core samples the held APB fields two or more core
 # cycles after the request starts to cross, and the APB side takes the read data only after the
 # acknowledge has passed its synchronizer. One core period bounds these wires with margin.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound in the other direction.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # Between asynchronous clocks there is no hold relation, and the synchronizers resolve it.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same in the other direction.

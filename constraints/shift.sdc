@@ -1,6 +1,8 @@
 # Cranberry-SIC scan shift mode (ps, fF)
 
 # clocks
+# The crossings keep the functional mode's bound of one core period, from CLK_PERIOD.
+set clk_period $::env(CLK_PERIOD)
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -56,9 +58,9 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # clock crossings
 # clk and pclk stay asynchronous in this mode, and the functional crossings keep the bound that they
 # have in the functional mode.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound in the other direction.
-set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 # Hold is meaningless between asynchronous clocks, and no chain crosses between them.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Same in the other direction.

@@ -59,8 +59,54 @@ set rows [expr {int(ceil($height / $row_height))}]
 set height [expr {$rows * $row_height}]
 set sites [expr {int(round($aspect * $height / $site_width))}]
 set width [expr {$sites * $site_width}]
-
 set margin $::env(CORE_MARGIN)
+
+# outline of a released abstract
+# A grade that drops into a released block's slot takes its die from that abstract, whatever its own area.
+set abstract_pins {}
+if {[info exists ::env(FLOORPLAN_ABSTRACT)] && $::env(FLOORPLAN_ABSTRACT) ne ""} {
+    set file [open $::env(FLOORPLAN_ABSTRACT)]
+    set lef [read $file]
+    close $file
+    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> die_width die_height]} {
+        error "floorplan: no SIZE in $::env(FLOORPLAN_ABSTRACT)"
+    }
+    set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+    set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+    set height [expr {$rows * $row_height}]
+    set width [expr {$sites * $site_width}]
+    if {abs($height + 2 * $margin - $die_height) > 1e-6 || abs($width + 2 * $margin - $die_width) > 1e-6} {
+        error "floorplan: die $die_width x $die_height of the abstract is not rows and sites inside a $margin um margin"
+    }
+    # signal pins: one rectangle each
+    set pin ""
+    foreach line [split $lef \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+            set shapes {}
+            set supply 0
+        } elseif {$pin eq ""} {
+            continue
+        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+            set supply 1
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+            set pin_layer $layer
+        } elseif {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> lx ly ux uy]} {
+            lappend shapes [list $pin_layer $lx $ly $ux $uy]
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            if {!$supply} {
+                if {[llength $shapes] != 1} {
+                    error "floorplan: pin $pin of the abstract is not one rectangle"
+                }
+                dict set abstract_pins $pin [lindex $shapes 0]
+            }
+            set pin ""
+        }
+    }
+    puts [format "floorplan: die %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
+        [dict size $abstract_pins] $::env(FLOORPLAN_ABSTRACT)]
+}
+
 set core_lx $margin
 set core_ly $margin
 set core_ux [expr {$margin + $width}]
@@ -248,7 +294,23 @@ set south_to [expr {$center + $::env(SOUTH_PIN_SPAN) / 2.0}]
 set_io_pin_constraint -pin_names $north -region top:$north_from-$north_to
 set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
 set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+if {[dict size $abstract_pins] == 0} {
+    place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+} else {
+    # The abstract's pins, each where it stands there, and no pin that it lacks.
+    set own [lmap bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        $bterm getName
+    }]
+    if {[lsort $own] ne [lsort [dict keys $abstract_pins]]} {
+        error "floorplan: the netlist's ports and the abstract's signal pins differ"
+    }
+    dict for {name shape} $abstract_pins {
+        lassign $shape layer lx ly ux uy
+        place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] \
+            -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]] -placed_status
+    }
+}
 
 # sizes
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]

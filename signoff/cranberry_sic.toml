@@ -1,11 +1,20 @@
 include = "signoff/cranberry_sic.limits.toml"
+name = "cranberry_sic$grade"
 design = "design.json"
 patience = 3
 
-# A working run can point these at another build: -D synth=build/x/synth -D final=build/x/pnr/6_final
+# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade is the variant that the Makefile's
+# SIGNOFF_DEFINES give (make GRADE=1g25): its own build folder, clock period, views and frozen start.
+# A working run can point synth and final at another build: -D synth=build/x/synth -D final=build/x/pnr/6_final
 [vars]
-synth = "build/synth"
-final = "build/pnr/6_final"
+grade = ""
+build = "build"
+clk_period = "889"
+views = "views"
+synth = "$build/synth"
+final = "$build/pnr/6_final"
+frozen_start = "build/start/build/pnr/6_final.def"
+frozen_reason = "functional ECO of release 1.1: SAT_COUNT and ID version 2"
 
 [files]
 synth = "$synth/cranberry_sic.v"
@@ -15,10 +24,12 @@ gds = "$final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "$clk_period" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -76,32 +87,32 @@ reason = "registers are word-addressed, so paddr[1:0] are ignored, and pwdata bi
 
 # hand-off views kept in views/ (make update-views), equal to the ones that make views writes
 [[rebuilt]]
-committed = "views/cranberry_sic.lef"
-built = "build/views/cranberry_sic.lef"
+committed = "$views/cranberry_sic.lef"
+built = "$build/views/cranberry_sic.lef"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_func_slow.lib"
-built = "build/views/cranberry_sic_func_slow.lib"
+committed = "$views/cranberry_sic_func_slow.lib"
+built = "$build/views/cranberry_sic_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_func_fast.lib"
-built = "build/views/cranberry_sic_func_fast.lib"
+committed = "$views/cranberry_sic_func_fast.lib"
+built = "$build/views/cranberry_sic_func_fast.lib"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_shift_slow.lib"
-built = "build/views/cranberry_sic_shift_slow.lib"
+committed = "$views/cranberry_sic_shift_slow.lib"
+built = "$build/views/cranberry_sic_shift_slow.lib"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_shift_fast.lib"
-built = "build/views/cranberry_sic_shift_fast.lib"
+committed = "$views/cranberry_sic_shift_fast.lib"
+built = "$build/views/cranberry_sic_shift_fast.lib"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_func.sdc"
-built = "build/views/cranberry_sic_func.sdc"
+committed = "$views/cranberry_sic_func.sdc"
+built = "$build/views/cranberry_sic_func.sdc"
 
 [[rebuilt]]
-committed = "views/cranberry_sic_shift.sdc"
-built = "build/views/cranberry_sic_shift.sdc"
+committed = "$views/cranberry_sic_shift.sdc"
+built = "$build/views/cranberry_sic_shift.sdc"
 
 # faults in the saturation count and the register map of version 2
 [[fault]]
@@ -137,9 +148,9 @@ patch = "tests/faults/sat_count_unmapped.patch"
 fails = "bench"
 
 # Release 1.2 is release 1.1's routed layout with a functional patch (make start rebuilds the start from
-# release 1.1's commit). The SoC routes against release 1.1's abstract, so its ports, pin shapes, pin order
-# and outline stay.
+# release 1.1's commit). The 1.25 GHz grade starts from release 1.2's final layout and drops into its slot.
+# The SoC routes against the released abstract, so its ports, pin shapes, pin order and outline stay.
 [frozen]
-start = "build/start/build/pnr/6_final.def"
+start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "functional ECO of release 1.1: SAT_COUNT and ID version 2"
+reason = "$frozen_reason"
