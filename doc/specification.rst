@@ -1221,6 +1221,145 @@ without ``SAT_COUNT``.
      - Workload run
      - 17,472
 
+Speed grade 1.25 GHz
+====================
+
+A second SoC of the family runs its core clock at 1.25 GHz. The faster grade
+is version 2 (``ID`` 0x5349_0402) implemented again for an 800 ps clock, in
+release 1.2's outline and with its pins and supply pins, so that either grade
+drops into the same slot of the baseband stripe. Release 1.2's layout stays as
+it is. The function, the testbench and its cases do not change, and every other
+section of this specification holds for the grade except where this one says
+otherwise.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz (release 1.2)
+     - 1.25 GHz
+   * - ``clk`` period, setup / hold uncertainty
+     - 889 ps, 27 / 8 ps
+     - 800 ps, 27 / 8 ps
+   * - Outside budget, north / south
+     - 355 / 340 ps
+     - 355 / 340 ps
+   * - Inside the block, north / south
+     - 534 / 549 ps
+     - 445 / 460 ps
+   * - Port registers from the mean arrival
+     - 44.45 ps (5%)
+     - 40 ps (5%)
+   * - Skew, registers and SRAM clock pins, SS and FF
+     - 80 ps
+     - 80 ps
+   * - SLVT share of cells
+     - 35% at most
+     - 35% at most
+   * - Hold cells
+     - (807 in the release)
+     - 1,500 at most
+   * - Cell area, fill and taps aside
+     - (6,325 um2 in the release)
+     - 6,960 um2 at most (release 1.2 plus 10%)
+   * - Logic power at TT, sign-off workload
+     - (16.1 mW in the release)
+     - 20.0 mW at most
+   * - Cell leakage at SS
+     - (0.253 mW in the release)
+     - 0.77 mW at most
+   * - Static drop per rail
+     - 2%
+     - 2%
+
+``pclk`` and the scan shift stay at 100 MHz with their 4.5 ns budgets. The
+crossings between ``clk`` and ``pclk`` keep their bound of one core period, which
+becomes 800 ps. The reduction and broadcast group closes at the full period at
+both corners, with no multicycle exception, and the loop stays at 23 cycles
+(24 at most).
+
+Budgets at 800 ps
+-----------------
+
+A north input goes straight to a flop near its pin. It keeps
+800 - 355 - 27 = 418 ps inside the block before OCV, against 507 ps at
+1.125 GHz, and a south output 800 - 340 - 27 = 433 ps. Both are a wire and a
+flop's setup or clock-to-output, and need no change. The path of
+``m_sym_tready`` is the one port path with logic: the cone of 89 cells in Timing
+plan ends at the ``sym_egress`` registers and at three clock-gate enables. A
+gate's enable is checked at the gate's own clock pin, which the tree reaches
+earlier than the registers below it, so this path has less than 418 ps. Sizing
+and placing the cone next to the south pins is its fix.
+
+The SRAM read takes 218 ps plus the 10% derate, 240 ps, and lands in the
+register at the macro pins. The SRAMs are clocked ahead of the registers to
+give their inputs the 50 ps of hold that the models ask (Clocking plan). The lead
+adds to the read, so the read path keeps about 800 - 27 - 240 - 35 - 30 =
+468 ps for the wire to the pin register and its setup, and the SRAM inputs,
+which start at registers, lose the lead from their setup slack. Both had over
+100 ps of slack at 889 ps, so the grade takes about 90 ps from each.
+
+A path of the lanes, the reduction tree or the slicer has 800 - 27 = 773 ps
+less the clock-to-output and setup of its flops, about 690 ps of logic and wire
+at SS with OCV. At 1.125 GHz the routed layout met every path with 36 ps to
+spare after threshold recovery had moved 80% of the cells to RVT, so the same
+logic fits at 800 ps if the critical paths stay at LVT or SLVT. Synthesis at
+800 ps already misses by about 40 ps more than at 889 ps on the same paths
+(the lanes' multiplier partial products and accumulation), which is within what
+layout repair and the thresholds recovered at 889 ps had in hand.
+
+The network group starts and ends at registers, and its longest net crosses up
+to about 170 um of the strip. At 889 ps it had 53 ps at placement and 30 ps when
+routed and recovered. The group keeps its register at each end of a
+strip-long net and is buffered and sized by the layout's repair, which it needs
+more of at 800 ps.
+
+Thresholds
+----------
+
+Synthesis maps to LVT and takes SLVT where a path needs it, as at 1.125 GHz.
+After the clock tree and after routing, recovery moves every cell that is not
+on the clock network to the highest threshold that its setup slack allows, with
+the same 35 and 30 ps kept. At 800 ps fewer cells can move: the lanes' adders and
+multipliers, the tree and the slicer mostly stay at LVT or SLVT. SLVT is spent
+only where repair puts it, on the failing paths, and the share must stay under
+35%. Leakage at SS grows with it. Release 1.0.1, the last layout before
+recovery, had every cell at LVT or SLVT (9.2% SLVT) and leaked 0.769 mW at SS,
+which is the grade's bound.
+
+Floorplan and clock tree
+------------------------
+
+The die, the core rows and the signal pins are taken from release 1.2's abstract,
+so the grade's pins are release 1.2's, shape for shape and in the same order.
+The power grid keeps its straps on M8 and M9 and the supply pins on M9; the
+straps below M8 are the grade's own. The macros keep their places in the strip
+(Macro placement), which are set by the lane regions rather than by the cells'
+area. The core of 28,386 um2 is the one that 46% was set for, so the grade's
+utilization is whatever its cells need, and the layout check reports it against
+46% +- 1.
+
+The tree keeps its trunk, its LVT buffers and the SRAM lead. Useful skew is
+allowed only within the 80 ps of skew along the strip, and none is planned.
+
+Power and drop
+--------------
+
+Logic power scales with the clock: 16.1 mW at 1.125 GHz gives about 17.9 mW at
+1.25 GHz before the extra LVT and SLVT cells and their larger gate loads, which
+add some tenths of a milliwatt each. The bound is 20.0 mW.
+
+The static drop analysis counts 3 mW for each stream buffer and 1 mW for each
+coefficient buffer, estimates at 1.125 GHz (Power grid). At 1.25 GHz the same
+macros take about 3.33 and 1.11 mW, 17.8 mW in all. Drop is linear in the
+currents, and no current grows by more than 1.11 times, so the drop with the
+scaled SRAM figures is at most 1.11 times the run's. The runs record *Speed
+grade 1.25 GHz* gives the run's drop and what this leaves of the 2% margin.
+
 Verification
 ============
 
