@@ -195,8 +195,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/view
 # committed copies of the text views
 .PHONY: update-views
 update-views: views
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) views/
+	mkdir -p $(VIEWS)
+	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(VIEWS)/
 
 # The views are read back alone, with the kit, one corner a session: the netlist with its parasitics
 # and both modes, then each mode's Liberty model in an empty top.
@@ -228,7 +228,7 @@ parent-route:
 	python3 scripts/check_parent.py --def $(PARENT_DIR)/parent.def --lef $(TECH_LEF) --lef $(PARENT_LEF) \
 	    --drc $(PARENT_DIR)/parent_drc.rpt --log $(PARENT_DIR)/parent.log
 
-doc/images/parent.png: parent-route flow/parent_picture.tcl
+$(IMAGE_DIR)/parent.png: parent-route flow/parent_picture.tcl
 	DEF_FILE=$(PARENT_DIR)/parent.def IMAGE=$@ IMAGE_WIDTH=1600 ABSTRACT_LEF=$(PARENT_LEF) QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit flow/parent_picture.tcl > $(PARENT_DIR)/picture.log 2>&1 || \
 	    { tail -20 $(PARENT_DIR)/picture.log; false; }
@@ -247,27 +247,32 @@ eq-final: EQ_DIR = $(BUILD)/eq_final
 eq-final: $(PNR_DIR)/6_final.odb
 	$(call equivalence,$(PNR_DIR)/6_final.odb)
 
+# early sign-off of the placed layout; PARTIAL is the best verdict that it gives
+EARLY_OUT ?= $(PNR_DIR)/early
+
 early: place
-	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --early $(PNR_DIR)/3_3_place.def --out $(PNR_DIR)/early
+	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --early $(PNR_DIR)/3_3_place.def --out $(EARLY_OUT) \
+	    > $(EARLY_OUT).log 2>&1; status=$$?; tail -25 $(EARLY_OUT).log; \
+	    [ $$status -eq 0 ] && tail -1 $(EARLY_OUT).log | grep -q "^SIGNOFF PARTIAL"
 
 # layout pictures
-picture: doc/images/placed.png doc/images/routed.png doc/images/parent.png $(if $(filter eco,$(IMPLEMENTATION)),doc/images/patch.png)
+picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/parent.png $(if $(filter eco,$(IMPLEMENTATION)),$(IMAGE_DIR)/patch.png)
 
-doc/images/placed.png: $(if $(filter eco,$(IMPLEMENTATION)),$(START_PNR)/6_final.odb,$(PNR_DIR)/3_3_place.odb) scripts/picture.tcl
-	mkdir -p doc/images
+$(IMAGE_DIR)/placed.png: $(if $(filter eco,$(IMPLEMENTATION)),$(START_PNR)/6_final.odb,$(PNR_DIR)/3_3_place.odb) scripts/picture.tcl
+	mkdir -p $(IMAGE_DIR)
 	DEF_FILE=$(PLACED_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; false; }
 
 # The routed picture shows the signal and clock wires, without the supply grid.
-doc/images/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
-	mkdir -p doc/images
+$(IMAGE_DIR)/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
+	mkdir -p $(IMAGE_DIR)
 	DEF_FILE=$(PNR_DIR)/6_final.def IMAGE=$@ IMAGE_WIDTH=1600 HIDE_LAYERS="M1 V1 M8 V8 M9" HIDE_SUPPLIES=1 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || \
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
 
 # The functional patch over the final layout: its cells in red, the places of the gates it removed in blue
-doc/images/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py scripts/netlist.py
-	mkdir -p doc/images
+$(IMAGE_DIR)/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py scripts/netlist.py
+	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/patch_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
 	    -rd start_def=$(START_PNR)/6_final.def -rd patch=$(PNR_DIR)/patch.tcl \
 	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd out_file=$@ -rd width=1600 > $(PNR_DIR)/picture_patch.log 2>&1 || \

@@ -6,3 +6,4 @@ VIEWS = views
 IMPLEMENTATION ?= eco
 SIGNOFF_NAME = cranberry_sic
 SIGNOFF_DEFINES =
+IMAGE_DIR = doc/images

@@ -14,3 +14,6 @@ export FLOORPLAN_ABSTRACT = views/cranberry_sic.lef
 SIGNOFF_NAME = cranberry_sic-1g25
 SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -D views=$(VIEWS) \
     -D frozen_start=build/pnr/6_final.def -D 'frozen_reason=speed grade of release 1.2 for the same slot'
+
+# layout pictures
+IMAGE_DIR = doc/images/1g25

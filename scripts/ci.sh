@@ -34,6 +34,13 @@ signoff_partial() {
 
 mkdir -p build/ci
 
+# The 1.25 GHz grade's flow through placement, its equivalence and its early sign-off run beside the
+# other steps, in their own build folder, and are reported as one step at the end.
+( make GRADE=1g25 ci-flow && make GRADE=1g25 eq && make GRADE=1g25 early EARLY_OUT=build/ci/early_1g25 ) \
+    > build/ci/grade_1g25.log 2>&1 &
+grade_pid=$!
+grade_start=$SECONDS
+
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
 step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml \
@@ -46,6 +53,19 @@ step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
 step layout make check-layout
 step xcheck make xcheck
 step sat-wrap make sat-wrap
+
+echo "=== flow, equivalence and early sign-off of the 1.25 GHz grade"
+if wait $grade_pid; then
+    passed=$((passed + 1))
+    tail -25 build/ci/grade_1g25.log
+    echo "--- grade 1g25 passed, $((SECONDS - grade_start)) s after it started"
+else
+    failed=$((failed + 1))
+    failures+=("grade 1g25")
+    tail -40 build/ci/grade_1g25.log
+    echo "--- grade 1g25 FAILED"
+fi
+step layout-1g25 make GRADE=1g25 check-layout
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
