@@ -15,7 +15,7 @@ CHECK_SPEF_FAST ?=
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
-.PHONY: checks scan-shift skew slvt network scan-enable leakage
+.PHONY: checks scan-shift skew slvt network scan-enable leakage path-classes
 
 checks: scan-shift skew slvt network scan-enable
 
@@ -55,6 +55,12 @@ skew:
 # reduction and broadcast path group
 network:
 	$(call corner_sessions,scripts/network_group.tcl,$(CHECKS_DIR)/network)
+
+# worst slack of the core clock's paths by class, a report for the runs records; an earlier stage is
+# given by CHECK_DB
+path-classes:
+	$(call corner_sessions,scripts/path_classes.tcl,$(CHECKS_DIR)/path_classes)
+	grep -h "^  " $(CHECKS_DIR)/path_classes/slow.log $(CHECKS_DIR)/path_classes/fast.log
 
 # scan_en tree against its budget in the shift mode
 scan-enable:
