@@ -12,6 +12,27 @@ endif
 include flow/settings.mk
 include flow/grade_$(GRADE).mk
 
+# Each grade's build folder, views, pictures and sign-off variant. The 1.25 GHz grade's frozen start is
+# release 1.2's final layout, the 1.125 GHz grade's.
+ifeq ($(GRADE),1g125)
+BUILD = build
+VIEWS = views
+IMAGE_DIR = doc/images
+IMPLEMENTATION ?= eco
+SIGNOFF_NAME = $(TOP)
+SIGNOFF_DEFINES =
+FROZEN_START =
+else
+BUILD = build/1g25
+VIEWS = views/1g25
+IMAGE_DIR = doc/images/1g25
+IMPLEMENTATION = full
+SIGNOFF_NAME = $(TOP)-1g25
+FROZEN_START = build/pnr/6_final.def
+SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -D views=$(VIEWS) \
+    -D frozen_start=$(FROZEN_START) -D 'frozen_reason=speed grade of release 1.2 for the same slot'
+endif
+
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr
 EQ_DIR = $(BUILD)/eq
@@ -320,7 +341,19 @@ tready-fanout:
 ci:
 	scripts/ci.sh
 
-# the whole sign-off from a clean checkout: layout to GDS, hand-off views, the command and the own scripts
-signoff: gds views
+# release 1.2's final layout, where a grade's sign-off compares its frozen items with it
+ifneq ($(FROZEN_START),)
+$(FROZEN_START):
+	$(MAKE) GRADE=1g125 gds
+endif
+
+# the whole sign-off from a clean checkout, one grade after the other: layout to GDS, hand-off views, the
+# command and the own scripts
+.PHONY: signoff-grade
+signoff:
+	$(MAKE) GRADE=1g125 signoff-grade
+	$(MAKE) GRADE=1g25 signoff-grade
+
+signoff-grade: gds views $(FROZEN_START)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap

@@ -1,9 +1,3 @@
 # Speed grade 1.125 GHz: release 1.2, release 1.1's routed layout with the functional patch
 
 export CLK_PERIOD = 889
-BUILD = build
-VIEWS = views
-IMPLEMENTATION ?= eco
-SIGNOFF_NAME = cranberry_sic
-SIGNOFF_DEFINES =
-IMAGE_DIR = doc/images
