@@ -44,7 +44,7 @@ include tools/checks.mk
 
 LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE)
 CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(SHIFT_SDC_FILE) \
-    flow/hold_report.tcl
+    flow/hold_report.tcl flow/clock_derates.tcl
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \
@@ -79,7 +79,8 @@ place: $(PNR_DIR)/3_3_place.odb
 $(PNR_DIR)/3_1_global_place.odb: $(PNR_DIR)/2_3_scan_swap.odb flow/global_place.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,global_place,$<,3_1_global_place)
 
-$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch.tcl flow/clock_report.tcl $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch.tcl flow/clock_report.tcl flow/clock_derates.tcl \
+    $(LAYOUT_SCRIPTS)
 	$(call layout_stage,scan_stitch,$<,3_2_scan_stitch)
 
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_SCRIPTS)
@@ -191,7 +192,7 @@ HANDOFF_VIEWS = $(TOP).lef $(TOP)_func_slow.lib $(TOP)_func_fast.lib $(TOP)_shif
 
 views: $(VIEWS_DIR)/$(TOP).gds
 
-$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl \
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl flow/clock_derates.tcl \
     tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py flow/settings.mk \
     $(SDC_FILE) $(SHIFT_SDC_FILE)
 	rm -rf $(VIEWS_DIR)

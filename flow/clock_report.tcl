@@ -1,15 +1,12 @@
 # Clock arrival report of the core clock at both corners (clock_report FILE)
 
-# A register's arrival is taken midway between its early and late rising edge, as the port budgets
-# take it. Registers are grouped by the clock gate above them, so an unbalanced branch shows by name.
+source flow/clock_derates.tcl
 
-proc rising_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
+# Each sink's early and late rising edge is taken without its own derate. A midway between the two would
+# keep part of the derates, because the clock pins' capacitance ranges also part early from late. Minima
+# and the lower ends of ranges come from the early edges, maxima, the skew and the upper ends from the
+# late ones. The mean is that of each register's midpoint between its two. Registers are grouped by the
+# clock gate above them, so an unbalanced branch shows by name.
 
 proc clock_gate {inst} {
     set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
@@ -86,49 +83,63 @@ proc clock_report {file} {
     set out [open $file w]
     puts $out [format "core clock: %d registers, %d macro clock pins, %d port registers" \
         [llength $registers] [llength $macros] [llength $port_pins]]
+    set derates [clock_tree_derates]
+    puts $out [format "derates removed: early %g, late %g" [dict get $derates early] [dict get $derates late]]
     foreach scene {slow fast} {
         set arrival {}
         set groups {}
         foreach item [concat $registers $macros] {
             lassign $item pin branch
-            set time [rising_arrival $pin $scene]
-            if {$time eq ""} continue
-            dict set arrival [get_full_name $pin] $time
-            dict lappend groups $branch $time
+            set edges [derate_free_arrival $pin clk $scene $derates]
+            if {![llength $edges]} continue
+            dict set arrival [get_full_name $pin] $edges
+            dict lappend groups $branch $edges
         }
-        set register_times {}
+        set early_times {}
+        set late_times {}
+        set middles {}
         foreach item $registers {
             set name [get_full_name [lindex $item 0]]
-            if {[dict exists $arrival $name]} { lappend register_times [dict get $arrival $name] }
+            if {![dict exists $arrival $name]} continue
+            lassign [dict get $arrival $name] early late
+            lappend early_times $early
+            lappend late_times $late
+            lappend middles [expr {($early + $late) / 2.0}]
         }
-        set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
-        set all_times [dict values $arrival]
+        set mean [expr {[tcl::mathop::+ {*}$middles] / [llength $middles]}]
+        set all_early [lmap edges [dict values $arrival] { lindex $edges 0 }]
+        set all_late [lmap edges [dict values $arrival] { lindex $edges 1 }]
         puts $out ""
         puts $out "corner $scene"
         puts $out [format "  registers     mean %.1f  min %.1f  max %.1f ps" $mean \
-            [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times]]
+            [tcl::mathfunc::min {*}$early_times] [tcl::mathfunc::max {*}$late_times]]
         puts $out [format "  skew          %.1f ps over registers and macro clock pins" \
-            [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+            [expr {[tcl::mathfunc::max {*}$all_late] - [tcl::mathfunc::min {*}$all_early]}]]
         set worst 0.0
         set worst_pin ""
         foreach name $port_pins {
             if {![dict exists $arrival $name]} continue
-            set offset [expr {[dict get $arrival $name] - $mean}]
-            if {abs($offset) > abs($worst)} {
-                set worst $offset
-                set worst_pin $name
+            foreach time [dict get $arrival $name] {
+                set offset [expr {$time - $mean}]
+                if {abs($offset) > abs($worst)} {
+                    set worst $offset
+                    set worst_pin $name
+                }
             }
         }
         puts $out [format "  port registers worst %+.1f ps from the mean (%s)" $worst $worst_pin]
         foreach item $macros {
             set name [get_full_name [lindex $item 0]]
-            puts $out [format "  macro         %+6.1f ps  %s" [expr {[dict get $arrival $name] - $mean}] $name]
+            lassign [dict get $arrival $name] early late
+            puts $out [format "  macro         %+6.1f .. %+6.1f ps  %s" \
+                [expr {$early - $mean}] [expr {$late - $mean}] $name]
         }
         foreach branch [lsort [dict keys $groups]] {
-            set times [dict get $groups $branch]
+            set edges [dict get $groups $branch]
+            set early [tcl::mathfunc::min {*}[lmap pair $edges { lindex $pair 0 }]]
+            set late [tcl::mathfunc::max {*}[lmap pair $edges { lindex $pair 1 }]]
             puts $out [format "  branch        %+6.1f .. %+6.1f ps  %5d sinks  %s" \
-                [expr {[tcl::mathfunc::min {*}$times] - $mean}] [expr {[tcl::mathfunc::max {*}$times] - $mean}] \
-                [llength $times] $branch]
+                [expr {$early - $mean}] [expr {$late - $mean}] [llength $edges] $branch]
         }
     }
 

@@ -25,18 +25,23 @@ set ::clock_tree_built 1
 read_sdc $source_sdc
 read_parasitics
 
-# arrival at one corner, midway between early and late
+# arrivals without the derates
+source flow/clock_derates.tcl
+set derates [clock_tree_derates]
+
 proc corner_arrival {pin clock corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    set arrival [derate_free_arrival $pin $clock $corner $::derates]
+    if {![llength $arrival]} {
         error "no rising arrival of $clock at [get_full_name $pin] in $corner"
     }
-    expr {($early + $late) / 2}
+    return $arrival
 }
 
 # reference registers
 # An SDC can't tell the corners apart, so one register serves both: the one whose arrival is nearest
-# the mean at the worse of the two.
+# the mean at the worse of the two, as the sign-off helper picks it. The note's figure is our own. It
+# is the farther of the register's early and late arrival from the helper's mean, each without its
+# derate, at the worse corner.
 set file [open $source_sdc]
 set lines [split [string trimright [read $file] \n] \n]
 close $file
@@ -53,7 +58,8 @@ foreach {clock name} [regexp -all -inline {\[at_mean_arrival (\w+)\]} [join $lin
     foreach corner {slow fast} {
         set mean [mean_clock_arrival $name $corner]
         lappend means [format %.1f $mean]
-        lappend offsets [expr {abs([corner_arrival $pin $name $corner] - $mean)}]
+        lassign [corner_arrival $pin $name $corner] early late
+        lappend offsets [expr {max(abs($early - $mean), abs($late - $mean))}]
     }
     dict set resolved $clock text "\[list -clock $name -reference_pin \[get_pins {[get_full_name $pin]}\]\]"
     dict set resolved $clock note [format "# %s mean arrival %s ps at SS and %s ps at FF, this register within %.1f ps" \
@@ -62,6 +68,11 @@ foreach {clock name} [regexp -all -inline {\[at_mean_arrival (\w+)\]} [join $lin
 }
 
 # rewritten constraints
+# The core period comes from the environment in the source, and the hand-off gets the number.
+set period $::env(CLK_PERIOD)
+if {![string is double -strict $period]} {
+    error "CLK_PERIOD is '$period', not a period in ps"
+}
 set out {}
 set title [lindex $lines 0]
 if {![string match "#*" $title]} {
@@ -77,6 +88,12 @@ foreach line [lrange $lines 1 end] {
         lappend out "set_propagated_clock \[all_clocks\]"
         continue
     }
+    if {[regexp {^\s*set\s+clk_period\s+\$::env\(CLK_PERIOD\)\s*$} $line]} {
+        lappend out "# core clock period of this layout: $period ps"
+        continue
+    }
+    set line [string map [list {${clk_period}} $period] $line]
+    regsub -all {\$clk_period\M} $line $period line
     dict for {clock entry} $resolved {
         if {[string first $clock $line] >= 0} {
             lappend out [dict get $entry note]
@@ -88,6 +105,25 @@ foreach line [lrange $lines 1 end] {
 set text [join $out \n]\n
 if {[regexp -line {^\s*[^#\s].*(at_mean_arrival|mean_clock_arrival|clock_tree_built|\ysource\y).*$} $text line]} {
     error "hand-off SDC still needs the sign-off helper: $line"
+}
+
+# The hand-off is read without the environment, so it may use only the variables that it sets itself.
+set defined {}
+foreach line [split $text \n] {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[string first ::env $line] >= 0} {
+        error "hand-off SDC still reads the environment: $line"
+    }
+    regsub -all {\mexpr\s+\{([^{}]*)\}} $line {expr (\1)} bare
+    while {[regsub -all {(^|[^$])\{[^{}]*\}} $bare {\1} bare]} {}
+    foreach {- name} [regexp -all -inline {\$\{?((?:::)?\w+)} $bare] {
+        if {[string trimleft $name :] ni $defined} {
+            error "hand-off SDC uses \$$name, which it does not set: $line"
+        }
+    }
+    if {[regexp {^\s*set\s+(\w+)\s} $line -> name]} {
+        lappend defined $name
+    }
 }
 
 set file [open $handoff_sdc w]

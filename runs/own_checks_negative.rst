@@ -31,6 +31,16 @@ copies lived in the build folder and are not kept.
    * - ``make skew``
      - the placed database (no tree); a coefficient buffer's ``wclk`` disconnected
      - 10.7 ns spread, FAIL; FAIL
+   * - ``make skew``, arrivals without the derates
+     - the functional constraints with the latest register's clock pin 40 ps later (an assigned net
+       delay); the same constraints with a second late derate of 1.08 on the nets
+     - ``FAIL clock skew slow: 118.9 ps``, 86.7 ps at FF; the session stops at both corners with
+       ``the clock trees have late derates of 1.050000, 1.080000, which no one factor removes``
+   * - ``flow/handoff_sdc.tcl`` (``make views``)
+     - functional constraints that read a setup margin from ``::env``; constraints that use
+       ``$::clk_period``
+     - the generator stops and writes no SDC, ``hand-off SDC still reads the environment`` and
+       ``hand-off SDC uses $::clk_period, which it does not set``
    * - ``make network``
      - constraints without the path group; an empty group; the clock-tree database (hold -16.8 ps)
      - FAIL in each case

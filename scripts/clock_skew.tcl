@@ -1,6 +1,7 @@
 # Spread of the core clock's arrival over its registers and the macros' clock pins, at one corner
 
 source scripts/read_layout.tcl
+source flow/clock_derates.tcl
 
 set limit_ps 80.0
 
@@ -21,7 +22,11 @@ foreach inst [$block getInsts] {
 }
 
 # arrivals
-# A pin's arrival is taken midway between its early and late rising edge, so the derates cancel.
+# A midway between the early and late edge would keep part of the derates, because the clock pins'
+# capacitance ranges also part early from late. Each edge is divided by its own derate instead, and the
+# spread runs from the earliest early edge to the latest late edge.
+set derates [clock_tree_derates]
+puts [format "clock tree derates: early %g, late %g" [dict get $derates early] [dict get $derates late]]
 set arrivals {}
 set unclocked {}
 dict for {name kind} $sinks {
@@ -33,7 +38,9 @@ dict for {name kind} $sinks {
         lappend unclocked $name
         continue
     }
-    lappend arrivals [list [expr {($early + $late) / 2.0}] $name $kind]
+    set early [expr {$early / [dict get $derates early]}]
+    set late [expr {$late / [dict get $derates late]}]
+    lappend arrivals [list $early $late $name $kind]
 }
 
 set registers [dict size [dict filter $sinks value register]]
@@ -45,15 +52,21 @@ if {$registers == 0} {
 } elseif {[llength $unclocked]} {
     item 0 "clock skew $corner" "[llength $unclocked] clock pins without a clk arrival, first [lindex $unclocked 0]"
 } else {
-    set arrivals [lsort -real -index 0 $arrivals]
-    lassign [lindex $arrivals 0] earliest earliest_pin
-    lassign [lindex $arrivals end] latest latest_pin
-    set macro_times [lmap entry $arrivals { if {[lindex $entry 2] ne "macro"} continue; lindex $entry 0 }]
+    lassign [lindex [lsort -real -index 0 $arrivals] 0] earliest - earliest_pin
+    lassign [lindex [lsort -real -index 1 $arrivals] end] - latest latest_pin
+    set macro_early {}
+    set macro_late {}
+    foreach entry $arrivals {
+        lassign $entry early late - kind
+        if {$kind ne "macro"} continue
+        lappend macro_early $early
+        lappend macro_late $late
+    }
     set spread [expr {$latest - $earliest}]
     item [expr {$spread <= $limit_ps}] "clock skew $corner" [format \
         "%.1f ps over %d register and %d macro clock pins (%.1f ps at %s to %.1f ps at %s, macros %.1f to %.1f ps), %s, limit %.0f ps" \
         $spread $registers $macro_pins $earliest $earliest_pin $latest $latest_pin \
-        [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] $parasitics $limit_ps]
+        [tcl::mathfunc::min {*}$macro_early] [tcl::mathfunc::max {*}$macro_late] $parasitics $limit_ps]
 }
 
 puts "checks done $corner"
