@@ -588,3 +588,161 @@ What became of rows 36 to 40:
   they leave out. A core reset that meets the update is not covered, because
   ``SAT_COUNT`` reads 0 through the reset whichever way the update went, so no
   port shows the difference.
+
+Review of the 1.25 GHz grade
+============================
+
+The speed grade in the specification's section Speed grade 1.25 GHz was worked
+through against its targets with the figures of release 1.2: its routed timing
+reports, its sign-off run (power per instance, the drop map of each rail), the
+power report's leakage by threshold and the kit's Liberty. We timed the network
+group's five worst routed paths of release 1.2 at 800 ps, followed the SRAM read
+from the macros' 218 ps access with the 10% derate and the clock lead into the
+pin register, took a north input and the ``m_sym_tready`` cone to the clock-gate
+enables (the ICGx8DC gate asks 87 ps of enable setup at SS), and looked at hold
+at FF with the SRAM inputs' 50 ps hold. A trial of the grade's flow through the
+final stage gave flow figures to compare with: setup +21.9 ps, hold +10.1 ps,
+network group +30.8 ps, skew 63.8 ps, port registers within 15.2 ps of the mean,
+901 hold cells, 9.6% SLVT and 6,257 um2 of cells. Its band wires were compared
+with release 1.2's abstract. Several statements held. A north input keeps
+800 - 355 - 27 - 31 - 40 = 347 ps for its wire even at a port register 40 ps
+early, and the ``m_sym_tready`` path to a gate enable keeps about 280 ps, below
+the 418 ps that the plan gives as its ceiling. Hold cells and skew are far from
+their bounds. The SS leakage at the trial's mix is about 0.32 mW (45.6 nW per
+SLVT cell, 22.4 per LVT and 1.85 per RVT in release 1.2), and the grade's
+floorplan reads 43.85% utilization, like release 1.2 (43.84%), which stays open
+under the same pending row. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 41
+     - The grade's sign-off run times ``func`` at 800 ps, but the bench takes
+       the design description's ``clk`` of 0.889 ns, which sign-off appends to
+       every run, and the grade's configuration gives the workload no other
+       period. The power check wants the workload's main clock within 1% of the
+       signed-off period (0.889 ns is over 1.01 x 0.800 = 0.808 ns), so power
+       fails and the drop analysis cannot run. The 20.0 mW bound "on the
+       sign-off workload at 1.25 GHz" and the drop at the faster clock then
+       have no figure.
+     - Serious
+     - The grade's configuration names the power run with a period of its own
+       (the workload test with ``+period_ns=0.8``). The bench reads the first
+       matching plusarg, so this period stands over the appended one, and every
+       other run stays at 0.889 ns for release 1.2. The plan says so beside the
+       power bound.
+     - The grade's sign-off run, with the power check's period item for
+       ``clk`` at 0.800 ns and then the drop analysis.
+   * - 42
+     - The drop analysis counts 53.5 mW of SRAM power, not 16 mW. Each macro's
+       model charges 1.345 pJ on each edge of each clock pin (6.19 mW per coefficient
+       buffer and 3.18 mW per stream buffer at 1.125 GHz), and the configured 1
+       and 3 mW come on top. Release 1.2's worst VDD node is the lane 3
+       coefficient buffer at 12.63 mV (1.80%), where 6.19 of the macro's
+       7.19 mW is clock power that grows with the clock. On the same grid the
+       grade's run reads about 12.63 x 7.87 / 7.19 = 13.8 mV (1.97%) before the
+       logic grows from 16.1 mW towards 20.0 mW, and with the scaled 1.11 mW
+       the macro alone gives 14.0 mV, the limit itself. The plan's bound of
+       1.11 times the run is then 2.19%. The argument needs a run of at most
+       1.80%, which the plan neither sets nor designs the straps below M8 for.
+     - Serious
+     - The plan counts the models' own power (41.6 mW at 1.25 GHz) with the
+       configured 16 mW, and sets the grade's run at 1.80% per rail at most
+       (2% / 1.11), so that the scaled figures stay within 2%. The M5 straps
+       over the coefficient buffers are made denser or wider to reach it (row
+       30 went from 2.34% to 1.82% with a 1.08 um pitch and 0.216 um width). A
+       check for the grade fails its run above 1.80%, since the locked 2%
+       serves both grades and release 1.2 reads 1.80%.
+     - The grade's sign-off run (drop on VDD and VSS), with its drop check at
+       1.80% seen to fail once on release 1.2's figure.
+   * - 43
+     - The SoC routes against release 1.2's abstract, which shows the block's
+       own wires in the 2 um band along the pin edges and leaves the rest of the
+       band to the SoC's router. A layout of the grade's own puts other wires
+       there. In the trial's final layout 41 signal wire segments and 7 via
+       landings lie in the band where release 1.2's abstract has neither an
+       obstruction nor a pin clearance: three segments on M4 at the west edge
+       (one leaves the ``scan_en`` pin at y = 35.436 um and runs 2.9 um east)
+       and 38 on M5 along the south and north edges. An SoC wire that release
+       1.2's abstract allows there shorts with them. The frozen check keeps ports, pin shapes, pin order and
+       outline, and the trial parent routes against the grade's own abstract,
+       so no check sees it.
+     - Serious
+     - The grade's router is kept out of the band on M4 and M5 except inside
+       release 1.2's band shapes and the pin clearances, by routing blockages
+       made from release 1.2's abstract, so that the grade's abstract lies
+       inside release 1.2's. A check compares the two abstracts and fails on
+       any band shape of the grade outside release 1.2's.
+     - The grade's trial at routing, and the abstract check in the grade's
+       sign-off, seen to fail on the trial's layout.
+   * - 44
+     - Four of the grade's targets have no check that can fail: hold cells
+       (1,500), cell area (6,960 um2), logic power at TT (20.0 mW) and cell
+       leakage at SS (0.77 mW). ``make signoff`` runs the sign-off command and
+       the project's scripts (skew, SLVT share, network group, scan shift and
+       the rest), which bound none of them. The power report, which counts hold
+       cells and SS leakage, is outside ``make signoff`` and only compares its
+       figures with the sign-off report. A grade with 1,700 hold cells or
+       21 mW of logic power would still sign off.
+     - Serious
+     - The configuration bounds ``cell_area_um2`` at 6,960 and the logic power
+       (``power_mw`` less ``macro_power_mw``, 16.12 mW in release 1.2) at
+       20.0 mW as goals, which release 1.2 also meets. A script in
+       ``make signoff`` bounds the hold cells of the final netlist at 1,500 and
+       the SS leakage of the standard cells at 0.77 mW, and is seen to fail
+       once on a lowered bound.
+     - The grade's sign-off run (goals), and ``make signoff`` with the new
+       script.
+   * - 45
+     - The plan closes the network group by buffering and sizing its
+       strip-long nets, but its worst paths are additions. Timed at 800 ps,
+       release 1.2's routed netlist misses by 53.7 to 58.1 ps on the group's
+       five worst SS paths, all 31-bit and 33-bit ripple-carry chains of FAx1
+       cells. The second, ``u_reduce_tree.pair_q[0]`` to ``sum_q[31]``, has
+       799 ps from clock to data and lies wholly in the middle of the strip,
+       where no long net is involved. The trial met 800 ps only because
+       synthesis built the adders again with MAJ and OA21 carry cells and the
+       layout put SLVT on the carry chain. Its worst routed path, lane 0's
+       ``partial_i[1]`` to ``pair_i[23]``, is 553 ps of adder behind a 4.7 fF
+       net.
+     - Minor
+     - The plan budgets the group as its two adder levels. Synthesis at 800 ps
+       builds carry-lookahead adders and their carry chains take LVT or SLVT.
+       The strip-long nets are the smaller part, and the longest net stays a
+       recorded figure rather than the group's measure.
+     - The grade's network script at placement and when routed, with the worst
+       path's cells and thresholds in the runs record.
+   * - 46
+     - The plan says that the SRAM clock lead adds to the read and leaves
+       800 - 27 - 240 - 35 - 30 = 468 ps for the wire to the pin register. The
+       lead launches the read 35 ps earlier, so the read keeps
+       800 - 27 - 240 + 35 - 31 = 537 ps (218 ps access with the 10% derate,
+       30.9 ps setup of SDFHx1 at SS). The lead's cost falls on the SRAM
+       inputs alone, which meet the models' 50 ps setup 35 ps early. By the
+       plan's account a shorter lead would help the read, while it only takes
+       margin from the inputs' 50 ps hold, which the lead is there for.
+     - Minor
+     - The section gives 537 ps for the read and 800 - 27 - 35 - 50 = 688 ps,
+       less the clock-to-output, for logic and wire into the SRAM inputs at SS.
+     - The grade's sign-off run, setup at SS on the paths from the SRAM
+       outputs and into the SRAM inputs.
+   * - 47
+     - The integration notes give the scan chains as release 1.2's layout
+       stitched them (1,204, 1,204, 1,217, 1,227, 1,204, 1,204 and 1,205 flops,
+       with chains 2, 3, 6 and 7 inverting a pattern) and ``clk`` as
+       1.125 GHz. The grade stitches its own chains. In the trial they hold
+       1,209 or 1,210 flops, so chains 0, 1, 2, 4, 5 and 7 invert. Patterns
+       built for the grade from the notes expect the wrong lengths on chains 0
+       to 6 and the wrong polarity on chains 0, 1, 3, 4, 5 and 6.
+     - Minor
+     - The integration notes give the grade's chain lengths, inverting chains
+       and clock from its own scan report and sign-off, or say plainly that
+       these come with each grade's views.
+     - The scan-shift check on the grade's final netlist, with the chain
+       lengths that it finds compared with the integration notes.

@@ -1296,12 +1296,15 @@ earlier than the registers below it, so this path has less than 418 ps. Sizing
 and placing the cone next to the south pins is its fix.
 
 The SRAM read takes 218 ps plus the 10% derate, 240 ps, and lands in the
-register at the macro pins. The SRAMs are clocked ahead of the registers to
-give their inputs the 50 ps of hold that the models ask (Clocking plan). The lead
-adds to the read, so the read path keeps about 800 - 27 - 240 - 35 - 30 =
-468 ps for the wire to the pin register and its setup, and the SRAM inputs,
-which start at registers, lose the lead from their setup slack. Both had over
-100 ps of slack at 889 ps, so the grade takes about 90 ps from each.
+register at the macro pins. The SRAMs are clocked about 35 ps ahead of the
+registers to give their inputs the 50 ps of hold that the models ask (Clocking
+plan). The lead launches the read earlier, so the read keeps
+800 - 27 - 240 + 35 - 31 = 537 ps for the wire to the pin register (31 ps is
+the scan flop's setup at SS). The lead's cost falls on the SRAM inputs, which
+start at registers and must arrive 35 ps earlier to meet the models' 50 ps of
+setup: 800 - 27 - 35 - 50 = 688 ps less the clock-to-output for their logic and
+wire. Both had over 100 ps of slack at 889 ps, so the grade takes about 90 ps
+from each.
 
 A path of the lanes, the reduction tree or the slicer has 800 - 27 = 773 ps
 less the clock-to-output and setup of its flops, about 690 ps of logic and wire
@@ -1312,11 +1315,16 @@ logic fits at 800 ps if the critical paths stay at LVT or SLVT. Synthesis at
 (the lanes' multiplier partial products and accumulation), which is within what
 layout repair and the thresholds recovered at 889 ps had in hand.
 
-The network group starts and ends at registers, and its longest net crosses up
-to about 170 um of the strip. At 889 ps it had 53 ps at placement and 30 ps when
-routed and recovered. The group keeps its register at each end of a
-strip-long net and is buffered and sized by the layout's repair, which it needs
-more of at 800 ps.
+The network group starts and ends at registers. Its worst paths are the
+reduction tree's additions, 31- and 33-bit adders between the lane output
+registers and the tree's transport registers, and between the tree's own
+registers in the middle of the strip, not its strip-long nets. Timed at 800 ps,
+release 1.2's routed netlist misses by 54 to 58 ps on the group's five worst
+paths, all ripple-carry chains of full adders. At 800 ps synthesis builds these
+adders with faster carry logic and the layout's repair puts LVT or SLVT on their
+carry chains, which is the group's fix. The longest net of the group, up to
+about 170 um, stays a recorded figure; it is buffered and sized by the layout's
+repair like any other.
 
 Thresholds
 ----------
@@ -1351,14 +1359,52 @@ Power and drop
 
 Logic power scales with the clock: 16.1 mW at 1.125 GHz gives about 17.9 mW at
 1.25 GHz before the extra LVT and SLVT cells and their larger gate loads, which
-add some tenths of a milliwatt each. The bound is 20.0 mW.
+add some tenths of a milliwatt each. The bound is 20.0 mW. Sign-off computes
+power on the workload run with ``clk`` at the signed-off period, so the grade's
+sign-off configuration runs that workload at 0.8 ns (the bench takes its first
+``+period_ns``); every other run of the bench stays at 0.889 ns.
 
-The static drop analysis counts 3 mW for each stream buffer and 1 mW for each
-coefficient buffer, estimates at 1.125 GHz (Power grid). At 1.25 GHz the same
-macros take about 3.33 and 1.11 mW, 17.8 mW in all. Drop is linear in the
-currents, and no current grows by more than 1.11 times, so the drop with the
-scaled SRAM figures is at most 1.11 times the run's. The runs record *Speed
-grade 1.25 GHz* gives the run's drop and what this leaves of the 2% margin.
+The static drop analysis counts each SRAM's power as its model gives it, which
+is mostly clock power that grows with the clock (41.6 mW for the eight at
+1.25 GHz), plus the specification's 3 mW for each stream buffer and 1 mW for
+each coefficient buffer, estimates at 1.125 GHz (Power grid). At 1.25 GHz these
+estimates become about 3.33 and 1.11 mW, 1.8 mW more in all. Drop is linear in
+the currents, so raising only these fixed parts by 11% raises the drop at any
+point by at most 11% of the share that fixed SRAM power has in the current of
+its largest contributor. That share is largest at a stream buffer, 3 mW of
+about 6.5 mW, so the scaled drop is at most about 1.05 times the run's, and the
+run must read 1.90% or less per rail for the scaled figures to stay within 2%.
+The grade's configuration holds its run to that figure as a goal. The runs
+record *Speed grade 1.25 GHz* gives the run's drop, the shares from its power
+table and what this leaves of the 2% margin.
+
+Slot
+----
+
+The SoC routes against release 1.2's abstract, which closes every layer over
+the block but for bands along the pin edges on the pin layers (M4 at the west
+edge, M5 at the north and south edges). There it shows release 1.2's own shapes,
+cut back around each signal pin, and leaves the rest of the band to the SoC's
+router. The grade keeps its wires out of that room: its floorplan lays routing
+obstructions over it, taken from release 1.2's abstract, and its final stage
+removes them again. Its macros and its M5 straps stay where release 1.2 has
+them, since moving them would put metal in the room. A check of the final GDS
+(``make slot-check``) fails on any metal of the grade in the room.
+
+Checks of the grade's bounds
+----------------------------
+
+Sign-off's goals bound each grade's cell area, its logic power (``power_mw`` less
+``macro_power_mw``) and, for the 1.25 GHz grade, its drop at 1.90%, by the
+grade's own figures. The power report in ``make signoff`` bounds the hold cells
+of the final netlist and the SS leakage of the standard cells by the grade's
+figures (1,500 and 0.77 mW here, 1,200 and 0.26 mW for release 1.2).
+
+Scan chains
+-----------
+
+The grade stitches its own chains, so their lengths and which of them invert a
+pattern differ from release 1.2's. The integration notes give both grades'.
 
 Verification
 ============
