@@ -22,6 +22,8 @@ IMPLEMENTATION ?= eco
 SIGNOFF_NAME = $(TOP)
 SIGNOFF_DEFINES =
 FROZEN_START =
+MAX_HOLD_CELLS = 1200
+MAX_LEAKAGE_SS_MW = 0.26
 else
 BUILD = build/1g25
 VIEWS = views/1g25
@@ -30,7 +32,11 @@ IMPLEMENTATION = full
 SIGNOFF_NAME = $(TOP)-1g25
 FROZEN_START = build/pnr/6_final.def
 SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -D views=$(VIEWS) \
-    -D frozen_start=$(FROZEN_START) -D 'frozen_reason=speed grade of release 1.2 for the same slot'
+    -D frozen_start=$(FROZEN_START) -D 'frozen_reason=speed grade of release 1.2 for the same slot' \
+    -D 'power_workload=test=workload +period_ns=0.8' -D cell_area_max_um2=6960 -D logic_power_max_mw=20.0 \
+    -D ir_drop_max_pct=1.90
+MAX_HOLD_CELLS = 1500
+MAX_LEAKAGE_SS_MW = 0.77
 endif
 
 SYNTH_DIR = $(BUILD)/synth
@@ -64,8 +70,16 @@ $(PNR_DIR)/1_synth.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(PNR_DIR)/reports
 	cp $< $@
 
-$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,floorplan,$<,2_1_floorplan)
+
+# routing obstructions over the room that a released abstract leaves the SoC's router
+ifneq ($(SLOT_OBSTRUCTIONS),)
+$(SLOT_OBSTRUCTIONS): $(FLOORPLAN_ABSTRACT) scripts/slot.py
+	mkdir -p $(dir $@)
+	klayout -zz -r scripts/slot.py -rd abstract=$(FLOORPLAN_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
+	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
+endif
 
 $(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
@@ -319,10 +333,21 @@ power-report: leakage
 	python3 scripts/power_report.py --netlist $(POWER_PNR)/6_final.v --def $(POWER_PNR)/6_final.def \
 	    --signoff $(POWER_SIGNOFF) --config signoff/$(TOP).toml --sdc $(SDC_FILE) \
 	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --hold-cells $(HOLD_DELAY_CELLS) --scan-swap $(SCAN_SWAP) \
-	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv --out $(POWER_DIR)
+	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv --out $(POWER_DIR) \
+	    --max-hold-cells $(MAX_HOLD_CELLS) --max-leakage-ss-mw $(MAX_LEAKAGE_SS_MW)
 
 clean-layout:
 	rm -rf $(PNR_DIR)
+
+# The final layout's metal on the pin layers against the room that release 1.2's abstract leaves the SoC's
+# router there: none may lie in it, so that a SoC routed against that abstract fits this grade. Release
+# 1.2 is compared with its own abstract.
+SLOT_ABSTRACT = views/$(TOP).lef
+
+.PHONY: slot-check
+slot-check: $(PNR_DIR)/6_final.gds
+	klayout -zz -r scripts/slot.py -rd abstract=$(SLOT_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
+	    -rd layers="$(SLOT_LAYERS)" -rd gds=$(PNR_DIR)/6_final.gds -rd top=$(TOP)
 
 # floorplan and scan targets of the placed design
 check-layout: $(if $(filter eco,$(IMPLEMENTATION)),start,place)
@@ -357,4 +382,4 @@ signoff:
 
 signoff-grade: gds views $(FROZEN_START)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
-	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap
+	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap slot-check power-report

@@ -6,6 +6,15 @@ add_shift_mode
 set reports $::env(REPORT_DIR)
 set out $::env(STAGE_OUT)
 
+# The routing obstructions of a grade's slot guided its router only, and are no part of the block.
+if {[info exists ::env(SLOT_OBSTRUCTIONS)] && $::env(SLOT_OBSTRUCTIONS) ne ""} {
+    set obstructions [[ord::get_db_block] getObstructions]
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "final: [llength $obstructions] routing obstructions of the slot removed"
+}
+
 # checks
 check_placement -verbose -report_file_name $reports/final_legality.rpt
 check_power_grid -net VDD -error_file $reports/final_vdd.rpt

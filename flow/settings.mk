@@ -149,3 +149,5 @@ export ABSTRACT_BAND = 2
 export ABSTRACT_PIN_CLEARANCE = 0.072
 export ABSTRACT_CLOSED = M1,M2,M3,M4,M5,M6,M7,M8
 export ABSTRACT_PINS_ONLY = M9
+# the signal pin layers and their GDS layer numbers, where a grade keeps to a released abstract's slot
+export SLOT_LAYERS = M4:40 M5:50

@@ -442,6 +442,9 @@ def main():
     parser.add_argument("--scan-swap", nargs="*", default=[], help="plain:scan master pairs of the scan swap")
     parser.add_argument("--leakage", help="per-instance SS leakage table of scripts/leakage.tcl")
     parser.add_argument("--out", required=True, help="folder for the tables and summary.txt")
+    parser.add_argument("--max-hold-cells", type=int, help="bound on the hold cells of the final netlist")
+    parser.add_argument("--max-leakage-ss-mw", type=float,
+                        help="bound on the standard cells' SS leakage (needs --leakage)")
     args = parser.parse_args()
     try:
         return report(args)
@@ -684,6 +687,21 @@ def report(args):
         ss_cells = sum(leakage_ss[name] for name in classes if classes[name] != "SRAM models") * 1e3
         line += f", SS {ss_cells:.4f} mW"
     lines.append(line + " (SRAM models from their typical view at both)")
+    holds = sum(1 for name in classes if classes[name] == "hold cells")
+    lines.append(f"hold cells {holds}")
+
+    # the grade's bounds
+    if args.max_hold_cells is not None:
+        lines.append(f"hold cells {holds}, at most {args.max_hold_cells}")
+        if holds > args.max_hold_cells:
+            failures.append(f"{holds} hold cells, over the bound of {args.max_hold_cells}")
+    if args.max_leakage_ss_mw is not None:
+        if leakage_ss is None:
+            failures.append("a bound on SS leakage needs --leakage")
+        else:
+            lines.append(f"SS leakage of the standard cells {ss_cells:.4f} mW, at most {args.max_leakage_ss_mw} mW")
+            if ss_cells > args.max_leakage_ss_mw:
+                failures.append(f"SS leakage {ss_cells:.4f} mW, over the bound of {args.max_leakage_ss_mw} mW")
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append("power_report: " + ("FAIL" if failures else "PASS"))

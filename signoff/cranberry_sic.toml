@@ -15,6 +15,14 @@ synth = "$build/synth"
 final = "$build/pnr/6_final"
 frozen_start = "build/start/build/pnr/6_final.def"
 frozen_reason = "functional ECO of release 1.1: SAT_COUNT and ID version 2"
+# The workload runs clk at the grade's period, which the bench takes from its first +period_ns.
+power_workload = "test=workload"
+# each grade's own bounds on cell area (fill and taps aside) and logic power at TT on the workload
+cell_area_max_um2 = "6440"
+logic_power_max_mw = "16.6"
+# The drop of the 1.25 GHz grade's run is held lower, so that the SRAM estimates scaled to its clock stay
+# within the specification's 2% (section Speed grade 1.25 GHz, Power and drop).
+ir_drop_max_pct = "2.0"
 
 [files]
 synth = "$synth/cranberry_sic.v"
@@ -30,6 +38,9 @@ vars = { CLK_PERIOD = "$clk_period" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD = "$clk_period" }
+
+[power]
+workload = "$power_workload"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -154,3 +165,19 @@ fails = "bench"
 start = "$frozen_start"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "$frozen_reason"
+
+# bounds of the grade's targets that sign-off figures give
+[[goal]]
+figure = "cell_area_headroom_um2"
+value = "$cell_area_max_um2 - cell_area_um2"
+min = 0
+
+[[goal]]
+figure = "logic_power_headroom_mw"
+value = "$logic_power_max_mw - (power_mw - macro_power_mw)"
+min = 0
+
+[[goal]]
+figure = "ir_drop_headroom_pct"
+value = "$ir_drop_max_pct - ir_drop_pct"
+min = 0

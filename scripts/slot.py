@@ -1,0 +1,134 @@
+# Room that a released abstract leaves the SoC's router on the block's pin layers, and a grade's metal in it
+# (klayout -zz -r scripts/slot.py -rd abstract=LEF -rd clearance=UM -rd layers="M4:40 M5:50" and either
+#  -rd tcl=FILE, which writes the room as routing obstructions for the layout tool, or -rd gds=FILE -rd top=NAME,
+#  which fails if the GDS has metal in that room)
+#
+# The abstract closes each pin layer over the block but for bands along the pin edges, where it shows the
+# released layout's own shapes, cut back around each signal pin by the clearance. The rest of a band is room
+# that the SoC's router may use. A grade that drops into the same slot must leave that room empty, or a SoC
+# routed against the released abstract would short with it.
+
+import re
+import sys
+
+import pya
+
+RECT = re.compile(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+
+
+def fail(message):
+    print(f"FAIL slot: {message}")
+    sys.exit(1)
+
+
+def read_abstract(path, dbu):
+    """(die box, {layer: obstruction region}, {layer: signal pin region}) in database units."""
+    text = open(path).read().splitlines()
+    die = None
+    obstructions, pins = {}, {}
+    section = pin = layer = None
+    supply = False
+    shapes = []
+    for line in text:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "SIZE":
+            die = pya.Box(0, 0, round(float(words[1]) / dbu), round(float(words[3]) / dbu))
+        elif words[0] == "PIN" and len(words) == 2:
+            section, pin, supply, shapes = "pin", words[1], False, []
+        elif words[0] == "OBS":
+            section, layer = "obs", None
+        elif words[0] == "USE" and section == "pin":
+            supply = words[1] in ("POWER", "GROUND")
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            match = RECT.match(line)
+            if not match or layer is None:
+                fail(f"unparsed line in {path}: {line.strip()}")
+            x1, y1, x2, y2 = (round(float(value) / dbu) for value in match.groups())
+            box = pya.Box(x1, y1, x2, y2)
+            if section == "obs":
+                obstructions.setdefault(layer, pya.Region()).insert(box)
+            elif section == "pin":
+                shapes.append((layer, box))
+        elif words[0] == "END" and section == "pin" and len(words) == 2 and words[1] == pin:
+            if not supply:
+                for pin_layer, box in shapes:
+                    pins.setdefault(pin_layer, pya.Region()).insert(box)
+            section = None
+        elif words[0] == "END" and section == "obs" and len(words) == 1:
+            section = None
+    if die is None:
+        fail(f"no SIZE in {path}")
+    return die, obstructions, pins
+
+
+def room(die, obstructions, pins, layer, clearance):
+    """The part of the die that the abstract leaves open on the layer, less the clearance around its pins."""
+    if layer not in obstructions:
+        fail(f"the abstract has no obstruction on {layer}, so it is not closed there")
+    grown = pins.get(layer, pya.Region()).sized(clearance)
+    return (pya.Region(die) - obstructions[layer] - grown).merged()
+
+
+def main():
+    layout = None
+    dbu = 0.001
+    if "tcl" not in globals():
+        layout = pya.Layout()
+        layout.read(globals()["gds"])
+        dbu = layout.dbu
+    clearance = round(float(globals()["clearance"]) / dbu)
+    layers = [entry.split(":") for entry in globals()["layers"].split()]
+    die, obstructions, pins = read_abstract(globals()["abstract"], dbu)
+    rooms = {name: room(die, obstructions, pins, name, clearance) for name, _ in layers}
+
+    if layout is None:
+        lines = ["# Routing obstructions over the room that the released abstract leaves the SoC's router,",
+                 f"# written by scripts/slot.py from {globals()['abstract']}", "set tech [ord::get_db_tech]",
+                 "set block [ord::get_db_block]", "set to_dbu [expr {[$block getDefUnits] * 0.001}]"]
+        count = 0
+        for name, _ in layers:
+            lines.append(f"set layer [$tech findLayer {name}]")
+            for polygon in rooms[name].each():
+                for piece in polygon.decompose_trapezoids(0):
+                    box = piece.bbox()
+                    if pya.Region(box).area() != pya.Region(piece).area():
+                        fail(f"a piece of the room on {name} is not a rectangle: {piece}")
+                    lines.append("odb::dbObstruction_create $block $layer " + " ".join(
+                        f"[expr {{round({value} * $to_dbu)}}]" for value in (box.left, box.bottom, box.right, box.top)))
+                    count += 1
+        with open(globals()["tcl"], "w") as file:
+            file.write("\n".join(lines) + "\n")
+        for name, _ in layers:
+            print(f"slot: {name} room {rooms[name].area() * dbu * dbu:.3f} um2")
+        print(f"slot: {count} obstructions written to {globals()['tcl']}")
+        return 0
+
+    top = layout.cell(globals()["top"])
+    if top is None:
+        fail(f"no cell {globals()['top']} in {globals()['gds']}")
+    failed = 0
+    for name, number in layers:
+        metal = pya.Region()
+        for datatype in (0, 251):
+            index = layout.find_layer(int(number), datatype)
+            if index is not None:
+                metal.insert(pya.Region(top.begin_shapes_rec(index)))
+        if metal.is_empty():
+            fail(f"the GDS has no shape on {name} ({number})")
+        inside = (metal & rooms[name]).merged()
+        area = inside.area() * dbu * dbu
+        if inside.is_empty():
+            print(f"PASS slot {name}: no metal in the released abstract's room of {rooms[name].area() * dbu * dbu:.3f} um2")
+        else:
+            failed += 1
+            first = next(inside.each()).bbox()
+            print(f"FAIL slot {name}: {inside.count()} shapes, {area:.4f} um2, in the released abstract's room, "
+                  f"first at ({first.left * dbu:.3f}, {first.bottom * dbu:.3f}) to ({first.right * dbu:.3f}, {first.top * dbu:.3f})")
+    return 1 if failed else 0
+
+
+sys.exit(main())
