@@ -10,3 +10,11 @@ export FLOORPLAN_ABSTRACT = views/cranberry_sic.lef
 # The grade's wires stay out of the room that release 1.2's abstract leaves the SoC's router on the pin
 # layers, so that a SoC routed against that abstract fits this grade too.
 export SLOT_OBSTRUCTIONS = $(PNR_DIR)/slot_obstructions.tcl
+
+# power grid of the coefficient buffers
+# At 1.25 GHz their models' clock power gives the block's worst drop (1.97% on VDD in the first layout,
+# against the 1.90% that the grade keeps). Their own grid adds M6 and M7 straps over each of them.
+export COEF_M6_PITCH = 2.7
+export COEF_M6_OFFSET = 0.675
+export COEF_M7_PITCH = 2.7
+export COEF_M7_OFFSET = 0.675
