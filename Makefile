@@ -70,7 +70,7 @@ $(PNR_DIR)/1_synth.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(PNR_DIR)/reports
 	cp $< $@
 
-$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS)
 	$(call layout_stage,floorplan,$<,2_1_floorplan)
 
 # routing obstructions over the room that a released abstract leaves the SoC's router
@@ -81,7 +81,7 @@ $(SLOT_OBSTRUCTIONS): $(FLOORPLAN_ABSTRACT) scripts/slot.py
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
 endif
 
-$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
 
 $(PNR_DIR)/2_3_scan_swap.odb: $(PNR_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
@@ -292,12 +292,20 @@ early: place
 	    [ $$status -eq 0 ] && tail -1 $(EARLY_OUT).log | grep -q "^SIGNOFF PARTIAL"
 
 # layout pictures
-picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/parent.png $(if $(filter eco,$(IMPLEMENTATION)),$(IMAGE_DIR)/patch.png)
+picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/parent.png \
+    $(if $(filter eco,$(IMPLEMENTATION)),$(IMAGE_DIR)/patch.png,$(IMAGE_DIR)/congestion.png)
 
 $(IMAGE_DIR)/placed.png: $(if $(filter eco,$(IMPLEMENTATION)),$(START_PNR)/6_final.odb,$(PNR_DIR)/3_3_place.odb) scripts/picture.tcl
 	mkdir -p $(IMAGE_DIR)
 	DEF_FILE=$(PLACED_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; false; }
+
+# The placement's estimated congestion (RUDY) over its cells
+$(IMAGE_DIR)/congestion.png: $(PNR_DIR)/3_3_place.odb scripts/picture.tcl
+	mkdir -p $(IMAGE_DIR)
+	DEF_FILE=$(PNR_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 HEAT_MAP="RUDY:Estimated Congestion (RUDY)" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture_congestion.log 2>&1 || \
+	    { tail -20 $(PNR_DIR)/picture_congestion.log; false; }
 
 # The routed picture shows the signal and clock wires, without the supply grid.
 $(IMAGE_DIR)/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl

@@ -226,6 +226,16 @@ foreach iterm $macro_clock_pins {
 # the registers' mean is kept. The feed wires are long and the router puts clock nets on the upper
 # layers, so the choice is made with their wire values. With the stage's own M5 values, and the feed
 # nets taken as signal nets, the east end's stream buffer came out 60 ps further ahead when routed.
+# The lead is aimed with each pin's arrival midway between its early and late edge. That keeps part of the
+# derates, which the clock reports leave out, but the aim is met only roughly anyway (Clocking plan).
+proc rising_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+    }
+    return ""
+}
+
 set ::clock_tree_built 1
 read_functional_constraints
 set_wire_rc -clock -layer $::env(CLOCK_LEAD_WIRE_LAYER)

@@ -312,15 +312,6 @@ if {[dict size $abstract_pins] == 0} {
     }
 }
 
-# room of the released abstract
-# A grade in a released block's slot keeps its wires out of what that block's abstract leaves the SoC's
-# router, so that a SoC routed against it fits either. The obstructions guide this layout's router only,
-# and the final stage removes them.
-if {[info exists ::env(SLOT_OBSTRUCTIONS)] && $::env(SLOT_OBSTRUCTIONS) ne ""} {
-    source $::env(SLOT_OBSTRUCTIONS)
-    puts "floorplan: [llength [$block getObstructions]] routing obstructions from $::env(SLOT_OBSTRUCTIONS)"
-}
-
 # sizes
 set report [open $::env(REPORT_DIR)/floorplan.rpt w]
 puts $report [format "die          %.3f x %.3f um" [expr {$core_ux + $margin}] [expr {$core_uy + $margin}]]

@@ -63,5 +63,15 @@ pdngen
 check_power_grid -net VDD -error_file $::env(REPORT_DIR)/pdn_vdd.rpt
 check_power_grid -net VSS -error_file $::env(REPORT_DIR)/pdn_vss.rpt
 
+# room of the released abstract
+# A grade in a released block's slot keeps its wires out of what that block's abstract leaves the SoC's
+# router, so that a SoC routed against it fits either. The obstructions are laid after the grid, whose
+# straps there are the released block's own, guide this layout's router only, and the final stage
+# removes them.
+if {[info exists ::env(SLOT_OBSTRUCTIONS)] && $::env(SLOT_OBSTRUCTIONS) ne ""} {
+    source $::env(SLOT_OBSTRUCTIONS)
+    puts "pdn: [llength [$block getObstructions]] routing obstructions from $::env(SLOT_OBSTRUCTIONS)"
+}
+
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

@@ -1,4 +1,5 @@
-# Layout picture from a DEF (DEF_FILE, IMAGE, IMAGE_WIDTH, and HIDE_LAYERS, HIDE_SUPPLIES, with QT_QPA_PLATFORM=offscreen)
+# Layout picture from a DEF (DEF_FILE, IMAGE, IMAGE_WIDTH, and HIDE_LAYERS, HIDE_SUPPLIES, HEAT_MAP, with
+# QT_QPA_PLATFORM=offscreen)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -21,5 +22,12 @@ foreach layer $hidden {
 }
 if {[info exists ::env(HIDE_SUPPLIES)] && $::env(HIDE_SUPPLIES)} {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+}
+# HEAT_MAP names one of the viewer's heat maps by its short and its shown name, such as
+# 'RUDY:Estimated Congestion (RUDY)' at placement. It is computed before the picture is taken.
+if {[info exists ::env(HEAT_MAP)] && $::env(HEAT_MAP) ne ""} {
+    lassign [split $::env(HEAT_MAP) :] short shown
+    gui::set_heatmap $short rebuild
+    lappend options -display_option [list "Heat Maps/$shown" true]
 }
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE)
