@@ -1351,8 +1351,13 @@ area. The core of 28,386 um2 is the one that 46% was set for, so the grade's
 utilization is whatever its cells need, and the layout check reports it against
 46% +- 1.
 
-The tree keeps its trunk, its LVT buffers and the SRAM lead. Useful skew is
-allowed only within the 80 ps of skew along the strip, and none is planned.
+The tree keeps its trunk and its LVT buffers. Useful skew is allowed only
+within the 80 ps of skew along the strip, and none is planned. The SRAM lead is
+aimed at 25 ps rather than 35 ps: with 35 ps, lane 3's coefficient buffer was
+fed from a depth that put it 53.6 ps ahead of the registers' mean at SS, and the
+skew along the strip, taken from the earliest early to the latest late arrival
+without the derates, came to 80.0 ps (runs record *Speed grade 1.25 GHz*). The
+smaller lead costs the SRAM inputs a few more hold cells.
 
 Power and drop
 --------------

@@ -18,3 +18,10 @@ export COEF_M6_PITCH = 2.7
 export COEF_M6_OFFSET = 0.675
 export COEF_M7_PITCH = 2.7
 export COEF_M7_OFFSET = 0.675
+
+# SRAM clock lead
+# With the 35 ps of release 1.2, lane 3's coefficient buffer came out 53.6 ps ahead of the registers'
+# mean at SS (its depth gave 51 ps, the nearest to the aim), which with the latest register put the
+# skew along the strip at 80.0 ps against 80. The grade aims at 25 ps and repairs the SRAM inputs'
+# hold with a few more delay cells.
+export CLOCK_MACRO_LEAD = 25
