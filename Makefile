@@ -24,6 +24,7 @@ SIGNOFF_DEFINES =
 FROZEN_START =
 MAX_HOLD_CELLS = 1200
 MAX_LEAKAGE_SS_MW = 0.26
+export READ_VIEWS_KEY = read_views
 else
 BUILD = build/1g25
 VIEWS = views/1g25
@@ -37,6 +38,7 @@ SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -
     -D ir_drop_max_pct=1.90
 MAX_HOLD_CELLS = 1500
 MAX_LEAKAGE_SS_MW = 0.77
+export READ_VIEWS_KEY = read_views-1g25
 endif
 
 SYNTH_DIR = $(BUILD)/synth

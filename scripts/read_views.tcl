@@ -540,13 +540,15 @@ table model_${mode}_$corner.tsv $timing_header $model_timing
 # model against netlist
 # A miss that the project's pending list names (read_views/MODE_CORNER/GROUP/ITEM) is printed as
 # open with its reason. A listed item that agrees, or that names no comparison, is a miss itself.
+# READ_VIEWS_KEY gives another first part, so that each speed grade's views have rows of their own.
+set key_head [expr {[info exists ::env(READ_VIEWS_KEY)] && $::env(READ_VIEWS_KEY) ne "" ? $::env(READ_VIEWS_KEY) : "read_views"}]
 set pending {}
 set pending_file [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "tb/pending"}]
 if {[file exists $pending_file]} {
     set file [open $pending_file]
     foreach row [split [read $file] \n] {
         set key [lindex $row 0]
-        if {[string match "read_views/${mode}_$corner/*" $key]} {
+        if {[string match "$key_head/${mode}_$corner/*" $key]} {
             dict set pending $key [string trim [string range $row [string length $key] end]]
         }
     }
@@ -556,7 +558,7 @@ set seen {}
 set misses {}
 set lines [list [format "%-14s %-14s %9s %9s %9s" "$mode $corner" item model netlist difference]]
 proc compare {group item model netlist bound} {
-    set key "read_views/${::mode}_${::corner}/$group/[string map {{ } _} $item]"
+    set key "$::key_head/${::mode}_${::corner}/$group/[string map {{ } _} $item]"
     lappend ::seen $key
     set listed [dict exists $::pending $key]
     if {$model eq "-" && $netlist eq "-"} return
