@@ -11,13 +11,12 @@ export FLOORPLAN_ABSTRACT = views/cranberry_sic.lef
 # layers, so that a SoC routed against that abstract fits this grade too.
 export SLOT_OBSTRUCTIONS = $(PNR_DIR)/slot_obstructions.tcl
 
-# power grid of the coefficient buffers
-# At 1.25 GHz their models' clock power gives the block's worst drop (1.97% on VDD in the first layout,
-# against the 1.90% that the grade keeps). Their own grid adds M6 and M7 straps over each of them.
-export COEF_M6_PITCH = 2.7
-export COEF_M6_OFFSET = 0.675
-export COEF_M7_PITCH = 2.7
-export COEF_M7_OFFSET = 0.675
+# power grid
+# At 1.25 GHz the coefficient buffers' models' clock power gives the block's worst drop (1.97% on VDD in
+# the first layout, against the 1.90% that the grade keeps). The core's M7 straps come at half release
+# 1.2's pitch, so that each buffer has M7 straps of both nets over it. A grid of the buffers' own with
+# M6 and M7 straps made it worse (2.29%): it cut the core's M6 straps at each buffer.
+export M7_PITCH = 5.4
 
 # SRAM clock lead
 # With the 35 ps of release 1.2, lane 3's coefficient buffer came out 53.6 ps ahead of the registers'

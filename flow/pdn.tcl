@@ -31,31 +31,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 # macro grid
 # The macros' supply pins are M4 strips running east to west, so M5 straps over each macro cross them,
 # and the core's M6 straps pick those up.
-# With COEF_M6_PITCH set, the coefficient buffers get a grid of their own, whose M6 and M7 straps over the
-# macro carry its clock power from M8 with less lateral wire than the core's straps.
-set coef_grid [expr {[info exists ::env(COEF_M6_PITCH)] && $::env(COEF_M6_PITCH) ne ""}]
-set macro_cells [list $::env(STREAM_BUFFER)]
-if {!$coef_grid} {
-    lappend macro_cells $::env(COEF_BUFFER)
-}
-define_pdn_grid -name macros -macro -cells $macro_cells -halo $::env(MACRO_HALO)
+define_pdn_grid -name macros -macro -cells [list $::env(STREAM_BUFFER) $::env(COEF_BUFFER)] \
+    -halo $::env(MACRO_HALO)
 add_pdn_stripe -grid macros -layer M5 -width $::env(MACRO_M5_WIDTH) -pitch $::env(MACRO_M5_PITCH) \
     -offset $::env(MACRO_M5_OFFSET)
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-if {$coef_grid} {
-    define_pdn_grid -name coef -macro -cells [list $::env(COEF_BUFFER)] -halo $::env(MACRO_HALO)
-    add_pdn_stripe -grid coef -layer M5 -width $::env(MACRO_M5_WIDTH) -pitch $::env(MACRO_M5_PITCH) \
-        -offset $::env(MACRO_M5_OFFSET)
-    add_pdn_stripe -grid coef -layer M6 -width $::env(M6_WIDTH) -pitch $::env(COEF_M6_PITCH) \
-        -offset $::env(COEF_M6_OFFSET)
-    add_pdn_stripe -grid coef -layer M7 -width $::env(M7_WIDTH) -pitch $::env(COEF_M7_PITCH) \
-        -offset $::env(COEF_M7_OFFSET)
-    add_pdn_connect -grid coef -layers {M4 M5}
-    add_pdn_connect -grid coef -layers {M5 M6}
-    add_pdn_connect -grid coef -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
-    add_pdn_connect -grid coef -layers {M7 M8}
-}
 
 pdngen
 
