@@ -746,3 +746,28 @@ under the same pending row. The faults below remain.
        these come with each grade's views.
      - The scan-shift check on the grade's final netlist, with the chain
        lengths that it finds compared with the integration notes.
+
+What became of rows 41 to 47 (runs record *Speed grade 1.25 GHz*):
+
+- 41: the configuration's ``power_workload`` runs the grade's workload at
+  0.8 ns. Without it the grade's first sign-off failed ``power`` on exactly
+  this case; with it ``power`` and ``ir`` passed.
+- 42: the grade holds its drop to 1.90% as a sign-off goal. The first layout
+  read 1.97%. A grid of the coefficient buffers' own made it 2.29%, since a
+  macro grid on M6 cuts the core's M6 straps at each buffer. The core's M7
+  straps at half pitch gave 1.48% on VDD and 0.93% on VSS, and the scaled
+  estimate is at most 1.56%.
+- 43: the grade's flow lays routing obstructions over release 1.2's room and
+  ``make slot-check`` fails on metal in it. It failed on the grade's first
+  layout (4 shapes on M4, 39 on M5) and passes on the released one.
+- 44: goals bound cell area, logic power and drop, and the power report bounds
+  hold cells and SS leakage; the report failed on release 1.2 with its bounds
+  lowered to 800 cells and 0.25 mW.
+- 45 and 46: the specification budgets the network group as its adders and
+  gives the SRAM read 537 ps. The grade's network group met +32.0 ps with its
+  worst path inside the tree (``pair_i[0]`` to ``sum_i[31]``).
+- 47: the integration notes give the grade's chains, as its scan-shift check
+  traced them.
+- Found in the runs: with the SRAM lead at 35 ps the grade's skew read
+  80.0 ps; the grade aims the lead at 25 ps (73.0 ps). The grade's shift model
+  at SS is open on one item of the view read-back (``tb/pending``).

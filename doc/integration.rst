@@ -58,7 +58,7 @@ at both corners, so the files read in any STA with the netlist and SPEF and need
 nothing from the sign-off installation.
 
 Each corner has two Liberty models of the same cell, ``cranberry_sic``. The
-functional model has ``clk`` at 889 ps with ``scan_en`` and ``scan_mode`` held
+functional model has ``clk`` at 889 ps (800 ps in the 1.25 GHz grade) with ``scan_en`` and ``scan_mode`` held
 at 0, so ``scan_in``, ``scan_out`` and ``scan_en`` have no arcs. The shift model
 has both clocks at 10 ns, ``scan_mode`` at 1, the resets held inactive and
 ``scan_en`` free. It carries setup and hold of ``scan_in[0]`` to ``[6]`` against
@@ -320,6 +320,54 @@ to 0xFFC.
 Version 2 keeps the port list and the abstract (LEF) of version 1, so the
 parent's floorplan, pin access and routing stay as they are. The figures in
 these notes were measured on layouts of version 1.
+
+Speed grade 1.25 GHz
+====================
+
+Release 1.3 adds a second grade of version 2 for SoCs that run ``clk`` at
+1.25 GHz (800 ps). It drops into the same slot as the 1.125 GHz grade: the die,
+every signal pin's shape, layer and place, the pin order and the ``VDD`` and
+``VSS`` pins on M9 are the same (sign-off's ``frozen`` check against release
+1.2's final layout), and its metal on M4 and M5 stays out of the room that
+release 1.2's abstract leaves the SoC's router along the pin edges
+(``make slot-check``), so a parent routed against release 1.2's abstract fits
+either grade. Function, registers, ``ID`` (0x5349_0402), resets, scan ports and
+throughput in cycles are those of version 2.
+
+What differs for the SoC:
+
+- Views. The grade's own views stand in ``views/1g25/`` and build into
+  ``build/1g25/views/`` with ``make GRADE=1g25 views``: LEF, Liberty func and
+  shift at SS and FF, SDC, netlist, SPEF and GDS. Its LEF has the same outline,
+  pins and supply pins as release 1.2's; its obstructions differ only inside
+  release 1.2's own band shapes. The Liberty models and SDC carry ``clk`` at
+  800 ps.
+- Timing budgets. The outside budgets are the same in picoseconds: 355 ps on
+  the north streams and 340 ps on the south stream, so the block keeps 445 and
+  460 ps. APB, ``irq`` and scan keep 4.5 ns at 10 ns.
+- Clocks. ``clk`` runs at 800 ps. The registers' mean latency from the pin is
+  340.9 / 253.6 / 204.2 ps at SS / TT / FF (``pclk`` 140.3 / 101.0 / 78.0 ps),
+  the port registers lie within 15.2 ps of the mean by sign-off's measure
+  (26.7 ps at the far end of a register's early-to-late range), and the SRAMs'
+  clock pins arrive up to 46 ps ahead of the registers' mean at SS (lane 1's
+  stream buffer between 12 ps ahead and 6 ps behind). The skew along the strip
+  is 73.0 ps at SS and 43.1 ps at FF. The delivered SDC names the grade's own
+  reference registers.
+- Power. In the workload run at 1.25 GHz the grade draws 75.0 mW at TT:
+  17.5 mW of logic (3.9 clock network, 7.0 registers, 6.6 combinational) and
+  57.5 mW the SRAM models, an estimate as for the 1.125 GHz grade. Leakage of
+  the standard cells is 0.339 mW at SS, with 8.7% SLVT and 77.9% RVT cells.
+  Its own static drop is 1.48% on VDD and 0.93% on VSS from its M9 pins (1.56%
+  and 0.98% at most with the SRAMs' fixed estimates scaled to 1.25 GHz). Its
+  core grid has M7 straps at 5.4 um, half the 1.125 GHz grade's pitch; M8, M9
+  and the supply pins are the same.
+- Test. The grade stitches its own chains: chains 0 to 6 hold 1,209, 1,209,
+  1,209, 1,210, 1,209, 1,209 and 1,210 flops on ``clk``, chain 7 59 on
+  ``pclk``. A pattern comes out inverted from chains 0, 1, 2, 4, 5 and 7. The
+  ``scan_en`` tree meets its 4.5 ns budget with 4.2 ns to spare at SS.
+- Its shift model at FF gives the ``clk`` scan outputs a late arrival 17.5 ps
+  after the netlist's, pessimistic for the SoC's scan capture; the early
+  arrival agrees (an open item of the release).
 
 Test
 ====

@@ -2,6 +2,77 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.3
+===========
+
+Release 1.3 is the commit that the runs record *Release 1.3* names. It adds a second speed grade of version 2 of the
+block, for SoCs of the family that run ``clk`` at 1.25 GHz (800 ps), and keeps
+the 1.125 GHz grade, release 1.2's layout, as it is: that grade's final DEF is
+byte for byte release 1.2's, rebuilt by the same path, and it signs off again in
+the same run. ``make signoff`` signs off both grades, one after the other.
+
+The 1.25 GHz grade is version 2 implemented again from its RTL by the whole
+flow for an 800 ps clock, in release 1.2's slot: the same die, signal pins
+(shape, layer, place and order), supply pins and abstract room, so that either
+grade drops into the baseband stripe. Function, registers, ``ID`` (0x5349_0402),
+resets and throughput in cycles (17,472 a segment) are version 2's. The grade's
+views stand in ``views/1g25/`` (runs record *Speed grade 1.25 GHz*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz (1.2)
+     - 1.25 GHz (1.3)
+   * - Setup at SS, hold at FF
+     - +36.0 ps, +9.2 ps
+     - +31.8 ps, +7.8 ps
+   * - Reduction and broadcast group, setup at SS, hold at FF
+     - +30.9 ps, +11.4 ps
+     - +32.0 ps, +11.7 ps
+   * - Skew along the strip, SS / FF (without the derates)
+     - 80.0 ps (79.95) / 48.7 ps
+     - 73.0 ps / 43.1 ps
+   * - Logic power at TT on the workload
+     - 16.1 mW at 1.125 GHz
+     - 17.5 mW at 1.25 GHz
+   * - Leakage of the standard cells at SS
+     - 0.253 mW
+     - 0.339 mW
+   * - Cell area, hold cells
+     - 6,325 um2, 807
+     - 6,299 um2, 1,013
+   * - Cells LVT / SLVT / RVT
+     - 5,939 / 1,444 / 29,260
+     - 4,862 / 3,132 / 28,189
+   * - Static drop VDD / VSS
+     - 1.80% / 1.27%
+     - 1.48% / 0.93%
+
+What changed for the SoC with the 1.25 GHz grade: the Liberty models and SDC at
+800 ps, the power above, its own scan chains (1,209 or 1,210 flops, chains 0, 1,
+2, 4, 5 and 7 inverting), and its own GDS, netlist and SPEF. The integration
+notes, section Speed grade 1.25 GHz, give the rest.
+
+Other changes in release 1.3, for both grades:
+
+- The clock-skew, clock-report and hand-off SDC scripts take each clock pin's
+  early and late arrival without its own derate. Release 1.2's layout is
+  unchanged; its skew now reads 79.95 ps at SS (64.4 ps midway), and its two
+  hand-off SDCs change in comments only.
+- The constraints take the core period from the grade's settings, and the
+  hand-off SDC writes it as a number.
+- Sign-off goals bound each grade's cell area, logic power and drop, and the
+  power report in ``make signoff`` bounds its hold cells and SS leakage.
+
+Still open in release 1.3: those of release 1.2 (utilization, now 43.85% in
+the new grade too; two surviving mutants; the operating-point power; SRAM
+estimates; ``rtl`` leaves 892 registers' next states of the new grade to random runs,
+and ``make eq-final`` proves them), release 1.2's skew at 79.95 ps against
+80 ps, and the new grade's shift model at SS, which gives the ``clk`` scan
+outputs a late arrival 19.4 ps after the netlist's (pessimistic; listed in
+``tb/pending``).
+
 Release 1.2
 ===========
 

@@ -33,3 +33,8 @@ functional_eco_repair_design,functional ECO with repair_design in the round (clo
 functional_eco_final,functional ECO with a leaf buffer behind each new gate: whole sign-off with --record (PASS; frozen 242 added 61 removed 3 moved; LEF equal),36.0,0,9.2,0,0,6325.2,d3cff4a
 release_1_2,make signoff from a clean clone (PASS 32; record 18 of 18; views rebuilt 7 of 7; GDS equal to the working build twice),36.0,0,9.2,0,0,6325.2,36bdf63
 release_1_2_checks,make signoff from a clean clone with the tready_fanout and sat-wrap checks (PASS 32; record 18 of 18; views 7 of 7; same final files),36.0,0,9.2,0,0,6325.2,e41ab93
+grade_1g25_trial,1.25 GHz grade placement (ideal clocks; lane adders),-18.6,-69.9,6.4,,,5990.2,9ba828d
+grade_1g25_attempt1,1.25 GHz grade whole flow: sign-off 28 passed (power at 0.889 ns; drop 1.97% over the grade's 1.90%; metal in release 1.2's slot),26.6,0,8.5,30,0,6256.8,9ba828d
+grade_1g25_attempt2,1.25 GHz grade with slot obstructions and coefficient buffer grid: skew 80.0 ps at SS,23.3,0,10.3,1,0,6272.0,3dcfa1b
+grade_1g25_attempt3,1.25 GHz grade with the SRAM lead at 25 ps: sign-off drop 2.29% (the buffers' own grid cut the core M6),23.6,0,10.2,,0,6284.0,1050054
+grade_1g25_attempt4,1.25 GHz grade with the core M7 at 5.4 um: whole sign-off with --record (PASS 31; drop 1.48%),31.8,0,7.8,18,0,6299.1,1aea993
