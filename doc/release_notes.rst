@@ -5,7 +5,8 @@ Cranberry-SIC release notes
 Release 1.3
 ===========
 
-Release 1.3 is the commit that the runs record *Release 1.3* names. It adds a second speed grade of version 2 of the
+Release 1.3 is commit a91810e. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS for both grades, with every own script passing. It adds a second speed grade of version 2 of the
 block, for SoCs of the family that run ``clk`` at 1.25 GHz (800 ps), and keeps
 the 1.125 GHz grade, release 1.2's layout, as it is: that grade's final DEF is
 byte for byte release 1.2's, rebuilt by the same path, and it signs off again in

@@ -38,3 +38,4 @@ grade_1g25_attempt1,1.25 GHz grade whole flow: sign-off 28 passed (power at 0.88
 grade_1g25_attempt2,1.25 GHz grade with slot obstructions and coefficient buffer grid: skew 80.0 ps at SS,23.3,0,10.3,1,0,6272.0,3dcfa1b
 grade_1g25_attempt3,1.25 GHz grade with the SRAM lead at 25 ps: sign-off drop 2.29% (the buffers' own grid cut the core M6),23.6,0,10.2,,0,6284.0,1050054
 grade_1g25_attempt4,1.25 GHz grade with the core M7 at 5.4 um: whole sign-off with --record (PASS 31; drop 1.48%),31.8,0,7.8,18,0,6299.1,1aea993
+release_1_3,make signoff from a clean clone of both grades (PASS 32 each; record 21 of 21 each; views 7 of 7 each; same final files as the working build),31.8,0,7.8,18,0,6299.1,a91810e
