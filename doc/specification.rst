@@ -1379,9 +1379,11 @@ point by at most 11% of the share that fixed SRAM power has in the current of
 its largest contributor. That share is largest at a stream buffer, 3 mW of
 about 6.5 mW, so the scaled drop is at most about 1.05 times the run's, and the
 run must read 1.90% or less per rail for the scaled figures to stay within 2%.
-The grade's configuration holds its run to that figure as a goal. The runs
-record *Speed grade 1.25 GHz* gives the run's drop, the shares from its power
-table and what this leaves of the 2% margin.
+The grade's configuration holds its run to that figure as a goal. The
+released layout's run reads 1.48% on VDD and 0.93% on VSS, with the models at
+6.86 mW for a coefficient buffer and 3.52 mW for a stream buffer. Scaled, the
+drop is then at most 1.56% and 0.98%, which leaves at least 0.44 points of the
+2% margin on VDD (runs record *Speed grade 1.25 GHz*).
 
 Slot
 ----
