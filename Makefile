@@ -77,7 +77,7 @@ $(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_S
 
 # routing obstructions over the room that a released abstract leaves the SoC's router
 ifneq ($(SLOT_OBSTRUCTIONS),)
-$(SLOT_OBSTRUCTIONS): $(FLOORPLAN_ABSTRACT) scripts/slot.py
+$(SLOT_OBSTRUCTIONS): $(FLOORPLAN_ABSTRACT) scripts/slot.py scripts/netlist.py
 	mkdir -p $(dir $@)
 	klayout -zz -r scripts/slot.py -rd abstract=$(FLOORPLAN_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }

@@ -8,12 +8,13 @@
 # that the SoC's router may use. A grade that drops into the same slot must leave that room empty, or a SoC
 # routed against the released abstract would short with it.
 
-import re
 import sys
+from pathlib import Path
 
 import pya
 
-RECT = re.compile(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from netlist import lef_statements  # noqa: E402
 
 
 def fail(message):
@@ -23,45 +24,33 @@ def fail(message):
 
 def read_abstract(path, dbu):
     """(die box, {layer: obstruction region}, {layer: signal pin region}) in database units."""
-    text = open(path).read().splitlines()
     die = None
-    obstructions, pins = {}, {}
-    section = pin = layer = None
-    supply = False
-    shapes = []
-    for line in text:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "SIZE":
+    obstructions = {}
+    pin_shapes, supplies = {}, set()
+    layer = None
+    for _, pin, words in lef_statements([path]):
+        if words[0] == "SIZE" and pin is None:
             die = pya.Box(0, 0, round(float(words[1]) / dbu), round(float(words[3]) / dbu))
-        elif words[0] == "PIN" and len(words) == 2:
-            section, pin, supply, shapes = "pin", words[1], False, []
-        elif words[0] == "OBS":
-            section, layer = "obs", None
-        elif words[0] == "USE" and section == "pin":
-            supply = words[1] in ("POWER", "GROUND")
+        elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+            supplies.add(pin)
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "RECT":
-            match = RECT.match(line)
-            if not match or layer is None:
-                fail(f"unparsed line in {path}: {line.strip()}")
-            x1, y1, x2, y2 = (round(float(value) / dbu) for value in match.groups())
-            box = pya.Box(x1, y1, x2, y2)
-            if section == "obs":
+            if len(words) != 5 or layer is None:
+                fail(f"unparsed RECT in {path}: {' '.join(words)}")
+            box = pya.Box(*(round(float(value) / dbu) for value in words[1:]))
+            if pin is None:
                 obstructions.setdefault(layer, pya.Region()).insert(box)
-            elif section == "pin":
-                shapes.append((layer, box))
-        elif words[0] == "END" and section == "pin" and len(words) == 2 and words[1] == pin:
-            if not supply:
-                for pin_layer, box in shapes:
-                    pins.setdefault(pin_layer, pya.Region()).insert(box)
-            section = None
-        elif words[0] == "END" and section == "obs" and len(words) == 1:
-            section = None
+            else:
+                pin_shapes.setdefault(pin, []).append((layer, box))
     if die is None:
         fail(f"no SIZE in {path}")
+    pins = {}
+    for pin, shapes in pin_shapes.items():
+        if pin in supplies:
+            continue
+        for pin_layer, box in shapes:
+            pins.setdefault(pin_layer, pya.Region()).insert(box)
     return die, obstructions, pins
 
 
