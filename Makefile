@@ -34,7 +34,8 @@ SIGNOFF_NAME = $(TOP)-1g25
 FROZEN_START = build/pnr/6_final.def
 SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -D views=$(VIEWS) \
     -D frozen_start=$(FROZEN_START) -D 'frozen_reason=speed grade of release 1.2 for the same slot' \
-    -D 'power_workload=test=workload +period_ns=0.8' -D cell_area_max_um2=6960 -D logic_power_max_mw=20.0 \
+    -D 'power_workload=test=workload +period_ns=$(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')' \
+    -D cell_area_max_um2=6960 -D logic_power_max_mw=20.0 \
     -D ir_drop_max_pct=1.90
 MAX_HOLD_CELLS = 1500
 MAX_LEAKAGE_SS_MW = 0.77

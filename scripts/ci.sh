@@ -36,10 +36,9 @@ mkdir -p build/ci
 
 # The 1.25 GHz grade's flow through placement, its equivalence and its early sign-off run beside the
 # other steps, in their own build folder, and are reported as one step at the end.
-( make GRADE=1g25 ci-flow && make GRADE=1g25 eq && make GRADE=1g25 early EARLY_OUT=build/ci/early_1g25 ) \
-    > build/ci/grade_1g25.log 2>&1 &
+( make GRADE=1g25 ci-flow && make GRADE=1g25 eq && make GRADE=1g25 early EARLY_OUT=build/ci/early_1g25
+  status=$?; echo "grade 1g25 steps ended in $SECONDS s"; exit $status ) > build/ci/grade_1g25.log 2>&1 &
 grade_pid=$!
-grade_start=$SECONDS
 
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
@@ -58,7 +57,7 @@ echo "=== flow, equivalence and early sign-off of the 1.25 GHz grade"
 if wait $grade_pid; then
     passed=$((passed + 1))
     tail -25 build/ci/grade_1g25.log
-    echo "--- grade 1g25 passed, $((SECONDS - grade_start)) s after it started"
+    echo "--- grade 1g25 passed ($(tail -1 build/ci/grade_1g25.log))"
 else
     failed=$((failed + 1))
     failures+=("grade 1g25")

@@ -688,10 +688,11 @@ def report(args):
         line += f", SS {ss_cells:.4f} mW"
     lines.append(line + " (SRAM models from their typical view at both)")
     holds = sum(1 for name in classes if classes[name] == "hold cells")
-    lines.append(f"hold cells {holds}")
 
     # the grade's bounds
-    if args.max_hold_cells is not None:
+    if args.max_hold_cells is None:
+        lines.append(f"hold cells {holds}")
+    else:
         lines.append(f"hold cells {holds}, at most {args.max_hold_cells}")
         if holds > args.max_hold_cells:
             failures.append(f"{holds} hold cells, over the bound of {args.max_hold_cells}")
