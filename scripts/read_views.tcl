@@ -87,10 +87,17 @@ set scan_groups {
     scan_en_pclk  pclk {scan_en}
 }
 
-# Worst slack of a group and, at outputs, the data arrival there, which is the clock-to-output time.
+# Worst slack of a group and, at outputs, the clock-to-output time: the latest data arrival for setup
+# and the earliest for hold. The arrival at the port of worst slack would not do. The netlist credits
+# each port with its own clock reconvergence pessimism against the reference register and the model
+# can't, so the two views may find their worst slack at different ports.
 proc group_timing {scene direction patterns side} {
-    if {$direction in {from to}} {
-        set ends [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -scenes $scene \
+    if {$direction eq "to"} {
+        set ports [get_ports $patterns]
+        set ends [find_timing_paths -to $ports -path_delay $side -scenes $scene \
+            -group_path_count [llength $ports] -endpoint_path_count 1]
+    } elseif {$direction eq "from"} {
+        set ends [find_timing_paths -from [get_ports $patterns] -path_delay $side -scenes $scene \
             -group_path_count 1 -endpoint_path_count 1]
     } else {
         set clock [get_clocks $direction]
@@ -100,10 +107,13 @@ proc group_timing {scene direction patterns side} {
     if {![llength $ends]} {
         return {- -}
     }
-    lassign [lindex [lsort -real -index 0 [lmap end $ends {
-        list [get_property $end slack] [get_property $end arrival]
-    }]] 0] slack arrival
-    return [list [ps $slack] [expr {$direction eq "to" ? [ps $arrival] : "-"}]]
+    set slack [tcl::mathfunc::min {*}[lmap end $ends { get_property $end slack }]]
+    if {$direction ne "to"} {
+        return [list [ps $slack] -]
+    }
+    set arrivals [lmap end $ends { get_property $end arrival }]
+    set arrival [expr {$side eq "max" ? [tcl::mathfunc::max {*}$arrivals] : [tcl::mathfunc::min {*}$arrivals]}]
+    return [list [ps $slack] [ps $arrival]]
 }
 
 proc interface_timing {scene groups} {
