@@ -3,7 +3,7 @@
 TOP = cranberry_sic
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# speed grade: 1g125 (1.125 GHz, release 1.2's layout) or 1g25 (1.25 GHz), each in a build folder of its own
+# speed grade: 1g125 (1.125 GHz) or 1g25 (1.25 GHz), each in a build folder of its own
 GRADE ?= 1g125
 ifeq ($(filter $(GRADE),1g125 1g25),)
 $(error GRADE is 1g125 or 1g25, not $(GRADE))
@@ -12,35 +12,24 @@ endif
 include flow/settings.mk
 include flow/grade_$(GRADE).mk
 
-# Each grade's build folder, views, pictures and sign-off variant. The 1.25 GHz grade's frozen start is
-# release 1.2's final layout, the 1.125 GHz grade's.
+# each grade's build folder, views, pictures, sign-off variant and bounds
 ifeq ($(GRADE),1g125)
 BUILD = build
 VIEWS = views
 IMAGE_DIR = doc/images
-IMPLEMENTATION ?= eco
 SIGNOFF_NAME = $(TOP)
-SIGNOFF_DEFINES =
-FROZEN_START =
-MAX_HOLD_CELLS = 1200
-MAX_LEAKAGE_SS_MW = 0.26
 export READ_VIEWS_KEY = read_views
 else
-BUILD = build/1g25
-VIEWS = views/1g25
-IMAGE_DIR = doc/images/1g25
-IMPLEMENTATION = full
-SIGNOFF_NAME = $(TOP)-1g25
-FROZEN_START = build/pnr/6_final.def
-SIGNOFF_DEFINES = -D grade=-1g25 -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) -D views=$(VIEWS) \
-    -D frozen_start=$(FROZEN_START) -D 'frozen_reason=speed grade of release 1.2 for the same slot' \
-    -D 'power_workload=test=workload +period_ns=$(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')' \
-    -D cell_area_max_um2=6960 -D logic_power_max_mw=20.0 \
-    -D ir_drop_max_pct=1.90
-MAX_HOLD_CELLS = 1500
-MAX_LEAKAGE_SS_MW = 0.77
-export READ_VIEWS_KEY = read_views-1g25
+BUILD = build/$(GRADE)
+VIEWS = views/$(GRADE)
+IMAGE_DIR = doc/images/$(GRADE)
+SIGNOFF_NAME = $(TOP)-$(GRADE)
+export READ_VIEWS_KEY = read_views-$(GRADE)
 endif
+SIGNOFF_DEFINES = -D grade=$(if $(filter 1g125,$(GRADE)),,-$(GRADE)) -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) \
+    -D views=$(VIEWS) -D 'power_workload=test=workload +period_ns=$(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')' \
+    -D cell_area_max_um2=$(MAX_CELL_AREA_UM2) -D spare_area_max_um2=$(MAX_SPARE_AREA_UM2) \
+    -D logic_power_max_mw=$(MAX_LOGIC_POWER_MW) -D ir_drop_max_pct=$(MAX_IR_DROP_PCT)
 
 SYNTH_DIR = $(BUILD)/synth
 PNR_DIR = $(BUILD)/pnr
@@ -73,16 +62,19 @@ $(PNR_DIR)/1_synth.v: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(PNR_DIR)/reports
 	cp $< $@
 
-$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v flow/floorplan.tcl $(LAYOUT_SCRIPTS)
-	$(call layout_stage,floorplan,$<,2_1_floorplan)
-
-# routing obstructions over the room that a released abstract leaves the SoC's router
-ifneq ($(SLOT_OBSTRUCTIONS),)
-$(SLOT_OBSTRUCTIONS): $(FLOORPLAN_ABSTRACT) scripts/slot.py scripts/netlist.py
+# outline and signal pins of release 1.2's abstract, as Tcl data
+$(PNR_DIR)/abstract_pins.tcl: $(RELEASED_ABSTRACT) scripts/abstract_pins.py scripts/netlist.py
 	mkdir -p $(dir $@)
-	klayout -zz -r scripts/slot.py -rd abstract=$(FLOORPLAN_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
+	python3 scripts/abstract_pins.py $(RELEASED_ABSTRACT) --tcl $@
+
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v $(PNR_DIR)/abstract_pins.tcl flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+	ABSTRACT_PINS=$(PNR_DIR)/abstract_pins.tcl $(call layout_stage,floorplan,$<,2_1_floorplan)
+
+# routing obstructions over the room that release 1.2's abstract leaves the SoC's router
+$(SLOT_OBSTRUCTIONS): $(RELEASED_ABSTRACT) scripts/slot.py scripts/netlist.py
+	mkdir -p $(dir $@)
+	klayout -zz -r scripts/slot.py -rd abstract=$(RELEASED_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
-endif
 
 $(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
@@ -100,8 +92,16 @@ $(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch
     $(LAYOUT_SCRIPTS)
 	$(call layout_stage,scan_stitch,$<,3_2_scan_stitch)
 
-$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb flow/place.tcl $(LAYOUT_SCRIPTS)
-	$(call layout_stage,place,$<,3_3_place)
+# spare cell sites on the global placement
+$(PNR_DIR)/spare_sites.tsv: $(PNR_DIR)/3_2_scan_stitch.odb scripts/spare_sites.py scripts/spares.py scripts/netlist.py \
+    flow/settings.mk
+	python3 scripts/spare_sites.py --def $(PNR_DIR)/3_2_scan_stitch.def --netlist $(PNR_DIR)/3_2_scan_stitch.v \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cluster $(SPARE_CLUSTER) --tie $(SPARE_TIE_CELL) \
+	    --radius $(SPARE_RADIUS) --margin $(SPARE_MARGIN) --out $@ --report $(PNR_DIR)/reports/spare_sites.rpt \
+	    > $(PNR_DIR)/spare_sites.log 2>&1 || { tail -20 $(PNR_DIR)/spare_sites.log; rm -f $@; false; }
+
+$(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb $(PNR_DIR)/spare_sites.tsv flow/place.tcl flow/spares.tcl $(LAYOUT_SCRIPTS)
+	SPARE_SITES=$(PNR_DIR)/spare_sites.tsv $(call layout_stage,place,$<,3_3_place)
 
 # clock tree
 cts: $(PNR_DIR)/4_1_cts.odb
@@ -131,64 +131,14 @@ eco: $(PNR_DIR)/5_4_eco.odb
 $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_recovery.odb flow/eco.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,eco,$<,5_4_eco)
 
-# functional ECO on the released layout
-# Release 1.2 is release 1.1's routed layout with a functional patch. The start is rebuilt from release
-# 1.1's own commit, in a folder of its own, and must be the released layout byte for byte. With
-# IMPLEMENTATION = full (the 1.25 GHz grade), the final stage takes the whole flow's layout of the current RTL instead.
-START_COMMIT = 41e16fe536543de169091fec3d3b9820160d78c0
-START_DEF_SHA256 = a74b7b08764625c3a5406205b82fd94bae89ea0c022a8f470be5ca5fe127ccc9
-START_DIR ?= build/start
-START_PNR = $(START_DIR)/build/pnr
-
-.PHONY: start patch
-start: $(START_PNR)/6_final.odb
-
-$(START_PNR)/6_final.odb:
-	rm -rf $(START_DIR)
-	mkdir -p $(START_DIR)
-	git archive $(START_COMMIT) | tar -x -C $(START_DIR)
-	$(MAKE) -C $(START_DIR) gds > $(START_DIR)/build.log 2>&1 || { tail -30 $(START_DIR)/build.log; false; }
-	echo "$(START_DEF_SHA256)  $(START_PNR)/6_final.def" | sha256sum -c
-
-# The patch: new and changed logic found by simulating the new and the start netlists side by side
-patch: $(PNR_DIR)/7_1_patch.odb
-
-$(PNR_DIR)/patch.tcl: $(SYNTH_DIR)/$(TOP).v $(START_PNR)/6_final.odb scripts/eco_patch.py scripts/netlist.py flow/settings.mk
-	mkdir -p $(PNR_DIR)/reports
-	python3 scripts/eco_patch.py --new $(SYNTH_DIR)/$(TOP).v --start $(START_PNR)/6_final.v \
-	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
-	    --scan-swap "$(SCAN_SWAP)" --start-def $(START_PNR)/6_final.def --band $(ABSTRACT_BAND) \
-	    --tcl $@ --report $(PNR_DIR)/reports/patch_cones.rpt
-
-$(PNR_DIR)/7_1_patch.odb: $(PNR_DIR)/patch.tcl flow/patch.tcl $(CORNER_SCRIPTS)
-	ECO_PATCH=$(PNR_DIR)/patch.tcl ECO_CHAIN_EDITS=$(PNR_DIR)/7_1_patch.chain_edits \
-	    $(call layout_stage,patch,$(START_PNR)/6_final.odb,7_1_patch)
-	python3 scripts/eco_chains.py --start $(START_PNR)/3_2_scan_stitch.chains \
-	    --edits $(PNR_DIR)/7_1_patch.chain_edits --out $(PNR_DIR)/7_1_patch.chains
-
-# timing and hold repair of what the patch disturbed, on the routed database
-# The round aims above the release's setup bound, since the patch loads nets of paths that had slack, and
-# mends the slew and load limits on the nets that the patch loaded.
-$(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_patch.odb flow/eco.tcl $(CORNER_SCRIPTS)
-	ECO_SETUP_MARGIN=$(PATCH_SETUP_MARGIN) ECO_REPAIR_DESIGN=1 $(call layout_stage,eco,$<,7_2_eco)
-
-# The floorplan and placement checks read the placement that the final layout keeps: release 1.1's, on the
-# ECO path.
-ifeq ($(IMPLEMENTATION),eco)
-FINAL_IN = $(PNR_DIR)/7_2_eco.odb
-SCAN_CHAINS = $(PNR_DIR)/7_1_patch.chains
-PLACED_DIR = $(START_PNR)
-else
 FINAL_IN = $(PNR_DIR)/5_4_eco.odb
 SCAN_CHAINS = $(PNR_DIR)/3_2_scan_stitch.chains
-PLACED_DIR = $(PNR_DIR)
-endif
 
 # final database, netlist, parasitics and GDS
 final: $(PNR_DIR)/6_final.odb gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl $(CORNER_SCRIPTS)
+$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
 	$(call layout_stage,final,$<,6_final)
 
 # The cells keep their own layouts as instances. The SRAM models have none and stay black boxes.
@@ -295,12 +245,12 @@ early: place
 	    [ $$status -eq 0 ] && tail -1 $(EARLY_OUT).log | grep -q "^SIGNOFF PARTIAL"
 
 # layout pictures
-picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/parent.png \
-    $(if $(filter eco,$(IMPLEMENTATION)),$(IMAGE_DIR)/patch.png,$(IMAGE_DIR)/congestion.png)
+picture: $(IMAGE_DIR)/placed.png $(IMAGE_DIR)/routed.png $(IMAGE_DIR)/parent.png $(IMAGE_DIR)/congestion.png \
+    $(IMAGE_DIR)/spares.png
 
-$(IMAGE_DIR)/placed.png: $(if $(filter eco,$(IMPLEMENTATION)),$(START_PNR)/6_final.odb,$(PNR_DIR)/3_3_place.odb) scripts/picture.tcl
+$(IMAGE_DIR)/placed.png: $(PNR_DIR)/3_3_place.odb scripts/picture.tcl
 	mkdir -p $(IMAGE_DIR)
-	DEF_FILE=$(PLACED_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PNR_DIR)/3_3_place.def IMAGE=$@ IMAGE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture.log 2>&1 || { tail -20 $(PNR_DIR)/picture.log; false; }
 
 # The placement's estimated congestion (RUDY) over its cells
@@ -317,13 +267,12 @@ $(IMAGE_DIR)/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1 || \
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
 
-# The functional patch over the final layout: its cells in red, the places of the gates it removed in blue
-$(IMAGE_DIR)/patch.png: $(PNR_DIR)/6_final.odb scripts/patch_picture.py scripts/netlist.py
+# The spare clusters over the final layout, clk in red and pclk in blue, each with its reach
+$(IMAGE_DIR)/spares.png: $(PNR_DIR)/6_final.odb scripts/spare_picture.py scripts/netlist.py
 	mkdir -p $(IMAGE_DIR)
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/patch_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
-	    -rd start_def=$(START_PNR)/6_final.def -rd patch=$(PNR_DIR)/patch.tcl \
-	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd out_file=$@ -rd width=1600 > $(PNR_DIR)/picture_patch.log 2>&1 || \
-	    { tail -20 $(PNR_DIR)/picture_patch.log; false; }
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
+	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd reach=$(SPARE_REACH) -rd out_file=$@ -rd width=1600 \
+	    > $(PNR_DIR)/picture_spares.log 2>&1 || { tail -20 $(PNR_DIR)/picture_spares.log; false; }
 
 # hold paths and hold buffers by class, at the clock tree and global route stages
 .PHONY: hold-classes
@@ -345,24 +294,33 @@ power-report: leakage
 	    --signoff $(POWER_SIGNOFF) --config signoff/$(TOP).toml --sdc $(SDC_FILE) \
 	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --hold-cells $(HOLD_DELAY_CELLS) --scan-swap $(SCAN_SWAP) \
 	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv --out $(POWER_DIR) \
-	    --max-hold-cells $(MAX_HOLD_CELLS) --max-leakage-ss-mw $(MAX_LEAKAGE_SS_MW)
+	    --max-hold-cells $(MAX_HOLD_CELLS) --max-leakage-ss-mw $(MAX_LEAKAGE_SS_MW) --max-cell-area-um2 $(MAX_CELL_AREA_UM2)
+
+# spare-cell clusters of the final layout, or of another stage's (SPARE_LAYOUT): clock domains, reach,
+# ties, area and leakage
+SPARE_LAYOUT ?= $(PNR_DIR)/6_final
+SPARE_LEAKAGE = $(if $(filter $(PNR_DIR)/6_final,$(SPARE_LAYOUT)),$(wildcard $(POWER_DIR)/leakage_ss_instances.tsv))
+
+.PHONY: spare-check
+spare-check:
+	mkdir -p $(BUILD)/spares
+	python3 scripts/spares.py --def $(SPARE_LAYOUT).def --netlist $(SPARE_LAYOUT).v \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(SPARE_LEAKAGE),--leakage $(SPARE_LEAKAGE)) \
+	    --core-margin $(CORE_MARGIN) --reach $(SPARE_REACH) --sites $(PNR_DIR)/spare_sites.tsv --out $(BUILD)/spares/spares.rpt
 
 clean-layout:
 	rm -rf $(PNR_DIR)
 
 # The final layout's metal on the pin layers against the room that release 1.2's abstract leaves the SoC's
-# router there: none may lie in it, so that a SoC routed against that abstract fits this grade. Release
-# 1.2 is compared with its own abstract.
-SLOT_ABSTRACT = views/$(TOP).lef
-
+# router there: none may lie in it, so that a SoC routed against that abstract fits this grade.
 .PHONY: slot-check
 slot-check: $(PNR_DIR)/6_final.gds
-	klayout -zz -r scripts/slot.py -rd abstract=$(SLOT_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
+	klayout -zz -r scripts/slot.py -rd abstract=$(RELEASED_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
 	    -rd layers="$(SLOT_LAYERS)" -rd gds=$(PNR_DIR)/6_final.gds -rd top=$(TOP)
 
 # floorplan and scan targets of the placed design
-check-layout: $(if $(filter eco,$(IMPLEMENTATION)),start,place)
-	python3 scripts/check_layout.py --floorplan $(PLACED_DIR)/2_3_scan_swap.def --placed $(PLACED_DIR)/3_3_place.def \
+check-layout: place
+	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/2_3_scan_swap.def --placed $(PNR_DIR)/3_3_place.def \
 	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # registers and clock gates that m_sym_tready reaches, against the table in the specification
@@ -378,11 +336,14 @@ tready-fanout:
 ci:
 	scripts/ci.sh
 
-# release 1.2's final layout, where a grade's sign-off compares its frozen items with it
-ifneq ($(FROZEN_START),)
-$(FROZEN_START):
-	$(MAKE) GRADE=1g125 gds
-endif
+# Boundary view of release 1.2's final layout, which sign-off's frozen check compares with. It is made again
+# from a build of release 1.2's own commit: make boundary RELEASE_1_2_DEF=that build's pnr/6_final.def
+RELEASE_1_2_DEF_SHA256 = 950e43993acc266c7f123fb3e1a1bc1aef085b797c5796cbdd154b28836b7e2e
+
+.PHONY: boundary
+boundary:
+	python3 scripts/boundary_def.py $(RELEASE_1_2_DEF) --sha256 $(RELEASE_1_2_DEF_SHA256) \
+	    --macros $(STREAM_BUFFER) $(COEF_BUFFER) --out $(RELEASED_BOUNDARY)
 
 # the whole sign-off from a clean checkout, one grade after the other: layout to GDS, hand-off views, the
 # command and the own scripts
@@ -391,6 +352,7 @@ signoff:
 	$(MAKE) GRADE=1g125 signoff-grade
 	$(MAKE) GRADE=1g25 signoff-grade
 
-signoff-grade: gds views $(FROZEN_START)
+signoff-grade: gds views
 	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
-	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap slot-check power-report
+	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap slot-check power-report \
+	    spare-check

@@ -32,10 +32,15 @@ proc clock_tree_derates {} {
     return $derates
 }
 
-# Early and late rising arrival of a clock at a pin in one scene, each divided by its own derate; empty
-# if the clock's rising edge does not reach the pin
-proc derate_free_arrival {pin clock scene derates} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+# Early and late rising arrival of a clock at a pin, each divided by its own derate; empty if the clock's
+# rising edge does not reach the pin. The scene is named where a session has several. The arrivals are
+# read at 12 digits, beyond a double's precision in ps, so they come out as the timer holds them.
+proc derate_free_arrival {pin clock derates {scene ""}} {
+    set options [list -digits 12]
+    if {$scene ne ""} {
+        lappend options -scene $scene
+    }
+    with_output_to_variable text [list report_arrival {*}$options $pin]
     if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
         return {}
     }

@@ -90,7 +90,7 @@ proc clock_report {file} {
         set groups {}
         foreach item [concat $registers $macros] {
             lassign $item pin branch
-            set edges [derate_free_arrival $pin clk $scene $derates]
+            set edges [derate_free_arrival $pin clk $derates $scene]
             if {![llength $edges]} continue
             dict set arrival [get_full_name $pin] $edges
             dict lappend groups $branch $edges

@@ -2,6 +2,7 @@
 
 source flow/read_corners.tcl
 source flow/timing_report.tcl
+source flow/clock_derates.tcl
 estimate_parasitics -placement
 
 # port buffers
@@ -222,31 +223,38 @@ foreach iterm $macro_clock_pins {
 
 # SRAM clock lead
 # At each depth of the ungated tree the net whose driver stands nearest to the SRAM pin is tried as
-# the feed, and the one whose arrival at the pin at SS lies closest to CLOCK_MACRO_LEAD ps ahead of
-# the registers' mean is kept. The feed wires are long and the router puts clock nets on the upper
-# layers, so the choice is made with their wire values. With the stage's own M5 values, and the feed
-# nets taken as signal nets, the east end's stream buffer came out 60 ps further ahead when routed.
-# The lead is aimed with each pin's arrival midway between its early and late edge. That keeps part of the
-# derates, which the clock reports leave out, but the aim is met only roughly anyway (Clocking plan).
-proc rising_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {[regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    return ""
-}
-
+# the feed. The feed wires are long and the router puts clock nets on the upper layers, so the choice is
+# made with their wire values. With the stage's own M5 values, and the feed nets taken as signal nets,
+# the east end's stream buffer came out 60 ps further ahead when routed.
+# Arrivals are measured as the skew is signed off, each pin's early and late edge at SS without its
+# derate. The feed kept is the one whose early edge lies nearest to CLOCK_MACRO_LEAD ps ahead of the
+# registers' mean early edge, among those that keep the spread from the earliest early edge to the
+# latest late edge within CLOCK_SKEW_AIM.
 set ::clock_tree_built 1
 read_functional_constraints
 set_wire_rc -clock -layer $::env(CLOCK_LEAD_WIRE_LAYER)
 estimate_parasitics -placement
-set arrivals {}
+set derates [clock_tree_derates]
+# The SRAMs are registers to the timer too, so their clock pins are left out of the registers' edges.
+set macro_pin_names [lmap iterm $macro_clock_pins {
+    get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}]
+set register_edges {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    lappend arrivals [rising_arrival $pin slow]
+    if {[get_full_name $pin] in $macro_pin_names} continue
+    set edges [derate_free_arrival $pin clk $derates slow]
+    if {![llength $edges]} {
+        error "cts: no clk arrival at [get_full_name $pin]"
+    }
+    lappend register_edges $edges
 }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set mean [expr {[tcl::mathop::+ {*}[lmap edges $register_edges { lindex $edges 0 }]] / [llength $register_edges]}]
+set register_earliest [tcl::mathfunc::min {*}[lmap edges $register_edges { lindex $edges 0 }]]
+set register_latest [tcl::mathfunc::max {*}[lmap edges $register_edges { lindex $edges 1 }]]
 set lead_report [open $::env(REPORT_DIR)/cts_macro_lead.rpt w]
-puts $lead_report [format "register mean at SS %.1f ps, lead aimed at %s ps" $mean $::env(CLOCK_MACRO_LEAD)]
+puts $lead_report [format "registers at SS without derates: mean early edge %.1f ps, earliest %.1f ps, latest late edge %.1f ps" \
+    $mean $register_earliest $register_latest]
+puts $lead_report [format "lead aimed at %s ps, spread kept within %s ps" $::env(CLOCK_MACRO_LEAD) $::env(CLOCK_SKEW_AIM)]
 foreach {buffer iterm} $macro_buffers {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -263,12 +271,17 @@ foreach {buffer iterm} $macro_buffers {
         }
         place_feed $buffer $nearest
         estimate_parasitics -placement
-        set lead [expr {$mean - [rising_arrival $pin slow]}]
+        lassign [derate_free_arrival $pin clk $derates slow] early late
+        set lead [expr {$mean - $early}]
+        set spread [expr {max($register_latest, $late) - min($register_earliest, $early)}]
         set error [expr {abs($lead - $::env(CLOCK_MACRO_LEAD))}]
+        if {$spread > $::env(CLOCK_SKEW_AIM)} {
+            set error [expr {1000.0 + $spread}]
+        }
         if {$best_error eq "" || $error < $best_error} {
             set best_error $error
             set choice $nearest
-            set chosen [format "depth %d, %s, lead %.1f ps" $depth [$nearest getName] $lead]
+            set chosen [format "depth %d, %s, lead %.1f ps, spread %.1f ps" $depth [$nearest getName] $lead $spread]
         }
     }
     place_feed $buffer $choice

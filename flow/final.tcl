@@ -6,14 +6,28 @@ add_shift_mode
 set reports $::env(REPORT_DIR)
 set out $::env(STAGE_OUT)
 
-# The routing obstructions of a grade's slot guided its router only, and are no part of the block.
-if {[info exists ::env(SLOT_OBSTRUCTIONS)] && $::env(SLOT_OBSTRUCTIONS) ne ""} {
-    set obstructions [[ord::get_db_block] getObstructions]
-    foreach obstruction $obstructions {
-        odb::dbObstruction_destroy $obstruction
-    }
-    puts "final: [llength $obstructions] routing obstructions of the slot removed"
+# The slot's routing obstructions guided this layout's router only, and are no part of the block.
+source $::env(SLOT_OBSTRUCTIONS)
+set block [ord::get_db_block]
+set to_dbu [expr {[$block getDefUnits] * 0.001}]
+set slot {}
+foreach obstruction $slot_obstructions {
+    lassign $obstruction layer lx ly ux uy
+    dict set slot [list $layer {*}[lmap value [list $lx $ly $ux $uy] { expr {round($value * $to_dbu)} }]] 1
 }
+set removed 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[dict exists $slot $key]} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+}
+if {$removed != [dict size $slot]} {
+    error "final: $removed of the slot's [dict size $slot] routing obstructions found"
+}
+puts "final: $removed routing obstructions of the slot removed, [llength [$block getObstructions]] others kept"
 
 # checks
 check_placement -verbose -report_file_name $reports/final_legality.rpt

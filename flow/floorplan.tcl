@@ -2,9 +2,9 @@
 
 source flow/read_design.tcl
 
-# outline from the synthesized area
-# Plain flops are counted at the size of the scan flops that replace them after the floorplan, and the tap
-# cells by their spacing, so the starting utilization is that of the netlist which placement receives.
+# starting area
+# Plain flops are counted at the size of the scan flops that replace them after the floorplan, so the
+# starting utilization is that of the netlist which placement receives, with the tap cells added below.
 set scan_area {}
 foreach pair $::env(SCAN_SWAP) {
     lassign [split $pair :] plain scan
@@ -30,82 +30,23 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# outline of release 1.2's abstract
+# Both grades drop into that slot, so the die is the abstract's, whatever the netlist's own area.
+source $::env(ABSTRACT_PINS)
+lassign $abstract_die die_width die_height
 set site_name asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
-set taps [expr {$height / $row_height * ($aspect * $height / $::env(TAP_DISTANCE) + 2)}]
-set cell_area [expr {$cell_area + $taps * $tap_area}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($core_area / $aspect)}]
-
-# The stream buffers stand upright, so the core is at least as tall as they are, on the row grid.
-set stream_height 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(STREAM_BUFFER)} {
-        set stream_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    }
-}
-set least_height [expr {ceil($stream_height / $row_height) * $row_height}]
-if {$height < $least_height} {
-    puts [format "floorplan: height %.2f um from the area is raised to %.2f um for the stream buffers" $height $least_height]
-    set height $least_height
-}
-set rows [expr {int(ceil($height / $row_height))}]
-set height [expr {$rows * $row_height}]
-set sites [expr {int(round($aspect * $height / $site_width))}]
-set width [expr {$sites * $site_width}]
 set margin $::env(CORE_MARGIN)
-
-# outline of a released abstract
-# A grade that drops into a released block's slot takes its die from that abstract, whatever its own area.
-set abstract_pins {}
-if {[info exists ::env(FLOORPLAN_ABSTRACT)] && $::env(FLOORPLAN_ABSTRACT) ne ""} {
-    set file [open $::env(FLOORPLAN_ABSTRACT)]
-    set lef [read $file]
-    close $file
-    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $lef -> die_width die_height]} {
-        error "floorplan: no SIZE in $::env(FLOORPLAN_ABSTRACT)"
-    }
-    set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
-    set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
-    set height [expr {$rows * $row_height}]
-    set width [expr {$sites * $site_width}]
-    if {abs($height + 2 * $margin - $die_height) > 1e-6 || abs($width + 2 * $margin - $die_width) > 1e-6} {
-        error "floorplan: die $die_width x $die_height of the abstract is not rows and sites inside a $margin um margin"
-    }
-    # signal pins: one rectangle each
-    set pin ""
-    foreach line [split $lef \n] {
-        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
-            set pin $name
-            set shapes {}
-            set supply 0
-        } elseif {$pin eq ""} {
-            continue
-        } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
-            set supply 1
-        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            set pin_layer $layer
-        } elseif {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> lx ly ux uy]} {
-            lappend shapes [list $pin_layer $lx $ly $ux $uy]
-        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
-            if {!$supply} {
-                if {[llength $shapes] != 1} {
-                    error "floorplan: pin $pin of the abstract is not one rectangle"
-                }
-                dict set abstract_pins $pin [lindex $shapes 0]
-            }
-            set pin ""
-        }
-    }
-    puts [format "floorplan: die %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
-        [dict size $abstract_pins] $::env(FLOORPLAN_ABSTRACT)]
+set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+set height [expr {$rows * $row_height}]
+set width [expr {$sites * $site_width}]
+if {abs($height + 2 * $margin - $die_height) > 1e-6 || abs($width + 2 * $margin - $die_width) > 1e-6} {
+    error "floorplan: die $die_width x $die_height of the abstract is not rows and sites inside a $margin um margin"
 }
+puts [format "floorplan: die %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
+    [expr {[llength $abstract_pins] / 2}] $::env(RELEASED_ABSTRACT)]
 
 set core_lx $margin
 set core_ly $margin
@@ -142,6 +83,7 @@ if {[lsort [dict keys $stream_buffers]] ne {0 1 2 3} || [lsort [dict keys $coef_
 # by MIDDLE_SHARE and to the four lanes in equal parts.
 set halo $::env(MACRO_HALO)
 set stream_master [[dict get $stream_buffers 0] getMaster]
+set stream_height [expr {[$stream_master getHeight] / double($dbu)}]
 set stream_width [expr {[$stream_master getWidth] / double($dbu)}]
 set coef_width [expr {[[[dict get $coef_buffers 0] getMaster] getWidth] / double($dbu)}]
 set stream_region [expr {$stream_width + 2 * $halo}]
@@ -268,48 +210,28 @@ foreach inst $macros {
 }
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $halo -halo_width_y $halo
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq $::env(TAP_CELL)} {
+        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    }
+}
 
 # pins
 # The streams enter in the middle of the north edge, the symbols leave in the middle of the south edge,
-# and clocks, resets, APB, interrupt and scan sit on the west edge.
-set north {}
-set south {}
-set west {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
+# and clocks, resets, APB, interrupt and scan sit on the west edge, as in release 1.2's abstract.
+# The abstract's pins, each where it stands there, and no pin that it lacks.
+set own [lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match s_smp_* $name] || [string match s_coef_* $name]} {
-        lappend north $name
-    } elseif {[string match m_sym_* $name]} {
-        lappend south $name
-    } else {
-        lappend west $name
-    }
+    $bterm getName
+}]
+if {[lsort $own] ne [lsort [dict keys $abstract_pins]]} {
+    error "floorplan: the netlist's ports and the abstract's signal pins differ"
 }
-set center [expr {($core_lx + $core_ux) / 2}]
-set north_from [expr {$center - $::env(NORTH_PIN_SPAN) / 2.0}]
-set north_to [expr {$center + $::env(NORTH_PIN_SPAN) / 2.0}]
-set south_from [expr {$center - $::env(SOUTH_PIN_SPAN) / 2.0}]
-set south_to [expr {$center + $::env(SOUTH_PIN_SPAN) / 2.0}]
-set_io_pin_constraint -pin_names $north -region top:$north_from-$north_to
-set_io_pin_constraint -pin_names $south -region bottom:$south_from-$south_to
-set_io_pin_constraint -pin_names $west -region left:*
-if {[dict size $abstract_pins] == 0} {
-    place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
-} else {
-    # The abstract's pins, each where it stands there, and no pin that it lacks.
-    set own [lmap bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        $bterm getName
-    }]
-    if {[lsort $own] ne [lsort [dict keys $abstract_pins]]} {
-        error "floorplan: the netlist's ports and the abstract's signal pins differ"
-    }
-    dict for {name shape} $abstract_pins {
-        lassign $shape layer lx ly ux uy
-        place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] \
-            -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]] -placed_status
-    }
+dict for {name shape} $abstract_pins {
+    lassign $shape layer lx ly ux uy
+    place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] \
+        -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]] -placed_status
 }
 
 # sizes

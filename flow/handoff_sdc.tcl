@@ -30,7 +30,7 @@ source flow/clock_derates.tcl
 set derates [clock_tree_derates]
 
 proc corner_arrival {pin clock corner} {
-    set arrival [derate_free_arrival $pin $clock $corner $::derates]
+    set arrival [derate_free_arrival $pin $clock $::derates $corner]
     if {![llength $arrival]} {
         error "no rising arrival of $clock at [get_full_name $pin] in $corner"
     }

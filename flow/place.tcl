@@ -1,6 +1,7 @@
 # Detailed placement and repair
 
 source flow/read_design.tcl
+source flow/spares.tcl
 
 detailed_placement
 estimate_parasitics -placement

@@ -235,3 +235,4 @@ close $report
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
+write_verilog $::env(STAGE_OUT).v

@@ -26,9 +26,16 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_A
 export SIGNAL_LAYERS = M2-M7
 export PNR_THREADS = 8
 
+# release 1.2's slot
+# Both grades drop into the slot of release 1.2, which the SoC routes against. The die and signal pins
+# come from its abstract, and no wire may lie in the room that the abstract leaves the SoC's router on
+# the pin layers. Sign-off compares ports, pins and outline with the boundary of its final layout.
+export RELEASED_ABSTRACT = views/release_1_2/cranberry_sic.lef
+export RELEASED_BOUNDARY = views/release_1_2/cranberry_sic_boundary.def
+export SLOT_OBSTRUCTIONS = $(PNR_DIR)/slot_obstructions.tcl
+
 # floorplan
 export CORE_UTILIZATION = 46
-export CORE_ASPECT = 4
 export CORE_MARGIN = 1.08
 export STREAM_BUFFER = fakeram_256x128
 export COEF_BUFFER = fakeregfile_64x64
@@ -51,7 +58,9 @@ export M6_WIDTH = 0.288
 export M6_PITCH = 5.4
 export M6_OFFSET = 0.513
 export M7_WIDTH = 0.544
-export M7_PITCH = 10.8
+# Half the pitch of release 1.2, so that each coefficient buffer has M7 straps of both nets over it. At
+# 1.25 GHz the buffers' clock power gave the worst drop, 1.97% with straps at 10.8 um.
+export M7_PITCH = 5.4
 export M7_OFFSET = 2.7
 export M8_WIDTH = 1.6
 export M8_PITCH = 21.6
@@ -83,6 +92,22 @@ export SCAN_GATE_CELL = AND2x2_ASAP7_75t_L
 export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_L
 export SCAN_BUFFER_FANOUT = 24
 
+# spare cells
+# A cluster's cells, as master:count. They take RVT, the kit's highest threshold, except the XOR2 and
+# XNOR2, which take LVT since the timer leaves the RVT ones' arcs out at FF (THRESHOLD_KEEP). The kit has
+# no mux cell, so the AO22 stands in with an inverter, as in the reset synchronizers' bypass.
+export SPARE_CLUSTER = INVx2_ASAP7_75t_R:2 BUFx2_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+                       AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 \
+                       AO22x1_ASAP7_75t_R:1 XOR2x1_ASAP7_75t_L:1 XNOR2x1_ASAP7_75t_L:1 SDFHx1_ASAP7_75t_R:2 \
+                       ICGx1_ASAP7_75t_R:1 TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
+export SPARE_TIE_CELL = TIELOx1_ASAP7_75t_R
+# Every cell must lie within SPARE_REACH um of a cluster of its domain. The sites of each domain's
+# clusters are chosen to cover the room within SPARE_MARGIN of its placed cells, ports and SRAM pins at a
+# radius of SPARE_RADIUS, which leaves room for half a cluster's width and the sampling step.
+export SPARE_REACH = 30
+export SPARE_RADIUS = 26
+export SPARE_MARGIN = 6
+
 # clock tree
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M5
@@ -94,7 +119,10 @@ export CLOCK_TREE_CELLS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export CLOCK_TREE_DONT_USE = *_ASAP7_75t_SL
 export CLOCK_MACRO_CELL = BUFx6f_ASAP7_75t_L
 export CLOCK_MACRO_FEED_CELL = BUFx12f_ASAP7_75t_L
-export CLOCK_MACRO_LEAD = 35
+export CLOCK_MACRO_LEAD = 25
+# the spread along the strip that the lead may give, against 75 ps at sign-off, which leaves 5 ps of the
+# 80 ps limit for a spare flop joined to a leaf
+export CLOCK_SKEW_AIM = 68
 export CLOCK_LEAD_WIRE_LAYER = M7
 export CLOCK_MAX_SKEW = 40
 export CLOCK_SINK_SLEW = 50
@@ -130,8 +158,6 @@ export ROUTE_TOP_LAYER = M7
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 10
-# setup margin of the repair round after a functional patch
-export PATCH_SETUP_MARGIN = 30
 
 # final
 export PHYSICAL_CELLS = TAPCELL_ASAP7_75t_L $(FILL_CELLS)

@@ -248,7 +248,9 @@ def check_chains(result, design, chains, core_chains):
         for component, pin in connections:
             by_pin[(component, pin)] = net
     loads = design.nets
-    flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
+    # Spare flops are on no chain until a fix joins one (specification, section Spare cells and metal changes).
+    flops = {name for name, (master, _) in design.components.items()
+             if master.startswith("SDFH") and not name.startswith("spare_")}
     seen = set()
     lengths = []
     members = []

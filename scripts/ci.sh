@@ -50,6 +50,7 @@ step equivalence make eq
 step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
     --early build/pnr/3_3_place.def --out build/ci/early
 step layout make check-layout
+step spares make spare-check SPARE_LAYOUT=build/pnr/3_3_place
 step xcheck make xcheck
 step sat-wrap make sat-wrap
 
@@ -65,6 +66,7 @@ else
     echo "--- grade 1g25 FAILED"
 fi
 step layout-1g25 make GRADE=1g25 check-layout
+step spares-1g25 make GRADE=1g25 spare-check SPARE_LAYOUT=build/1g25/pnr/3_3_place
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"

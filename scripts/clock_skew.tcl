@@ -3,7 +3,7 @@
 source scripts/read_layout.tcl
 source flow/clock_derates.tcl
 
-set limit_ps 80.0
+set limit_ps 75.0
 
 # sinks
 set sinks {}
@@ -22,25 +22,19 @@ foreach inst [$block getInsts] {
 }
 
 # arrivals
-# A midway between the early and late edge would keep part of the derates, because the clock pins'
-# capacitance ranges also part early from late. Each edge is divided by its own derate instead, and the
-# spread runs from the earliest early edge to the latest late edge.
+# Each edge is taken without its own derate, and the spread runs from the earliest early edge to the
+# latest late edge.
 set derates [clock_tree_derates]
 puts [format "clock tree derates: early %g, late %g" [dict get $derates early] [dict get $derates late]]
 set arrivals {}
 set unclocked {}
 dict for {name kind} $sinks {
-    set pin [get_pins $name]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] ||
-        abs($early) > 1e9 || abs($late) > 1e9} {
+    set edges [derate_free_arrival [get_pins $name] clk $derates]
+    if {![llength $edges]} {
         lappend unclocked $name
         continue
     }
-    set early [expr {$early / [dict get $derates early]}]
-    set late [expr {$late / [dict get $derates late]}]
-    lappend arrivals [list $early $late $name $kind]
+    lappend arrivals [list {*}$edges $name $kind]
 }
 
 set registers [dict size [dict filter $sinks value register]]

@@ -321,3 +321,41 @@ class Connectivity:
         if not bits or len(bits) != 1:
             raise NetlistError(f"{instance}/{pin} is not connected to one net")
         return self.netlist.net(bits[0])
+
+
+def lef_clock_pins(paths):
+    """{master: {pin}} of the pins marked USE CLOCK."""
+    pins = {}
+    for master, pin, words in lef_statements(paths):
+        if pin and words[:2] == ["USE", "CLOCK"]:
+            pins.setdefault(master, set()).add(pin)
+    return pins
+
+
+def lef_blocks(paths):
+    """Masters of class BLOCK (the SRAM models)."""
+    return {master for master, pin, words in lef_statements(paths) if pin is None and words[:2] == ["CLASS", "BLOCK"]}
+
+
+def lef_sites(paths):
+    """{site: (width, height)} in microns, from the SITE definitions of the given LEF files."""
+    sites = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*SITE\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", match.group(2))
+            if size:
+                sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
+def def_rows(path):
+    """ROW statements of a DEF: [(name, site, x, y, orientation, columns, rows, step_x, step_y)] in DEF units."""
+    rows = []
+    pattern = re.compile(r"^\s*ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)"
+                         r"(?:\s+DO\s+(\d+)\s+BY\s+(\d+)(?:\s+STEP\s+(\d+)\s+(\d+))?)?\s*;", re.M)
+    for match in pattern.finditer(Path(path).read_text()):
+        name, site, x, y, orientation, columns, count, step_x, step_y = match.groups()
+        rows.append((name, site, int(x), int(y), orientation, int(columns or 1), int(count or 1),
+                     int(step_x or 0), int(step_y or 0)))
+    return rows

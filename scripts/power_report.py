@@ -27,6 +27,8 @@ PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF([HL])x(\w+?)_(ASAP7_75t_\w+)$")
 HOLD_NAME = re.compile(r"^hold\d+$")
+# spare cells that flow/spares.tcl places
+SPARE_NAME = re.compile(r"^spare_")
 # cells that flow/scan_stitch.tcl adds
 SCAN_NAME = re.compile(r"^scan_(en_buffer|in_gate|out_gate)_")
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
@@ -35,11 +37,13 @@ CLOCK_PORT = re.compile(r"create_clock\b.*\[get_ports\s+\{?([^\s{}\[\]]+)\}?\s*\
 TOP_CLOCK = "top clock tree"
 TOP_SCAN = "top scan"
 TOP = "top"
+SPARES = "spare cells"
 
-CLASSES = ["clock tree", "gated registers", "free registers", "combinational logic", "hold cells", "SRAM models"]
+CLASSES = ["clock tree", "gated registers", "free registers", "combinational logic", "hold cells", "spare cells",
+           "SRAM models"]
 SIGNOFF_GROUP = {"clock tree": "clock", "gated registers": "sequential", "free registers": "sequential",
                  "combinational logic": "combinational", "hold cells": "combinational", "SRAM models": "macro"}
-FUNCTIONS = ["datapath logic", "datapath registers", "scan", "clock tree", "hold cells", "repair buffers"]
+FUNCTIONS = ["datapath logic", "datapath registers", "scan", "clock tree", "hold cells", "repair buffers", "spare cells"]
 
 
 class ReportError(Exception):
@@ -307,7 +311,9 @@ class ClockNetwork:
 def classify(design, clocks, hold_cells):
     classes = {}
     for name, instance in design.instances.items():
-        if design.is_macro(name):
+        if SPARE_NAME.match(name):
+            classes[name] = "spare cells"
+        elif design.is_macro(name):
             classes[name] = "SRAM models"
         elif name in clocks.tree:
             classes[name] = "clock tree"
@@ -325,7 +331,9 @@ def classify(design, clocks, hold_cells):
 def assign_units(design, classes):
     units = {name: unit_of_name(name) for name in design.instances}
     for name, unit in units.items():
-        if unit is None and classes[name] == "clock tree":
+        if classes[name] == "spare cells":
+            units[name] = SPARES
+        elif unit is None and classes[name] == "clock tree":
             units[name] = TOP_CLOCK
         elif unit is None and SCAN_NAME.match(name):
             units[name] = TOP_SCAN
@@ -386,8 +394,8 @@ def function_of(design, name, cls):
     source = design.components[name][1]
     if cls == "clock tree":
         return "clock tree"
-    if cls == "hold cells":
-        return "hold cells"
+    if cls in ("hold cells", "spare cells"):
+        return cls
     if SCAN_NAME.match(name):
         return "scan"
     if cls in ("gated registers", "free registers"):
@@ -413,7 +421,7 @@ def plain_flop(design, master, swaps):
 
 # tables
 def unit_order(unit):
-    special = {TOP_CLOCK: 1, TOP_SCAN: 2, TOP: 3}
+    special = {TOP_CLOCK: 1, TOP_SCAN: 2, TOP: 3, SPARES: 4}
     return (special.get(unit, 0), unit)
 
 
@@ -443,6 +451,8 @@ def main():
     parser.add_argument("--leakage", help="per-instance SS leakage table of scripts/leakage.tcl")
     parser.add_argument("--out", required=True, help="folder for the tables and summary.txt")
     parser.add_argument("--max-hold-cells", type=int, help="bound on the hold cells of the final netlist")
+    parser.add_argument("--max-cell-area-um2", type=float,
+                        help="bound on the area of the cells that serve the function, fill, decap and taps aside")
     parser.add_argument("--max-leakage-ss-mw", type=float,
                         help="bound on the standard cells' SS leakage (needs --leakage)")
     args = parser.parse_args()
@@ -522,9 +532,14 @@ def report(args):
                 ["unit", "cells", *[f"{cls.replace(' ', '_')}_mw" for cls in CLASSES], "total_mw", "logic_mw"], rows)
 
     # power against the sign-off figures
+    # Sign-off counts a spare flop as sequential and a spare gate as combinational.
     groups = collections.Counter()
     for cls, row in by_class.items():
-        groups[SIGNOFF_GROUP[cls]] += row[5]
+        if cls != "spare cells":
+            groups[SIGNOFF_GROUP[cls]] += row[5]
+    for name, cls in classes.items():
+        if cls == "spare cells":
+            groups["sequential" if design.clock_pins(name) else "combinational"] += watts[name] * 1e3
     table_parts = [sum(row[index] for row in power.values()) * 1e3 for index in (1, 2, 3)]
     checks = [("power_mw", total)]
     checks += [(f"{group}_power_mw", groups[group]) for group in ("clock", "sequential", "combinational", "macro")]
@@ -675,18 +690,29 @@ def report(args):
     lines.append(f"cell area {cell_area:.2f} um2 ({figures['cell_area_um2']:.2f} in report.json, "
                  f"{100 * difference:+.3f}%), fill, decap and taps aside: "
                  + ", ".join(f"{kind} {area:.1f}" for kind, area in sorted(physical.items())) + " um2")
+    spare_area = area_of["spare cells"]
+    function_area = cell_area - spare_area
+    lines.append(f"cell area serving the function {function_area:.2f} um2, spare cells {spare_area:.2f} um2 "
+                 f"({100 * spare_area / function_area:.2f}% of the function's)")
     lines.append("area by function: " + ", ".join(f"{function} {area_of[function]:.1f}" for function in FUNCTIONS) + " um2")
     if layout_logic:
         ties = sum(number for kind, number in layout_logic.items() if kind.startswith("TIE"))
         lines.append(f"datapath logic holds {sum(layout_logic.values()) - ties} gates and {ties} tie cells that the layout made")
     lines.append("Vt mix: " + ", ".join(f"{flavour} {cells} cells {area:.1f} um2" for flavour, (cells, area) in mix.items())
                  + f", SLVT share {100 * mix['SLVT'][0] / count:.1f}% of cells, {100 * mix['SLVT'][1] / cell_area:.1f}% of area")
-    tt_cells = sum(power[name][3] for name in classes if classes[name] != "SRAM models") * 1e3
-    line = f"leakage standard cells: TT {tt_cells:.4f} mW"
+    # The grade's leakage bound is on the cells that serve the function. The spares are given apart.
+    function_cells = [name for name in classes if classes[name] not in ("SRAM models", "spare cells")]
+    spare_cells = [name for name in classes if classes[name] == "spare cells"]
+    tt_cells = sum(power[name][3] for name in function_cells) * 1e3
+    line = f"leakage of the cells serving the function: TT {tt_cells:.4f} mW"
     if leakage_ss is not None:
-        ss_cells = sum(leakage_ss[name] for name in classes if classes[name] != "SRAM models") * 1e3
+        ss_cells = sum(leakage_ss[name] for name in function_cells) * 1e3
         line += f", SS {ss_cells:.4f} mW"
     lines.append(line + " (SRAM models from their typical view at both)")
+    line = f"spare cells: {len(spare_cells)}, leakage TT {sum(power[name][3] for name in spare_cells) * 1e3:.4f} mW"
+    if leakage_ss is not None:
+        line += f", SS {sum(leakage_ss[name] for name in spare_cells) * 1e3:.4f} mW"
+    lines.append(line + f", power {by_class['spare cells'][5]:.4f} mW at TT on the workload")
     holds = sum(1 for name in classes if classes[name] == "hold cells")
 
     # the grade's bounds
@@ -700,9 +726,14 @@ def report(args):
         if leakage_ss is None:
             failures.append("a bound on SS leakage needs --leakage")
         else:
-            lines.append(f"SS leakage of the standard cells {ss_cells:.4f} mW, at most {args.max_leakage_ss_mw} mW")
+            lines.append(f"SS leakage of the cells serving the function {ss_cells:.4f} mW, at most {args.max_leakage_ss_mw} mW")
             if ss_cells > args.max_leakage_ss_mw:
                 failures.append(f"SS leakage {ss_cells:.4f} mW, over the bound of {args.max_leakage_ss_mw} mW")
+    if args.max_cell_area_um2 is not None:
+        lines.append(f"cell area serving the function {function_area:.2f} um2, at most {args.max_cell_area_um2} um2")
+        if function_area > args.max_cell_area_um2:
+            failures.append(f"cell area serving the function {function_area:.2f} um2, over the bound of "
+                            f"{args.max_cell_area_um2} um2")
     for failure in failures:
         lines.append(f"FAIL {failure}")
     lines.append("power_report: " + ("FAIL" if failures else "PASS"))

@@ -75,20 +75,19 @@ def main():
     rooms = {name: room(die, obstructions, pins, name, clearance) for name, _ in layers}
 
     if layout is None:
-        lines = ["# Routing obstructions over the room that the released abstract leaves the SoC's router,",
-                 f"# written by scripts/slot.py from {globals()['abstract']}", "set tech [ord::get_db_tech]",
-                 "set block [ord::get_db_block]", "set to_dbu [expr {[$block getDefUnits] * 0.001}]"]
+        lines = ["# Routing obstructions over the room that the released abstract leaves the SoC's router, as",
+                 "# layer and box in nm, written by scripts/slot.py from " + globals()["abstract"],
+                 "set slot_obstructions {"]
         count = 0
         for name, _ in layers:
-            lines.append(f"set layer [$tech findLayer {name}]")
             for polygon in rooms[name].each():
                 for piece in polygon.decompose_trapezoids(0):
                     box = piece.bbox()
                     if pya.Region(box).area() != pya.Region(piece).area():
                         fail(f"a piece of the room on {name} is not a rectangle: {piece}")
-                    lines.append("odb::dbObstruction_create $block $layer " + " ".join(
-                        f"[expr {{round({value} * $to_dbu)}}]" for value in (box.left, box.bottom, box.right, box.top)))
+                    lines.append(f"    {{{name} {box.left} {box.bottom} {box.right} {box.top}}}")
                     count += 1
+        lines.append("}")
         with open(globals()["tcl"], "w") as file:
             file.write("\n".join(lines) + "\n")
         for name, _ in layers:

@@ -3,9 +3,9 @@ name = "cranberry_sic$grade"
 design = "design.json"
 patience = 3
 
-# The 1.125 GHz grade is release 1.2's layout. The 1.25 GHz grade is the variant that the Makefile's
-# SIGNOFF_DEFINES give (make GRADE=1g25): its own build folder, clock period, views and frozen start.
-# A working run can point synth and final at another build: -D synth=build/x/synth -D final=build/x/pnr/6_final
+# The defaults are the 1.125 GHz grade's. The Makefile passes each grade's own with SIGNOFF_DEFINES
+# (make GRADE=1g25 for the 1.25 GHz grade). A working run can point synth and final at another build:
+# -D synth=build/x/synth -D final=build/x/pnr/6_final
 [vars]
 grade = ""
 build = "build"
@@ -13,12 +13,13 @@ clk_period = "889"
 views = "views"
 synth = "$build/synth"
 final = "$build/pnr/6_final"
-frozen_start = "build/start/build/pnr/6_final.def"
-frozen_reason = "functional ECO of release 1.1: SAT_COUNT and ID version 2"
 # The workload runs clk at the grade's period, which the bench takes from its first +period_ns.
-power_workload = "test=workload"
-# each grade's own bounds on cell area (fill and taps aside) and logic power at TT on the workload
+power_workload = "test=workload +period_ns=0.889"
+# Each grade's bounds on the area (fill and taps aside) and logic power at TT on the workload of the cells
+# that serve the function. The spare cells are counted in sign-off's cell area, so its goal allows their
+# budget on top: 2% of the function's bound (specification, section Spare cells and metal changes).
 cell_area_max_um2 = "6440"
+spare_area_max_um2 = "128.8"
 logic_power_max_mw = "16.6"
 # The drop of the 1.25 GHz grade's run is held lower, so that the SRAM estimates scaled to its clock stay
 # within the specification's 2% (section Speed grade 1.25 GHz, Power and drop).
@@ -158,18 +159,17 @@ fails = "bench"
 patch = "tests/faults/sat_count_unmapped.patch"
 fails = "bench"
 
-# Release 1.2 is release 1.1's routed layout with a functional patch (make start rebuilds the start from
-# release 1.1's commit). The 1.25 GHz grade starts from release 1.2's final layout and drops into its slot.
-# The SoC routes against the released abstract, so its ports, pin shapes, pin order and outline stay.
+# Both grades drop into release 1.2's slot, and the SoC routes against its abstract. Ports, pin shapes, pin
+# order and outline stay those of release 1.2's final layout, read from its boundary view (make boundary).
 [frozen]
-start = "$frozen_start"
+start = "views/release_1_2/cranberry_sic_boundary.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "$frozen_reason"
+reason = "speed grade laid out again for release 1.2's slot"
 
 # bounds of the grade's targets that sign-off figures give
 [[goal]]
 figure = "cell_area_headroom_um2"
-value = "$cell_area_max_um2 - cell_area_um2"
+value = "$cell_area_max_um2 + $spare_area_max_um2 - cell_area_um2"
 min = 0
 
 [[goal]]
