@@ -15,7 +15,7 @@ CHECK_SPEF_FAST ?=
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
 CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
 
-.PHONY: checks scan-shift skew slvt network scan-enable leakage path-classes
+.PHONY: checks scan-shift skew slvt network scan-enable leakage path-classes fix-room
 
 checks: scan-shift skew slvt network scan-enable
 
@@ -61,6 +61,11 @@ network:
 path-classes:
 	$(call corner_sessions,scripts/path_classes.tcl,$(CHECKS_DIR)/path_classes)
 	grep -h "^  " $(CHECKS_DIR)/path_classes/slow.log $(CHECKS_DIR)/path_classes/fast.log
+
+# setup slack of the registers that each class of metal fix would touch, a report for the runs records
+fix-room:
+	$(call corner_sessions,scripts/fix_room.tcl,$(CHECKS_DIR)/fix_room)
+	for corner in slow fast; do echo "$$corner"; sed -n '/^group /,/^checks done/p' $(CHECKS_DIR)/fix_room/$$corner.log; done
 
 # scan_en tree against its budget in the shift mode
 scan-enable:
