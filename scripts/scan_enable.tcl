@@ -21,10 +21,17 @@ set_false_path -from [get_clocks clk] -through $scan_en -to [get_clocks pclk]
 set_false_path -from [get_clocks pclk] -through $scan_en -to [get_clocks clk]
 
 # loads
-# Every scan flop's SE and every clock gate's test enable must be reached and checked.
+# Every scan flop's SE and every clock gate's test enable must be reached and checked. The spare cells'
+# are tied low until a fix joins them to the tree (specification, section Spare cells and metal changes).
 set loads {}
+set spares 0
 foreach pin [get_pins -hierarchical */SE] {
-    if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+    if {[get_property $pin direction] ne "input"} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+        continue
+    }
+    lappend loads $pin
 }
 set unchecked 0
 set latest 0.0
@@ -50,7 +57,7 @@ foreach pin $loads {
     }
 }
 item [expr {[llength $loads] > 0 && $unchecked == 0}] "scan_en loads $corner" \
-    "[llength $loads] SE pins, $unchecked without a timed path from scan_en"
+    "[llength $loads] SE pins, $unchecked without a timed path from scan_en, $spares of spare cells left out"
 
 # slack
 set setup [lindex [find_timing_paths -from $scan_en -path_delay max] 0]
