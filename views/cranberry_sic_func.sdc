@@ -39,10 +39,10 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 339.9 ps at SS and 199.5 ps at FF, this register within 10.3 ps
-set core_edge [list -clock clk -reference_pin [get_pins {u_slicer.g_bank[1].entries[64]$_DFFE_PP_/CLK}]]
-# pclk mean arrival 133.0 ps at SS and 74.5 ps at FF, this register within 2.7 ps
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.prdata[23]$_SDFF_PP0_/CLK}]]
+# clk mean arrival 317.5 ps at SS and 186.8 ps at FF, this register within 10.4 ps
+set core_edge [list -clock clk -reference_pin [get_pins {u_slicer.g_bank[3].entries[320]$_DFFE_PP_/CLK}]]
+# pclk mean arrival 134.9 ps at SS and 75.6 ps at FF, this register within 3.0 ps
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.reg_wdata[1]$_SDFFE_PP0P_/CLK}]]
 
 # north edge, sample and coefficient streams
 set north_inputs [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast s_coef_tdata[*] s_coef_tvalid s_coef_tlast}]

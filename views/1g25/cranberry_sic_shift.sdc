@@ -38,10 +38,10 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 342.9 ps at SS and 201.5 ps at FF, this register within 9.7 ps
-set core_edge [list -clock clk -reference_pin [get_pins {g_lane[0].u_lane.combine_word[122]$_DFF_P_/CLK}]]
-# pclk mean arrival 139.8 ps at SS and 77.3 ps at FF, this register within 2.5 ps
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.prdata[13]$_SDFF_PP0_/CLK}]]
+# clk mean arrival 323.5 ps at SS and 190.1 ps at FF, this register within 12.5 ps
+set core_edge [list -clock clk -reference_pin [get_pins {g_lane[3].u_lane.cbuf_addr[3]$_DFF_P_/CLK}]]
+# pclk mean arrival 141.1 ps at SS and 78.3 ps at FF, this register within 2.8 ps
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.reg_wdata[0]$_SDFFE_PP0P_/CLK}]]
 
 # Chain 7 and the APB side shift on pclk, the rest on clk.
 set core_inputs [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast s_coef_tdata[*] s_coef_tvalid s_coef_tlast
