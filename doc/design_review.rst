@@ -771,3 +771,173 @@ What became of rows 41 to 47 (runs record *Speed grade 1.25 GHz*):
 - Found in the runs: with the SRAM lead at 35 ps the grade's skew read
   80.0 ps; the grade aims the lead at 25 ps (73.0 ps). The grade's shift model
   at SS is open on one item of the view read-back (``tb/pending``).
+
+Review of the spare-cell plan
+=============================
+
+The plan in the specification's section Spare cells and metal changes was read,
+by a reviewer who had no part in it, with the specification, the RTL and the
+first trial layout of the 1.125 GHz grade with spares (32 clusters of 20 cells),
+and worked through five cases: a fix to lane 3's regeneration subtract at the
+east end, a new ``IRQ_STATUS`` bit with its enable and read path, a changed
+reset value of ``COMBINE``, a fix that joins a flop to the tree, and the drop and
+leakage with the spares in. The plan's own check was run on the trial.
+
+Several statements held. Every one of the 306 cells of lane 3's subtract and
+saturation has a cluster within 21.2 um, four clusters reach it, and a
+full-adder slice can be rebuilt from one cluster (an XOR2 and an XNOR2 for the
+sum, an AOI22 for the carry). ``read_hold[5]`` and ``prdata[5]`` are real flops,
+as are all 32 bits of both, so a new read bit needs no ``pclk`` cell, and the
+interrupt term enters the OR ahead of ``core_irq``, whose synchronizer stays as
+it is. ``COMBINE.shift`` resets to 16 through AND2 terms of ``rst_n`` in its D
+logic, so either reset value change is one NAND2 in place of an AND2, 17 to
+19 um from a cluster. The spares of the trial leaked 1.77 uW at SS (0.68% of
+0.26 mW), 62% of it in the two LVT cells of each cluster, which adds nothing
+measurable to the drop. The spares were 1.26% of the function's area, all fixed
+where planned, with inputs tied and outputs open, and the kit has no mux cell,
+so the AO22 stands in. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 48
+     - The trial fails the plan's own reach check. Six ``pclk`` cells lie over
+       30 um from every ``pclk`` cluster, the worst at 49.71 um: the port
+       buffers and scan gates of the ``pclk`` chain in the south-west corner
+       and two repeaters on the write-data wires at x = 136 to 140. The
+       covering looked at the ``pclk`` registers alone, while the check gives a
+       gate the domains of the registers that it feeds. ``clock_macro_9``, the
+       SRAM clock buffer that the tree stage puts in the top row beside lane
+       0's stream buffer, lies 30.40 um from the nearest ``clk`` cluster, since
+       no cell stood there at global placement.
+     - Serious
+     - The covering takes each domain's cells by the check's own rules, the free
+       room nearest to each port's pin and the room in front of every SRAM
+       pin. Scan-enable pins are left out of both, since the ``scan_en`` tree
+       serves both domains' chains.
+     - ``make spare-check`` on each grade's final layout; on the trial it
+       fails with one ``clk`` and six ``pclk`` cells over 30 um.
+   * - 49
+     - The specification names ``make spare-check``, but the Makefile had no
+       such target, so neither ``make signoff`` nor CI ran the check and row 48
+       would have gone unseen.
+     - Minor
+     - The target runs on the final layout in ``make signoff`` and on the
+       placed layout of each grade in CI.
+     - CI's spares steps and ``make signoff``.
+   * - 50
+     - A spare flop's clock was to move to the nearest leaf of its domain. For
+       20 of the trial's 27 ``clk`` clusters the nearest leaf is behind a clock
+       gate. For the new ``IRQ_STATUS`` bit at ``spare_clk_12`` it is a leaf of
+       soft-table bank 2's gate, which opens only on a write to that bank, so
+       a status flop there would miss its events.
+     - Serious
+     - The leaf is chosen by its gate: that of the register which the new flop
+       extends, or the ungated tree for a new register. The check's report gives
+       each cluster's nearest ungated leaf and its driver.
+     - The spare check's report on each grade's final layout.
+   * - 51
+     - The trial's skew was 112.3 ps at SS, against the 75 ps that leaves the
+       spare flop its 5 ps. The tree stage's new lead aim took every clock pin
+       that the timer counts as a register, the SRAMs' among them, and their
+       first feeds at the root put the registers' spread at 122 ps. Every
+       candidate missed the 68 ps aim, so the first was kept and the SRAMs led
+       by 63 to 87 ps.
+     - Serious
+     - The SRAM clock pins are left out of the registers' edges in the lead aim.
+     - The final clock report and the skew script on both grades, 75 ps or
+       less at SS.
+   * - 52
+     - 5 ps is no bound for every leaf. A 30 um stub (0.45 fF of pin and 4.5 to
+       5.7 fF of wire) adds 2 to 3 ps on a BUFx12f leaf but 6 to 8 ps on a
+       BUFx4 leaf, and up to about 12 ps at the new flop. Most ungated leaves
+       are BUFx4. The leaf's other sinks also move later, which costs hold on
+       the paths into them, and the plan treated only the new flop's hold.
+     - Minor
+     - The specification gives the figure by leaf size and stub, keeps the
+       stub within 10 um on a BUFx4 leaf where the skew has no room, and checks
+       hold into every sink of the leaf after a fix.
+     - The skew of each release against 80 ps, in the runs record.
+   * - 53
+     - The cells for a new status and enable bit were short. The scan flop has
+       only an inverted output, both flops need their reset in the D logic, the
+       enable needs its load mux, and the read term must be ORed into the
+       existing last gate of ``reg_rdata[5]``. Write data reaches the core only
+       on bits 6 to 0, so a bit at 7 or above needs ``pclk`` flops too.
+     - Minor
+     - The class lists the real cells, which fit one cluster with the OAI22
+       standing in, and the limit of the write data.
+     - None beyond the specification.
+   * - 54
+     - "The chains and their test patterns stay as they are" holds only while
+       no spare flop is used. A flop joined to a chain lengthens it by one and
+       changes whether the chain inverts a pattern, and its SE pin joins the
+       ``scan_en`` tree.
+     - Minor
+     - The specification says so, and that the chain file, the integration
+       notes and the patterns are made again with the ``scan_en`` check.
+     - None beyond the specification.
+   * - 55
+     - A datapath fix's timing was not planned. Lane 3's subtract runs on
+       full adders, some of them SLVT, and a slice rebuilt from a cluster adds
+       some 30 to 80 ps at SS with its detour.
+     - Minor
+     - ``make fix-room`` reports the setup slack of the registers that each
+       class of fix touches on each grade, and the specification points to it.
+     - ``make fix-room`` on both grades' final layouts, in the runs record.
+   * - 56
+     - There was no spare clock gate and no class for a register that loads
+       under a condition of its own. The kit has no enable flop, so such a
+       register on the free clock needs a hold mux for each bit.
+     - Minor
+     - Each cluster holds an ICGx1 (0.26 um2), and the class is listed.
+     - The spare check's kinds and counts.
+   * - 57
+     - Each cluster's tie cell drives every input of the cluster, 42 pins and
+       about 39 fF at SS. The kit's TIELOx1 has no load limit in its Liberty,
+       so no check covers these nets.
+     - Minor
+     - The specification states the load (45 pins, about 41 fF with the clock
+       gate), against the 46 fF that the kit's other x1 outputs allow.
+     - None.
+   * - 58
+     - A cluster was given as 2.45 um2. It is 2.479 um2 (9.18 um of row).
+     - Minor
+     - Corrected; with the clock gate it is 2.741 um2.
+     - The spare check's area.
+   * - 59
+     - "Sign-off needs no entry for the spares" had not been shown by a run.
+     - Minor
+     - The sentence is taken out until a whole sign-off has passed.
+     - Whole sign-off of both grades.
+
+What became of rows 48 to 59 (runs record *Spare cells*):
+
+- 48: with the covering by the check's own domains, ports and SRAM pins, both
+  grades' final layouts pass ``make spare-check`` (largest distances 28.9 and
+  24.1 um). The first fix took a port's own place as its target and left two
+  ``pclk`` cells of the 1.25 GHz grade at 36.77 um; the planner now takes the
+  free point nearest to the pin.
+- 49: CI runs the check on both grades' placed layouts, and ``make signoff``
+  on both final layouts.
+- 50 and 52: the specification chooses the leaf by its gate and gives the cost
+  by leaf size. The report lists each cluster's nearest ungated leaf: within
+  30 um for all clusters but three and four, the farthest at 36.2 um, mostly
+  on BUFx4 leaves.
+- 51: with the SRAM pins out of the registers' edges the skew is 61.6 ps and
+  69.3 ps at SS.
+- 53 and 54: the specification's class table and its section on spare flops
+  say so.
+- 55: ``make fix-room`` gives the write-back words and the register read about
+  30 ps at SS in both grades, the other classes over 140 ps.
+- 56: each cluster holds an ICGx1; a cluster is 2.741 um2 and 21 cells.
+- 57 and 58: the specification gives the tie load and the area.
+- 59: both grades' whole sign-offs passed with the spares and no entry for them.
+- Found in the runs: a tie net that bore its tie cell's name stopped the netlist
+  reader of every logic check of sign-off; the nets are named ``spare_*_tie_net``.

@@ -369,6 +369,47 @@ What differs for the SoC:
   after the netlist's, pessimistic for the SoC's scan capture; the early
   arrival agrees (an open item of the release).
 
+Release 1.4: spare cells
+========================
+
+Release 1.4 lays both grades out again from version 2's RTL by one flow, with
+clusters of spare cells in the base layers, so that a later fix can be made in
+metal alone (specification, section Spare cells and metal changes). At the
+boundary nothing changes for the SoC: the die, every signal pin's shape, layer
+and place, the pin order and the supply pins are those of release 1.2 in both
+grades (sign-off's ``frozen`` check against release 1.2's boundary), and no
+metal of either grade lies in the room that release 1.2's abstract leaves the
+SoC's router (``make slot-check``). Function, registers, ``ID`` (0x5349_0402),
+resets and throughput are version 2's.
+
+What differs from releases 1.2 and 1.3:
+
+- Views. Both grades have new views, since both are new layouts: timing,
+  power, GDS, netlist and SPEF change, and the 1.125 GHz grade's LEF now has
+  the 1.25 GHz grade's kind of grid (M7 straps at 5.4 um). The abstract's
+  outline, pins and supply pins stay as they were.
+- Netlist. Each netlist holds the spare cells (756 in the 1.125 GHz grade, 840
+  in the 1.25 GHz grade), named ``spare_clk_NN_*`` and ``spare_pclk_NN_*``.
+  Their inputs are tied low by the cluster's own tie cell and their outputs are
+  open. The spare flops and clock gates have their clock pins tied low, so the
+  SoC's timing finds them unclocked and its test tools find them on no chain;
+  both are as intended, and a lint of the netlist will report the open outputs.
+- Test. Each grade stitches its own chains. Chains 0 to 6 hold 1,209 or 1,210
+  flops on ``clk`` and chain 7 59 on ``pclk``; the scan report of each grade's
+  layout gives which of them invert a pattern. A later metal fix that joins a
+  spare flop to a chain changes that chain's length and polarity, and then
+  comes with a new chain table.
+
+- Clocks and power. The registers' mean ``clk`` latency from the pin is
+  315.1 / 234.5 / 189.2 ps at SS / TT / FF in the 1.125 GHz grade and
+  323.0 / 240.4 / 194.0 ps in the 1.25 GHz grade (``pclk`` 135.4 / 97.9 / 76.1
+  and 141.4 / 101.9 / 78.8 ps). The port registers lie within 12.7 and 12.4 ps
+  of the mean by sign-off's measure, and the skew along the strip is 61.6 and
+  69.3 ps at SS. In the workload run the 1.125 GHz grade draws 69.5 mW at TT
+  (16.0 mW of logic, 53.5 mW the SRAM models) and the 1.25 GHz grade 74.7 mW
+  (17.2 and 57.5 mW). The static drop from the M9 pins is 1.36% and 1.48% on
+  ``VDD``, 0.85% and 0.93% on ``VSS``.
+
 Test
 ====
 

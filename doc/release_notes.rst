@@ -2,6 +2,89 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.4
+===========
+
+Release 1.4 is commit @RELEASE@. ``make signoff`` from a clean clone of it gave
+@RELEASE_RESULT@. It lays both grades of version 2 out again from the RTL, by
+one flow that differs between the grades only in the period and the bounds,
+with clusters of spare cells in the base layers, so that a later fix can be made
+in metal alone (specification, section Spare cells and metal changes; runs
+records *Spare cells* and *Release 1.4*). There is no functional change: the
+RTL, the locked testbench and its cases are version 2's, and ``ID`` reads
+0x5349_0402. Both grades keep release 1.2's slot: die, signal pins, pin order
+and supply pins are release 1.2's (sign-off's ``frozen`` check against
+release 1.2's boundary), and neither has metal in the room that release 1.2's
+abstract leaves the SoC's router (``make slot-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz (1.4)
+     - 1.25 GHz (1.4)
+   * - Setup at SS, hold at FF
+     - +33.6 ps, +7.0 ps
+     - +27.2 ps, +7.9 ps
+   * - Reduction and broadcast group, setup at SS, hold at FF
+     - +31.9 ps, +10.6 ps, longest net 156.2 um
+     - +29.5 ps, +12.3 ps, longest net 150.0 um
+   * - Skew along the strip, SS / FF (without the derates)
+     - 61.6 ps / 38.4 ps
+     - 69.3 ps / 41.3 ps
+   * - Logic power at TT on the workload
+     - 16.0 mW at 1.125 GHz
+     - 17.2 mW at 1.25 GHz
+   * - Leakage at SS, cells serving the function / spare cells
+     - 0.235 mW / 0.002 mW
+     - 0.314 mW / 0.002 mW
+   * - Cell area serving the function, hold cells
+     - 6,352.5 um2, 913
+     - 6,293.8 um2, 1,044
+   * - Spare cells: clusters, cells, area
+     - 36, 756, 98.7 um2 (1.55%)
+     - 40, 840, 109.6 um2 (1.74%)
+   * - Static drop VDD / VSS
+     - 1.36% / 0.85%
+     - 1.48% / 0.93%
+
+What changed for the SoC: the views of both grades, since both are new
+layouts, the spare cells in each netlist (tied, open, unclocked and on no chain),
+and each grade's own chains. The integration notes, section Release 1.4: spare
+cells, give the rest.
+
+Other changes in release 1.4:
+
+- The view read-back compares the latest and earliest clock-to-output over a
+  group's ports, not the arrival at the port of worst slack, whose choice
+  depends on clock reconvergence pessimism that a model cannot have. This
+  closes release 1.3's open item on the shift model's scan-output arrival,
+  which was the read-back's, not the model's.
+- The tree stage aims the SRAM lead by the derate-free early and late edges,
+  as the skew is signed off, and holds the spread to 68 ps; the skew is held to
+  75 ps at SS.
+- The floorplan takes release 1.2's die and pins through the project's one LEF
+  reader, and the final stage removes only the slot's routing obstructions.
+- The functional ECO path of release 1.2 is gone from the tree.
+
+Open in release 1.4: the starting utilization (44.1% and 43.85%, against
+46% +- 1); two surviving mutants; the operating-point power; SRAM estimates;
+``rtl`` leaves about 890 registers' next states of each grade to random runs,
+and ``make eq-final`` proves them; no metal-only change has been tried on the
+spare cells yet.
+
+Older releases
+--------------
+
+Each release is built from its own commit, with the tools of its time:
+``git checkout`` the commit, then ``make signoff``. Release 1.3 is commit
+a91810e (both of its grades), release 1.2 commit e41ab93, whose ``make start``
+rebuilds release 1.1 (commit 41e16fe) as the start of its functional ECO, and
+release 1.1 commit 41e16fe. The boundary view of release 1.2 that this release's
+``frozen`` check reads is made from release 1.2's final DEF, as rebuilt by either
+of the first two, with ``make boundary RELEASE_1_2_DEF=that DEF``, which checks
+its checksum.
+
 Release 1.3
 ===========
 

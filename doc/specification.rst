@@ -968,13 +968,16 @@ The SRAM models ask 50 ps of hold at every input, where a register asks a few.
 Their inputs have over 100 ps of setup slack at SS, so the SRAMs are clocked
 ahead of the registers instead of padding hundreds of data paths with delay.
 Each SRAM clock pin has a buffer of its own beside the macro, fed from the
-ungated tree at the depth whose arrival at SS lies nearest to 35 ps before the
-registers' mean, through a second buffer beside that net's driver. The choice is
-made with the wire values of the upper layers on which the clock is routed,
-since the feed wires are long. Only one net per depth is tried, so the aim is
-met roughly: the SRAMs lead by 4 to 49 ps when routed, each within 16 ps of the
-estimate on which it was chosen.
-The lead counts against the 80 ps of skew.
+ungated tree at the depth whose early edge at SS lies nearest to 25 ps before
+the registers' mean early edge, through a second buffer beside that net's
+driver. Arrivals are taken as the skew is measured, each edge without its
+derate, and a depth is kept only if the spread from the earliest early edge to
+the latest late edge stays within 68 ps. The choice is made with the wire values
+of the upper layers on which the clock is routed, since the feed wires are long.
+Only one net per depth is tried, so the aim is met roughly. The lead counts
+against the skew, which from release 1.4 is held to 75 ps at SS, so that a spare
+flop joined to a leaf by a later fix keeps within the 80 ps limit (section Spare
+cells and metal changes).
 
 ``pclk`` drives only the APB side of the bridge, the ``irq`` register and their
 scan chain, and gets a small tree of its own. Each clock gate is placed near
@@ -1227,8 +1230,10 @@ Speed grade 1.25 GHz
 A second SoC of the family runs its core clock at 1.25 GHz. The faster grade
 is version 2 (``ID`` 0x5349_0402) implemented again for an 800 ps clock, in
 release 1.2's outline and with its pins and supply pins, so that either grade
-drops into the same slot of the baseband stripe. Release 1.2's layout stays as
-it is. The function, the testbench and its cases do not change, and every other
+drops into the same slot of the baseband stripe. In release 1.3 release 1.2's
+layout stayed as it was. From release 1.4 both grades are laid out by the same
+flow, with spare cells, and differ only in the period and their bounds; what this
+section says of the faster grade's floorplan, tree and grid holds for both. The function, the testbench and its cases do not change, and every other
 section of this specification holds for the grade except where this one says
 otherwise.
 
@@ -1401,17 +1406,219 @@ them, since moving them would put metal in the room. A check of the final GDS
 Checks of the grade's bounds
 ----------------------------
 
-Sign-off's goals bound each grade's cell area, its logic power (``power_mw`` less
-``macro_power_mw``) and, for the 1.25 GHz grade, its drop at 1.90%, by the
-grade's own figures. The power report in ``make signoff`` bounds the hold cells
-of the final netlist and the SS leakage of the standard cells by the grade's
-figures (1,500 and 0.77 mW here, 1,200 and 0.26 mW for release 1.2).
+Sign-off's goals bound each grade's cell area (the function's bound plus the
+spare cells' 2% of it), its logic power (``power_mw`` less ``macro_power_mw``)
+and, for the 1.25 GHz grade, its drop at 1.90%, by the grade's own figures. The
+power report in ``make signoff`` bounds the hold cells, the SS leakage and the
+area of the cells that serve the function, with the spare cells kept apart
+(1,500, 0.77 mW and 6,960 um2 here, 1,200, 0.26 mW and 6,440 um2 for the
+1.125 GHz grade).
 
 Scan chains
 -----------
 
 The grade stitches its own chains, so their lengths and which of them invert a
 pattern differ from release 1.2's. The integration notes give both grades'.
+
+Spare cells and metal changes
+=============================
+
+From release 1.4 both grades carry spare cells in their base layers, so that a
+fix found after the base masks are made can be made in metal alone. The spares
+are planned for the classes of change below rather than for a known fix. The
+fix itself, its ECO stage and its sign-off against the base layers are work for
+a later release.
+
+Classes of change
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Spare cells it takes
+   * - A changed condition or mux select
+     - One or two gates (NAND2, NOR2, AOI21, OAI21 or the AO22 mux) and an
+       inverter, cut into the existing net
+   * - A new status or enable bit with its read path
+     - Two flops (status and enable) with an inverter each, since the scan flop
+       has only an inverted output. The status bit's set, clear and reset take
+       an OAI21 and an AOI21, the enable's load mux and reset an AOI22 or the
+       AO22, the AND of the two into the interrupt OR a NAND2 and one gate in
+       place of the OR's last stage, and the read term an AOI22 and a NAND2 in
+       place of the read bit's last gate. This fits one cluster with the OAI22
+       standing in for the second AOI22. The bit is read through the bridge's
+       core-side ``read_hold`` and its ``pclk`` ``prdata`` flops, which carry
+       all 32 bits, and its interrupt through ``core_irq``'s synchronizer, so
+       neither needs a cell in ``pclk``. Write data reaches the core only on
+       bits 6 to 0 (synthesis kept no other ``reg_wdata`` flop), so a bit at 7
+       or above also takes ``pclk`` flops from a ``pclk`` cluster
+   * - A changed reset value or constant
+     - A tie cell for a constant. The resets are synchronous, so a reset value
+       is changed in the flop's D logic: one NAND2 in place of the AND2 that
+       takes the reset turns a clear into a set or back
+   * - A counter bit
+     - A flop and its inverter, an XOR2 for the sum and a NAND2 and inverter
+       for the carry, with an AOI21 if the bit is cleared
+   * - A register that loads under a condition of its own
+     - The spare clock gate on the flops' clock, or, on the free clock, the AO22
+       as a hold mux with an inverter for each bit
+   * - A fix in the ``pclk`` domain behind the APB bridge
+     - The same gates and flops from a ``pclk`` cluster, whose flops join the
+       ``pclk`` tree
+   * - A fix in a lane's datapath at the far end of the strip
+     - XOR2 and XNOR2 for a sum bit, AOI22 or AOI21 and NAND2 for a carry,
+       inverters and buffers, from the lane's own cluster. A full-adder slice is
+       rebuilt as an XOR2 and an XNOR2 for the sum and an AOI22 for the carry
+
+A fix has the setup slack of the paths that it changes, and a gate from a
+cluster up to 30 um away adds some 30 to 80 ps at SS to a path. The paths of
+the classes above have the slack that ``make fix-room`` reports on each final
+layout (runs record *Spare cells*). The lanes' write-back words and the
+register read are the tight ones, with about 30 ps at SS, so a fix there must
+also move or size cells of its path.
+
+Cluster
+-------
+
+Every cluster holds the same 21 cells, 2.741 um2 in all (10.15 um of row):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Count
+     - Use
+   * - INVx2, BUFx2
+     - 2 each
+     - Polarity, and a buffer to drive a new load
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - Conditions, and an OR or AND with an inverter
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - Set and clear terms, carries
+   * - AO22x1
+     - 1
+     - Mux. The kit has no mux cell, and the design builds its muxes from AO22
+       (as in the reset synchronizers' bypass)
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - Sum bits and compares
+   * - SDFHx1
+     - 2
+     - Flops. Every register of the design is a plain flop with a synchronous
+       reset in its D logic (scan flops SDFH, and plain DFFHQN in the reset
+       synchronizers), so one kind serves every reset case
+   * - ICGx1
+     - 1
+     - Clock gate for a register with a load condition of its own
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - Constants
+   * - TIELOx1 (``spare_*_tie``)
+     - 1
+     - Holds every input of the cluster on its net ``spare_*_tie_net``
+
+The cells are RVT, the kit's highest threshold, so that they leak least. The
+XOR2 and XNOR2 are LVT, because the kit's RVT ones have other arcs at FF than at
+SS, which the timer then leaves out at FF (the flow keeps their threshold for the
+same reason). The tie cell drives 45 input pins, about 41 fF at SS with its
+10 um of wire. The kit's Liberty gives the tie cells no load limit, and the
+other x1 cells' outputs allow 46 fF.
+
+Placement of the clusters
+-------------------------
+
+Every cell that serves the function must lie within 30 um (Manhattan, centre to
+centre) of a spare cell of a cluster of its own clock domain. A register or
+clock-tree cell has the domain of its clock. A gate has the domains of the
+registers that it feeds, or where it feeds only output ports, of the registers
+that feed it. Scan-enable pins are left out of this: the ``scan_en`` tree is held
+at 0 in function and shifts both domains' chains at 100 MHz, so its cells may use
+a cluster of either domain, as may the few cells that reach no register.
+
+The clusters are sited on the global placement, ahead of detailed placement, by
+a covering at a radius of 26 um of the room within 6 um of each domain's cells,
+of the free room nearest to its ports' pins and, for ``clk``, of the room in
+front of every SRAM pin. The domains are found by the same rules as above. The
+4 um left to the 30 um covers half a cluster's width, the sampling step of the
+covering and the moves of detailed placement. The margins catch what the later
+stages add where no cell stood: the tree stage's buffer beside each SRAM clock
+pin and beside each port's pin, and the hold cells at the SRAM inputs. So the
+clusters follow the data flow: each lane's combining and regeneration logic
+between its stream buffer and its coefficient buffer, the reduction tree,
+slicer and sequencer with the register file in the middle, the symbol egress at
+the south edge, and the ``pclk`` clusters at the bridge. The APB side's
+registers run from the west edge into the middle of the strip, because the
+bridge's read and write registers are placed next to the sequencer's. A cluster
+stands in two adjacent rows, about 5.1 um wide.
+
+The check (``make spare-check``) measures every function cell of the final
+layout against the clusters of its domain and fails if one is over 30 um. It
+also fails if a spare is missing, moved, sized or of another kind than planned,
+if an input is off its tie net or an output drives anything, if a spare flop or
+clock gate is clocked, or if the spares exceed 2% of the function's area. CI
+runs it on the placed layout of each grade.
+
+Spare flops
+-----------
+
+A spare flop's clock, data, scan input and scan enable are tied low with the
+rest of the cluster's inputs, and it is on no scan chain. So the spares add
+nothing to the clock trees, their power or their skew, and the chains and their
+test patterns stay as they are while no spare is used.
+
+A fix that uses a flop moves its clock pin from the tie net to a leaf net of the
+clock gate of the register that it extends, or to a leaf of the ungated tree
+for a new register. The nearest leaf is often behind some other gate, so the
+leaf is chosen by its gate, not by distance. The check's report gives each
+cluster's nearest ungated leaf and the buffer that drives it. In release 1.4
+that leaf lies within 30 um of every cluster but three in the 1.125 GHz grade
+and four in the 1.25 GHz grade, the farthest at 36.2 um, all at the south and
+east edges where few registers stand. A fix there takes the flop from the next
+cluster or a longer stub. The
+leaf then drives one more pin of 0.45 fF and the stub's wire, 0.15 to 0.19 fF
+per um. On a BUFx8 or BUFx12f leaf a 30 um stub adds 2 to 3 ps at the leaf's
+sinks, and on the BUFx4 leaves, which most ungated leaves are, 6 to 8 ps, and
+up to about 12 ps at the new flop. A stub within 10 um adds under 3 ps on any
+leaf. The skew along the strip is held to 75 ps at SS, which leaves 5 ps of the
+80 ps limit, and each release's measured skew leaves the rest (runs record
+*Spare cells*). After such a fix hold at FF is checked again on the paths into
+the leaf's other sinks, which the added load delays, as well as at the new flop.
+
+A flop that the fix puts on a chain lengthens that chain by one and, since the
+scan flop inverts, changes whether a pattern comes out of it inverted. The
+fix's SE pin joins the ``scan_en`` tree. The chain file, the integration notes'
+chain table and the test patterns are then made again, and the ``scan_en``
+check is run on the changed netlist.
+
+Routing room
+------------
+
+A cluster's pins are on M1, under the M2 and M3 tracks that the
+placed cells around it use. A fix reroutes from the cluster to cells within
+30 um, on M2 to M4, where the layout's routing still has room (the congestion
+picture of each grade).
+
+Budget and keeping
+------------------
+
+The spares are at most 2% of the area of the cells that serve the function in
+each grade. They stand outside the planned cell count and the grades' bounds
+on cell area, hold cells and SS leakage, which count the function's cells
+alone. Sign-off's cell area counts every cell, so its goal allows the function's
+bound plus 2% of it. Logic power and the drop count the spares, which have no
+activity and only leak.
+
+Spares are named ``spare_<domain>_<cluster>_<cell>`` and are placed and fixed
+before detailed placement. Repair never sizes, moves or removes them: the
+gates, tie cells and tie nets are kept untouched, and the flops and the clock
+gate have no path for repair to work on (they are not marked, since the tree
+builder stops at a register that is kept untouched). Their inputs stay on the
+tie nets and their outputs open.
 
 Verification
 ============

@@ -39,3 +39,7 @@ grade_1g25_attempt2,1.25 GHz grade with slot obstructions and coefficient buffer
 grade_1g25_attempt3,1.25 GHz grade with the SRAM lead at 25 ps: sign-off drop 2.29% (the buffers' own grid cut the core M6),23.6,0,10.2,,0,6284.0,1050054
 grade_1g25_attempt4,1.25 GHz grade with the core M7 at 5.4 um: whole sign-off with --record (PASS 31; drop 1.48%),31.8,0,7.8,18,0,6299.1,1aea993
 release_1_3,make signoff from a clean clone of both grades (PASS 32 each; record 21 of 21 each; views 7 of 7 each; same final files as the working build),31.8,0,7.8,18,0,6299.1,a91810e
+spares_attempt1,both grades with the first spare covering: skew 112.3 ps at SS (SRAM pins among the registers of the lead aim); spare check 7 cells out of reach,29.1,0,10.3,0,0,6399.7,uncommitted
+spares_attempt2,domains by the check's rules: 1.25 GHz grade 2 pclk cells out of reach (port's own place taken); sign-off stopped on a tie net named like its cell,30.0,0,10.4,0,0,6431.6,uncommitted
+spares_1g125,1.125 GHz grade with 36 spare clusters: whole sign-off with --record (PASS 31),33.6,0,7.0,0,0,6451.2,b467d39
+spares_1g25,1.25 GHz grade with 40 spare clusters: whole sign-off with --record (PASS 31),27.2,0,7.9,0,0,6403.4,b467d39
