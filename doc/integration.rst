@@ -413,13 +413,14 @@ What differs from releases 1.2 and 1.3:
 Test
 ====
 
-The block has eight scan chains. In version 2, chains 0 to 6 are on ``clk``
-with 1,204, 1,204, 1,217, 1,227, 1,204, 1,204 and 1,205 flops, and chain 7 on
-``pclk`` with 59: the functional patch put its 35 new flops into chains 2 and 3
-(version 1 had 1,204 or 1,205 flops in each of chains 0 to 6). Every flop
-inverts, so a pattern comes out of a chain of odd length inverted, which in
-version 2 is chains 2, 3, 6 and 7. The scan report of the
-layout run that made the views lists each chain's first and last flop.
+The block has eight scan chains. In release 1.4 both grades have chains 0 to 6
+on ``clk`` with 1,209, 1,209, 1,209, 1,210, 1,209, 1,209 and 1,210 flops, and
+chain 7 on ``pclk`` with 59. Every flop inverts, so a pattern comes out of a
+chain of odd length inverted, which is chains 0, 1, 2, 4, 5 and 7. The spare
+flops are on no chain. The scan report of the layout run that made the views
+lists each chain's first and last flop. Release 1.2's chains were 1,204, 1,204,
+1,217, 1,227, 1,204, 1,204 and 1,205 flops long, with chains 2, 3, 6 and 7
+inverting.
 
 The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in
 functional mode, where ``scan_out`` is 0 and ``scan_in`` is ignored. For test it
@@ -429,9 +430,10 @@ holds ``rst_n`` and ``presetn`` at 1 while the chains shift. ``scan_en`` is 1 fo
 shift and 0 for capture. It changes with the shift clocks at 10 ns and must be
 stable at the block's pin 4.5 ns after the clock edge that precedes the next
 edge at the flops, the same budget as the scan inputs. Inside the block the
-``scan_en`` tree reaches its last SE pin 682.4 ps after the pin at SS (397.0 ps
-at FF), with a transition of at most 295.5 ps, and meets that budget with 4.5 ns
-to spare (project's scan_en check on the layout of release 1.1). Neither
+``scan_en`` tree reaches its last SE pin 910.9 ps after the pin at SS (520.1 ps
+at FF) in the 1.125 GHz grade and 894.1 ps (530.4 ps) in the 1.25 GHz grade,
+with a transition of at most 169.3 ps, and meets that budget with 4.3 ns to
+spare (project's scan_en check on the layouts of release 1.4). Neither
 sign-off mode times the ``scan_en`` tree, since both hold it constant. The shift
 model times it: ``scan_en`` has its setup and hold there against each shift
 clock, from that clock's mean register arrival, and a path that it launches on

@@ -5,8 +5,8 @@ Cranberry-SIC release notes
 Release 1.4
 ===========
 
-Release 1.4 is commit @RELEASE@. ``make signoff`` from a clean clone of it gave
-@RELEASE_RESULT@. It lays both grades of version 2 out again from the RTL, by
+Release 1.4's commit, and what ``make signoff`` from a clean clone of it gave, are
+in the runs record *Release 1.4*. It lays both grades of version 2 out again from the RTL, by
 one flow that differs between the grades only in the period and the bounds,
 with clusters of spare cells in the base layers, so that a later fix can be made
 in metal alone (specification, section Spare cells and metal changes; runs
