@@ -5,8 +5,10 @@ Cranberry-SIC release notes
 Release 1.4
 ===========
 
-Release 1.4's commit, and what ``make signoff`` from a clean clone of it gave, are
-in the runs record *Release 1.4*. It lays both grades of version 2 out again from the RTL, by
+Release 1.4 is commit 215a1f0. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS for both grades (32 passed each, record 21 of 21, views 7 of 7),
+with every own script passing, in 49 min, and the same final files as the
+working build (runs record *Release 1.4*). It lays both grades of version 2 out again from the RTL, by
 one flow that differs between the grades only in the period and the bounds,
 with clusters of spare cells in the base layers, so that a later fix can be made
 in metal alone (specification, section Spare cells and metal changes; runs

@@ -43,3 +43,4 @@ spares_attempt1,both grades with the first spare covering: skew 112.3 ps at SS (
 spares_attempt2,domains by the check's rules: 1.25 GHz grade 2 pclk cells out of reach (port's own place taken); sign-off stopped on a tie net named like its cell,30.0,0,10.4,0,0,6431.6,uncommitted
 spares_1g125,1.125 GHz grade with 36 spare clusters: whole sign-off with --record (PASS 31),33.6,0,7.0,0,0,6451.2,b467d39
 spares_1g25,1.25 GHz grade with 40 spare clusters: whole sign-off with --record (PASS 31),27.2,0,7.9,0,0,6403.4,b467d39
+release_1_4,make signoff from a clean clone of both grades with spares (PASS 32 each; record 21 of 21 each; views 7 of 7 each; same final files as the working build),33.6,0,7.0,0,0,6451.2,215a1f0
