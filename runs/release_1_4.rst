@@ -78,8 +78,9 @@ same netlists.
 Checks seen to fail
 -------------------
 
-- The boundary view (``scripts/boundary_def.py``) refuses a final DEF whose checksum differs from the
-  one given, and sign-off's ``frozen`` check, reading a copy of the view with the ``clk`` pin moved by
+- ``make boundary`` wrote the committed boundary view again, byte for byte, from release 1.2's final
+  DEF as release 1.3's build had made it, and refused the 1.25 GHz grade's DEF for its checksum
+  (f6488bc7 against 950e4399). Sign-off's ``frozen`` check, reading a copy of the view with the ``clk`` pin moved by
   one row, failed on ``pins`` (``clk (was M4 0.0 47.928 0.084 47.952, is M4 0.0 46.848 0.084 46.872)``).
 - ``make spare-check`` failed on the first and second attempts' layouts (runs record *Spare cells*),
   and on test copies of release 1.3's layouts with a cluster removed, an input untied, an output
