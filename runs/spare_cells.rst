@@ -91,6 +91,13 @@ each cluster, which now holds 21 cells in 10.15 um of row (2.741 um2).
      - 61.6 / 38.4 ps
      - 69.3 / 41.3 ps
 
+Utilization of the final layouts, from the spare check: the rows less the macros hold 32.45% of
+cells without the spares and 32.95% with them in the 1.125 GHz grade, 32.16% and 32.71% in the 1.25 GHz
+grade; counted as the floorplan check counts it (cells and macros over the die within its margin),
+45.83% and 46.18%, and 45.62% and 46.01%. The starting utilization that the layout check holds
+against 46% +- 1 is taken at the floorplan, before the spares and the tree, and stays open (44.1% and
+43.85%, ``tb/pending``).
+
 The clusters cover the data flow as planned (``make spare-check``'s table gives each cluster's
 region by the cells that it is nearest to). In the 1.125 GHz grade lane 0 has four ``clk`` clusters,
 lane 1 five, the slicer, sequencer and ingresses in the middle eight, lane 2 six, lane 3 four to six
