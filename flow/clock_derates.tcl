@@ -34,7 +34,8 @@ proc clock_tree_derates {} {
 
 # Early and late rising arrival of a clock at a pin, each divided by its own derate; empty if the clock's
 # rising edge does not reach the pin. The scene is named where a session has several. The arrivals are
-# read at 12 digits, beyond a double's precision in ps, so they come out as the timer holds them.
+# read at 12 digits, so the text adds no rounding of its own: they agree with the pins' arrival
+# properties within 1e-6 ps, the timer's own precision.
 proc derate_free_arrival {pin clock derates {scene ""}} {
     set options [list -digits 12]
     if {$scene ne ""} {

@@ -75,6 +75,10 @@ The working build took its synthesized netlists from release 1.3's build of the 
 constraints, and the clean clone synthesized again; the equal final files show that synthesis gave the
 same netlists.
 
+The clock-skew script now reads its arrivals through the derate helper, as text at 12 digits. On the
+1.125 GHz layout these agreed with the pins' arrival properties, which the script read before, within
+9.5e-7 ps over 2,001 clock pins, and the skew figures are unchanged.
+
 Checks seen to fail
 -------------------
 
