@@ -6,38 +6,20 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import lef_statements  # noqa: E402
+from netlist import NetlistError, lef_abstract  # noqa: E402
 
 
 def read_abstract(path):
-    die = None
-    shapes = {}
-    supplies = set()
-    layer = None
-    for _, pin, words in lef_statements([path]):
-        if words[0] == "SIZE" and pin is None:
-            if len(words) != 4 or words[2] != "BY":
-                raise SystemExit(f"abstract_pins: unparsed SIZE in {path}: {' '.join(words)}")
-            die = (words[1], words[3])
-        elif pin is None:
-            continue
-        elif words[0] == "USE" and words[1] in ("POWER", "GROUND"):
-            supplies.add(pin)
-        elif words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] == "RECT":
-            if len(words) != 5 or layer is None:
-                raise SystemExit(f"abstract_pins: unparsed RECT of pin {pin} in {path}: {' '.join(words)}")
-            shapes.setdefault(pin, []).append([layer, *words[1:]])
-    if die is None:
-        raise SystemExit(f"abstract_pins: no SIZE in {path}")
+    try:
+        die, _, shapes = lef_abstract(path)
+    except NetlistError as error:
+        raise SystemExit(f"abstract_pins: {error}") from None
     pins = {}
     for pin, rects in shapes.items():
-        if pin in supplies:
-            continue
         if len(rects) != 1:
             raise SystemExit(f"abstract_pins: pin {pin} of {path} is not one rectangle")
-        pins[pin] = rects[0]
+        layer, rect = rects[0]
+        pins[pin] = [layer, *rect]
     if not pins:
         raise SystemExit(f"abstract_pins: {path} has no signal pin")
     return die, pins

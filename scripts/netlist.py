@@ -237,6 +237,44 @@ def lef_statements(paths):
                 yield master, pin, words
 
 
+def lef_abstract(path):
+    """A block's abstract: its SIZE as written, {layer: [rect]} of its obstructions, and {pin: [(layer, rect)]}
+    of its signal pins, supply pins left out; a rect is its four coordinates as written."""
+    size = None
+    obstructions, pins, supplies = {}, {}, set()
+    layer = None
+    for _, pin, words in lef_statements([path]):
+        if words[0] == "SIZE" and pin is None:
+            if len(words) != 4 or words[2] != "BY":
+                raise NetlistError(f"unparsed SIZE in {path}: {' '.join(words)}")
+            size = (words[1], words[3])
+        elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
+            supplies.add(pin)
+        elif words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "RECT":
+            if len(words) != 5 or layer is None:
+                raise NetlistError(f"unparsed RECT in {path}: {' '.join(words)}")
+            if pin is None:
+                obstructions.setdefault(layer, []).append(tuple(words[1:]))
+            else:
+                pins.setdefault(pin, []).append((layer, tuple(words[1:])))
+    if size is None:
+        raise NetlistError(f"no SIZE in {path}")
+    return size, obstructions, {pin: shapes for pin, shapes in pins.items() if pin not in supplies}
+
+
+def unit_of_name(name):
+    """g_lane[0].u_lane for g_lane[0].u_lane.sum[3]$_DFF_P_, or None for a name without hierarchy."""
+    parts = name.split(".")
+    if len(parts) == 1:
+        return None
+    for index, part in enumerate(parts[:-1]):
+        if part.startswith("u_"):
+            return ".".join(parts[:index + 1])
+    return parts[0]
+
+
 def lef_directions(paths):
     """Signal pin directions of every macro in the given LEF files: {master: {pin: INPUT|OUTPUT|INOUT}}."""
     masters = {}

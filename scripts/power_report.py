@@ -16,7 +16,7 @@ import tomllib
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Connectivity, Netlist, NetlistError  # noqa: E402
+from netlist import Connectivity, Netlist, NetlistError, unit_of_name  # noqa: E402
 
 POWER_TOLERANCE = 0.005
 AREA_TOLERANCE = 0.001
@@ -199,18 +199,6 @@ def read_clock_ports(path):
     if not ports:
         raise ReportError(f"{path}: no create_clock on a port")
     return ports
-
-
-# units
-def unit_of_name(name):
-    """g_lane[0].u_lane for g_lane[0].u_lane.sum[3]$_DFF_P_, or None for a name without hierarchy."""
-    parts = name.split(".")
-    if len(parts) == 1:
-        return None
-    for index, part in enumerate(parts[:-1]):
-        if part.startswith("u_"):
-            return ".".join(parts[:index + 1])
-    return parts[0]
 
 
 def majority(votes):

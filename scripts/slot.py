@@ -14,7 +14,7 @@ from pathlib import Path
 import pya
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import lef_statements  # noqa: E402
+from netlist import NetlistError, lef_abstract  # noqa: E402
 
 
 def fail(message):
@@ -24,33 +24,23 @@ def fail(message):
 
 def read_abstract(path, dbu):
     """(die box, {layer: obstruction region}, {layer: signal pin region}) in database units."""
-    die = None
+    try:
+        size, obstruction_rects, pin_shapes = lef_abstract(path)
+    except NetlistError as error:
+        fail(str(error))
+
+    def box(rect):
+        return pya.Box(*(round(float(value) / dbu) for value in rect))
+
+    die = box(("0", "0", *size))
     obstructions = {}
-    pin_shapes, supplies = {}, set()
-    layer = None
-    for _, pin, words in lef_statements([path]):
-        if words[0] == "SIZE" and pin is None:
-            die = pya.Box(0, 0, round(float(words[1]) / dbu), round(float(words[3]) / dbu))
-        elif words[0] == "USE" and pin is not None and words[1] in ("POWER", "GROUND"):
-            supplies.add(pin)
-        elif words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] == "RECT":
-            if len(words) != 5 or layer is None:
-                fail(f"unparsed RECT in {path}: {' '.join(words)}")
-            box = pya.Box(*(round(float(value) / dbu) for value in words[1:]))
-            if pin is None:
-                obstructions.setdefault(layer, pya.Region()).insert(box)
-            else:
-                pin_shapes.setdefault(pin, []).append((layer, box))
-    if die is None:
-        fail(f"no SIZE in {path}")
+    for layer, rects in obstruction_rects.items():
+        for rect in rects:
+            obstructions.setdefault(layer, pya.Region()).insert(box(rect))
     pins = {}
-    for pin, shapes in pin_shapes.items():
-        if pin in supplies:
-            continue
-        for pin_layer, box in shapes:
-            pins.setdefault(pin_layer, pya.Region()).insert(box)
+    for shapes in pin_shapes.values():
+        for layer, rect in shapes:
+            pins.setdefault(layer, pya.Region()).insert(box(rect))
     return die, obstructions, pins
 
 

@@ -10,7 +10,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import (PHYSICAL_ONLY, Connectivity, Netlist, NetlistError, def_components, def_rows,  # noqa: E402
-                     lef_blocks, lef_clock_pins, lef_clocked_masters, lef_directions, lef_sites, lef_sizes)
+                     lef_blocks, lef_clock_pins, lef_clocked_masters, lef_directions, lef_sites, lef_sizes,
+                     unit_of_name)
 
 SPARE_PREFIX = "spare_"
 TIE_MASTER = "TIELOx1_ASAP7_75t_R"
@@ -110,17 +111,6 @@ class Layout:
     def area(self, name):
         width, height = self.sizes[self.components[name][0]]
         return width * height
-
-
-def unit_of_name(name):
-    """g_lane[0].u_lane for g_lane[0].u_lane.sum[3]$_DFF_P_, None for a name without hierarchy."""
-    parts = name.split(".")
-    if len(parts) == 1:
-        return None
-    for index, part in enumerate(parts[:-1]):
-        if part.startswith("u_"):
-            return ".".join(parts[:index + 1])
-    return parts[0]
 
 
 # clock domains
