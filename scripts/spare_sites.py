@@ -234,7 +234,7 @@ def main():
         x, y = x / layout.units, y / layout.units
         for domain in domains.of[name]:
             centres.get(domain, centres["clk"]).append((x + sizes[master][0] / 2, y + sizes[master][1] / 2))
-    bits = {bit: bit for port in layout.netlist.ports for bit in layout.netlist.bits_of(port)}
+    bits = {bit for port in layout.netlist.ports for bit in layout.netlist.bits_of(port)}
     for port, (x, y) in port_pins.items():
         if port not in bits:
             raise SystemExit(f"spare_sites: the layout's pin {port} is no port bit of the netlist")
@@ -268,8 +268,7 @@ def main():
     for domain in ("clk", "pclk"):
         if not centres[domain]:
             raise SystemExit(f"spare_sites: no cell of {domain}")
-        margin = args.margin
-        sites += [(domain, site) for site in cover(points[near(numpy.array(centres[domain]), margin)], domain)]
+        sites += [(domain, site) for site in cover(points[near(numpy.array(centres[domain]), args.margin)], domain)]
 
     # cells of each cluster: two rows from the anchor's row, filled left to right around the anchor, each cell
     # stepping past obstacles and the cells before it
@@ -290,7 +289,6 @@ def main():
             y = rows_used[which]
             width, height = sizes[master]
             x = cursor[which]
-            orient = next((o for lx, ux, o in segments[y] if lx <= x < ux), None)
             for _ in range(2000):
                 orient = next((o for lx, ux, o in segments[y] if lx <= x and x + width <= ux), None)
                 clear = orient is not None and free(x, y, x + width, y + height) and not any(
