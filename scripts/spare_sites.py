@@ -10,7 +10,7 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import PHYSICAL_ONLY, lef_sizes, lef_statements  # noqa: E402
+from netlist import PHYSICAL_ONLY, lef_sites, lef_sizes, lef_statements  # noqa: E402
 from spares import Domains, Layout  # noqa: E402
 
 SAMPLE_STEP = 1.5
@@ -22,9 +22,10 @@ def read_def(path):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     rows = []
-    for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
-        x, y, orient, count, step = match.groups()
-        rows.append((int(y) / units, int(x) / units, (int(x) + int(count) * int(step)) / units, orient, int(step) / units))
+    for match in re.finditer(r"^ROW \S+ (\S+) (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M):
+        site, x, y, orient, count, step = match.groups()
+        right = int(x) + int(count) * int(step)
+        rows.append((int(y) / units, int(x) / units, right / units, orient, int(step) / units, site))
     if not rows:
         raise SystemExit("spare_sites: the layout has no rows")
 
@@ -103,8 +104,19 @@ def main():
     rows, fixed, placed, blockages, port_pins = read_def(args.def_file)
     fixed_names = {entry[0] for entry in fixed}
     rows.sort()
-    row_height = rows[1][0] - rows[0][0] if len(rows) > 1 else 0.27
     site = rows[0][4]
+
+    # The rows are split around the macros, so several share a y. The row height is the site's, and the
+    # rows must step by it.
+    site_names = {row[5] for row in rows}
+    site_sizes = lef_sites(args.lef)
+    if len(site_names) != 1 or not site_names <= set(site_sizes):
+        raise SystemExit(f"spare_sites: the rows use the sites {sorted(site_names)}, one LEF site expected")
+    row_height = site_sizes[site_names.pop()][1]
+    ys = sorted({round(row[0], 4) for row in rows})
+    pitch = min((upper - lower for lower, upper in zip(ys, ys[1:])), default=row_height)
+    if abs(pitch - row_height) > 1e-4:
+        raise SystemExit(f"spare_sites: the rows lie {pitch:.4f} um apart, their site is {row_height} um high")
 
     # obstacles: fixed cells with their halos, and placement blockages
     obstacles = list(blockages)
@@ -121,7 +133,7 @@ def main():
 
     # row segments by height, free of obstacles
     segments = {}
-    for y, lx, ux, orient, step in rows:
+    for y, lx, ux, orient, step, _ in rows:
         segments.setdefault(round(y, 4), []).append((lx, ux, orient))
     row_ys = sorted(segments)
 
@@ -265,16 +277,24 @@ def main():
             centres["clk"].append((x + side, y + py))
 
     sites = []
+    coverage = []
     for domain in ("clk", "pclk"):
         if not centres[domain]:
             raise SystemExit(f"spare_sites: no cell of {domain}")
-        sites += [(domain, site) for site in cover(points[near(numpy.array(centres[domain]), args.margin)], domain)]
+        targets = points[near(numpy.array(centres[domain]), args.margin)]
+        chosen = cover(targets, domain)
+        anchors = numpy.array(chosen)
+        farthest = (numpy.abs(anchors[:, None, 0] - targets[None, :, 0]) +
+                    numpy.abs(anchors[:, None, 1] - targets[None, :, 1])).min(axis=0).max()
+        coverage.append(f"{domain}: {len(chosen)} clusters over {len(targets)} points, the farthest point"
+                        f" {farthest:.2f} um from its nearest anchor (radius {args.radius} um)")
+        sites += [(domain, site) for site in chosen]
 
     # cells of each cluster: two rows from the anchor's row, filled left to right around the anchor, each cell
     # stepping past obstacles and the cells before it
     taken = []
     lines = []
-    report = [f"clusters {len(sites)}, {len(cells)} cells each, {total_width:.3f} um of row each"]
+    report = [f"clusters {len(sites)}, {len(cells)} cells each, {total_width:.3f} um of row each", *coverage]
     counters = {}
     for domain, (cx, cy) in sites:
         counters[domain] = counters.get(domain, 0) + 1

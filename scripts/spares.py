@@ -21,6 +21,7 @@ CONSTANT = re.compile(r"^TIE(HI|LO)")
 TAP = re.compile(r"^TAPCELL")
 ANY = "any"
 LEAKAGE_HEADER = ["instance", "cell", "vt", "leakage_w"]
+USED_HEADER = ["instance", "cluster", "master", "function"]
 
 
 class InputError(Exception):
@@ -270,8 +271,9 @@ class Domains:
 
 # spare clusters
 class Spares:
-    def __init__(self, layout, clocks, names, domains):
+    def __init__(self, layout, clocks, names, domains, used=()):
         self.layout = layout
+        self.used = set(used)
         netlist, connectivity = layout.netlist, layout.connectivity
         pattern = re.compile(r"^spare_(%s)_(\d\d)_(.+)$" % "|".join(re.escape(clock) for clock in clocks))
         self.names = sorted(names)
@@ -280,6 +282,8 @@ class Spares:
         self.problems = collections.defaultdict(list)
         self.clocked = []
         self.dangling = []
+        self.idle = []
+        self.cluster_of = {}
         for name in self.names:
             match = pattern.match(name)
             if not match:
@@ -287,6 +291,7 @@ class Spares:
                 continue
             cluster = f"spare_{match.group(1)}_{match.group(2)}"
             self.clusters[cluster].append(name)
+            self.cluster_of[name] = cluster
             self.domain[cluster] = match.group(1)
 
         # masters
@@ -328,12 +333,16 @@ class Spares:
                                              f" first {strangers[:3]}")
 
         # inputs on the tie net, outputs open, clock pins apart
+        # A used spare is exempt from these, but one that would pass them all was never rewired.
         for cluster, members in sorted(self.members.items()):
             tie_net = self.tie_net.get(cluster)
             for name in members:
                 instance = netlist.instances[name]
                 pins = layout.directions[instance.master]
                 clock_pins = layout.clock_pins.get(instance.master, set())
+                found = collections.defaultdict(list)
+                clocked = []
+                dangling = []
                 for pin, direction in sorted(pins.items()):
                     bits = instance.pins.get(pin) or []
                     net = netlist.net(bits[0]) if len(bits) == 1 else None
@@ -344,20 +353,28 @@ class Spares:
                         if loads:
                             targets = ", ".join(f"{load}/{load_pin}" if load != "port" else f"port {load_pin}"
                                                 for load, load_pin in loads[:3])
-                            self.problems["outputs"].append(f"{name}/{pin} drives {net} ({targets})")
+                            found["outputs"].append(f"{name}/{pin} drives {net} ({targets})")
                         else:
-                            self.dangling.append(f"{name}/{pin} on {net}")
+                            dangling.append(f"{name}/{pin} on {net}")
                     elif net is None:
-                        self.problems["inputs"].append(f"{name}/{pin} is not connected")
+                        found["inputs"].append(f"{name}/{pin} is not connected")
                     elif pin in clock_pins:
                         if net != tie_net:
                             clocks_of = sorted(domains.clock_nets.get(net, ()))
-                            self.clocked.append((name, pin, net, "/".join(clocks_of) if clocks_of else "no clock"))
+                            clocked.append((name, pin, net, "/".join(clocks_of) if clocks_of else "no clock"))
                     elif net != tie_net:
-                        self.problems["inputs"].append(f"{name}/{pin} is on {net}, not on {cluster}_tie_net")
+                        found["inputs"].append(f"{name}/{pin} is on {net}, not on {cluster}_tie_net")
+                if name in self.used:
+                    if not found and not clocked:
+                        self.idle.append(name)
+                    continue
+                for key, lines in found.items():
+                    self.problems[key] += lines
+                self.clocked += clocked
+                self.dangling += dangling
 
-    def centres(self, cluster):
-        return [self.layout.centre(name) for name in self.members.get(cluster, [])]
+    def centres(self, cluster, used=False):
+        return [self.layout.centre(name) for name in self.members.get(cluster, []) if used or name not in self.used]
 
     def centre(self, cluster):
         boxes = [self.layout.box(name) for name in self.clusters[cluster]]
@@ -488,10 +505,19 @@ def run(args, report):
             function.append(name)
     physical += [name for name, (master, *_) in layout.components.items()
                  if name not in netlist.instances]
+
+    # Spares that a metal-only change put to use join the function cells. A tie cell holds its cluster's
+    # unused spares, so it cannot be one of them.
+    used = read_used(args.used) if args.used else {}
+    spare_names = set(spares)
+    used_spares = sorted(name for name in used if name in spare_names and not name.endswith("_tie"))
+    unused_spares = [name for name in spares if name not in used_spares]
+    function += used_spares
+
     function_set, macro_set = set(function), set(macros)
     domains = Domains(layout, clocks, function_set, macro_set)
     units = domains.units(function)
-    spare_set = Spares(layout, clocks, spares, domains)
+    spare_set = Spares(layout, clocks, spares, domains, used_spares)
 
     report.add(f"# Spare cells of {netlist.name}")
     report.add(f"# Generated by scripts/spares.py from {args.def_file} and {args.netlist}")
@@ -548,16 +574,61 @@ def run(args, report):
     # spares by master
     report.add("Spare cells by master")
     by_master = collections.Counter(netlist.instances[name].master for name in spares)
-    spare_area = sum(layout.area(name) for name in spares)
-    report.table(["master", "cells", "area um2"],
-                 [[master, count, f"{count * layout.sizes[master][0] * layout.sizes[master][1]:.3f}"]
-                  for master, count in sorted(by_master.items())] + [["total", len(spares), f"{spare_area:.3f}"]])
+    used_by_master = collections.Counter(netlist.instances[name].master for name in used_spares)
+    spare_area = sum(layout.area(name) for name in unused_spares)
+    used_area = sum(layout.area(name) for name in used_spares)
+
+    def master_area(master, count):
+        return f"{count * layout.sizes[master][0] * layout.sizes[master][1]:.3f}"
+
+    if args.used:
+        report.table(["master", "cells", "area um2", "used", "used area um2"],
+                     [[master, count, master_area(master, count), used_by_master[master],
+                       master_area(master, used_by_master[master])] for master, count in sorted(by_master.items())]
+                     + [["total", len(spares), f"{spare_area + used_area:.3f}", len(used_spares), f"{used_area:.3f}"]])
+    else:
+        report.table(["master", "cells", "area um2"],
+                     [[master, count, master_area(master, count)] for master, count in sorted(by_master.items())]
+                     + [["total", len(spares), f"{spare_area:.3f}"]])
     report.add()
 
+    # the used-spare record against the layout
+    if args.used:
+        record = []
+        for name, (cluster, master, _) in sorted(used.items()):
+            if name not in spare_set.cluster_of:
+                record.append(f"{name} is no spare cell of the layout")
+            elif name.endswith("_tie"):
+                record.append(f"{name} is the tie cell of {spare_set.cluster_of[name]}")
+            elif cluster != spare_set.cluster_of[name]:
+                record.append(f"{name} is recorded in {cluster}, but belongs to {spare_set.cluster_of[name]}")
+            elif master != netlist.instances[name].master:
+                record.append(f"{name} is recorded as a {master}, but is a {netlist.instances[name].master}")
+        record += [f"{name} is recorded as used, but its inputs are still on {spare_set.cluster_of[name]}_tie_net"
+                   f" and its outputs open" for name in spare_set.idle]
+        report.add(f"Used spares, from {args.used}")
+        report.table(["instance", "cluster", "master", "function"],
+                     [[name, *used[name]] for name in used_spares])
+        by_cluster = collections.Counter(spare_set.cluster_of[name] for name in used_spares)
+        report.add(f"  {len(used_spares)} of {len(spares)} spare cells used")
+        report.add("  by master: " + (", ".join(f"{master} {count}" for master, count in sorted(used_by_master.items()))
+                                      or "none"))
+        report.add("  by cluster: " + (", ".join(f"{cluster} {count}" for cluster, count in sorted(by_cluster.items()))
+                                       or "none"))
+        report.add("  The used spares count as function cells below, and the reach is measured to the unused ones.")
+        report.add(f"  record rows wrong: {len(record)}")
+        for line in record[:args.list]:
+            report.add(f"    {line}")
+        report.add()
+
     # nearest cluster of each domain for each function cell
-    finders = {clock: Nearest([(cluster, spare_set.centres(cluster)) for cluster in sorted(spare_set.clusters)
-                               if spare_set.domain[cluster] == clock]) for clock in clocks}
-    finders[ANY] = Nearest([(cluster, spare_set.centres(cluster)) for cluster in sorted(spare_set.clusters)])
+    def nearest(used):
+        finders = {clock: Nearest([(cluster, spare_set.centres(cluster, used)) for cluster in sorted(spare_set.clusters)
+                                   if spare_set.domain[cluster] == clock]) for clock in clocks}
+        finders[ANY] = Nearest([(cluster, spare_set.centres(cluster, used)) for cluster in sorted(spare_set.clusters)])
+        return finders
+
+    finders = nearest(False)
     served = collections.defaultdict(collections.Counter)
     worst = {}
     over = collections.defaultdict(list)
@@ -608,32 +679,58 @@ def run(args, report):
                       for distance, name, cluster, x, y, clock in beyond[:args.list]], indent="    ")
         by_unit = collections.Counter(units[item[1]] for item in beyond)
         report.add("    by unit: " + ", ".join(f"{unit} {count}" for unit, count in by_unit.most_common()))
+
+    # cells beyond reach only because spares are used
+    if args.used and beyond:
+        with_used = nearest(True)
+        lost = []
+        for distance, name, cluster, x, y, clock in beyond:
+            previous, _ = with_used[clock](x, y)
+            if previous <= args.reach + 1e-9:
+                lost.append([name, clock if clock != ANY else "unbound", cluster, f"{distance:.2f}", f"{previous:.2f}"])
+        report.add()
+        report.add(f"  Cells beyond reach only since spares are used ({len(lost)})")
+        if lost:
+            report.table(["cell", "domain", "nearest", "um", "with used um"], lost, indent="    ")
     report.add()
 
     # area
     function_area = sum(layout.area(name) for name in function)
     share = 100.0 * spare_area / function_area if function_area else math.inf
     report.add("Area")
-    report.add(f"  spare cells {spare_area:.3f} um2, function cells {function_area:.3f} um2, share {share:.3f}%"
+    label = "unused spare cells" if args.used else "spare cells"
+    report.add(f"  {label} {spare_area:.3f} um2, function cells {function_area:.3f} um2, share {share:.3f}%"
                f" (bound {args.max_share}%)")
+    if args.used:
+        report.add(f"  used spares {len(used_spares)} cells, {used_area:.3f} um2, counted with the function cells")
     report.add()
 
     # leakage
     if table is not None:
-        spare_leakage = sum(table[name][2] for name in spares)
+        spare_leakage = sum(table[name][2] for name in unused_spares)
+        used_leakage = sum(table[name][2] for name in used_spares)
         function_leakage = sum(table[name][2] for name in function)
         macro_leakage = sum(table[name][2] for name in macros)
+
+        def share_of_function(watts):
+            return f"{100.0 * watts / function_leakage:.2f}" if function_leakage else "-"
+
+        rows = [["function cells", len(function), f"{function_leakage * 1e6:.3f}", "100.0"]]
+        if args.used:
+            rows += [["  of which used spares", len(used_spares), f"{used_leakage * 1e6:.3f}",
+                      share_of_function(used_leakage)],
+                     ["unused spare cells", len(unused_spares), f"{spare_leakage * 1e6:.3f}",
+                      share_of_function(spare_leakage)]]
+        else:
+            rows.append(["spare cells", len(spares), f"{spare_leakage * 1e6:.3f}", share_of_function(spare_leakage)])
+        rows.append(["SRAM macros", len(macros), f"{macro_leakage * 1e6:.3f}", "-"])
         report.add("Leakage at SS")
-        report.table(["part", "cells", "uW", "share of function %"],
-                     [["function cells", len(function), f"{function_leakage * 1e6:.3f}", "100.0"],
-                      ["spare cells", len(spares), f"{spare_leakage * 1e6:.3f}",
-                       f"{100.0 * spare_leakage / function_leakage:.2f}" if function_leakage else "-"],
-                      ["SRAM macros", len(macros), f"{macro_leakage * 1e6:.3f}", "-"]])
+        report.table(["part", "cells", "uW", "share of function %"], rows)
         by_vt = collections.Counter()
-        for name in spares:
+        for name in unused_spares:
             by_vt[table[name][1]] += table[name][2]
         split = ", ".join(f"{vt} {watts * 1e6:.3f} uW" for vt, watts in sorted(by_vt.items()))
-        report.add(f"  spare cells by threshold: {split or 'none'}")
+        report.add(f"  {'unused ' if args.used else ''}spare cells by threshold: {split or 'none'}")
         report.add()
 
     # ties, open outputs and clocks
@@ -647,7 +744,7 @@ def run(args, report):
     report.add(f"  outputs on a net without loads (taken as open): {len(spare_set.dangling)}")
     report.add()
     report.add("Clock pins of the spare flops and clock gates")
-    flops = [name for name in spares if netlist.instances[name].master in layout.clocked]
+    flops = [name for name in unused_spares if netlist.instances[name].master in layout.clocked]
     report.add(f"  spare flops and clock gates: {len(flops)}, clocked (clock pin not on the tie net):"
                f" {len(spare_set.clocked)}")
     for name, pin, net, clock in spare_set.clocked[:args.list]:
@@ -728,6 +825,10 @@ def run(args, report):
     report.check("spares/clocks", not spare_set.clocked,
                  "every spare flop's clock pin on its tie net" if not spare_set.clocked else
                  f"{len(spare_set.clocked)} clocked, first {spare_set.clocked[0][0]} on {spare_set.clocked[0][2]}")
+    if args.used:
+        report.check("spares/used", not record,
+                     f"{len(used_spares)} used spare cells recorded, each rewired" if not record
+                     else f"{len(record)} wrong, first {record[0]}")
     for clock in clocks:
         cells = sum(1 for name in function if clock in domains.of[name])
         clusters = sum(1 for cluster in spare_set.clusters if spare_set.domain[cluster] == clock)
@@ -791,6 +892,28 @@ def read_sites(path):
     return planned
 
 
+def read_used(path):
+    """{instance: (cluster, master, function)} of the used spares, from the metal-only change's record."""
+    if not Path(path).is_file():
+        raise InputError(f"{path} missing")
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("# Generated by"):
+        raise InputError(f"{path}: the first line must read '# Generated by ...'")
+    if len(lines) < 2 or lines[1].split("\t") != USED_HEADER:
+        raise InputError(f"{path}: the second line must be the header {' '.join(USED_HEADER)}, tab-separated")
+    used = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise InputError(f"{path} line {number}: {len(fields)} fields, 4 expected and none empty")
+        if fields[0] in used:
+            raise InputError(f"{path} line {number}: {fields[0]} recorded twice")
+        used[fields[0]] = (fields[1], fields[2], fields[3])
+    if not used:
+        raise InputError(f"{path} records no used spare")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -803,6 +926,7 @@ def main():
     parser.add_argument("--core-margin", type=float, help="CORE_MARGIN, for the floorplan check's utilization")
     parser.add_argument("--list", type=int, default=20, help="how many cells or pins to list for each finding")
     parser.add_argument("--sites", help="planned spares, scripts/spare_sites.py's table, to compare with the layout")
+    parser.add_argument("--used", help="record of the spares that a metal-only change put to use")
     parser.add_argument("--out")
     args = parser.parse_args()
 
