@@ -26,7 +26,24 @@ IMAGE_DIR = doc/images/$(GRADE)
 SIGNOFF_NAME = $(TOP)-$(GRADE)
 export READ_VIEWS_KEY = read_views-$(GRADE)
 endif
-SIGNOFF_DEFINES = -D grade=$(if $(filter 1g125,$(GRADE)),,-$(GRADE)) -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) \
+GRADE_BUILD := $(BUILD)
+
+# Release 1.4.1 is version 3 made in metal alone on release 1.4's base layers (make METAL=1 ...). Its stages
+# start from release 1.4's final layout of the grade, rebuilt from that release's commit, and work in a build
+# folder of their own.
+METAL ?= 0
+ifeq ($(METAL),1)
+BUILD := $(GRADE_BUILD)/metal
+SIGNOFF_CONFIG = signoff/$(TOP)_metal.toml
+SIGNOFF_NAME := $(subst $(TOP),$(TOP)_metal,$(SIGNOFF_NAME))
+CLOCK_SKEW_LIMIT = 80
+SPARE_USED = $(BUILD)/pnr/used_spares.tsv
+else
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+endif
+BASE_PNR = build/base_1_4/$(GRADE_BUILD)/pnr
+
+SIGNOFF_DEFINES = -D base=$(BASE_PNR) -D grade=$(if $(filter 1g125,$(GRADE)),,-$(GRADE)) -D build=$(BUILD) -D clk_period=$(CLK_PERIOD) \
     -D views=$(VIEWS) -D 'power_workload=test=workload +period_ns=$(shell awk 'BEGIN { print $(CLK_PERIOD) / 1000 }')' \
     -D cell_area_max_um2=$(MAX_CELL_AREA_UM2) -D spare_area_max_um2=$(MAX_SPARE_AREA_UM2) \
     -D logic_power_max_mw=$(MAX_LOGIC_POWER_MW) -D ir_drop_max_pct=$(MAX_IR_DROP_PCT)
@@ -131,8 +148,43 @@ eco: $(PNR_DIR)/5_4_eco.odb
 $(PNR_DIR)/5_4_eco.odb: $(PNR_DIR)/5_3_recovery.odb flow/eco.tcl $(CORNER_SCRIPTS)
 	$(call layout_stage,eco,$<,5_4_eco)
 
+ifeq ($(METAL),1)
+FINAL_IN = $(PNR_DIR)/5_5_metal_eco.odb
+PLACED_PNR = $(BASE_PNR)
+else
 FINAL_IN = $(PNR_DIR)/5_4_eco.odb
-SCAN_CHAINS = $(PNR_DIR)/3_2_scan_stitch.chains
+PLACED_PNR = $(PNR_DIR)
+endif
+SCAN_CHAINS = $(PLACED_PNR)/3_2_scan_stitch.chains
+
+# metal-only change
+# The patch is mapped onto the base's nets and spares by scripts/eco_patch.py, which also writes the patched
+# netlist and the record of the spares used. The layout stage makes its pin edits and routes the nets that
+# they touch.
+ECO_PATCH = eco/version_3.eco
+ECO_EDITS = $(PNR_DIR)/metal_eco_edits.tcl
+
+ECO_SLACK = $(PNR_DIR)/cone_slack.tsv
+
+$(ECO_SLACK): $(BASE_PNR)/checksums.ok $(ECO_PATCH) flow/cone_slack.tcl $(CORNER_SCRIPTS)
+	mkdir -p $(PNR_DIR)/reports
+	STAGE_IN=$(BASE_PNR)/6_final.odb STAGE_SPEF=$(BASE_PNR)/6_final_slow.spef ECO_PATCH=$(ECO_PATCH) CONE_SLACK=$@.tmp \
+	    REPORT_DIR=$(PNR_DIR)/reports laypnr -no_splash -threads $(PNR_THREADS) -exit flow/cone_slack.tcl \
+	    > $(PNR_DIR)/cone_slack.log 2>&1 || { tail -30 $(PNR_DIR)/cone_slack.log; false; }
+	mv $@.tmp $@
+
+$(ECO_EDITS): $(BASE_PNR)/checksums.ok $(SYNTH_DIR)/$(TOP).v $(ECO_PATCH) $(ECO_SLACK) scripts/eco_patch.py scripts/netlist.py
+	mkdir -p $(PNR_DIR)/reports
+	python3 scripts/eco_patch.py --patch $(ECO_PATCH) --base $(BASE_PNR)/6_final.v --base-def $(BASE_PNR)/6_final.def \
+	    --slack $(ECO_SLACK) \
+	    --new $(SYNTH_DIR)/$(TOP).v $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	    --tcl $@.tmp --netlist $(PNR_DIR)/metal_eco_patched.v --record $(PNR_DIR)/used_spares.tsv \
+	    --renames $(PNR_DIR)/metal_eco_renames.tsv \
+	    --report $(PNR_DIR)/reports/metal_eco_patch.rpt
+	mv $@.tmp $@
+
+$(PNR_DIR)/5_5_metal_eco.odb: $(ECO_EDITS) flow/metal_eco.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
+	ECO_EDITS=$(ECO_EDITS) $(call layout_stage,metal_eco,$(BASE_PNR)/6_final.odb,5_5_metal_eco)
 
 # final database, netlist, parasitics and GDS
 final: $(PNR_DIR)/6_final.odb gds
@@ -186,6 +238,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/view
 update-views: views
 	mkdir -p $(VIEWS)
 	cp $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(VIEWS)/
+	$(if $(filter 1,$(METAL)),cp $(PNR_DIR)/used_spares.tsv $(VIEWS)/used_spares.tsv)
 
 # The views are read back alone, with the kit, one corner a session: the netlist with its parasitics
 # and both modes, then each mode's Liberty model in an empty top.
@@ -233,6 +286,7 @@ eq: place
 # synthesis restructured (the lanes' multipliers and adders among them) to random runs; this proof covers
 # them, on the ECO path too, where the final netlist is release 1.1's with the patch.
 eq-final: EQ_DIR = $(BUILD)/eq_final
+eq-final: export EQ_RENAME = $(if $(filter 1,$(METAL)),$(PNR_DIR)/metal_eco_renames.tsv)
 eq-final: $(PNR_DIR)/6_final.odb
 	$(call equivalence,$(PNR_DIR)/6_final.odb)
 
@@ -291,22 +345,24 @@ POWER_DIR ?= $(BUILD)/power
 .PHONY: power-report
 power-report: leakage
 	python3 scripts/power_report.py --netlist $(POWER_PNR)/6_final.v --def $(POWER_PNR)/6_final.def \
-	    --signoff $(POWER_SIGNOFF) --config signoff/$(TOP).toml --sdc $(SDC_FILE) \
+	    --signoff $(POWER_SIGNOFF) --config $(SIGNOFF_CONFIG) --sdc $(SDC_FILE) \
 	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --hold-cells $(HOLD_DELAY_CELLS) --scan-swap $(SCAN_SWAP) \
-	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv --out $(POWER_DIR) \
+	    --leakage $(POWER_DIR)/leakage_ss_instances.tsv $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(POWER_DIR) \
 	    --max-hold-cells $(MAX_HOLD_CELLS) --max-leakage-ss-mw $(MAX_LEAKAGE_SS_MW) --max-cell-area-um2 $(MAX_CELL_AREA_UM2)
 
 # spare-cell clusters of the final layout, or of another stage's (SPARE_LAYOUT): clock domains, reach,
-# ties, area and leakage
+# ties, area and leakage. After a metal-only change, SPARE_USED names its record of the spares that it used.
 SPARE_LAYOUT ?= $(PNR_DIR)/6_final
 SPARE_LEAKAGE = $(if $(filter $(PNR_DIR)/6_final,$(SPARE_LAYOUT)),$(wildcard $(POWER_DIR)/leakage_ss_instances.tsv))
+SPARE_USED ?=
 
 .PHONY: spare-check
 spare-check:
 	mkdir -p $(BUILD)/spares
 	python3 scripts/spares.py --def $(SPARE_LAYOUT).def --netlist $(SPARE_LAYOUT).v \
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(SPARE_LEAKAGE),--leakage $(SPARE_LEAKAGE)) \
-	    --core-margin $(CORE_MARGIN) --reach $(SPARE_REACH) --sites $(PNR_DIR)/spare_sites.tsv --out $(BUILD)/spares/spares.rpt
+	    --core-margin $(CORE_MARGIN) --reach $(SPARE_REACH) --sites $(PLACED_PNR)/spare_sites.tsv \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(BUILD)/spares/spares.rpt
 
 clean-layout:
 	rm -rf $(PNR_DIR)
@@ -319,8 +375,8 @@ slot-check: $(PNR_DIR)/6_final.gds
 	    -rd layers="$(SLOT_LAYERS)" -rd gds=$(PNR_DIR)/6_final.gds -rd top=$(TOP)
 
 # floorplan and scan targets of the placed design
-check-layout: place
-	python3 scripts/check_layout.py --floorplan $(PNR_DIR)/2_3_scan_swap.def --placed $(PNR_DIR)/3_3_place.def \
+check-layout: $(if $(filter 1,$(METAL)),$(BASE_PNR)/checksums.ok,place)
+	python3 scripts/check_layout.py --floorplan $(PLACED_PNR)/2_3_scan_swap.def --placed $(PLACED_PNR)/3_3_place.def \
 	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # registers and clock gates that m_sym_tready reaches, against the table in the specification
@@ -347,12 +403,90 @@ boundary:
 
 # the whole sign-off from a clean checkout, one grade after the other: layout to GDS, hand-off views, the
 # command and the own scripts
-.PHONY: signoff-grade
+.PHONY: signoff-grade signoff-run
+# the command alone, on what is built; SIGNOFF_OPTIONS=--record renews runs/signoff.csv
+SIGNOFF_OPTIONS ?=
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+
 signoff:
-	$(MAKE) GRADE=1g125 signoff-grade
-	$(MAKE) GRADE=1g25 signoff-grade
+	$(MAKE) METAL=1 GRADE=1g125 signoff-grade
+	$(MAKE) METAL=1 GRADE=1g25 signoff-grade
 
 signoff-grade: gds views
-	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	$(MAKE) signoff-run
 	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap slot-check power-report \
 	    spare-check
+
+# The layers that differ between two GDS files of the block, which are the masks to remake. A base layer
+# must not differ: make mask-compare MASK_BEFORE=release_1_4.gds MASK_AFTER=release_1_4_1.gds
+MASK_BEFORE ?=
+MASK_AFTER ?=
+MASK_LOG ?= $(BUILD)/masks/mask_compare.log
+
+.PHONY: mask-compare
+mask-compare:
+	@test -n "$(MASK_BEFORE)" -a -n "$(MASK_AFTER)" || \
+	    { echo "mask-compare: MASK_BEFORE and MASK_AFTER must name the two GDS files"; false; }
+	mkdir -p $(dir $(MASK_LOG))
+	klayout -zz -r scripts/mask_compare.py -rd before=$(MASK_BEFORE) -rd after=$(MASK_AFTER) -rd top=$(TOP) \
+	    -rd tech_file=$(KLAYOUT_TECH) > $(MASK_LOG) 2>&1; status=$$?; cat $(MASK_LOG); \
+	    [ $$status -eq 0 ] && tail -1 $(MASK_LOG) | grep -q "^MASKS PASS"
+
+# Release 1.4's final layout of the current grade, rebuilt from its own commit in a folder of its own, with
+# the released DEF and GDS checksums checked. Release 1.4.1's metal-only change starts from it.
+BASE_COMMIT = 215a1f009dac095a78ab830a60aaa454ab7b6de9
+BASE_ROOT = build/base_1_4
+BASE_SHA256_1g125 = 6b2dd4cd773d5c8082706949fc52400b08b87a2c04a8bfc9e76faf5497b177f1 6_final.def \
+    22f9baeb81b32af0550e0ae6944314e71108292ce366577acc3540a0730a3d7d 6_final.gds
+BASE_SHA256_1g25 = 13f2165c60c506a2796ea04663e5e2bac4beb3f40d3c5717a37ee1d2b2b27276 6_final.def \
+    cef9ad89b9fba44a65a374249f3a9d9a9522caca99c35ab9ada07c43de8a3196 6_final.gds
+
+.PHONY: base
+base: $(BASE_PNR)/checksums.ok
+
+$(BASE_ROOT)/Makefile:
+	rm -rf $(BASE_ROOT)
+	mkdir -p $(BASE_ROOT)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_ROOT)
+
+$(BASE_PNR)/checksums.ok: $(BASE_ROOT)/Makefile
+	$(MAKE) -C $(BASE_ROOT) GRADE=$(GRADE) gds
+	printf '%s  %s\n' $(BASE_SHA256_$(GRADE)) | sed 's|  |  $(BASE_PNR)/|' | sha256sum --check
+	touch $@
+
+# Release 1.4's final netlist and cell places of the 1.125 GHz grade, with the slack of the patch's cones, as
+# views for CI, which runs the metal-only change at netlist level on them (make eco-netlist). They are made
+# from the base that make base rebuilds: make METAL=1 release-1-4-views
+RELEASE_1_4_VIEWS = views/release_1_4
+
+.PHONY: release-1-4-views eco-netlist
+release-1-4-views: $(BASE_PNR)/checksums.ok $(ECO_SLACK)
+	mkdir -p $(RELEASE_1_4_VIEWS)
+	gzip -n -9 -c $(BASE_PNR)/6_final.v > $(RELEASE_1_4_VIEWS)/cranberry_sic.v.gz
+	python3 scripts/placement_def.py $(BASE_PNR)/6_final.def | gzip -n -9 > $(RELEASE_1_4_VIEWS)/cranberry_sic_placement.def.gz
+	{ echo "# Generated by flow/cone_slack.tcl on release 1.4's final layout (make METAL=1 release-1-4-views)"; \
+	    cat $(ECO_SLACK); } > $(RELEASE_1_4_VIEWS)/cone_slack.tsv
+
+# The patch on release 1.4's netlist view, which must use the spares that release 1.4.1's layout used, and the
+# patched netlist proved equal to the RTL
+ECO_NETLIST_DIR = $(BUILD)/eco_netlist
+
+eco-netlist: $(SYNTH_DIR)/$(TOP).v
+	rm -rf $(ECO_NETLIST_DIR)
+	mkdir -p $(ECO_NETLIST_DIR)
+	gzip -d -c $(RELEASE_1_4_VIEWS)/cranberry_sic.v.gz > $(ECO_NETLIST_DIR)/base.v
+	gzip -d -c $(RELEASE_1_4_VIEWS)/cranberry_sic_placement.def.gz > $(ECO_NETLIST_DIR)/base.def
+	python3 scripts/eco_patch.py --patch $(ECO_PATCH) --base $(ECO_NETLIST_DIR)/base.v --base-def $(ECO_NETLIST_DIR)/base.def \
+	    --slack $(RELEASE_1_4_VIEWS)/cone_slack.tsv --new $(SYNTH_DIR)/$(TOP).v \
+	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	    --netlist $(ECO_NETLIST_DIR)/patched.v --record $(ECO_NETLIST_DIR)/used_spares.tsv \
+	    --renames $(ECO_NETLIST_DIR)/renames.tsv --report $(ECO_NETLIST_DIR)/patch.rpt
+	cmp $(ECO_NETLIST_DIR)/used_spares.tsv $(VIEWS)/used_spares.tsv
+	EQ_RENAME=$(ECO_NETLIST_DIR)/renames.tsv $(MAKE) EQ_DIR=$(ECO_NETLIST_DIR)/eq eq-netlist EQ_INPUT=$(ECO_NETLIST_DIR)/patched.v
+
+.PHONY: eq-netlist
+eq-netlist:
+	$(call equivalence,$(EQ_INPUT))
+

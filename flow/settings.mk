@@ -123,6 +123,8 @@ export CLOCK_MACRO_LEAD = 25
 # the spread along the strip that the lead may give, against 75 ps at sign-off, which leaves 5 ps of the
 # 80 ps limit for a spare flop joined to a leaf
 export CLOCK_SKEW_AIM = 68
+# the skew check's limit, which release 1.4.1's spare flops may take to the full 80 ps
+export CLOCK_SKEW_LIMIT = 75
 export CLOCK_LEAD_WIRE_LAYER = M7
 export CLOCK_MAX_SKEW = 40
 export CLOCK_SINK_SLEW = 50

@@ -51,6 +51,7 @@ step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
     --early build/pnr/3_3_place.def --out build/ci/early
 step layout make check-layout
 step spares make spare-check SPARE_LAYOUT=build/pnr/3_3_place
+step eco-netlist make eco-netlist
 step xcheck make xcheck
 step sat-wrap make sat-wrap
 

@@ -3,7 +3,7 @@
 source scripts/read_layout.tcl
 source flow/clock_derates.tcl
 
-set limit_ps 75.0
+set limit_ps $::env(CLOCK_SKEW_LIMIT)
 
 # sinks
 set sinks {}

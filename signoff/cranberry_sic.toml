@@ -1,4 +1,4 @@
-include = "signoff/cranberry_sic.limits.toml"
+include = ["signoff/cranberry_sic.limits.toml", "signoff/cranberry_sic.common.toml"]
 name = "cranberry_sic$grade"
 design = "design.json"
 patience = 3
@@ -6,158 +6,6 @@ patience = 3
 # The defaults are the 1.125 GHz grade's. The Makefile passes each grade's own with SIGNOFF_DEFINES
 # (make GRADE=1g25 for the 1.25 GHz grade). A working run can point synth and final at another build:
 # -D synth=build/x/synth -D final=build/x/pnr/6_final
-[vars]
-grade = ""
-build = "build"
-clk_period = "889"
-views = "views"
-synth = "$build/synth"
-final = "$build/pnr/6_final"
-# The workload runs clk at the grade's period, which the bench takes from its first +period_ns.
-power_workload = "test=workload +period_ns=0.889"
-# Each grade's bounds on the area (fill and taps aside) and logic power at TT on the workload of the cells
-# that serve the function. The spare cells are counted in sign-off's cell area, so its goal allows their
-# budget on top: 2% of the function's bound (specification, section Spare cells and metal changes).
-cell_area_max_um2 = "6440"
-spare_area_max_um2 = "128.8"
-logic_power_max_mw = "16.6"
-# The drop of the 1.25 GHz grade's run is held lower, so that the SRAM estimates scaled to its clock stay
-# within the specification's 2% (section Speed grade 1.25 GHz, Power and drop).
-ir_drop_max_pct = "2.0"
-
-[files]
-synth = "$synth/cranberry_sic.v"
-def = "$final.def"
-gds = "$final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
-
-[power]
-workload = "$power_workload"
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["macros/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains and the scan_mode gates on scan_in and scan_out are stitched after global placement"
-
-# crossings
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1"]
-modes = ["func"]
-reason = "rst_n is an asynchronous input and reaches only its synchronizer; the scan bypass is held off in func"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.stage1"]
-modes = ["func"]
-reason = "presetn is an asynchronous input and reaches only its synchronizer; the scan bypass is held off in func"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core_reset.stage2"]
-reason = "the synchronized core reset tells the APB side that the core is in reset, through a two-flop synchronizer in pclk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.req", "u_apb_bridge.ack", "u_sequencer.core_irq"]
-reason = "four-phase request and acknowledge of the APB bridge, and the interrupt level, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
-reason = "held in pclk flops for the whole transfer; the core uses them only in the cycle of reg_access, the synchronized request's rising edge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.read_hold", "u_apb_bridge.error_hold"]
-reason = "held in core flops until the acknowledge has crossed; the APB side takes them only after its synchronized acknowledge"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[*]"]
-reason = "registers are word-addressed, so paddr[1:0] are ignored, and pwdata bits above each register's fields are not stored"
-
-# hand-off views kept in views/ (make update-views), equal to the ones that make views writes
-[[rebuilt]]
-committed = "$views/cranberry_sic.lef"
-built = "$build/views/cranberry_sic.lef"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_func_slow.lib"
-built = "$build/views/cranberry_sic_func_slow.lib"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_func_fast.lib"
-built = "$build/views/cranberry_sic_func_fast.lib"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_shift_slow.lib"
-built = "$build/views/cranberry_sic_shift_slow.lib"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_shift_fast.lib"
-built = "$build/views/cranberry_sic_shift_fast.lib"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_func.sdc"
-built = "$build/views/cranberry_sic_func.sdc"
-
-[[rebuilt]]
-committed = "$views/cranberry_sic_shift.sdc"
-built = "$build/views/cranberry_sic_shift.sdc"
-
-# faults in the saturation count and the register map of version 2
-[[fault]]
-patch = "tests/faults/sat_flag_i_only.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_flag_at_32767.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_running_kept_at_tlast.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_running_kept_at_restart.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_update_late.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_tlast_flag_lost.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/id_version_1.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/sat_count_unmapped.patch"
-fails = "bench"
 
 # Both grades drop into release 1.2's slot, and the SoC routes against its abstract. Ports, pin shapes, pin
 # order and outline stay those of release 1.2's final layout, read from its boundary view (make boundary).
@@ -165,19 +13,3 @@ fails = "bench"
 start = "views/release_1_2/cranberry_sic_boundary.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "speed grade laid out again for release 1.2's slot"
-
-# bounds of the grade's targets that sign-off figures give
-[[goal]]
-figure = "cell_area_headroom_um2"
-value = "$cell_area_max_um2 + $spare_area_max_um2 - cell_area_um2"
-min = 0
-
-[[goal]]
-figure = "logic_power_headroom_mw"
-value = "$logic_power_max_mw - (power_mw - macro_power_mw)"
-min = 0
-
-[[goal]]
-figure = "ir_drop_headroom_pct"
-value = "$ir_drop_max_pct - ir_drop_pct"
-min = 0
