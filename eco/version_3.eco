@@ -15,6 +15,9 @@ signal write_select_status = R('u_apb_bridge.reg_write') & EQ('u_apb_bridge.reg_
 signal keep_status = ~write_status else NAND2x1 A=access B=write_select_status
 signal wdata5_n = ~R('u_apb_bridge.reg_wdata[5]')
 signal seg_done_n = ~R('u_sym_egress.segment_done')
+# Where segment_done has no net of true polarity, an inverter takes the flop's inverted output. The flop also
+# starts the segment counter's carry, the slowest path of its cone, so the inverter sits next to it.
+signal seg_done = R('u_sym_egress.segment_done') else INVx2 A=seg_done_n near=u_sym_egress.segment_done
 signal select_enable = EQ('u_apb_bridge.reg_addr', 2, 11, 0x004)
 signal select_enable_n = ~select_enable
 signal select_status = EQ('u_apb_bridge.reg_addr', 2, 11, 0x003)
@@ -64,9 +67,6 @@ gate enable5_next_n AO22x1 A1=select_enable_n A2=enable5_n B1=select_enable B2=w
 gate enable5_next NOR2x1 A=enable5_next_n B=reset
 
 # seg_sat status: set with seg_done when SAT_COUNT is not 0, cleared by a write of 1, reset
-# Not every grade has segment_done in true polarity. Its flop also starts the segment counter's carry, the
-# slowest path of its cone, so the inverter sits next to it.
-gate seg_done INVx2 A=seg_done_n near=u_sym_egress.segment_done
 gate seg_sat_event_n OAI21x1 A1=sat_any07 A2=sat_any812 B=seg_done
 flop seg_sat_n u_sequencer.irq_status[5] D=seg_sat_next clock=clk near=u_sequencer.irq_status[4]
 gate seg_sat INVx2 A=seg_sat_n
