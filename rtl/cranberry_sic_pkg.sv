@@ -61,7 +61,7 @@ package cranberry_sic_pkg;
   localparam logic [9:0] ADDR_SEG_COUNT = 10'h007;
   localparam logic [9:0] ADDR_SAT_COUNT = 10'h008;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_0402;
+  localparam logic [31:0] ID_VALUE = 32'h5349_0403;
   localparam logic [4:0] COMBINE_RESET = 5'd16;
   localparam logic [6:0] SEGMENT_RESET = 7'd90;
 
@@ -71,6 +71,7 @@ package cranberry_sic_pkg;
   localparam int IRQ_COEF_INDEX = 2;
   localparam int IRQ_COEF_DESC = 3;
   localparam int IRQ_SEG_DONE = 4;
-  localparam int IRQ_BITS = 5;
+  localparam int IRQ_SEG_SAT = 5;
+  localparam int IRQ_BITS = 6;
 
 endpackage

@@ -84,8 +84,8 @@ module sequencer
   logic        write_strobe;
   logic        restart_write;
   logic        config_write;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_status;
+  logic [IRQ_BITS-1:0] irq_enable;
+  logic [IRQ_BITS-1:0] irq_status;
   logic [15:0] segment_count;
   logic        busy;
 
@@ -153,14 +153,16 @@ module sequencer
   end
 
   // interrupts and the segment counter
-  logic [4:0] irq_events;
-  logic [4:0] irq_clear;
+  logic [IRQ_BITS-1:0] irq_events;
+  logic [IRQ_BITS-1:0] irq_clear;
 
   assign irq_events[IRQ_SMP_FRAME] = sample_frame_error;
   assign irq_events[IRQ_COEF_FRAME] = coef_frame_error;
   assign irq_events[IRQ_COEF_INDEX] = coef_index_error;
   assign irq_events[IRQ_COEF_DESC] = coef_desc_error;
   assign irq_events[IRQ_SEG_DONE] = segment_done;
+  // SAT_COUNT took the segment's count one cycle before segment_done, so it already holds it here.
+  assign irq_events[IRQ_SEG_SAT] = segment_done && sat_count != '0;
   assign irq_clear = (write_strobe && reg_addr == ADDR_IRQ_STATUS) ? reg_wdata[IRQ_BITS-1:0] : '0;
 
   always_ff @(posedge clk) begin
