@@ -26,7 +26,16 @@ SOFT_ENTRY_BITS = 6
 SAT_COUNT_BITS = 13
 
 # Registers
-ID_VALUE = 0x5349_0402
+ID_VALUE = 0x5349_0403
+
+# IRQ_STATUS and IRQ_ENABLE bits
+IRQ_SMP_FRAME = 0
+IRQ_COEF_FRAME = 1
+IRQ_COEF_INDEX = 2
+IRQ_COEF_DESC = 3
+IRQ_SEG_DONE = 4
+IRQ_SEG_SAT = 5
+IRQ_BITS = 6
 
 # Modulations by descriptor code
 MODULATIONS = ("QPSK", "16QAM", "64QAM", "256QAM")
@@ -296,21 +305,29 @@ def process_segment(prbs, shift, soft_table, events=None):
     return beats
 
 
-# Saturation count register
+# Saturation count and interrupt registers
 
 class SaturationCount:
     """SAT_COUNT and the running count behind it, stepped one core cycle at a time.
 
     A read performed in a cycle returns the value held before that cycle's closing edge, so
-    step() returns it before it applies the cycle's transfer, restart and reset.
+    step() returns it before it applies the cycle's transfer, restart and reset. After a step,
+    irq_events holds the IRQ_STATUS bits that the cycle's closing edge sets.
     """
 
     def __init__(self):
         self.running = 0
         self.value = 0
+        self.ended = False
+        self.irq_events = 0
 
     def step(self, transfer=None, restart=False, reset=False):
         held = self.value
+        # seg_done and seg_sat take the segment end one cycle after SAT_COUNT, so seg_sat sees the new count.
+        self.irq_events = 0
+        if self.ended and not reset:
+            self.irq_events = 1 << IRQ_SEG_DONE | (self.value != 0) << IRQ_SEG_SAT
+        self.ended = transfer is not None and transfer.last and not reset
         if reset:
             # The reset wins over an update in the same cycle.
             self.running = 0
@@ -332,6 +349,32 @@ class SaturationCount:
 
     def read(self):
         return self.value
+
+
+class InterruptStatus:
+    """IRQ_STATUS, IRQ_ENABLE and the interrupt, stepped one core cycle at a time."""
+
+    def __init__(self):
+        self.status = 0
+        self.enable = 0
+
+    def step(self, events=0, clear=0, enable=None, reset=False):
+        """Returns IRQ_STATUS as a read in this cycle sees it. A bit with a new event stays set
+        even when the cycle's write clears it."""
+        held = self.status
+        if reset:
+            self.status = 0
+            self.enable = 0
+            return held
+        mask = (1 << IRQ_BITS) - 1
+        self.status = (self.status & ~clear | events) & mask
+        if enable is not None:
+            self.enable = enable & mask
+        return held
+
+    @property
+    def irq(self):
+        return self.status & self.enable != 0
 
 
 def segment_counts(symbols):

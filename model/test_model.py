@@ -234,10 +234,109 @@ class SaturationCount(unittest.TestCase):
         with self.assertRaises(OverflowError):
             counter.step(beats([1], last_at=-1)[0])
 
-    def test_id_is_version_2(self):
+    def test_id_is_version_3(self):
+        self.assertEqual(model.ID_VALUE, 0x5349_0403)
         self.assertEqual(model.ID_VALUE >> 16, 0x5349)
         self.assertEqual((model.ID_VALUE >> 8) & 0xFF, model.LANES)
-        self.assertEqual(model.ID_VALUE & 0xFF, 2)
+        self.assertEqual(model.ID_VALUE & 0xFF, 3)
+
+
+SEG_DONE = 1 << model.IRQ_SEG_DONE
+SEG_SAT = 1 << model.IRQ_SEG_SAT
+
+
+def run_cycles(counter, status, cycles):
+    """Steps both registers through (transfer, clear, restart, reset) tuples, one a core cycle,
+    and returns IRQ_STATUS and SAT_COUNT as a read in each cycle sees them."""
+    reads = []
+    for transfer, clear, restart, reset in cycles:
+        count = counter.step(transfer, restart=restart, reset=reset)
+        reads.append((status.step(counter.irq_events, clear, reset=reset), count))
+    return reads
+
+
+def idle(cycles=1, clear=0):
+    return [(None, clear, False, False)] * cycles
+
+
+def send(flags, last_at=None):
+    return [(beat, 0, False, False) for beat in beats(flags, last_at)]
+
+
+class SegmentSaturated(unittest.TestCase):
+
+    def test_set_with_seg_done(self):
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        reads = run_cycles(counter, status, send([0, 1, 0]) + idle(3))
+        # update in cycle 2, SAT_COUNT from cycle 3, both bits from cycle 4
+        self.assertEqual(reads[2:], [(0, 0), (0, 1), (SEG_DONE | SEG_SAT, 1), (SEG_DONE | SEG_SAT, 1)])
+
+    def test_not_set_on_a_clean_segment(self):
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        reads = run_cycles(counter, status, send([1, 1]) + idle(2, clear=SEG_DONE | SEG_SAT)
+                           + send([0, 0, 0]) + idle(2))
+        self.assertEqual(reads[-1], (SEG_DONE, 0))
+
+    def test_follows_the_new_count_not_the_old(self):
+        # a segment of no flags after one of two: seg_done alone, though SAT_COUNT was 2 before
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        run_cycles(counter, status, send([1, 1]) + idle(2, clear=SEG_DONE | SEG_SAT))
+        reads = run_cycles(counter, status, send([0, 0]) + idle(2))
+        self.assertEqual(reads[1], (0, 2))
+        self.assertEqual(reads[-1], (SEG_DONE, 0))
+
+    def test_write_of_one_clears_and_zero_keeps(self):
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        run_cycles(counter, status, send([1]) + idle(2))
+        reads = run_cycles(counter, status, idle(1, clear=0) + idle(1, clear=SEG_DONE) + idle(1, clear=SEG_SAT) + idle())
+        self.assertEqual([read for read, _ in reads], [SEG_DONE | SEG_SAT, SEG_DONE | SEG_SAT, SEG_SAT, 0])
+
+    def test_write_around_the_event(self):
+        # a W1C write of both bits from two cycles before the segment end's event to two after it
+        for offset in range(-2, 3):
+            with self.subTest(offset=offset):
+                counter, status = model.SaturationCount(), model.InterruptStatus()
+                cycles = send([1, 1]) + idle(6)
+                # the last symbol leaves in cycle 1, and the bits are set at the edge that ends cycle 2
+                write = 2 + offset
+                cycles[write] = cycles[write][:1] + (SEG_DONE | SEG_SAT,) + cycles[write][2:]
+                reads = run_cycles(counter, status, cycles)
+                self.assertEqual(reads[-1][0], SEG_DONE | SEG_SAT if offset <= 0 else 0)
+
+    def test_restart_with_the_end_held(self):
+        # The flagged symbols leave before the restart, and only unflagged ones after it, so the
+        # segment ends with SAT_COUNT 0 and no seg_sat.
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        cycles = send([1, 1, 0, 0])[:2] + [(None, 0, True, False)] + send([0, 0]) + idle(2)
+        reads = run_cycles(counter, status, cycles)
+        self.assertEqual(reads[-1], (SEG_DONE, 0))
+
+    def test_core_reset_clears(self):
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        run_cycles(counter, status, send([1]) + idle(2))
+        status.step(enable=SEG_SAT)
+        self.assertTrue(status.irq)
+        reads = run_cycles(counter, status, [(None, 0, False, True)] + idle())
+        self.assertEqual(reads[-1], (0, 0))
+        self.assertFalse(status.irq)
+
+    def test_core_reset_meets_the_event(self):
+        # a reset in the cycle after the update wins over seg_done and seg_sat
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        reads = run_cycles(counter, status, send([1]) + [(None, 0, False, True)] + idle(2))
+        self.assertEqual(reads[-1], (0, 0))
+
+    def test_irq_needs_the_enable(self):
+        counter, status = model.SaturationCount(), model.InterruptStatus()
+        run_cycles(counter, status, send([1]) + idle(2))
+        for enable, expected in ((0, False), (0x1F, True), (SEG_SAT, True), (0x0F, False), (0x3F, True)):
+            with self.subTest(enable=enable):
+                status.step(enable=enable)
+                self.assertEqual(status.irq, expected)
+        status.step(clear=SEG_DONE, enable=SEG_SAT)
+        self.assertTrue(status.irq)
+        status.step(clear=SEG_SAT)
+        self.assertFalse(status.irq)
 
 
 class Combine(unittest.TestCase):

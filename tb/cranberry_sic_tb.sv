@@ -15,7 +15,7 @@ module cranberry_sic_tb;
   localparam logic [11:0] ADDR_SAT_COUNT = 12'h020;
   localparam logic [11:0] ADDR_SOFT_TABLE = 12'h400;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_0402;
+  localparam logic [31:0] ID_VALUE = 32'h5349_0403;
   localparam logic [31:0] STATUS_HALTED = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
   localparam logic [31:0] COMBINE_RESET = 32'd16;
@@ -27,7 +27,8 @@ module cranberry_sic_tb;
   localparam logic [31:0] IRQ_COEF_INDEX = 32'h04;
   localparam logic [31:0] IRQ_COEF_DESC = 32'h08;
   localparam logic [31:0] IRQ_SEG_DONE = 32'h10;
-  localparam logic [31:0] IRQ_ALL = 32'h1F;
+  localparam logic [31:0] IRQ_SEG_SAT = 32'h20;
+  localparam logic [31:0] IRQ_ALL = 32'h3F;
 
   // Timing rules of the interface
   localparam int CORE_RESET_CYCLES = 45;
@@ -379,6 +380,10 @@ module cranberry_sic_tb;
   int sym_stall_left = 0;
   bit sym_hold_off = 1'b0;
 
+  // The demapper takes the expected symbols up to, not including, number sym_hold_from and then holds
+  // m_sym_tready at 0.
+  int sym_hold_from = -1;
+
   // A segment's last symbol waits for m_sym_tready until the clk edge before tlast_release_ns, or
   // while tlast_gate is set.
   bit tlast_hold = 1'b0;
@@ -454,7 +459,7 @@ module cranberry_sic_tb;
       end
     end
 
-    if (sym_hold_off) begin
+    if (sym_hold_off || (sym_hold_from >= 0 && sym_next >= sym_hold_from)) begin
       m_sym_tready = 1'b0;
     end else if (tlast_hold && m_sym_tvalid && m_sym_tlast && $realtime < tlast_release_ns) begin
       m_sym_tready = 1'b0;
@@ -1138,7 +1143,7 @@ module cranberry_sic_tb;
     logic [31:0] pattern;
     logic [5:0] entry [256];
     bit busy_seen;
-    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_000A, 32'h0000_0015, 32'h0};
+    logic [31:0] patterns [5] = '{32'hFFFF_FFFF, 32'h0000_000A, 32'h0000_0015, 32'h0000_002A, 32'h0};
     logic [11:0] unmapped [8] = '{12'h024, 12'h028, 12'h03C, 12'h100, 12'h3FC, 12'h800, 12'hA04, 12'hFFC};
 
     // Reset values
@@ -1156,7 +1161,7 @@ module cranberry_sic_tb;
     foreach (patterns[i]) begin
       pattern = patterns[i];
       write_ok(ADDR_IRQ_ENABLE, pattern);
-      read_expect(ADDR_IRQ_ENABLE, pattern & 32'h1F);
+      read_expect(ADDR_IRQ_ENABLE, pattern & IRQ_ALL);
       write_ok(ADDR_COMBINE, ~pattern);
       read_expect(ADDR_COMBINE, ~pattern & 32'h1F);
       write_ok(ADDR_SEGMENT, pattern ^ 32'h55);
@@ -1267,7 +1272,7 @@ module cranberry_sic_tb;
     // Core reset while APB is idle
     write_ok(ADDR_COMBINE, 32'd3);
     write_ok(ADDR_SEGMENT, 32'd5);
-    write_ok(ADDR_IRQ_ENABLE, 32'h15);
+    write_ok(ADDR_IRQ_ENABLE, 32'h35);
     pclk_edges(2);
     core_reset();
     wait_apb_after_core_reset();
@@ -1542,7 +1547,7 @@ module cranberry_sic_tb;
       begin
         @(negedge rst_n);
         pclk_edges(1);
-        apb_write(ADDR_IRQ_ENABLE, 32'h15, outcome);
+        apb_write(ADDR_IRQ_ENABLE, 32'h35, outcome);
         if (outcome != APB_SLVERR) fail($sformatf("APB write during the core reset ended %s", outcome.name()));
       end
     join
@@ -1591,8 +1596,8 @@ module cranberry_sic_tb;
     // A write cut at each cycle of its transfer, then an access in the first cycle after the release
     for (int offset = 0; offset <= 7; offset++) begin
       for (int first = 0; first < 2; first++) begin
-        old_value = 32'(random32() & 32'h1F);
-        new_value = old_value ^ 32'h1F;
+        old_value = 32'(random32() & IRQ_ALL);
+        new_value = old_value ^ IRQ_ALL;
         write_ok(ADDR_IRQ_ENABLE, old_value);
         fork
           apb_write(ADDR_IRQ_ENABLE, new_value, outcome);
@@ -1613,7 +1618,7 @@ module cranberry_sic_tb;
           pclk_edges(8);
           read_expect(ADDR_IRQ_ENABLE, data);
         end else begin
-          after = 32'(random32() & 32'h1F);
+          after = 32'(random32() & IRQ_ALL);
           write_ok(ADDR_IRQ_ENABLE, after);
           read_expect(ADDR_IRQ_ENABLE, after);
           pclk_edges(8);
@@ -1690,7 +1695,7 @@ module cranberry_sic_tb;
       for (int offset = 0; offset <= span; offset++) begin
         soft_target = target % 4 == 3;
         case (target % 4)
-          0: begin address = ADDR_IRQ_ENABLE; mask = 32'h1F; reset_value = 32'h0; end
+          0: begin address = ADDR_IRQ_ENABLE; mask = IRQ_ALL; reset_value = 32'h0; end
           1: begin address = ADDR_COMBINE; mask = 32'h1F; reset_value = COMBINE_RESET; end
           2: begin address = ADDR_SEGMENT; mask = 32'h7F; reset_value = SEGMENT_RESET; end
           default: begin address = ADDR_SOFT_TABLE + 12'(4 * random_range(0, 255)); mask = 32'h3F; reset_value = 32'h0; end
@@ -1882,6 +1887,307 @@ module cranberry_sic_tb;
     $display("seg_done clear: %0d segments, %0d events seen in IRQ_STATUS and on irq, %0d lost", 2 * CLEAR_TRIALS,
              CLEAR_TRIALS + seen, CLEAR_TRIALS - seen);
     if (seen != CLEAR_TRIALS) fail($sformatf("%0d of %0d segment ends were lost to a W1C write", CLEAR_TRIALS - seen, CLEAR_TRIALS));
+  endtask
+
+  // seg_sat, on the saturation case, whose first segment has saturated symbols and whose second has none
+
+  task automatic stream_segment(int segment);
+    queue_clear();
+    expect_segments(segment, 1);
+    queue_segments(segment, 1);
+    wait_sources();
+    wait_symbols();
+  endtask
+
+  task automatic expect_irq_low(string why);
+    repeat (IRQ_CYCLES + 2) begin
+      @(negedge pclk);
+      if (irq !== 1'b0) fail($sformatf("irq is set %s", why));
+    end
+  endtask
+
+  // The access in the first pclk cycle after a core reset reads IRQ_STATUS. It ends with pslverr or returns 0,
+  // and once the window has passed the interrupt registers read 0.
+  task automatic irq_after_core_reset(string where);
+    logic [31:0] data;
+    apb_outcome_t outcome;
+
+    apb_read(ADDR_IRQ_STATUS, data, outcome);
+    if (outcome == APB_ABANDONED) fail($sformatf("the access after a core reset %s was abandoned", where));
+    if (outcome == APB_OKAY && data !== 32'h0) fail($sformatf("IRQ_STATUS reads 0x%08h in the first cycle after a core reset %s", data, where));
+    wait_apb_after_core_reset();
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(ADDR_IRQ_ENABLE, 32'h0);
+    sat_read_check({"after a core reset ", where});
+    wait_irq(1'b0);
+  endtask
+
+  // The core reset falls just after clk edge SAT_RESET_EDGE, counted from the edge where the sweep starts, and
+  // the last symbol is offered from edge 1 to SAT_RELEASE_LAST.
+  localparam int SAT_RESET_EDGE = 4;
+  localparam int SAT_RELEASE_LAST = 9;
+
+  task automatic test_seg_sat();
+    logic [31:0] data;
+    apb_outcome_t outcome;
+    realtime period_ns;
+    string when;
+    int left;
+    int flags;
+    int ignored;
+
+    load_case("saturation");
+    if (case_segments < 2 || case_sat[0] == 0 || case_sat[1] != 0) fail("case saturation must count saturated symbols in segment 0 and none in segment 1");
+    period_ns = clk_high_ns + clk_low_ns;
+    configure_case();
+    write_ok(ADDR_IRQ_ENABLE, IRQ_ALL & ~IRQ_SEG_SAT);
+    read_expect(ADDR_IRQ_ENABLE, IRQ_ALL & ~IRQ_SEG_SAT);
+    restart_block();
+
+    // Set with seg_done, kept by a W1C of seg_done, and no irq without its enable
+    stream_segment(0);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE | IRQ_SEG_SAT);
+    wait_irq(1'b1);
+    write_ok(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_SAT);
+    wait_irq(1'b0);
+    expect_irq_low("by seg_sat with IRQ_ENABLE bit 5 at 0");
+
+    // With its enable: kept by writes of 0 and of the other bits, cleared by a write of 1
+    write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_SAT);
+    read_expect(ADDR_IRQ_ENABLE, IRQ_SEG_SAT);
+    wait_irq(1'b1);
+    write_ok(ADDR_IRQ_STATUS, 32'h0);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_SAT);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL & ~IRQ_SEG_SAT);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_SAT);
+    if (irq !== 1'b1) fail("irq fell on a write that leaves seg_sat set");
+    write_ok(ADDR_IRQ_STATUS, IRQ_SEG_SAT);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    wait_irq(1'b0);
+
+    // A segment without saturated symbols sets seg_done alone, and leaves a seg_sat from before as it is.
+    stream_segment(1);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+    expect_irq_low("by seg_done with only seg_sat enabled");
+
+    // A restart while the last 1, 2, 4 and 8 symbols of segment 0 wait in the output FIFO. SAT_COUNT then counts
+    // the waiting symbols alone, which the case saturates, so each bit of a count up to 8 must set seg_sat.
+    for (int waiting = 1; waiting <= OUTPUT_FIFO_ENTRIES; waiting *= 2) begin
+      queue_clear();
+      expect_segments(0, 1);
+      queue_segments(0, 1);
+      sym_hold_from = sym_segment_start[1] - waiting;
+      wait_sources();
+      wait_symbol(sym_hold_from);
+      clk_edges(24);
+      restart_block();
+      sym_hold_from = -1;
+      wait_symbols();
+      flags = flags_between(sym_segment_start[1] - waiting, sym_segment_start[1]);
+      $display("seg_sat: restart with the last %0d symbols waiting, SAT_COUNT %0d", waiting, sat_low);
+      if (flags != waiting || sat_low != waiting || sat_high != waiting) fail($sformatf("%0d waiting symbols do not count %0d", waiting, waiting));
+      read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE | IRQ_SEG_SAT);
+      write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    end
+
+    stream_segment(0);
+    stream_segment(1);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE | IRQ_SEG_SAT);
+    wait_irq(1'b1);
+
+    // APB reset alone mid-traffic. The core keeps both bits. The first access after the reset is a read of
+    // IRQ_STATUS in one round and a W1C write of seg_sat in the next.
+    for (int round = 0; round < 2; round++) begin
+      queue_clear();
+      expect_segments(1, 1);
+      queue_segments(1, 1);
+      wait_symbol(sym_segment_start[1] + 24);
+      apb_reset();
+      left = sym_next - sym_segment_start[1];
+      if (round == 0) begin
+        apb_read(ADDR_IRQ_STATUS, data, outcome);
+        if (outcome != APB_OKAY) fail($sformatf("the IRQ_STATUS read after an APB reset ended %s", outcome.name()));
+        if (data !== (IRQ_SEG_DONE | IRQ_SEG_SAT)) fail($sformatf("IRQ_STATUS reads 0x%08h in the first cycle after an APB reset", data));
+        wait_irq(1'b1);
+      end else begin
+        apb_write(ADDR_IRQ_STATUS, IRQ_SEG_SAT, outcome);
+        if (outcome != APB_OKAY) fail($sformatf("the IRQ_STATUS write after an APB reset ended %s", outcome.name()));
+        read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+        wait_irq(1'b0);
+      end
+      $display("seg_sat: APB reset in segment 1 after %0d of its %0d symbols", left, sym_segment_start[2] - sym_segment_start[1]);
+      if (sym_next >= sym_limit) fail("segment 1 ended before the APB reset did");
+      wait_sources();
+      wait_symbols();
+    end
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+
+    // APB reset alone at the segment end. The last symbol is let go from the pclk cycle in which presetn falls
+    // to the first one after it rises. The first access after the reset reads IRQ_STATUS, which must hold both
+    // bits for an event within the reset, and both or neither for one as it ends.
+    for (int at = 0; at <= APB_RESET_CYCLES + 1; at++) begin
+      tlast_gate = 1'b1;
+      queue_clear();
+      expect_segments(0, 1);
+      queue_segments(0, 1);
+      wait_last_symbol();
+      pclk_edges(1);
+      fork
+        begin
+          if (at > 0) pclk_edges(at);
+          tlast_gate = 1'b0;
+        end
+      join_none
+      apb_reset_now();
+      apb_read(ADDR_IRQ_STATUS, data, outcome);
+      $display("seg_sat: last symbol let go %0d pclk cycles into an APB reset, IRQ_STATUS then reads 0x%08h", at, data);
+      if (outcome != APB_OKAY) fail($sformatf("the IRQ_STATUS read after an APB reset ended %s", outcome.name()));
+      if (data !== (IRQ_SEG_DONE | IRQ_SEG_SAT) && !(at >= APB_RESET_CYCLES && data === 32'h0)) begin
+        fail($sformatf("IRQ_STATUS reads 0x%08h in the first cycle after an APB reset that met the segment end", data));
+      end
+      wait_symbols();
+      read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE | IRQ_SEG_SAT);
+      wait_irq(1'b1);
+      write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+      wait_irq(1'b0);
+    end
+
+    // Core reset alone mid-traffic, with seg_sat set by the segment before
+    stream_segment(0);
+    wait_irq(1'b1);
+    queue_clear();
+    expect_segments(1, 1);
+    queue_segments(1, 1);
+    wait_symbol(sym_segment_start[1] + 24);
+    core_reset();
+    sym_limit = sym_next;
+    irq_after_core_reset("mid-traffic");
+    wait_sources();
+
+    // Core reset alone at the segment end. The reset may meet the last symbol's transfer, the update or the
+    // event, or withdraw the symbol, so the bench does not follow that symbol.
+    for (int release_edge = 1; release_edge <= SAT_RELEASE_LAST; release_edge++) begin
+      configure_case(1'b0);
+      write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_SAT);
+      restart_block();
+      tlast_hold = 1'b1;
+      tlast_release_ns = 1.0e12;
+      queue_clear();
+      expect_segments(0, 1);
+      queue_segments(0, 1);
+      wait_last_symbol();
+      sym_ignore = 1'b1;
+      ignored = sym_ignored;
+      @(posedge clk);
+      tlast_release_ns = $realtime + real'(release_edge - 1) * period_ns + clk_skew_ns / 2.0;
+      clk_edges(SAT_RESET_EDGE - 1);
+      core_reset();
+      if (release_edge <= SAT_RESET_EDGE) when = $sformatf("%0d core cycles before rst_n falls", SAT_RESET_EDGE - release_edge);
+      else when = $sformatf("%0d core cycles after rst_n falls", release_edge - SAT_RESET_EDGE);
+      $display("seg_sat: last symbol offered %s, %0s", when, sym_ignored != ignored ? "transferred" : "withdrawn");
+      sym_ignore = 1'b0;
+      tlast_hold = 1'b0;
+      sym_limit = sym_next;
+      irq_after_core_reset({"with the last symbol offered ", when});
+    end
+  endtask
+
+  // W1C clear of seg_sat against a segment end, on the first segment of the saturation case, with the segment's
+  // last symbol held and let go as in the seg_done clear test. A read of IRQ_STATUS is moved across the event
+  // first, by bisection, and must see seg_done and seg_sat together or neither. At the first offset where it
+  // sees neither, an access shares the event's core cycle. W1C writes of seg_sat alone and of both bits follow
+  // at that offset and SAT_CLEAR_SPAN either side. A write before the event's cycle clears what it writes, and
+  // one in that cycle or after it clears nothing.
+  localparam int SAT_CLEAR_SPAN = 3;
+
+  task automatic check_release_edge(longint event_ps);
+    if (longint'(tlast_edge_ns * 1000.0) != event_ps) begin
+      fail($sformatf("the last symbol was taken at %0.3f ns, not at %0.3f ns", tlast_edge_ns, real'(event_ps) / 1000.0));
+    end
+  endtask
+
+  task automatic seg_sat_probe(int offset, output bit seen);
+    longint edge_ps;
+    longint event_ps;
+    logic [31:0] probe;
+    apb_outcome_t outcome;
+
+    release_last_symbol_at(0, offset, edge_ps, event_ps);
+    apb_read(ADDR_IRQ_STATUS, probe, outcome);
+    if (outcome != APB_OKAY) fail($sformatf("IRQ_STATUS read ended %s", outcome.name()));
+    wait_symbols();
+    check_release_edge(event_ps);
+    $display("seg_sat clear: a read with the last symbol at offset %3d returns 0x%08h", offset, probe);
+    if (probe !== 32'h0 && probe !== (IRQ_SEG_DONE | IRQ_SEG_SAT)) begin
+      fail($sformatf("IRQ_STATUS reads 0x%08h with the last symbol at offset %0d, not seg_done and seg_sat together", probe, offset));
+    end
+    seen = probe != 32'h0;
+    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE | IRQ_SEG_SAT);
+    wait_irq(1'b1);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    wait_irq(1'b0);
+  endtask
+
+  task automatic test_seg_sat_clear();
+    longint edge_ps;
+    longint event_ps;
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] expected;
+    apb_outcome_t outcome;
+    int low;
+    int high;
+    int middle;
+    int flip;
+    bit seen;
+
+    load_case("saturation");
+    if (case_sat[0] == 0) fail("case saturation must count saturated symbols in segment 0");
+    configure_case();
+    write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_SAT);
+    restart_block();
+    tlast_hold = 1'b1;
+
+    low = -8;
+    high = 40;
+    seg_sat_probe(low, seen);
+    if (!seen) fail($sformatf("a read with the last symbol %0d cycles ahead missed the event", -low));
+    seg_sat_probe(high, seen);
+    if (seen) fail($sformatf("a read with the last symbol %0d cycles behind saw the event", high));
+    while (high - low > 1) begin
+      middle = low + (high - low) / 2;
+      seg_sat_probe(middle, seen);
+      if (seen) low = middle;
+      else high = middle;
+    end
+    flip = high;
+
+    for (int offset = flip - SAT_CLEAR_SPAN; offset <= flip + SAT_CLEAR_SPAN; offset++) begin
+      for (int both = 0; both < 2; both++) begin
+        written = both ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_SAT;
+        release_last_symbol_at(0, offset, edge_ps, event_ps);
+        apb_write(ADDR_IRQ_STATUS, written, outcome);
+        if (outcome != APB_OKAY) fail($sformatf("IRQ_STATUS write ended %s", outcome.name()));
+        wait_symbols();
+        check_release_edge(event_ps);
+        expected = IRQ_SEG_DONE | IRQ_SEG_SAT;
+        if (offset < flip) expected &= ~written;
+        read_ok(ADDR_IRQ_STATUS, data);
+        $display("seg_sat clear: W1C of 0x%02h %3d core cycles from the event, IRQ_STATUS then 0x%08h", written, flip - offset, data);
+        if (data !== expected) begin
+          fail($sformatf("IRQ_STATUS reads 0x%08h after a W1C write of 0x%02h %0d core cycles from the event, expected 0x%08h",
+                         data, written, flip - offset, expected));
+        end
+        wait_irq(data[5]);
+        write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+        read_expect(ADDR_IRQ_STATUS, 32'h0);
+        wait_irq(1'b0);
+      end
+    end
+    tlast_hold = 1'b0;
   endtask
 
   // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
@@ -2223,7 +2529,7 @@ module cranberry_sic_tb;
                      data, last - held, expected));
     end
     read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
-    read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+    read_expect(ADDR_IRQ_STATUS, expected != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
   endtask
 
   // SAT_COUNT at the specification's bound. A restart leaves eight saturated symbols of a cut segment in the
@@ -2409,7 +2715,8 @@ module cranberry_sic_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
-          "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound": deadline_ns += 150000.0;
+          "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat",
+          "seg_sat_clear": deadline_ns += 150000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
@@ -2468,6 +2775,8 @@ module cranberry_sic_tb;
         "sat_update": test_sat_update();
         "sat_cut": test_sat_cut();
         "sat_bound": test_sat_bound();
+        "seg_sat": test_seg_sat();
+        "seg_sat_clear": test_seg_sat_clear();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
