@@ -328,6 +328,14 @@ $(IMAGE_DIR)/spares.png: $(PNR_DIR)/6_final.odb scripts/spare_picture.py scripts
 	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd reach=$(SPARE_REACH) -rd out_file=$@ -rd width=1600 \
 	    > $(PNR_DIR)/picture_spares.log 2>&1 || { tail -20 $(PNR_DIR)/picture_spares.log; false; }
 
+# The metal-only change over its base: used spares in red, unused in pink, the rerouted nets by layer
+$(IMAGE_DIR)/metal_eco.png: $(PNR_DIR)/6_final.odb scripts/metal_picture.py scripts/netlist.py
+	mkdir -p $(IMAGE_DIR)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/metal_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
+	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd record=$(PNR_DIR)/used_spares.tsv \
+	    -rd report=$(PNR_DIR)/reports/metal_eco.rpt -rd out_file=$@ -rd width=1600 \
+	    > $(PNR_DIR)/picture_metal_eco.log 2>&1 || { tail -20 $(PNR_DIR)/picture_metal_eco.log; false; }
+
 # hold paths and hold buffers by class, at the clock tree and global route stages
 .PHONY: hold-classes
 hold-classes:
@@ -405,10 +413,12 @@ boundary:
 # command and the own scripts
 .PHONY: signoff-grade signoff-run
 # the command alone, on what is built; SIGNOFF_OPTIONS=--record renews runs/signoff.csv
+# At the machine's 15 cores the faults check built 15 benches at once, about 3 GB each, and ran out of memory.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_JOBS ?= 8
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
 signoff:
 	$(MAKE) METAL=1 GRADE=1g125 signoff-grade
