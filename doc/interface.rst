@@ -490,8 +490,8 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5349_0402
-     - [31:16] 0x5349, [15:8] lanes (4), [7:0] version (2)
+     - 0x5349_0403
+     - [31:16] 0x5349, [15:8] lanes (4), [7:0] version (3)
    * - 0x004
      - CTRL
      - WO
@@ -508,12 +508,12 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
      - RW1C
      - 0x0000_0000
      - [0] smp_frame, [1] coef_frame, [2] coef_index, [3] coef_desc,
-       [4] seg_done. Writing 1 clears a bit.
+       [4] seg_done, [5] seg_sat. Writing 1 clears a bit.
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0x0000_0000
-     - [4:0], bits as in IRQ_STATUS
+     - [5:0], bits as in IRQ_STATUS
    * - 0x014
      - COMBINE
      - RW
@@ -570,11 +570,15 @@ Status and interrupt bits
    * - seg_done
      - A symbol with ``m_sym_tlast`` was transferred. ``SEG_COUNT`` counts the
        same event.
+   * - seg_sat
+     - A segment ended with a ``SAT_COUNT`` that is not 0. It is set with
+       seg_done, see Saturation count.
 
-``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is 1 in both. It
-is formed in the core domain and passed through a synchronizer to a ``pclk``
-flop, so it follows a change within four ``pclk`` cycles. After the write that
-clears its cause it can stay 1 for up to four ``pclk`` cycles.
+``irq`` is 1 while any of bits 5 to 0 is 1 in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is formed in the core domain and passed through a
+synchronizer to a ``pclk`` flop, so it follows a change within four ``pclk``
+cycles. After the write that clears its cause it can stay 1 for up to four
+``pclk`` cycles.
 
 Saturation count
 ----------------
@@ -602,6 +606,18 @@ software that wants every segment's count reads it before the next segment
 ends. After a core reset ``SAT_COUNT`` reads 0 until the first segment
 completes.
 
+``IRQ_STATUS.seg_sat`` lets software learn that a segment clipped without
+reading ``SAT_COUNT`` after every segment. It is set at the same edge as
+seg_done when the count that ``SAT_COUNT`` took at the update is not 0. Since
+both bits come one core cycle after ``SAT_COUNT``, a read made after software
+sees either of them returns that segment's count. A segment without saturated
+symbols sets seg_done alone and leaves seg_sat as it was. For example, if the
+last symbol of a segment with 25 saturated symbols is transferred in core cycle
+n, ``SAT_COUNT`` reads 25 from cycle n+1, and seg_done and seg_sat both read 1
+from cycle n+2. If the next segment has no saturated symbol, its end sets
+seg_done, ``SAT_COUNT`` then reads 0, and seg_sat stays 1 until software clears
+it.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -622,17 +638,19 @@ completes.
        more of its symbols, still wait in the output FIFO
      - The segment still completes when its last symbol is transferred, and
        ``SEG_COUNT`` and seg_done advance, but ``SAT_COUNT`` counts only its
-       symbols transferred after the write. Software that needs the whole
-       count waits for ``STATUS.busy`` = 0 before the restart, as it does for
-       the symbols themselves.
+       symbols transferred after the write, and seg_sat is set only if that
+       count is not 0. Software that needs the whole count waits for
+       ``STATUS.busy`` = 0 before the restart, as it does for the symbols
+       themselves.
    * - Core reset, also in the core cycle of the update
-     - The reset wins. The running count and ``SAT_COUNT`` are 0 while the core
-       is in reset, and ``SAT_COUNT`` reads 0 after it until a segment
-       completes.
+     - The reset wins. The running count, ``SAT_COUNT``, seg_done and seg_sat
+       are 0 while the core is in reset, and ``SAT_COUNT`` reads 0 after it
+       until a segment completes.
    * - APB reset alone (``presetn``)
-     - ``SAT_COUNT`` and the running count keep their values, because they are
-       core registers. A read cut by ``presetn`` ends as any other access cut by
-       it (see Where requests meet).
+     - ``SAT_COUNT``, the running count and ``IRQ_STATUS`` keep their values,
+       because they are core registers, and a segment that ends during the
+       reset sets seg_done and seg_sat as usual. A read cut by ``presetn`` ends
+       as any other access cut by it (see Where requests meet).
 
 A restart does not drop the symbols that were already dispatched (see Halted
 state and restart). Those of the cut segment that are transferred after the

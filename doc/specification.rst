@@ -209,6 +209,13 @@ bits 31:13 at 0. The cycles of these updates are given in *Cranberry-SIC
 interface*, section Saturation count. The RTL asserts that the running count
 never wraps.
 
+Version 3 adds ``IRQ_STATUS.seg_sat``. The sequencer sets it with seg_done, from
+the segment end that ``sym_egress`` registers for seg_done, when ``SAT_COUNT``
+is not 0. ``SAT_COUNT`` already holds the segment's count in that cycle, so the
+flag needs only a compare of the 13 bits with 0 and no new signal from
+``sym_egress``. Its enable is ``IRQ_ENABLE`` bit 5, and the pair joins the OR
+that forms the interrupt.
+
 Both counts sit behind clock gates of their own, listed in Clocks, resets and
 crossings. The running count's gate opens for the transfer of a flagged symbol
 or of the last symbol, for a restart and in reset. The gate of ``SAT_COUNT``
@@ -1161,6 +1168,11 @@ Version 2 adds the saturation count (``SAT_COUNT``) and raises the ID version
 to 2, because software had no view of how often the combined symbol clips. It
 adds no port, and the outline and the abstract stay as they are.
 
+Version 3 adds the status bit seg_sat (``IRQ_STATUS`` bit 5) with its enable
+(``IRQ_ENABLE`` bit 5) and raises the ID version to 3 (``ID`` 0x5349_0403),
+because software wants to know that a segment clipped without reading
+``SAT_COUNT`` after every segment. It adds no port and no register.
+
 Measured
 --------
 
@@ -1425,9 +1437,9 @@ Spare cells and metal changes
 
 From release 1.4 both grades carry spare cells in their base layers, so that a
 fix found after the base masks are made can be made in metal alone. The spares
-are planned for the classes of change below rather than for a known fix. The
-fix itself, its ECO stage and its sign-off against the base layers are work for
-a later release.
+are planned for the classes of change below rather than for a known fix.
+Release 1.4.1 makes the first such fix, version 3, in both grades (section
+Version 3 in metal below).
 
 Classes of change
 -----------------
@@ -1620,6 +1632,125 @@ gate have no path for repair to work on (they are not marked, since the tree
 builder stops at a register that is kept untouched). Their inputs stay on the
 tie nets and their outputs open.
 
+Version 3 in metal
+------------------
+
+Version 3 (``IRQ_STATUS.seg_sat``, ``IRQ_ENABLE[5]``, ``irq`` over bits 5 to 0 and
+``ID`` 0x5349_0403) is made on release 1.4's base layers of each grade by
+rewiring spares. No base cell is added, moved, sized or removed. The patch is
+written once for both grades in the spares' kinds (``eco/version_3.eco``) and
+names each net of the base by its function over registers and ports, because the
+two grades' netlists differ below the registers. ``scripts/eco_patch.py`` maps it
+onto each base.
+
+The logic that it took:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Cells
+   * - ``SAT_COUNT`` not 0
+     - Six NAND2 on pairs of the count's inverted flop outputs, three NOR2 and
+       two NAND2, then an OAI21 with ``segment_done`` for the event. The plan had
+       no class for a 13-input OR, which is most of the patch
+   * - Status bit
+     - A flop on an ungated leaf, an inverter, an OAI21 that holds the bit unless
+       a write of 1 clears it and an AOI21 that sets it on the event and clears it
+       in reset. The event wins over a clear in the same cycle, as for the other
+       bits. Where ``segment_done`` has no net of true polarity (the 1.25 GHz
+       grade), an inverter next to its flop takes the inverted output, since that
+       flop also starts the segment counter's carry, the slowest path of its cone
+       (a tap 18 um long cost that path 22 ps)
+   * - Enable bit
+     - A flop on a leaf of the configuration registers' clock gate, the AO22 as
+       load mux and a NOR2 for the reset
+   * - ``irq``
+     - A NOR2 for status and enable, joined into the interrupt OR by a NOR2 and
+       an inverter
+   * - Read of bit 5
+     - An OAI22 over the two address decodes and the two flops' inverted
+       outputs, joined into the read bit's cone by an inverter and a NOR2
+   * - Read of ``ID`` bit 0
+     - The ``ID`` address decode, joined into the read bit's cone by a NAND2 and
+       an inverter
+   * - Where a base lacks a net
+     - A NAND2 or NOR2 makes it, or another net that the cone accepts stands in
+       (the 1.25 GHz grade decodes the status register's write and the ``ID``
+       read differently)
+
+Where the plan put the read term in place of the read bit's last gate, the
+register read's last stages have only about 30 ps at SS, and the first trial
+missed setup by 23 ps there. The script therefore tries each net of the
+register's fan-in cone whose path to the register is its own, and joins the
+term at the one where the cone then gives the resynthesized function and the
+base's slack is largest (185 ps in the 1.125 GHz grade and 97 ps in the
+1.25 GHz grade for bit 5). Each gate takes the nearest free spare of its kind in
+a cluster of its clock domain, and the cells then move between free spares or
+trade places while that shortens their wires, the read's gates counted four
+times. Where a cluster's own kind is used up, an XNOR2 with one input at 0
+serves as an inverter and an AOI21, OAI21, AOI22 or OAI22 with its other inputs
+at 0 as a NAND2. The inputs at 0 stay on the cluster's tie net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.125 GHz
+     - 1.25 GHz
+   * - Spares used
+     - 27 in 4 clusters
+     - 29 in 4 clusters
+   * - Of them standing in for another kind
+     - 3
+     - 6
+   * - Nets with new or changed pins
+     - 57
+     - 60
+   * - Status flop's leaf (sinks before)
+     - ungated, 11, 3.4 um away
+     - ungated, 8, 4.2 um away
+   * - Enable flop's leaf (sinks before)
+     - configuration gate, 5, 3.6 um away
+     - configuration gate, 17, 6.5 um away
+
+The new flops are on no scan chain: their scan input and enable stay on the tie
+net, so the chains, their lengths and the ``scan_en`` tree are release 1.4's.
+While the chains shift the two flops load their functional inputs, so the test
+controller holds ``rst_n`` at 0 then (``scan_mode`` passes it to the registers),
+and both hold 0 at capture. Scan then does not test the two flops or the logic
+that only they observe: the ``SAT_COUNT`` test, the event, the status bit's
+hold and set, the enable's load mux and the tap on ``segment_done``, 18 gates
+in the 1.125 GHz grade and 19 in the 1.25 GHz grade. The read term's OAI22 and
+the interrupt term's NOR2 are tested only in part, with the flops at 0. The
+gates that join the terms into the read and interrupt cones, and the ``ID``
+term, are observed in ``read_hold[0]``, ``read_hold[5]`` and ``core_irq``, which
+are on chains. The bench's functional runs cover the new logic.
+
+The clock skew along the strip may use the 5 ps that the tree left for this
+change, so its check's limit is 80 ps for release 1.4.1.
+
+Masks
+-----
+
+The masks that a metal-only change may remake are M1 to M9 (GDS layers 19, 20,
+30, 40, 50, 60, 70, 80 and 90) and V1 to V9 (21, 25, 35, 45, 55, 65, 75, 85 and
+95), with every datatype. Every other layer of the kit's layer map is base and
+must not change. These are the layers below M1 (well 1, fin 2, Gate 7, Dummy 8,
+GCut 10, Active 11, Nselect 12, Pselect 13, LIG 16, LISD 17 and V0 18), the
+trench and threshold layers that the map lists after V9 but that the cells draw
+with their transistors (SDT 88, SLVT 97, LVT 98 and SRAMVT 110), and the marker
+and outline layers (P_SUB 3, SRAMDRC 99, BOUNDARY 100, TEXT 101 and the die area
+235). The SRAM models have no layout in the GDS, so their placements are
+compared too and count as base. ``make mask-compare`` compares two GDS files
+flattened, layer by layer, lists every layer that differs and fails if a base
+layer or a layer that the map does not name differs.
+
+Release 1.4.1 changes M2 to M7 and V1 to V6 in both grades. M1, M8, M9 and the
+base layers are unchanged.
+
 Verification
 ============
 
@@ -1645,7 +1776,7 @@ mid-segment whose leftovers count in the next segment, and a core reset
 mid-segment. The sat_bound run leaves eight saturated symbols of a cut segment
 in the output FIFO by a restart and sends a segment of 128 PRBs x 4 layers with
 every symbol saturated behind them (case saturation_bound), which must read
-6,152. The registers run reads ``ID`` as 0x5349_0402, checks that a read of
+6,152. The registers run reads ``ID`` as 0x5349_0403, checks that a read of
 0x020 ends with OKAY and that a write there is ignored, and that 0x024 and 0x028
 end with ``pslverr`` = 1 and ``prdata`` = 0. Not covered: a core reset that
 meets the update, whose outcome cannot be told apart at the ports, since
@@ -1654,6 +1785,25 @@ sat-wrap simulation of ``sym_egress`` alone forces the running count to 0x1FFE
 and 0x1FFF ahead of saturated transfers and expects the RTL's assertion to fire
 exactly at the wrap, with and without ``m_sym_tlast``, and at a restart that
 meets the last symbol.
+
+The model sets seg_sat with seg_done, one core cycle after the update, when the
+count just taken is not 0, and keeps ``IRQ_ENABLE`` and the interrupt beside it.
+The seg_sat run takes the saturation case, whose first segment counts 25 and
+whose second 0. The first must set seg_sat with seg_done and the second seg_done
+alone, which leaves a seg_sat from before as it is. A write of 1 clears the bit,
+and writes of 0 or of the other bits keep it. ``irq`` follows the bit with its
+enable and stays 0 without it. The last 12 symbols of the first segment are
+saturated, so a restart while its last 1, 2, 4 or 8 symbols wait in the output
+FIFO leaves a count of 1, 2, 4 or 8, and each must set seg_sat. The run then
+makes an APB reset alone and a core reset alone, each in mid-traffic and at the
+segment end, with an access in the first ``pclk`` cycle after each. At the
+segment end the APB reset lets the last symbol go in every ``pclk`` cycle from
+the fall of ``presetn`` to the first cycle after its rise, and the core reset
+offers it from three core cycles before ``rst_n`` falls to five after. The
+seg_sat_clear run moves a read of ``IRQ_STATUS`` across the event by bisection,
+and every read must see seg_done and seg_sat together or neither. W1C writes of
+seg_sat alone and of both bits are then performed in the event's core cycle and
+in the three cycles either side of it.
 
 .. list-table::
    :header-rows: 1
