@@ -941,3 +941,99 @@ What became of rows 48 to 59 (runs record *Spare cells*):
 - 59: both grades' whole sign-offs passed with the spares and no entry for them.
 - Found in the runs: a tie net that bore its tie cell's name stopped the netlist
   reader of every logic check of sign-off; the nets are named ``spare_*_tie_net``.
+
+Review of version 3 in metal
+============================
+
+Version 3's text, the metal-only change's plan (the patch in ``eco/version_3.eco``,
+its mapping and layout stage) and the first trial's figures of both grades were
+read by a reviewer who had no part in them, and worked through six cases: a
+write of 1 to ``IRQ_STATUS`` bit 5 in the cycle of a new ``seg_sat`` and the
+cycles around it, a core reset alone and an APB reset alone at a segment end,
+the register read's setup at SS in the 1.25 GHz grade with the new term, hold
+at FF at the other sinks of the leaves that the new flops joined, the scan
+choice, and a cluster at the east end whose nearest ungated leaf is over 30 um
+away.
+
+Several statements held. The patch's gates give the RTL's function in each
+case: a write of 1 in the cycle of an event leaves the bit at 1, one a cycle
+earlier clears it before the event sets it again, and one a cycle later clears
+it. A core reset in the cycle of the last symbol's transfer clears
+``SAT_COUNT`` and ``segment_done``, so no event follows, and one in the next
+cycle wins over the event. An APB reset alone leaves the core's bits as they
+are. Both grades' final netlists were proved equal to the version 3 RTL in full
+(``make METAL=1 eq-final``). The register read in the 1.25 GHz grade kept
+positive slack at SS by sign-off's timing: ``read_hold[5]`` went from 52.6 to
+36.4 ps and ``read_hold[0]`` from 56.3 to 54.6 ps. The leaves' other sinks moved
+by 0.4 to 0.8 ps, their worst hold at FF by at most 1.6 ps (25.2 ps at
+1.25 GHz), the new flops' hold at FF is 55 ps or more, and the skew stayed at
+61.6 and 69.3 ps at SS. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 60
+     - The two new flops are on no chain and load their functional inputs on
+       every shift edge, with ``rst_n`` held at 1 as the integration notes had
+       it, so they are unknown at capture. ``core_irq``'s data pin depends on
+       them in 2,500 of 16,386 random states and ``read_hold[5]``'s in 301, and
+       the old interrupt OR is observed only through ``core_irq``. Release 1.4's
+       patterns also expect ``ID`` bit 0 at 0. The documents said nothing of it.
+     - Serious
+     - The test controller holds ``rst_n`` at 0 while the chains shift, so both
+       flops load 0, and raises it for capture (integration notes, section
+       Test). The specification states what scan leaves untested, and the
+       notes that the patterns are made again.
+     - The project's scan shift simulation of the 1.125 GHz grade's final
+       netlist with ``rst_n`` held at 0 (25 passed). No ATPG run: the project
+       has no ATPG tool.
+   * - 61
+     - The inverter on ``segment_done``'s inverted output loads the flop that
+       starts the segment counter's carry, which became each grade's worst
+       path: sign-off's setup went from 33.6 to 18.8 ps and from 27.2 to
+       20.0 ps. The 1.125 GHz base has ``segment_done`` in true polarity.
+     - Minor
+     - The patch takes the net of true polarity where the base has one, and the
+       inverter only where it has none, next to its flop.
+     - Runs record *Metal-only change*, attempt 8, and the whole sign-off of
+       both grades.
+   * - 62
+     - The leaf of a new flop is the nearest of its gate's, with no cap on the
+       stub and no turn to the next cluster's flop, which the specification's
+       section Spare flops plans. At the east end of the 1.25 GHz grade it
+       would take a one-sink BUFx6f leaf 36.2 um away: that sink's clock 8.1 ps
+       later at SS, its hold at FF from 89.9 to 81.7 ps, the skew unchanged.
+     - Minor
+     - None in this release, whose stubs are 3.4 to 6.5 um. The patch's report
+       gives each flop's leaf, sinks and distance.
+     - The skew check and sign-off's hold at FF after each change.
+   * - 63
+     - The spare check exempted a used spare from every tie check, so nothing
+       held at 0 the inputs that a stand-in (an XNOR2 as inverter, an AOI or
+       OAI as NAND2) leaves on the tie net.
+     - Minor
+     - The record names those inputs, and the check fails if one is off the
+       tie net.
+     - ``make METAL=1 spare-check`` on both grades.
+   * - 64
+     - The first whole sign-off of the 1.125 GHz grade stopped in its faults
+       check, out of memory beside another function run, and left no report.
+     - Minor
+     - Run again alone.
+     - Whole sign-off of both grades with ``--record``.
+
+What became of rows 60 to 64 (runs record *Metal-only change*):
+
+- 60: the integration notes' test procedure holds ``rst_n`` at 0 during shift,
+  and the chains shift through it (scratch run of the project's scan shift
+  simulation with the testbench's ``rst_n`` tied to 0).
+- 61: the 1.125 GHz grade taps ``segment_done``'s net of true polarity.
+- 62: open, listed in the README.
+- 63: ``views/used_spares.tsv`` has a ``held`` column, which the spare check
+  holds to the tie net.

@@ -410,6 +410,41 @@ What differs from releases 1.2 and 1.3:
   (17.2 and 57.5 mW). The static drop from the M9 pins is 1.36% and 1.48% on
   ``VDD``, 0.85% and 0.93% on ``VSS``.
 
+Release 1.4.1: version 3 in metal
+=================================
+
+Release 1.4.1 is version 3 (``ID`` = 0x5349_0403), made in metal alone on
+release 1.4's base layers of both grades. To software it adds ``IRQ_STATUS``
+bit 5 (``seg_sat``), set with ``seg_done`` at the end of a segment in which at
+least one symbol was saturated, so that ``SAT_COUNT`` is read only when it is
+not 0, and ``IRQ_ENABLE`` bit 5, which lets it drive ``irq``
+(*Cranberry-SIC interface*, section Status and interrupt bits). Software that
+serves versions 2 and 3 sets ``IRQ_ENABLE`` bit 5 only when the version is 3;
+on version 2 the bit reads 0 and ignores writes.
+
+For the SoC:
+
+- Masks. Only M2 to M7 and V1 to V6 change in either grade (``make
+  mask-compare`` against release 1.4's GDS). Every layer below M1, M1 itself, M8
+  and M9 are release 1.4's, so the base masks of release 1.4 serve release 1.4.1.
+- Views. The abstract (LEF) is release 1.4's, byte for byte, in both grades.
+  The Liberty views, the netlist, the SPEF and the GDS are new. The two new
+  flops add sinks to ``clk``, so the hand-off SDC takes another reference
+  register for the port budgets (the registers' mean arrival moved by 0.2 ps).
+- Netlist. The spares that the change used keep their names
+  (``views/used_spares.tsv`` and ``views/1g25/used_spares.tsv`` list each with
+  its new function). The other spares stay tied and open.
+- Test. The two new flops are on no chain, so the chains and their lengths are
+  release 1.4's. They load their functional inputs while the chains shift, so
+  the test controller holds ``rst_n`` at 0 during the shift (``scan_mode`` passes
+  it straight to the registers) and both then hold 0 at capture. The chains
+  shift with ``rst_n`` at 0 as they do at 1 (project's scan shift simulation of
+  the 1.125 GHz grade's final netlist with ``rst_n`` held at 0). Test patterns
+  of release 1.4 must be made again, since ``ID`` bit 0 now reads 1 and
+  ``core_irq`` and ``read_hold[5]`` see the new flops. Scan does not test the
+  new flops and the logic ahead of them (specification, section Version 3 in
+  metal).
+
 Test
 ====
 
@@ -426,7 +461,8 @@ The SoC's test controller holds ``scan_mode`` and ``scan_en`` at 0 in
 functional mode, where ``scan_out`` is 0 and ``scan_in`` is ignored. For test it
 sets ``scan_mode`` to 1 and leaves it there, which passes ``rst_n`` and
 ``presetn`` straight to the registers and opens ``scan_in`` and ``scan_out``. It
-holds ``rst_n`` and ``presetn`` at 1 while the chains shift. ``scan_en`` is 1 for
+holds ``presetn`` at 1 and, from release 1.4.1, ``rst_n`` at 0 while the chains
+shift, and raises ``rst_n`` for capture. ``scan_en`` is 1 for
 shift and 0 for capture. It changes with the shift clocks at 10 ns and must be
 stable at the block's pin 4.5 ns after the clock edge that precedes the next
 edge at the flops, the same budget as the scan inputs. Inside the block the
