@@ -42,7 +42,8 @@ grade_pid=$!
 
 step model python3 model/test_model.py
 step cases python3 model/make_cases.py --check
-step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml \
+# Eight jobs at most: the faults check builds a bench for each fault, about 3 GB each.
+step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml -j 8 \
     --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 step flow make ci-flow
 step tready make tready-fanout TREADY_NETLIST=build/synth/cranberry_sic.v

@@ -39,7 +39,7 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 317.5 ps at SS and 186.8 ps at FF, this register within 10.4 ps
+# clk mean arrival 317.6 ps at SS and 186.9 ps at FF, this register within 10.4 ps
 set core_edge [list -clock clk -reference_pin [get_pins {u_slicer.g_bank[3].entries[320]$_DFFE_PP_/CLK}]]
 # pclk mean arrival 134.9 ps at SS and 75.6 ps at FF, this register within 3.0 ps
 set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.reg_wdata[1]$_SDFFE_PP0P_/CLK}]]

@@ -39,7 +39,7 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 323.5 ps at SS and 190.1 ps at FF, this register within 12.5 ps
+# clk mean arrival 323.5 ps at SS and 190.2 ps at FF, this register within 12.5 ps
 set core_edge [list -clock clk -reference_pin [get_pins {g_lane[3].u_lane.cbuf_addr[3]$_DFF_P_/CLK}]]
 # pclk mean arrival 141.1 ps at SS and 78.3 ps at FF, this register within 2.8 ps
 set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.reg_wdata[0]$_SDFFE_PP0P_/CLK}]]
