@@ -37,3 +37,22 @@ cranberry_sic-1g25,setup_slack_ns,0.027195
 cranberry_sic-1g25,synth_cells,32476
 cranberry_sic-1g25,timed_endpoints,36011
 cranberry_sic-1g25,wire_length_um,276169
+cranberry_sic_metal,bench_stream_end_ns,62598.3
+cranberry_sic_metal,bench_stream_start_ns,15811.8
+cranberry_sic_metal,bench_symbol_cycles,17472
+cranberry_sic_metal,cell_area_headroom_um2,117.587
+cranberry_sic_metal,cell_area_um2,6451.21
+cranberry_sic_metal,core_area_um2,24891.9
+cranberry_sic_metal,die_area_um2,29300
+cranberry_sic_metal,excepted_endpoints,6574
+cranberry_sic_metal,exceptions,18
+cranberry_sic_metal,hold_slack_ns,0.007306
+cranberry_sic_metal,ir_drop_headroom_pct,0.644143
+cranberry_sic_metal,logic_power_headroom_mw,0.586083
+cranberry_sic_metal,max_delays_ns,10.889
+cranberry_sic_metal,period_ns,0.889
+cranberry_sic_metal,power_mw,69.4765
+cranberry_sic_metal,setup_slack_ns,0.031445
+cranberry_sic_metal,synth_cells,32385
+cranberry_sic_metal,timed_endpoints,36015
+cranberry_sic_metal,wire_length_um,281202
