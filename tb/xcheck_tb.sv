@@ -126,7 +126,7 @@ module xcheck_tb;
 
     // Idle, then reads of ID and SAT_COUNT through the crossing
     repeat (10) @(posedge pclk);
-    read_expect(12'h000, 32'h5349_0402);
+    read_expect(12'h000, 32'h5349_0403);
     read_expect(12'h020, 32'h0000_0000);
     repeat (10) @(posedge pclk);
 
