@@ -56,3 +56,22 @@ cranberry_sic_metal,setup_slack_ns,0.031445
 cranberry_sic_metal,synth_cells,32385
 cranberry_sic_metal,timed_endpoints,36015
 cranberry_sic_metal,wire_length_um,281202
+cranberry_sic_metal-1g25,bench_stream_end_ns,62598.3
+cranberry_sic_metal-1g25,bench_stream_start_ns,15811.8
+cranberry_sic_metal-1g25,bench_symbol_cycles,17472
+cranberry_sic_metal-1g25,cell_area_headroom_um2,695.81
+cranberry_sic_metal-1g25,cell_area_um2,6403.39
+cranberry_sic_metal-1g25,core_area_um2,24891.9
+cranberry_sic_metal-1g25,die_area_um2,29300
+cranberry_sic_metal-1g25,excepted_endpoints,6574
+cranberry_sic_metal-1g25,exceptions,18
+cranberry_sic_metal-1g25,hold_slack_ns,0.007372
+cranberry_sic_metal-1g25,ir_drop_headroom_pct,0.422143
+cranberry_sic_metal-1g25,logic_power_headroom_mw,2.77254
+cranberry_sic_metal-1g25,max_delays_ns,10.8
+cranberry_sic_metal-1g25,period_ns,0.8
+cranberry_sic_metal-1g25,power_mw,74.7356
+cranberry_sic_metal-1g25,setup_slack_ns,0.019963
+cranberry_sic_metal-1g25,synth_cells,32492
+cranberry_sic_metal-1g25,timed_endpoints,36015
+cranberry_sic_metal-1g25,wire_length_um,276938
