@@ -2,6 +2,50 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 is version 3 of the design (``ID`` 0x5349_0403), made in metal
+alone on release 1.4's base layers of both grades. Version 3 adds
+``IRQ_STATUS`` bit 5 (``seg_sat``), set with ``seg_done`` at the end of a
+segment whose ``SAT_COUNT`` is not 0, ``IRQ_ENABLE`` bit 5, and ``irq`` over
+bits 5 to 0 (*Cranberry-SIC interface*). The change rewires 27 spare cells in
+the 1.125 GHz grade and 29 in the 1.25 GHz grade, two of them flops, and routes
+again the 57 and 60 nets whose pins changed. No base cell is added, moved, sized or
+removed, and the masks to remake are M2 to M7 and V1 to V6 (specification,
+section Version 3 in metal; runs records *Metal-only change* and *Release
+1.4.1*). Sign-off's ``frozen`` check keeps ports, pin shapes, pin order, outline
+and base layers against release 1.4's final layout of each grade, which ``make
+base`` rebuilds from commit 215a1f0 with its released checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.125 GHz (1.4 / 1.4.1)
+     - 1.25 GHz (1.4 / 1.4.1)
+   * - Setup at SS, hold at FF
+     - +33.6 / +31.4 ps, +7.0 / +7.3 ps
+     - +27.2 / +20.0 ps, +7.9 / +7.4 ps
+   * - Logic power at TT on the workload
+     - 16.0 / 16.0 mW
+     - 17.2 / 17.2 mW
+   * - Cell area, all cells (the used spares now serve the function)
+     - 6,451.2 um2 in both
+     - 6,403.4 um2 in both
+   * - Static drop VDD
+     - 1.36% in both
+     - 1.48% / 1.48%
+   * - Spares used, nets whose wires differ (sign-off), layers changed
+     - 27, 60, M2 to M7 and V1 to V6
+     - 29, 63, M2 to M7 and V1 to V6
+
+What changed for the SoC: the register bit, the test procedure (``rst_n`` held
+at 0 while the chains shift, so that the two new flops, which are on no chain,
+are known at capture), and every view but the abstract, which is release 1.4's
+byte for byte. The integration notes, section Release 1.4.1: version 3 in metal,
+give the rest.
+
 Release 1.4
 ===========
 

@@ -95,7 +95,7 @@ makes them, or another net that the cone accepts.
 
 In attempts 3 and 6 the new inverter on ``segment_done``'s output loaded the flop that starts the
 segment counter's carry, the slowest path of its cone: 18 um of tap took 22 ps from it. Holding the
-inverter to its flop brought that back. The review of the change (design review rows 60 to 65) then
+inverter to its flop brought that back. The review of the change (design review rows 60 to 64) then
 found that the 1.125 GHz base has ``segment_done`` in true polarity, behind an inverter with one load,
 so attempt 8 taps that net where it exists, and the counter keeps release 1.4's slack in that grade.
 
@@ -137,3 +137,62 @@ spares in pink, used spares in red, and the rerouted nets' wires by layer.
 
 .. image:: ../doc/images/metal_eco.png
    :width: 100%
+
+Masks and checks seen to fail
+-----------------------------
+
+``make mask-compare`` of release 1.4's GDS against release 1.4.1's passed in both grades, with these
+layers differing (the 1.125 GHz grade; the 1.25 GHz grade differs on the same layers)::
+
+      layer       GDS   class  shapes A  shapes B  XOR um2  XOR shapes
+      M2 drawing  20/0  metal    558385    558592   2.3363         893
+      M3 drawing  30/0  metal    431722    432029   2.1446         775
+      M4 drawing  40/0  metal    195973    196243   8.9170         518
+      M5 drawing  50/0  metal    111577    111898   8.6034         479
+      M6 drawing  60/0  metal     31880     32035  11.5785         205
+      M7 drawing  70/0  metal     10966     11008   4.4595          48
+      MASKS PASS: no base layer differs, metal masks to remake: M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
+
+The comparison was seen to fail, on scratch copies of release 1.4's 1.125 GHz GDS: one spare cell
+(``spare_clk_01_nand2_0``) moved by one site gave ``MASKS FAIL: base layers differ (Active, BOUNDARY,
+fin, Gate, GCut, LIG, LISD, Nselect, Pselect, SDT, V0, well), metal masks that differ: M1`` (exit 2), and
+one SRAM moved by 1 um ``MASKS FAIL: base layers differ (black boxes)``. A top-level M2 wire added or
+moved was listed and passed. A truncated file, a missing top cell and a layer that the map does not name
+each failed. It takes 60 to 100 s a comparison.
+
+The spare check with the record of used spares (``make METAL=1 spare-check``) passed on both grades
+(14 passed). On scratch copies of release 1.4's netlist it failed on a spare rewired but not recorded
+(``FAIL spares/inputs`` and ``spares/outputs``), on a record row for a spare left tied and open
+(``FAIL spares/used``), on rows for a spare that does not exist, a tie cell and a wrong master, and on a
+layout whose used spares left function cells over 30 um from an unused one (``FAIL reach/clk``, 30
+cells listed as beyond reach only because of the used spares).
+
+The project's scan shift simulation passed through all eight chains of the 1.125 GHz grade's final
+netlist with the testbench's ``rst_n`` tied to 0, as the test procedure now holds it while the chains
+shift (25 passed; a scratch copy of ``scripts/scan_shift_tb.sv``).
+
+``make eco-netlist`` on release 1.4's netlist view took 2 min 34 s: the patch's spares are those of the
+release layout's record, and the equivalence tool proved the patched netlist equal to the version 3 RTL
+(EQUIVALENT, certificate accepted). With the spare flops under their own names the same proof took
+15 minutes, since the tool pairs registers by name, so the job renames them to their registers.
+
+Sign-off
+--------
+
+The 1.125 GHz grade's whole sign-off with ``--record`` (commit 7f3cf56, working build of commit
+e96e2ce)::
+
+      PASS  frozen       5 of 5 items passed
+      PASS  equiv        6 of 6 items passed
+      PASS  rtl          7 of 7 items passed
+      PASS  slack        36 of 36 items passed
+      PASS  faults       19 of 19 items passed
+      SIGNOFF PASS cranberry_sic_metal: 31 passed; not applicable: antenna, levels, record
+
+Its figures against release 1.4 (setup at SS, hold at FF, logic power, cell area, drop): +31.4 against
++33.6 ps, +7.3 against +7.0 ps, 16.0 mW in both, 6,451.2 um2 in both, 1.36% in both. The 1.25 GHz
+grade's whole sign-off with ``--record`` (the 1.25 GHz grade in commit f191741) gave SIGNOFF PASS (31 passed), with setup +20.0 ps (release 1.4: +27.2),
+hold +7.4 ps (+7.9), logic power 17.2 mW (17.2), drop 1.48% (1.48%) and 63 nets whose wires differ. Sign-off counts 60
+nets whose wires differ from the base and no cell added, removed, resized or moved. Two sign-off runs
+before it were killed for memory in the faults check, which builds a bench for each of its 19 faults at
+once on every core; ``make signoff-run`` now passes ``-j 8``.

@@ -44,3 +44,12 @@ spares_attempt2,domains by the check's rules: 1.25 GHz grade 2 pclk cells out of
 spares_1g125,1.125 GHz grade with 36 spare clusters: whole sign-off with --record (PASS 31),33.6,0,7.0,0,0,6451.2,b467d39
 spares_1g25,1.25 GHz grade with 40 spare clusters: whole sign-off with --record (PASS 31),27.2,0,7.9,0,0,6403.4,b467d39
 release_1_4,make signoff from a clean clone of both grades with spares (PASS 32 each; record 21 of 21 each; views 7 of 7 each; same final files as the working build),33.6,0,7.0,0,0,6451.2,215a1f0
+metal_eco_attempt1,metal-only change with the read term at the read bit's last gate (1.125 GHz; flow; read_hold[5] missed; 1.25 GHz patch did not map),-23.2,-33.1,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt2,terms joined at the cone's net with most slack (1.125 GHz; flow at the routed stage; 1.25 GHz patch did not map),28.6,0,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt3,fallbacks for nets missing in a base (flow; 1.125 GHz segment_count[15] missed; 1.25 GHz -10.7 ps),-22.0,-39.8,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt4,segment_done tap held to its flop; moves and trades between spares (flow; 1.125 GHz read_hold[5] missed; 1.25 GHz -1.4 ps),-39.6,-39.6,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt5,stand-in cells (flow; 1.125 GHz read_hold[5] missed; 1.25 GHz +10.2 ps),-30.7,-30.7,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt6,read term as OAI22 with an inverter and NOR2 join; read gates weighed (flow; 1.25 GHz -1.2 ps),16.3,0,10.6,0,0,6451.2,uncommitted
+metal_eco_attempt7,tap held a hundred times as hard (flow; 1.25 GHz +10.6 ps),16.3,0,10.6,0,0,6451.2,22e78c0
+metal_eco_1g125,release 1.4.1's 1.125 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),31.4,0,7.3,0,0,6451.2,7f3cf56
+metal_eco_1g25,release 1.4.1's 1.25 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),20.0,0,7.4,0,0,6403.4,f191741
