@@ -1033,7 +1033,10 @@ What became of rows 60 to 64 (runs record *Metal-only change*):
 - 60: the integration notes' test procedure holds ``rst_n`` at 0 during shift,
   and the chains shift through it (scratch run of the project's scan shift
   simulation with the testbench's ``rst_n`` tied to 0).
-- 61: the 1.125 GHz grade taps ``segment_done``'s net of true polarity.
+- 61: the 1.125 GHz grade taps ``segment_done``'s net of true polarity, and its
+  sign-off setup is +31.4 ps. The 1.25 GHz grade keeps the inverter beside the
+  flop, at +20.0 ps.
+- 64: both grades' whole sign-offs passed with ``-j 8`` (31 passed each).
 - 62: open, listed in the README.
 - 63: ``views/used_spares.tsv`` has a ``held`` column, which the spare check
   holds to the tie net.
