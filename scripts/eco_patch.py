@@ -19,7 +19,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist, NetlistError, def_components, lef_directions  # noqa: E402
+from netlist import Netlist, NetlistError, def_components, lef_directions, port_ends  # noqa: E402
 
 # Each word holds 4,096 draws with each input at 1 half the time, 2,048 at 1 a sixteenth of the time, 2,048 at
 # 1 fifteen sixteenths of the time and 8,192 in which every register bus holds a value from 0 to 15 and every
@@ -159,13 +159,7 @@ class Model:
         self.driver = {}
         self.loads = {}
         self.sequential = set()
-        for name, direction in netlist.ports.items():
-            for bit in netlist.bits_of(name):
-                net = netlist.net(bit)
-                if direction == "input":
-                    self.driver[net] = ("port", bit)
-                else:
-                    self.loads.setdefault(net, []).append(("port", bit))
+        port_ends(netlist, self.driver, self.loads)
         for instance in netlist.instances.values():
             if physical.match(instance.master):
                 continue
@@ -189,6 +183,14 @@ class Model:
     def pin_net(self, instance, pin):
         bits = self.netlist.instances[instance].pins.get(pin)
         return self.netlist.net(bits[0]) if bits else None
+
+    def function(self, instance, pin):
+        """The compiled Liberty function of an output pin: its input pin names and code, once a cell kind."""
+        master = self.netlist.instances[instance].master
+        key = (master, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(self.library[master]["outputs"][pin])
+        return self.compiled[key]
 
     def register(self, instance):
         return self.registers.get(instance, register_name(instance))
@@ -223,11 +225,7 @@ class Model:
                     self.words[current] = word(f"{instance}/{pin}")
                 stack.pop()
                 continue
-            cell = self.netlist.instances[instance]
-            key = (cell.master, pin)
-            if key not in self.compiled:
-                self.compiled[key] = compile_function(self.library[cell.master]["outputs"][pin])
-            names, code = self.compiled[key]
+            names, code = self.function(instance, pin)
             inputs = [self.pin_net(instance, name) for name in names]
             missing = [item for item in inputs if item is not None and item not in self.words]
             if missing:
@@ -578,7 +576,7 @@ def main():
             if not source or source[0] == "port" or source[0] in base.sequential:
                 return base.value(net)
             cell = base_netlist.instances[source[0]]
-            names, code = compile_function(library[cell.master]["outputs"][source[1]])
+            names, code = base.function(source[0], source[1])
             scope = {"MASK": MASK, "ZERO": 0}
             for pin_name in names:
                 scope[pin_name] = evaluate_cone(base_netlist.net(cell.pins[pin_name][0]), changed, replaced)

@@ -322,6 +322,18 @@ def def_components(path):
     return components, die, units
 
 
+def port_ends(netlist, driver, loads):
+    """Enter each port bit of the netlist as its net's driver (an input) or as one of its loads (an output),
+    as ("port", bit)."""
+    for name, direction in netlist.ports.items():
+        for bit in netlist.bits_of(name):
+            net = netlist.net(bit)
+            if direction == "input":
+                driver[net] = ("port", bit)
+            else:
+                loads.setdefault(net, []).append(("port", bit))
+
+
 class Connectivity:
     """Driver and loads of every net, with pin directions from LEF."""
 
@@ -329,13 +341,7 @@ class Connectivity:
         self.netlist = netlist
         self.driver = {}
         self.loads = {}
-        for name, direction in netlist.ports.items():
-            for bit in netlist.bits_of(name):
-                net = netlist.net(bit)
-                if direction == "input":
-                    self.driver[net] = ("port", bit)
-                else:
-                    self.loads.setdefault(net, []).append(("port", bit))
+        port_ends(netlist, self.driver, self.loads)
         for instance in netlist.instances.values():
             pins = directions.get(instance.master)
             if pins is None:
