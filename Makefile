@@ -322,14 +322,14 @@ $(IMAGE_DIR)/routed.png: $(PNR_DIR)/6_final.odb scripts/picture.tcl
 	    { tail -20 $(PNR_DIR)/picture_routed.log; false; }
 
 # The spare clusters over the final layout, clk in red and pclk in blue, each with its reach
-$(IMAGE_DIR)/spares.png: $(PNR_DIR)/6_final.odb scripts/spare_picture.py scripts/netlist.py
+$(IMAGE_DIR)/spares.png: $(PNR_DIR)/6_final.odb scripts/spare_picture.py scripts/layout_picture.py scripts/netlist.py
 	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/spare_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
 	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd reach=$(SPARE_REACH) -rd out_file=$@ -rd width=1600 \
 	    > $(PNR_DIR)/picture_spares.log 2>&1 || { tail -20 $(PNR_DIR)/picture_spares.log; false; }
 
 # The metal-only change over its base: used spares in red, unused in pink, the rerouted nets by layer
-$(IMAGE_DIR)/metal_eco.png: $(PNR_DIR)/6_final.odb scripts/metal_picture.py scripts/netlist.py
+$(IMAGE_DIR)/metal_eco.png: $(PNR_DIR)/6_final.odb scripts/metal_picture.py scripts/layout_picture.py scripts/netlist.py
 	mkdir -p $(IMAGE_DIR)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/metal_picture.py -rd def_file=$(PNR_DIR)/6_final.def \
 	    -rd lef_files="$(CELL_LEFS) $(MACRO_LEFS)" -rd record=$(PNR_DIR)/used_spares.tsv \

@@ -8,14 +8,13 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_picture import PHYSICAL, cell_box, cell_kind, save_picture  # noqa: E402
 from netlist import def_components, lef_sizes  # noqa: E402
 
 sizes = lef_sizes(lef_files.split())  # noqa: F821 (klayout's -rd variables)
 components, die, units = def_components(def_file)  # noqa: F821
-PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 used = {line.split("\t")[0] for line in Path(record).read_text().splitlines()[2:] if line.strip()}  # noqa: F821
 nets = {line.split()[1] for line in Path(report).read_text().splitlines() if line.startswith("  net ")}  # noqa: F821
 if not used or not nets:
@@ -30,11 +29,7 @@ layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
 
 def box(name):
-    master, x, y, orientation = components[name]
-    width, height = sizes.get(master, (0.0, 0.0))
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
+    return cell_box(components, sizes, units, name)
 
 
 top.shapes(layers["die"]).insert(db.Box(*die))
@@ -49,7 +44,7 @@ for name, (master, *_) in components.items():
     elif plain.startswith("spare_"):
         kind = "spare"
     else:
-        kind = "macro" if not master.endswith(("_L", "_SL", "_R")) else "cell"
+        kind = cell_kind(master)
     top.shapes(layers[kind]).insert(box(name))
 
 # wires of the rerouted nets, from the DEF's routing statements
@@ -76,28 +71,11 @@ for entry in section.split("\n    - ")[1:]:
 if drawn != len(nets):
     sys.exit(f"metal picture: {drawn} of the {len(nets)} rerouted nets found in {def_file}")  # noqa: F821
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-cellview = view.show_layout(layout, False)
-view.active_cellview_index = cellview
 colors = {"M1": 0x2ca02c, "M2": 0x1f77b4, "M3": 0x17becf, "M4": 0x9467bd, "M5": 0xff7f0e, "M6": 0x8c564b,
           "M7": 0x7f7f7f}
 styles = [("die", 0xffffff, 0x000000, 0, 1), ("macro", 0xe8e8e8, 0x606060, 0, 1), ("cell", 0xd8d8d8, 0xd8d8d8, 0, 1),
           ("spare", 0xffb0b0, 0xffb0b0, 0, 1)]
 styles += [(layer, color, color, 0, 1) for layer, color in colors.items()]
 styles.append(("used", 0xff0000, 0xff0000, 0, 2))
-for kind, color, frame, pattern, width_px in styles:
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{kinds.index(kind) + 1}/0@1"
-    properties.fill_color = color
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width_px
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_fit()
-width = int(width)  # noqa: F821
-height = int(width * (die[3] - die[1]) / (die[2] - die[0])) + 40
-view.save_image(out_file, width, height)  # noqa: F821
+save_picture(layout, kinds, styles, die, int(width), out_file)  # noqa: F821
 print(f"metal picture: {len(used)} used spares, {drawn} rerouted nets, {out_file}")  # noqa: F821

@@ -8,15 +8,14 @@ import sys
 from pathlib import Path
 
 import klayout.db as db
-import klayout.lay as lay
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_picture import PHYSICAL, cell_box, cell_kind, save_picture  # noqa: E402
 from netlist import def_components, lef_sizes  # noqa: E402
 
 sizes = lef_sizes(lef_files.split())  # noqa: F821 (klayout's -rd variables)
 components, die, units = def_components(def_file)  # noqa: F821
 reach = float(reach)  # noqa: F821
-PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 
 layout = db.Layout()
 layout.dbu = 1.0 / units
@@ -26,11 +25,7 @@ layers = {kind: layout.layer(number, 0) for number, kind in enumerate(kinds, 1)}
 
 
 def box(name):
-    master, x, y, orientation = components[name]
-    width, height = sizes.get(master, (0.0, 0.0))
-    if orientation in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
+    return cell_box(components, sizes, units, name)
 
 
 top.shapes(layers["die"]).insert(db.Box(*die))
@@ -44,8 +39,7 @@ for name, (master, *_) in components.items():
         key = (match.group(1), match.group(2))
         clusters[key] = clusters.get(key, db.Box()) + box(name)
         continue
-    kind = "macro" if not master.endswith(("_L", "_SL", "_R")) else "cell"
-    top.shapes(layers[kind]).insert(box(name))
+    top.shapes(layers[cell_kind(master)]).insert(box(name))
 if not clusters:
     sys.exit(f"spare picture: no spare cell in {def_file}")  # noqa: F821
 
@@ -61,26 +55,9 @@ for (domain, _), extent in clusters.items():
         top.shapes(layers[f"{domain}_reach"]).insert(polygon)
     top.shapes(layers[domain]).insert(extent.enlarged(int(0.6 * units), int(0.6 * units)))
 
-view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-cellview = view.show_layout(layout, False)
-view.active_cellview_index = cellview
 styles = [("die", 0xffffff, 0x000000, 0, 1), ("macro", 0xe8e8e8, 0x606060, 0, 1), ("cell", 0xd0d0d0, 0xd0d0d0, 0, 1),
           ("clk_reach", 0xffffff, 0xff9090, 1, 1), ("pclk_reach", 0xffffff, 0x9090ff, 1, 1),
           ("clk", 0xff2020, 0xff2020, 0, 2), ("pclk", 0x1f4fff, 0x1f4fff, 0, 2)]
-for kind, color, frame, pattern, width_px in styles:
-    properties = lay.LayerPropertiesNode()
-    properties.source = f"{kinds.index(kind) + 1}/0@1"
-    properties.fill_color = color
-    properties.frame_color = frame
-    properties.dither_pattern = pattern
-    properties.width = width_px
-    view.insert_layer(view.end_layers(), properties)
-view.max_hier()
-view.zoom_fit()
-width = int(width)  # noqa: F821
-height = int(width * (die[3] - die[1]) / (die[2] - die[0])) + 40
-view.save_image(out_file, width, height)  # noqa: F821
+save_picture(layout, kinds, styles, die, int(width), out_file)  # noqa: F821
 counts = {domain: sum(1 for key in clusters if key[0] == domain) for domain in ("clk", "pclk")}
 print(f"spare picture: {counts['clk']} clk and {counts['pclk']} pclk clusters, {out_file}")  # noqa: F821
