@@ -93,7 +93,7 @@ $(SLOT_OBSTRUCTIONS): $(RELEASED_ABSTRACT) scripts/slot.py scripts/netlist.py
 	klayout -zz -r scripts/slot.py -rd abstract=$(RELEASED_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
 
-$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
 
 $(PNR_DIR)/2_3_scan_swap.odb: $(PNR_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
@@ -183,14 +183,14 @@ $(ECO_EDITS): $(BASE_PNR)/checksums.ok $(SYNTH_DIR)/$(TOP).v $(ECO_PATCH) $(ECO_
 	    --report $(PNR_DIR)/reports/metal_eco_patch.rpt
 	mv $@.tmp $@
 
-$(PNR_DIR)/5_5_metal_eco.odb: $(ECO_EDITS) flow/metal_eco.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
+$(PNR_DIR)/5_5_metal_eco.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
 	ECO_EDITS=$(ECO_EDITS) $(call layout_stage,metal_eco,$(BASE_PNR)/6_final.odb,5_5_metal_eco)
 
 # final database, netlist, parasitics and GDS
 final: $(PNR_DIR)/6_final.odb gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
+$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
 	$(call layout_stage,final,$<,6_final)
 
 # The cells keep their own layouts as instances. The SRAM models have none and stay black boxes.

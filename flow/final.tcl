@@ -7,13 +7,11 @@ set reports $::env(REPORT_DIR)
 set out $::env(STAGE_OUT)
 
 # The slot's routing obstructions guided this layout's router only, and are no part of the block.
-source $::env(SLOT_OBSTRUCTIONS)
+source flow/slot_room.tcl
 set block [ord::get_db_block]
-set to_dbu [expr {[$block getDefUnits] * 0.001}]
 set slot {}
-foreach obstruction $slot_obstructions {
-    lassign $obstruction layer lx ly ux uy
-    dict set slot [list $layer {*}[lmap value [list $lx $ly $ux $uy] { expr {round($value * $to_dbu)} }]] 1
+foreach box [slot_boxes $block] {
+    dict set slot $box 1
 }
 set removed 0
 foreach obstruction [$block getObstructions] {

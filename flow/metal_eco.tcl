@@ -7,7 +7,6 @@ source flow/read_corners.tcl
 add_shift_mode
 set reports $::env(REPORT_DIR)
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 
 # base cells, to hold them to after the change
 set base_cells {}
@@ -18,13 +17,8 @@ foreach inst [$block getInsts] {
 # room of the released abstract
 # The slot's routing obstructions guided the base's router and guide this one, and the final stage removes
 # them again.
-source $::env(SLOT_OBSTRUCTIONS)
-set to_dbu [expr {$dbu * 0.001}]
-foreach obstruction $slot_obstructions {
-    lassign $obstruction layer lx ly ux uy
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round($lx * $to_dbu)}] \
-        [expr {round($ly * $to_dbu)}] [expr {round($ux * $to_dbu)}] [expr {round($uy * $to_dbu)}]
-}
+source flow/slot_room.tcl
+add_slot_obstructions $block
 
 global_route -start_incremental
 

@@ -49,14 +49,8 @@ check_power_grid -net VSS -error_file $::env(REPORT_DIR)/pdn_vss.rpt
 # router, so that a SoC routed against it fits either. The obstructions are laid after the grid, whose
 # straps there are the released block's own, guide this layout's router only, and the final stage
 # removes them.
-source $::env(SLOT_OBSTRUCTIONS)
-set to_dbu [expr {$dbu * 0.001}]
-foreach obstruction $slot_obstructions {
-    lassign $obstruction layer lx ly ux uy
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {round($lx * $to_dbu)}] \
-        [expr {round($ly * $to_dbu)}] [expr {round($ux * $to_dbu)}] [expr {round($uy * $to_dbu)}]
-}
-puts "pdn: [llength $slot_obstructions] routing obstructions from $::env(SLOT_OBSTRUCTIONS)"
+source flow/slot_room.tcl
+puts "pdn: [add_slot_obstructions $block] routing obstructions from $::env(SLOT_OBSTRUCTIONS)"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def
