@@ -1037,6 +1037,14 @@ What became of rows 60 to 64 (runs record *Metal-only change*):
   sign-off setup is +31.4 ps. The 1.25 GHz grade keeps the inverter beside the
   flop, at +20.0 ps.
 - 64: both grades' whole sign-offs passed with ``-j 8`` (31 passed each).
-- 62: open, listed in the README.
+- 62: after the release, the patch script holds a new flop's stub to 10 um
+  (specification, section Spare flops) and otherwise takes the spare flop of the
+  domain within 10 um of a leaf that costs the least wire, or keeps the longer
+  stub and marks it. Release 1.4.1's stubs (3.4 to 6.5 um) are within the cap,
+  and both grades' edits, patched netlists and used-spare records come out
+  byte-identical. With the cap set to 3 um, the 1.125 GHz grade's ``seg_sat``
+  flop moves from spare_clk_13_sdfh_0 (3.4 um) to spare_clk_09_sdfh_1 (1.1 um),
+  the enable flop is kept and marked, and the patched netlist still simulates
+  equal to the resynthesized one.
 - 63: ``views/used_spares.tsv`` has a ``held`` column, which the spare check
   holds to the tie net.

@@ -1596,7 +1596,11 @@ leaf then drives one more pin of 0.45 fF and the stub's wire, 0.15 to 0.19 fF
 per um. On a BUFx8 or BUFx12f leaf a 30 um stub adds 2 to 3 ps at the leaf's
 sinks, and on the BUFx4 leaves, which most ungated leaves are, 6 to 8 ps, and
 up to about 12 ps at the new flop. A stub within 10 um adds under 3 ps on any
-leaf. The skew along the strip is held to 75 ps at SS, which leaves 5 ps of the
+leaf, so the patch script holds the stub to 10 um. A flop whose nearest leaf
+lies further takes instead the free spare flop of its domain, within 10 um of a
+leaf of its gate, that costs the least wire to what it connects to. With no such
+spare it keeps the longer stub, and its report marks it ``LONG STUB`` for the
+skew check and hold at FF to judge. The skew along the strip is held to 75 ps at SS, which leaves 5 ps of the
 80 ps limit, and each release's measured skew leaves the rest (runs record
 *Spare cells*). After such a fix hold at FF is checked again on the paths into
 the leaf's other sinks, which the added load delays, as well as at the new flop.

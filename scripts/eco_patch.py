@@ -34,6 +34,10 @@ HELD_PORTS = {"scan_en": 0, "scan_mode": 0}
 # a stand-in cell counts as this many um further away than the kind's own cell
 STAND_IN_COST = 5.0
 SPARE = re.compile(r"^spare_(\w+?)_(\d+)_")
+# A new flop's clock stub, its distance to the nearest cell of its leaf net, is held to this many um: within it
+# the stub adds under 3 ps at the leaf's sinks on any leaf, inside the 5 ps of skew that the specification
+# (section Spare flops) keeps for a fix.
+STUB_CAP = 10.0
 
 
 class PatchError(Exception):
@@ -414,6 +418,8 @@ def main():
     parser.add_argument("--record", help="used spares, for the spare check")
     parser.add_argument("--renames", help="each used spare flop with its register's name in the resynthesized "
                                           "netlist, for the equivalence tool, which pairs registers by name")
+    parser.add_argument("--stub-cap", type=float, default=STUB_CAP,
+                        help="longest clock stub, um, from a new flop to its leaf before the flop moves")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -770,6 +776,71 @@ def main():
             break
     report.append(f"placement of the patch: {round_number + 1} rounds of moves and trades")
 
+    # clock leaves: each new flop joins the nearest leaf net of its register's clock gate, or of the ungated
+    # tree (by gate, then distance). A stub over the cap would load that leaf's sinks by more than the skew kept
+    # for a fix, so the flop then moves to the free spare flop of its domain with the least wire cost among
+    # those within the cap of such a leaf; with none, it keeps the longer stub, which the report lists.
+    def gate_of(net):
+        """The clock gate or port that a clock net descends from, through buffers and inverters."""
+        while True:
+            source = base.driver.get(net)
+            if source is None:
+                return None
+            if source[0] == "port":
+                return source[1]
+            cell = base_netlist.instances[source[0]]
+            if cell.master.startswith("ICG"):
+                return register_name(source[0])
+            if "A" not in cell.pins:
+                return None
+            net = base_netlist.net(cell.pins["A"][0])
+
+    leaves = {}
+    for name, instance in base_netlist.instances.items():
+        clock = instance.pins.get("CLK")
+        if not clock or SPARE.match(name) or instance.master.startswith("ICG") \
+                or name not in base.sequential or instance.master.startswith("fake"):
+            continue
+        net = base_netlist.net(clock[0])
+        leaves.setdefault(net, []).append(name)
+    leaf_gate = {net: gate_of(net) for net in leaves}
+
+    def nearest_leaf(flop, point):
+        """(leaf net, stub in um) of the flop's gate nearest the point: the stub runs to the leaf's nearest
+        sink or to its driver."""
+        choices = [net for net, gate in leaf_gate.items() if gate == flop["clock"]]
+        if not choices:
+            raise PatchError(f"flop {flop['register']}: no leaf net of {flop['clock']}")
+
+        def leaf_distance(net):
+            points = [places[sink] for sink in leaves[net]]
+            source = base.driver.get(net)
+            if source and source[0] != "port":
+                points.append(places[source[0]])
+            return min(abs(px - point[0]) + abs(py - point[1]) for px, py in points)
+        leaf = min(choices, key=lambda net: (leaf_distance(net), net))
+        return leaf, leaf_distance(leaf)
+
+    for name, flop in patch.flops.items():
+        here = used[name]
+        stub = nearest_leaf(flop, places[here])[1]
+        if stub <= args.stub_cap:
+            continue
+        kind = flop.get("kind", "SDFHx1")
+        options = sorted((cost(name, places[spare]), spare) for spare, data in free.items()
+                         if data["domain"] == flop["domain"] and pin_map(kind, data["master"]) is not None
+                         and nearest_leaf(flop, places[spare])[1] <= args.stub_cap)
+        if options:
+            spare = options[0][1]
+            free[here] = spares[here]
+            used[name] = spare
+            free.pop(spare)
+            report.append(f"stub     {name}: {stub:.1f} um from {here} to its leaf, over the {args.stub_cap:.1f} um "
+                          f"cap; takes {spare} of cluster {spares[spare]['cluster']} instead")
+        else:
+            report.append(f"stub     {name}: {stub:.1f} um from {here} to its leaf, over the {args.stub_cap:.1f} um "
+                          f"cap, and no free spare flop of its domain lies within the cap of a leaf: kept (LONG STUB)")
+
     # connections: every input of a used spare that the patch names, each output to a net of its own
     edits = []
     new_nets = {}
@@ -803,49 +874,14 @@ def main():
         for instance, pin in cut["loads"]:
             edits.append((instance, pin, "new", new_nets[cut["net"]]))
 
-    # clocks: the nearest leaf of the flop's gate, or of the ungated tree
-    def gate_of(net):
-        """The clock gate or port that a clock net descends from, through buffers and inverters."""
-        while True:
-            source = base.driver.get(net)
-            if source is None:
-                return None
-            if source[0] == "port":
-                return source[1]
-            cell = base_netlist.instances[source[0]]
-            if cell.master.startswith("ICG"):
-                return register_name(source[0])
-            if "A" not in cell.pins:
-                return None
-            net = base_netlist.net(cell.pins["A"][0])
-
-    leaves = {}
-    for name, instance in base_netlist.instances.items():
-        clock = instance.pins.get("CLK")
-        if not clock or SPARE.match(name) or instance.master.startswith("ICG") \
-                or name not in base.sequential or instance.master.startswith("fake"):
-            continue
-        net = base_netlist.net(clock[0])
-        leaves.setdefault(net, []).append(name)
-    leaf_gate = {net: gate_of(net) for net in leaves}
+    # clocks: the nearest leaf of the flop's gate, or of the ungated tree, found above
     for name, flop in patch.flops.items():
         spare = used[name]
-        x, y = places[spare]
-        choices = [net for net, gate in leaf_gate.items() if gate == flop["clock"]]
-        if not choices:
-            raise PatchError(f"flop {name}: no leaf net of {flop['clock']}")
-
-        def leaf_distance(net):
-            points = [places[sink] for sink in leaves[net]]
-            source = base.driver.get(net)
-            if source and source[0] != "port":
-                points.append(places[source[0]])
-            return min(abs(px - x) + abs(py - y) for px, py in points)
-        leaf = min(choices, key=lambda net: (leaf_distance(net), net))
+        leaf, stub = nearest_leaf(flop, places[spare])
         edits.append((spare, "CLK", "base", leaf))
         flop["leaf"] = leaf
         report.append(f"clock    {name} ({spare}) on leaf {leaf} of {flop['clock']}, {len(leaves[leaf])} sinks, "
-                      f"nearest {leaf_distance(leaf):.1f} um")
+                      f"nearest {stub:.1f} um (cap {args.stub_cap:.1f})")
 
     # the patched netlist, simulated again
     patched = base_netlist
