@@ -5,7 +5,12 @@ Cranberry-SIC release notes
 Release 1.4.1
 =============
 
-Release 1.4.1 is version 3 of the design (``ID`` 0x5349_0403), made in metal
+Release 1.4.1 is commit c769091. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS for both grades (31 passed each), with every own script passing,
+in 96 minutes, and the same final files as the working builds (runs record
+*Release 1.4.1*).
+
+It is version 3 of the design (``ID`` 0x5349_0403), made in metal
 alone on release 1.4's base layers of both grades. Version 3 adds
 ``IRQ_STATUS`` bit 5 (``seg_sat``), set with ``seg_done`` at the end of a
 segment whose ``SAT_COUNT`` is not 0, ``IRQ_ENABLE`` bit 5, and ``irq`` over

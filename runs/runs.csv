@@ -53,3 +53,4 @@ metal_eco_attempt6,read term as OAI22 with an inverter and NOR2 join; read gates
 metal_eco_attempt7,tap held a hundred times as hard (flow; 1.25 GHz +10.6 ps),16.3,0,10.6,0,0,6451.2,22e78c0
 metal_eco_1g125,release 1.4.1's 1.125 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),31.4,0,7.3,0,0,6451.2,7f3cf56
 metal_eco_1g25,release 1.4.1's 1.25 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),20.0,0,7.4,0,0,6403.4,f191741
+release_1_4_1,make signoff from a clean clone of both grades of the metal-only change (PASS 31 each; same final files and recorded figures as the working builds),31.4,0,7.3,0,0,6451.2,c769091
