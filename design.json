@@ -37,7 +37,7 @@
       "+test=stalls +seed=2",
       "+test=modulations,fullscale,layers",
       "+test=saturation,sat_update",
-      "+test=registers,seg_sat",
+      "+test=registers,seg_sat,seg_sat_bits",
       "+test=framing +seed=1",
       "+test=core_reset,sat_cut,sat_bound +seed=1",
       "+test=apb_reset +seed=1",

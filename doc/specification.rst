@@ -1809,6 +1809,15 @@ and every read must see seg_done and seg_sat together or neither. W1C writes of
 seg_sat alone and of both bits are then performed in the event's core cycle and
 in the three cycles either side of it.
 
+The seg_sat_bits run gives ``SAT_COUNT`` each count with one bit set from 16 to
+4,096, so that a not-0 test that leaves out any of bits 4 to 12 fails. Since a
+PRB's symbols depend only on its own beats, each segment is made of whole PRBs
+of the saturation_count case under new indexes, chosen so that their saturated
+symbols add up to the count. The block is halted by an early ``s_smp_tlast``
+between segments, so that ``SEGMENT`` can be written. Each count must read back
+with seg_done and seg_sat and ``irq`` set, and each W1C must clear its own bit.
+Bits 13 to 15 are not reached, because no segment counts more than 6,152.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80

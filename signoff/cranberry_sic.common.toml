@@ -200,6 +200,19 @@ fails = "bench"
 patch = "tests/faults/seg_sat_reset_lost.patch"
 fails = "bench"
 
+# bits of SAT_COUNT left out of seg_sat's compare
+[[fault]]
+patch = "tests/faults/seg_sat_low_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/seg_sat_skips_bit_7.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/seg_sat_skips_top_bit.patch"
+fails = "bench"
+
 # bounds of the grade's targets that sign-off figures give
 [[goal]]
 figure = "cell_area_headroom_um2"

@@ -2190,6 +2190,149 @@ module cranberry_sic_tb;
     tlast_hold = 1'b0;
   endtask
 
+  // seg_sat at a SAT_COUNT with exactly one bit set, for each bit from 4 up. The restarts of the seg_sat test reach
+  // bits 0 to 3 only. A PRB's symbols depend on its own beats alone, so each segment here is made of whole PRBs of the
+  // saturation_count case under new indexes, picked so that their flags add up to the count. PRBs with more flags
+  // are taken first, which keeps the segments short. Between segments an early s_smp_tlast halts the block, so
+  // that SEGMENT can be written for the next length. Bits 15 to 13 are left out, because no segment counts more
+  // than 6,152.
+  localparam int SAT_BITS_FIRST = 4;
+  localparam int SAT_BITS_TOP = 1 << (SAT_COUNT_BITS - 1);
+
+  logic [47:0] source_sym [SYM_DEPTH];
+  bit source_saturated [SYM_DEPTH];
+  int prb_flags [MAX_PRBS];
+  int prb_order [$];
+  bit [SAT_BITS_TOP:0] flag_sums [$];
+  int picked_prbs [$];
+
+  // Bit n of flag_sums[i] is set when some of the first i PRBs of prb_order carry n flags together.
+  function automatic void order_prbs();
+    int prbs;
+
+    prbs = case_segments * case_prbs;
+    prb_order.delete();
+    flag_sums.delete();
+    for (int prb = 0; prb < prbs; prb++) prb_flags[prb] = flags_between(sym_prb_start[prb], sym_prb_start[prb + 1]);
+    for (int flags = 12 * 4; flags >= 0; flags--) begin
+      for (int prb = 0; prb < prbs; prb++) if (prb_flags[prb] == flags) prb_order.push_back(prb);
+    end
+    flag_sums.push_back(1);
+    foreach (prb_order[i]) flag_sums.push_back(flag_sums[i] | (flag_sums[i] << prb_flags[prb_order[i]]));
+  endfunction
+
+  function automatic void pick_prbs(int count);
+    int left;
+
+    picked_prbs.delete();
+    if (!flag_sums[prb_order.size()][count]) fail($sformatf("no PRBs of case %s carry %0d flags together", case_name, count));
+    left = count;
+    for (int i = prb_order.size(); i > 0; i--) begin
+      if (flag_sums[i - 1][left]) continue;
+      picked_prbs.push_front(prb_order[i - 1]);
+      left -= prb_flags[prb_order[i - 1]];
+    end
+  endfunction
+
+  // The picked PRBs as one segment, the i-th of them as PRB i
+  task automatic stream_picked_prbs();
+    int prbs;
+    int symbols;
+    int source;
+    logic [99:0] smp_beat;
+    logic [67:0] coef_beat;
+    logic [47:0] sym_word;
+
+    prbs = picked_prbs.size();
+    symbols = 0;
+    queue_clear();
+    foreach (picked_prbs[position]) begin
+      source = picked_prbs[position];
+      for (int beat = 48 * source; beat < 48 * (source + 1); beat++) begin
+        smp_beat = case_smp[beat];
+        smp_beat[96] = position == prbs - 1 && beat == 48 * source + 47;
+        queue_smp(smp_beat);
+      end
+      for (int beat = coef_prb_start[source]; beat < coef_prb_start[source + 1]; beat++) begin
+        coef_beat = case_coef[beat];
+        coef_beat[54:48] = 7'(position);
+        queue_coef(coef_beat);
+      end
+      for (int i = sym_prb_start[source]; i < sym_prb_start[source + 1]; i++) begin
+        sym_word = source_sym[i];
+        sym_word[45] = 1'b0;
+        sym_word[42:32] = 11'(12 * position + int'(sym_word[42:32]) % 12);
+        case_sym[symbols] = sym_word;
+        case_sym_saturated[symbols] = source_saturated[i];
+        symbols++;
+      end
+    end
+    case_sym[symbols - 1][45] = 1'b1;
+    sym_next = 0;
+    sym_limit = symbols;
+    sym_armed = 1'b0;
+    wait_sources();
+    wait_symbols();
+  endtask
+
+  // An s_smp_tlast on the first beat of a segment is early, so the block halts.
+  task automatic halt_on_early_tlast();
+    logic [99:0] beat;
+
+    queue_clear();
+    beat = case_smp[0];
+    beat[96] = 1'b1;
+    queue_smp(beat);
+    wait_sources();
+    read_expect(ADDR_STATUS, STATUS_HALTED);
+    read_expect(ADDR_IRQ_STATUS, IRQ_SMP_FRAME);
+    write_ok(ADDR_IRQ_STATUS, IRQ_SMP_FRAME);
+  endtask
+
+  task automatic test_seg_sat_bits();
+    logic [31:0] data;
+    int count;
+    int symbols;
+
+    load_case("saturation_count");
+    foreach (source_sym[i]) begin
+      source_sym[i] = case_sym[i];
+      source_saturated[i] = case_sym_saturated[i];
+    end
+    order_prbs();
+    configure_case();
+    write_ok(ADDR_IRQ_ENABLE, IRQ_SEG_SAT);
+
+    for (int k = SAT_BITS_FIRST; k < SAT_COUNT_BITS; k++) begin
+      count = 1 << k;
+      pick_prbs(count);
+      if (k > SAT_BITS_FIRST) halt_on_early_tlast();
+      write_ok(ADDR_SEGMENT, picked_prbs.size() - 1);
+      read_expect(ADDR_SEGMENT, picked_prbs.size() - 1);
+      restart_block();
+      stream_picked_prbs();
+      symbols = sym_limit;
+
+      // The count, then seg_done and seg_sat with irq
+      read_ok(ADDR_SAT_COUNT, data);
+      $display("seg_sat bits: last_prb %0d, %0d symbols, SAT_COUNT 0x%04h, expected 0x%04h", picked_prbs.size() - 1, symbols, data, count);
+      if (flags_between(0, symbols) != count || sat_low != count || sat_high != count) begin
+        fail($sformatf("the picked PRBs carry %0d flags and the bench expects %0d to %0d, not %0d", flags_between(0, symbols), sat_low, sat_high, count));
+      end
+      if (data != 32'(count)) fail($sformatf("SAT_COUNT reads %0d, expected %0d", data, count));
+      read_ok(ADDR_IRQ_STATUS, data);
+      if (data !== (IRQ_SEG_DONE | IRQ_SEG_SAT)) fail($sformatf("IRQ_STATUS reads 0x%08h after a segment that counts %0d, not seg_done and seg_sat", data, count));
+      wait_irq(1'b1);
+
+      // Cleared by its own W1C, seg_done after it
+      write_ok(ADDR_IRQ_STATUS, IRQ_SEG_SAT);
+      read_expect(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+      wait_irq(1'b0);
+      write_ok(ADDR_IRQ_STATUS, IRQ_SEG_DONE);
+      read_expect(ADDR_IRQ_STATUS, 32'h0);
+    end
+  endtask
+
   // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
   // a COMBINE write, then its read-back, or a lone COMBINE read, at one pclk edge from three before to eight
   // after rst_n rises. Each sweep starts the reset one core cycle later against pclk, so twelve sweeps cover a
@@ -2716,7 +2859,7 @@ module cranberry_sic_tb;
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
           "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat",
-          "seg_sat_clear": deadline_ns += 150000.0;
+          "seg_sat_clear", "seg_sat_bits": deadline_ns += 150000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
@@ -2777,6 +2920,7 @@ module cranberry_sic_tb;
         "sat_bound": test_sat_bound();
         "seg_sat": test_seg_sat();
         "seg_sat_clear": test_seg_sat_clear();
+        "seg_sat_bits": test_seg_sat_bits();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
