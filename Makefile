@@ -372,6 +372,19 @@ spare-check:
 	    --core-margin $(CORE_MARGIN) --reach $(SPARE_REACH) --sites $(PLACED_PNR)/spare_sites.tsv \
 	    $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(BUILD)/spares/spares.rpt
 
+# single stuck-at coverage of the final netlist's scan capture cycle under random patterns, which is a lower
+# bound on what pattern generation would reach
+STUCK_AT_PATTERNS ?= 262144
+STUCK_AT_DIR = $(BUILD)/checks/stuck_at
+
+.PHONY: stuck-at
+stuck-at:
+	mkdir -p $(STUCK_AT_DIR)
+	python3 scripts/stuck_at.py --netlist $(PNR_DIR)/6_final.v --chains $(SCAN_CHAINS) \
+	    $(foreach lib,$(SLOW_LIBS),--liberty $(lib)) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	    $(if $(SPARE_USED),--used $(SPARE_USED)) --patterns $(STUCK_AT_PATTERNS) \
+	    --out $(STUCK_AT_DIR)/stuck_at.rpt --undetected $(STUCK_AT_DIR)/undetected.tsv
+
 clean-layout:
 	rm -rf $(PNR_DIR)
 
