@@ -1032,7 +1032,10 @@ What became of rows 60 to 64 (runs record *Metal-only change*):
 
 - 60: the integration notes' test procedure holds ``rst_n`` at 0 during shift,
   and the chains shift through it (scratch run of the project's scan shift
-  simulation with the testbench's ``rst_n`` tied to 0).
+  simulation with the testbench's ``rst_n`` tied to 0). After the release, ``make
+  stuck-at`` put a figure on what scan leaves: 35 of the new logic's 172 pin
+  faults (35 of 192) detected by random capture patterns, and every gate that
+  feeds only the two flops undetected (runs record *Stuck-at coverage*).
 - 61: the 1.125 GHz grade taps ``segment_done``'s net of true polarity, and its
   sign-off setup is +31.4 ps. The 1.25 GHz grade keeps the inverter beside the
   flop, at +20.0 ps.

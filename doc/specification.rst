@@ -1731,7 +1731,10 @@ in the 1.125 GHz grade and 19 in the 1.25 GHz grade. The read term's OAI22 and
 the interrupt term's NOR2 are tested only in part, with the flops at 0. The
 gates that join the terms into the read and interrupt cones, and the ``ID``
 term, are observed in ``read_hold[0]``, ``read_hold[5]`` and ``core_irq``, which
-are on chains. The bench's functional runs cover the new logic.
+are on chains. The bench's functional runs cover the new logic. Random scan
+patterns detect 35 of the new logic's 172 pin faults in the 1.125 GHz grade
+and 35 of 192 in the 1.25 GHz grade, against about 90% for the whole block
+(runs record *Stuck-at coverage*).
 
 The clock skew along the strip may use the 5 ps that the tree left for this
 change, so its check's limit is 80 ps for release 1.4.1.
