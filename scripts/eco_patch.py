@@ -12,14 +12,13 @@ clock gate, macro and output; the equivalence run afterwards is the proof.
 """
 
 import argparse
-import gzip
 import hashlib
 import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from netlist import Netlist, NetlistError, def_components, lef_directions, port_ends  # noqa: E402
+from netlist import Netlist, NetlistError, def_components, lef_directions, liberty_cells, port_ends  # noqa: E402
 
 # Each word holds 4,096 draws with each input at 1 half the time, 2,048 at 1 a sixteenth of the time, 2,048 at
 # 1 fifteen sixteenths of the time and 8,192 in which every register bus holds a value from 0 to 15 and every
@@ -66,36 +65,10 @@ def pin_map(kind, master):
 
 
 # library functions
-def group_end(text, start):
-    depth = 1
-    position = start
-    while depth and position < len(text):
-        depth += text[position] == "{"
-        depth -= text[position] == "}"
-        position += 1
-    return position
-
-
 def read_liberty(paths):
     """{cell: {"outputs": {pin: function}, "sequential": bool}}"""
-    cells = {}
-    for path in paths:
-        opener = gzip.open if str(path).endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
-        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
-            body = text[match.end():group_end(text, match.end())]
-            sequential = bool(re.search(r"\b(ff|latch|statetable|clock_gating_integrated_cell)\b", body))
-            outputs = {}
-            for pin in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
-                chunk = body[pin.end():group_end(body, pin.end())]
-                chunk = re.sub(r"\{[^{}]*\}", "", re.sub(r"\{[^{}]*\}", "", chunk))
-                direction = re.search(r"direction\s*:\s*(\w+)", chunk)
-                function = re.search(r"\bfunction\s*:\s*\"([^\"]*)\"", chunk)
-                if direction and direction.group(1) == "output" and function:
-                    outputs[pin.group(1)] = function.group(1)
-            cells[match.group(1)] = {"outputs": outputs, "sequential": sequential}
-    return cells
+    return {name: {"outputs": cell["outputs"], "sequential": cell["kind"] != "logic"}
+            for name, cell in liberty_cells(paths).items()}
 
 
 def compile_function(text):

@@ -1,6 +1,7 @@
-"""Reader for the flat gate-level Verilog netlist that the layout writes, and for what the scripts need of LEF
-and DEF: pin directions, clocked masters, cell sizes and placed cells."""
+"""Reader for the flat gate-level Verilog netlist that the layout writes, and for what the scripts need of LEF,
+DEF and Liberty: pin directions, clocked masters, cell sizes, placed cells and cell functions."""
 
+import gzip
 import re
 from pathlib import Path
 
@@ -320,6 +321,43 @@ def def_components(path):
             name, master, x, y, orientation = match.groups()
             components[name] = (master, int(x), int(y), orientation)
     return components, die, units
+
+
+# Liberty cell functions
+LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", re.M)
+LIBERTY_ITEM = re.compile(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)|\bdirection\s*:\s*\"?(\w+)|\bfunction\s*:\s*\"([^\"]*)\""
+                          r"|\b(ff|latch|statetable)\s*\(|\b(clock_gating_integrated_cell)\s*:")
+
+
+def liberty_cells(paths, wanted=None):
+    """{cell: {"outputs": {pin: function}, "kind": "logic"|"flop"|"gate"}} of the wanted cells (all if None),
+    a flop standing for any storage cell and a gate for a clock gate; the first file that has a cell gives it."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if str(path).endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = list(LIBERTY_CELL.finditer(text))
+        for index, match in enumerate(starts):
+            name = match.group(1)
+            if (wanted is not None and name not in wanted) or name in cells:
+                continue
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            outputs, directions, kind, pin = {}, {}, "logic", None
+            for item in LIBERTY_ITEM.finditer(text, match.end(), end):
+                if item.group(1):
+                    pin = item.group(1)
+                elif item.group(2) and pin:
+                    directions[pin] = item.group(2)
+                elif item.group(3) is not None and pin:
+                    outputs[pin] = item.group(3)
+                elif item.group(5):
+                    kind = "gate"
+                elif item.group(4) and kind == "logic":
+                    kind = "flop"
+            outputs = {pin: function for pin, function in outputs.items() if directions.get(pin) == "output"}
+            cells[name] = {"outputs": outputs, "kind": kind}
+    return cells
 
 
 def port_ends(netlist, driver, loads):

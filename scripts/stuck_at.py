@@ -2,7 +2,6 @@
 """Single stuck-at fault coverage of the scan capture cycle by random patterns, on a final netlist."""
 
 import argparse
-import gzip
 import heapq
 import random
 import re
@@ -12,7 +11,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import (PHYSICAL_ONLY, Connectivity, Netlist, NetlistError, lef_blocks, lef_clock_pins,  # noqa: E402
-                     lef_directions)
+                     lef_directions, liberty_cells)
 
 # held ports, (capture, shift)
 HELD = {"scan_en": (0, 1), "scan_mode": (1, 1), "rst_n": (1, 0), "presetn": (1, 1)}
@@ -24,43 +23,6 @@ CAPTURE, SHIFT = 0, 1
 
 class StuckAtError(Exception):
     pass
-
-
-# library functions
-CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", re.M)
-ITEM = re.compile(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)|\bdirection\s*:\s*\"?(\w+)|\bfunction\s*:\s*\"([^\"]*)\""
-                  r"|\b(ff|latch|statetable)\s*\(|\b(clock_gating_integrated_cell)\s*:")
-
-
-def read_functions(paths, wanted):
-    """{cell: {"outputs": {pin: function}, "kind": "logic"|"flop"|"gate"}} for the wanted cells; the first
-    file that has a cell gives it."""
-    cells = {}
-    for path in paths:
-        opener = gzip.open if str(path).endswith(".gz") else open
-        with opener(path, "rt") as handle:
-            text = handle.read()
-        starts = list(CELL.finditer(text))
-        for index, match in enumerate(starts):
-            name = match.group(1)
-            if name not in wanted or name in cells:
-                continue
-            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
-            outputs, directions, kind, pin = {}, {}, "logic", None
-            for item in ITEM.finditer(text, match.end(), end):
-                if item.group(1):
-                    pin = item.group(1)
-                elif item.group(2) and pin:
-                    directions[pin] = item.group(2)
-                elif item.group(3) is not None and pin:
-                    outputs[pin] = item.group(3)
-                elif item.group(5):
-                    kind = "gate"
-                elif item.group(4) and kind == "logic":
-                    kind = "flop"
-            outputs = {pin: function for pin, function in outputs.items() if directions.get(pin) == "output"}
-            cells[name] = {"outputs": outputs, "kind": kind}
-    return cells
 
 
 # Liberty expressions to three-valued code: every signal is a pair of words, (known 1, known 0)
@@ -174,7 +136,7 @@ class Capture:
         self.netlist = netlist = Netlist(args.netlist)
         self.connectivity = connectivity = Connectivity(netlist, self.directions)
         masters = {instance.master for instance in netlist.instances.values()}
-        self.library = read_functions(args.liberty, masters)
+        self.library = liberty_cells(args.liberty, masters)
 
         # chains and used spares
         self.chain_of = {}
