@@ -3,10 +3,11 @@
 TOP = cranberry_sic
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# speed grade: 1g125 (1.125 GHz) or 1g25 (1.25 GHz), each in a build folder of its own
+# layout: the speed grades 1g125 (1.125 GHz) and 1g25 (1.25 GHz) in release 1.2's slot, or the 2:1 derivative
+# 2x1 at 1.125 GHz, each in a build folder of its own
 GRADE ?= 1g125
-ifeq ($(filter $(GRADE),1g125 1g25),)
-$(error GRADE is 1g125 or 1g25, not $(GRADE))
+ifeq ($(filter $(GRADE),1g125 1g25 2x1),)
+$(error GRADE is 1g125, 1g25 or 2x1, not $(GRADE))
 endif
 
 include flow/settings.mk
@@ -26,6 +27,9 @@ IMAGE_DIR = doc/images/$(GRADE)
 SIGNOFF_NAME = $(TOP)-$(GRADE)
 export READ_VIEWS_KEY = read_views-$(GRADE)
 endif
+ifeq ($(GRADE),2x1)
+SIGNOFF_NAME = $(TOP)_2x1
+endif
 GRADE_BUILD := $(BUILD)
 
 # Release 1.4.1 is version 3 made in metal alone on release 1.4's base layers (make METAL=1 ...). Its stages
@@ -38,6 +42,8 @@ SIGNOFF_CONFIG = signoff/$(TOP)_metal.toml
 SIGNOFF_NAME := $(subst $(TOP),$(TOP)_metal,$(SIGNOFF_NAME))
 CLOCK_SKEW_LIMIT = 80
 SPARE_USED = $(BUILD)/pnr/used_spares.tsv
+else ifeq ($(GRADE),2x1)
+SIGNOFF_CONFIG = signoff/$(TOP)_2x1.toml
 else
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 endif
@@ -84,14 +90,18 @@ $(PNR_DIR)/abstract_pins.tcl: $(RELEASED_ABSTRACT) scripts/abstract_pins.py scri
 	mkdir -p $(dir $@)
 	python3 scripts/abstract_pins.py $(RELEASED_ABSTRACT) --tcl $@
 
-$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v $(PNR_DIR)/abstract_pins.tcl flow/floorplan.tcl $(LAYOUT_SCRIPTS)
-	ABSTRACT_PINS=$(PNR_DIR)/abstract_pins.tcl $(call layout_stage,floorplan,$<,2_1_floorplan)
+ABSTRACT_PINS = $(if $(RELEASED_ABSTRACT),$(PNR_DIR)/abstract_pins.tcl)
+
+$(PNR_DIR)/2_1_floorplan.odb: $(PNR_DIR)/1_synth.v $(ABSTRACT_PINS) flow/floorplan.tcl $(LAYOUT_SCRIPTS)
+	ABSTRACT_PINS=$(ABSTRACT_PINS) $(call layout_stage,floorplan,$<,2_1_floorplan)
 
 # routing obstructions over the room that release 1.2's abstract leaves the SoC's router
+ifneq ($(SLOT_OBSTRUCTIONS),)
 $(SLOT_OBSTRUCTIONS): $(RELEASED_ABSTRACT) scripts/slot.py scripts/netlist.py
 	mkdir -p $(dir $@)
 	klayout -zz -r scripts/slot.py -rd abstract=$(RELEASED_ABSTRACT) -rd clearance=$(ABSTRACT_PIN_CLEARANCE) \
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
+endif
 
 $(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
@@ -111,10 +121,11 @@ $(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb flow/scan_stitch
 
 # spare cell sites on the global placement
 $(PNR_DIR)/spare_sites.tsv: $(PNR_DIR)/3_2_scan_stitch.odb scripts/spare_sites.py scripts/spares.py scripts/netlist.py \
-    flow/settings.mk
+    flow/settings.mk flow/grade_$(GRADE).mk
 	python3 scripts/spare_sites.py --def $(PNR_DIR)/3_2_scan_stitch.def --netlist $(PNR_DIR)/3_2_scan_stitch.v \
 	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) --cluster $(SPARE_CLUSTER) --tie $(SPARE_TIE_CELL) \
-	    --radius $(SPARE_RADIUS) --margin $(SPARE_MARGIN) --out $@ --report $(PNR_DIR)/reports/spare_sites.rpt \
+	    --radius $(SPARE_RADIUS) --margin $(SPARE_MARGIN) $(foreach domain,$(SPARE_COVER_CORE),--cover-core $(domain)) \
+	    --out $@ --report $(PNR_DIR)/reports/spare_sites.rpt \
 	    > $(PNR_DIR)/spare_sites.log 2>&1 || { tail -20 $(PNR_DIR)/spare_sites.log; rm -f $@; false; }
 
 $(PNR_DIR)/3_3_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb $(PNR_DIR)/spare_sites.tsv flow/place.tcl flow/spares.tcl $(LAYOUT_SCRIPTS)
@@ -294,7 +305,7 @@ eq-final: $(PNR_DIR)/6_final.odb
 EARLY_OUT ?= $(PNR_DIR)/early
 
 early: place
-	signoff run signoff/$(TOP).toml $(SIGNOFF_DEFINES) --early $(PNR_DIR)/3_3_place.def --out $(EARLY_OUT) \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) --early $(PNR_DIR)/3_3_place.def --out $(EARLY_OUT) \
 	    > $(EARLY_OUT).log 2>&1; status=$$?; tail -25 $(EARLY_OUT).log; \
 	    [ $$status -eq 0 ] && tail -1 $(EARLY_OUT).log | grep -q "^SIGNOFF PARTIAL"
 
@@ -396,9 +407,12 @@ slot-check: $(PNR_DIR)/6_final.gds
 	    -rd layers="$(SLOT_LAYERS)" -rd gds=$(PNR_DIR)/6_final.gds -rd top=$(TOP)
 
 # floorplan and scan targets of the placed design
+# The pending list's utilization row is the slot grades' own, so a layout with a slot of its own is
+# checked without it.
 check-layout: $(if $(filter 1,$(METAL)),$(BASE_PNR)/checksums.ok,place)
 	python3 scripts/check_layout.py --floorplan $(PLACED_PNR)/2_3_scan_swap.def --placed $(PLACED_PNR)/3_3_place.def \
-	    --settings flow/settings.mk --pending tb/pending $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+	    --settings flow/settings.mk --settings flow/grade_$(GRADE).mk $(if $(RELEASED_ABSTRACT),--pending tb/pending) \
+	    $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
 
 # registers and clock gates that m_sym_tready reaches, against the table in the specification
 TREADY_NETLIST ?= $(PNR_DIR)/6_final.v
@@ -436,11 +450,13 @@ signoff-run:
 signoff:
 	$(MAKE) METAL=1 GRADE=1g125 signoff-grade
 	$(MAKE) METAL=1 GRADE=1g25 signoff-grade
+	$(MAKE) GRADE=2x1 signoff-grade
 
+# the slot check is for a layout in release 1.2's slot
 signoff-grade: gds views
 	$(MAKE) signoff-run
-	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap slot-check power-report \
-	    spare-check
+	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap \
+	    $(if $(RELEASED_ABSTRACT),slot-check) power-report spare-check
 
 # The layers that differ between two GDS files of the block, which are the masks to remake. A base layer
 # must not differ: make mask-compare MASK_BEFORE=release_1_4.gds MASK_AFTER=release_1_4_1.gds

@@ -1758,6 +1758,219 @@ layer or a layer that the map does not name differs.
 Release 1.4.1 changes M2 to M7 and V1 to V6 in both grades. M1, M8, M9 and the
 base layers are unchanged.
 
+2:1 derivative
+==============
+
+The radio unit SoC's next floorplan gives the combiner a slot twice as wide as
+tall between the same neighbours: the front end to the north, the demapper to
+the south, and clocks, scan and APB from the west. The derivative is version 3
+(``ID`` 0x5349_0403) at 889 ps with the same eight SRAMs, ports, budgets and
+bounds as the 1.125 GHz grade, laid out from the RTL by the same flow
+(``make GRADE=2x1``). Only the outline, the pins and the arrangement of the
+lanes in the box are its own. The released 4:1 grades are unchanged.
+
+Outline
+-------
+
+The floorplan counts the same netlist as the 4:1 grades, with scan flops, clock
+gates and taps, and sizes a core of ratio 2 for 46%:
+
+    5,793 um2 of cells + 106 um2 of taps + 6,554 um2 of macros = 12,453 um2,
+    H = sqrt(12,453 / 0.46 / 2) = 116.3 um.
+
+On the row grid this is 432 rows and 4,320 sites, so the core is exactly 2:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 233.28
+     - 116.64
+     - 27,210
+   * - Die (1.08 um margin)
+     - 235.44
+     - 118.80
+     - 27,970
+
+The floorplan measures 45.8% (the layout check), and the die is 630 um2
+inside the slot's 28,600 um2. The core is 32.4 um taller than a stream buffer,
+which is what the arrangement below uses.
+
+Arrangement
+-----------
+
+A stream buffer stands 84 um tall in every orientation that the fins allow, so
+two cannot stand one above the other in 116.64 um, and all four stand side by
+side across the width. We compared three arrangements by two distances, each
+taken Manhattan between the pin groups and the middle of the core
+(117.7, 59.4), with the block's origin at the die's south-west corner:
+
+- the network's longest wire, from the slicer and broadcast registers in the
+  middle to the farthest lane's multiply-subtract, which sits beside its stream
+  buffer's read-data pins and its coefficient buffer's read-data pins;
+- the north-to-lane distance, from the stream pins in the middle of the north
+  edge to the farthest stream buffer's write-data pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Arrangement
+     - Longest network wire
+     - North to lane
+     - West pins
+   * - A. The 4:1 order of lanes, stream buffers on the south edge, a band of
+       rows above them
+     - 90 + 40 = 130 um
+     - 98 + 60 = 158 um
+     - 104 in the band, 0.29 um each
+   * - B. The same order, stream buffers in the middle of the height, bands of
+       15 um above and below
+     - 90 + 24 = 114 um
+     - 98 + 44 = 142 um
+     - over the west stream buffer, 1.1 um each
+   * - C. As A, but the stream buffers mirrored north to south, read pins on
+       top
+     - 90 + 7 = 97 um to the stream data, 60 um more to the coefficients
+     - 98 + 90 = 188 um
+     - 104 in the band, 0.29 um each
+   * - The 4:1 grades, for comparison
+     - 142 + 24 = 166 um
+     - 150 + 28 = 178 um
+     - over the west stream buffer, 0.8 um each
+
+We chose A. B shortens the network by 16 um, but its north band holds only 13 um
+of rows for the two ingresses and their 166 pin registers, and every west pin's
+wire crosses the west stream buffer on M5 to M7, as in the 4:1 grades. C brings
+the stream buffer's read pins up to the multipliers but moves them 60 um away
+from the coefficient buffer's read pins, which stay at the south edge, and puts
+the write pins 31 um further from the north edge. A keeps both read ports of a
+lane within about 20 um of its multipliers, and the north band takes the
+ingresses under their pins, the west pins and the clock trunk clear of every
+macro.
+
+The lanes lie west to east in order, as in the 4:1 grades. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Region
+     - Width (um)
+     - Content
+   * - Lane 0 stream buffer
+     - 20.7
+     - Mirrored (MY), pins to the east, on the south edge
+   * - Lane 0 datapath
+     - 23.7
+     - Multipliers beside the buffer's read pins, coefficient buffer at its
+       east end with its pins to the west
+   * - Lane 1 stream buffer and datapath
+     - 20.7 + 23.7
+     - As lane 0
+   * - Middle
+     - 55.6
+     - Reduction tree, slicer, broadcast, sequencer, output FIFO above the
+       south pins
+   * - Lane 2 datapath and stream buffer
+     - 23.7 + 20.7
+     - Mirrored from lane 1, buffer unrotated (R0), pins to the west
+   * - Lane 3 datapath and stream buffer
+     - 23.7 + 20.7
+     - As lane 2
+   * - North band
+     - full width, 30.6 um tall
+     - The ingresses under the stream pins, the APB bridge and the reset
+       synchronizers by the west pins, the clock trunk
+
+The regions share the cell width as the 4:1 grades do (``MIDDLE_SHARE`` 0.37 of
+the 150.4 um left beside the stream buffers). Every lane's buffer has the same
+orientation and the same distance to its lane's multipliers as in the 4:1
+grades, so the read path from a stream buffer through the register at its pins
+to the register at the multipliers crosses no macro.
+
+No stream pin belongs to one lane. The sample ingress takes each beat for the
+lane whose turn it is (beat 0 for lane 0, and so on), and all four lanes take
+the same 96 bits, and the coefficient ingress writes its words to all four
+coefficient buffers in the same way. The streams therefore enter in the middle,
+each bus in bit order, and each ingress reaches the two outer lanes over the
+same distance. The demapper's ``m_sym_tready`` does not reach the lanes. It
+pops the output FIFO, whose credit register returns a credit one cycle later,
+and the sequencer dispatches a subcarrier-layer to the lanes only while a credit
+is available (section Timing plan lists its endpoints).
+
+The first placement (runs record *2:1 derivative*) put the longest network net
+at 117.9 um against the estimated 130 um, and left the network group 54.8 ps of
+slack at SS with ideal clocks, against 46.3 ps in the 1.125 GHz grade's
+placement.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span
+     - Pitch
+   * - North, middle, M5
+     - 99 sample stream, then 67 coefficient stream
+     - 56 um (89.9 to 145.5 um)
+     - 0.34 um
+   * - South, middle, M5
+     - 48 symbol stream
+     - 40 um
+     - 0.83 um
+   * - West, above the lane 0 stream buffer, M4
+     - 104 clocks, resets, APB, ``irq`` and scan
+     - 30.5 um (87.2 to 117.6 um)
+     - 0.29 um
+
+The north span is the middle region's width, so the ingresses' pin registers
+stand under their pins. The pins stand at an even pitch, each on its layer's
+nearest track, and every pitch spans at least six tracks of its layer.
+
+Power grid
+----------
+
+The grid keeps the 4:1 grades' layers, straps and pitches, with M8 and M9 at
+1.6 um and a 21.6 um pitch, and the macro straps on M5. In the 4:1 grades the
+worst drop lies at the coefficient buffers (9.5 mV, 1.36%, at lane 1's), whose
+model power and 1 mW estimate fall on 234 um2, the densest load in the block.
+A stream buffer carries about half that density and the logic about a quarter.
+The drop at a coefficient buffer depends on the straps within a few pitches of
+it, and the derivative keeps each lane's macros, their straps and the M5 to M7
+grid as they are. The M9 straps carry the SoC's supply along their full length,
+so no point of either box lies more than 10.8 um from one. The 4:1 figure is
+therefore our estimate, with 4.5 mV of the 14 mV budget to spare, and the pitch
+is kept. A pitch of 32.4 um would put points 16.2 um from an M9 strap and
+leave the coefficient buffers to a single M8 strap of each net.
+
+Clock tree
+----------
+
+``clk`` enters at the west edge at the foot of the west pins, just above the
+lane 0 stream buffer. The trunk runs east along the north band, clear of every
+macro, and drops to the root in the middle of the core (117.7, 59.4 um). The tree
+builder spreads the tree from there over the box. The farthest register lies
+175 um from the root (117 + 58), against 210 um from the root in the middle of the
+4:1 strip, so the tree needs fewer levels, and no spine along the box is needed.
+The stream buffers' clock pins are at the north end of their pin edges, just
+under the band, and the coefficient buffers' at the north end of theirs. The
+SRAM lead, the clock gates and the skew limit are those of the 4:1 grades.
+
+Spare cells
+-----------
+
+The clusters are placed as in section Spare cells and metal changes, from the
+placement of the derivative with the row height read from the rows. The first
+placement needs 27 clusters, 24 of ``clk`` and 3 of ``pclk``.
+
 Verification
 ============
 

@@ -30,23 +30,42 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# outline of release 1.2's abstract
-# Both grades drop into that slot, so the die is the abstract's, whatever the netlist's own area.
-source $::env(ABSTRACT_PINS)
-lassign $abstract_die die_width die_height
 set site_name asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set margin $::env(CORE_MARGIN)
-set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
-set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
-set height [expr {$rows * $row_height}]
-set width [expr {$sites * $site_width}]
-if {abs($height + 2 * $margin - $die_height) > 1e-6 || abs($width + 2 * $margin - $die_width) > 1e-6} {
-    error "floorplan: die $die_width x $die_height of the abstract is not rows and sites inside a $margin um margin"
+
+# outline
+# A layout in release 1.2's slot takes that abstract's die, whatever its netlist's own area. A layout with
+# a slot of its own is sized from its netlist: CORE_ASPECT wide to tall at CORE_UTILIZATION, with the tap
+# cells that its rows will take, on whole rows and sites.
+if {$::env(ABSTRACT_PINS) ne ""} {
+    source $::env(ABSTRACT_PINS)
+    lassign $abstract_die die_width die_height
+    set rows [expr {int(round(($die_height - 2 * $margin) / $row_height))}]
+    set sites [expr {int(round(($die_width - 2 * $margin) / $site_width))}]
+    set height [expr {$rows * $row_height}]
+    set width [expr {$sites * $site_width}]
+    if {abs($height + 2 * $margin - $die_height) > 1e-6 || abs($width + 2 * $margin - $die_width) > 1e-6} {
+        error "floorplan: die $die_width x $die_height of the abstract is not rows and sites inside a $margin um margin"
+    }
+    puts [format "floorplan: die %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
+        [expr {[llength $abstract_pins] / 2}] $::env(RELEASED_ABSTRACT)]
+} else {
+    set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+    set aspect $::env(CORE_ASPECT)
+    set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
+    set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+    set height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect)}]
+    set taps [expr {$height / $row_height * ($aspect * $height / $::env(TAP_DISTANCE) + 2)}]
+    set height [expr {sqrt(($cell_area + $taps * $tap_area + $macro_area) / $utilization / $aspect)}]
+    set rows [expr {int(round($height / $row_height))}]
+    set height [expr {$rows * $row_height}]
+    set sites [expr {int(round($aspect * $height / $site_width))}]
+    set width [expr {$sites * $site_width}]
+    puts [format "floorplan: core %.3f x %.3f um from %.1f um2 of cells, %.1f um2 of macros and about %.0f taps" \
+        $width $height $cell_area $macro_area $taps]
 }
-puts [format "floorplan: die %.3f x %.3f um and %d signal pins from %s" $die_width $die_height \
-    [expr {[llength $abstract_pins] / 2}] $::env(RELEASED_ABSTRACT)]
 
 set core_lx $margin
 set core_ly $margin
@@ -78,7 +97,9 @@ if {[lsort [dict keys $stream_buffers]] ne {0 1 2 3} || [lsort [dict keys $coef_
 
 # Lanes 0 and 1 keep their stream buffer on the west side of the lane and lanes 2 and 3 on the east side,
 # so every datapath lies between its stream buffer's pins and its coefficient buffer's pins, and the
-# middle of the strip is left to the ingresses, reduction tree, slicer, sequencer and output FIFO.
+# middle is left to the ingresses, reduction tree, slicer, sequencer and output FIFO. The stream buffers
+# stand on the core's south edge, so the rows that a taller core has above them make one band along the
+# north edge, under the stream pins.
 # A stream buffer region is the macro and a halo on each side. The rest of the width goes to the middle
 # by MIDDLE_SHARE and to the four lanes in equal parts.
 set halo $::env(MACRO_HALO)
@@ -90,7 +111,7 @@ set stream_region [expr {$stream_width + 2 * $halo}]
 set cell_width [expr {$width - 4 * $stream_region}]
 set middle [expr {$::env(MIDDLE_SHARE) * $cell_width}]
 set lane_width [expr {($cell_width - $middle) / 4.0}]
-set stream_y [expr {$core_ly + $row_height * round(($height - $stream_height) / 2 / $row_height)}]
+set stream_y $core_ly
 
 set x $core_lx
 set place {}
@@ -218,20 +239,91 @@ foreach inst [$block getInsts] {
 }
 
 # pins
-# The streams enter in the middle of the north edge, the symbols leave in the middle of the south edge,
-# and clocks, resets, APB, interrupt and scan sit on the west edge, as in release 1.2's abstract.
-# The abstract's pins, each where it stands there, and no pin that it lacks.
+# In release 1.2's slot every pin stands where the abstract has it, and no pin that it lacks. Otherwise
+# the streams enter in the middle of the north edge and the symbols leave in the middle of the south
+# edge, each bus in bit order. The west edge's pins stay above the stream buffer at the west end, so that
+# their wires and the clock trunk run in the north band instead of over that buffer.
 set own [lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
     $bterm getName
 }]
-if {[lsort $own] ne [lsort [dict keys $abstract_pins]]} {
-    error "floorplan: the netlist's ports and the abstract's signal pins differ"
-}
-dict for {name shape} $abstract_pins {
-    lassign $shape layer lx ly ux uy
-    place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] \
-        -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]] -placed_status
+if {$::env(ABSTRACT_PINS) ne ""} {
+    if {[lsort $own] ne [lsort [dict keys $abstract_pins]]} {
+        error "floorplan: the netlist's ports and the abstract's signal pins differ"
+    }
+    dict for {name shape} $abstract_pins {
+        lassign $shape layer lx ly ux uy
+        place_pin -pin_name $name -layer $layer -location [list [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]] \
+            -pin_size [list [expr {$ux - $lx}] [expr {$uy - $ly}]] -placed_status
+    }
+} else {
+    proc bit_order {names} {
+        lsort -command {apply {{a b} {
+            regexp {^(.*?)(?:\[(\d+)\])?$} $a -> base_a bit_a
+            regexp {^(.*?)(?:\[(\d+)\])?$} $b -> base_b bit_b
+            if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+            expr {($bit_a eq "" ? -1 : $bit_a) - ($bit_b eq "" ? -1 : $bit_b)}
+        }}} $names
+    }
+    # pins at an even pitch from one end of the span to the other, each on the nearest track of its
+    # layer, against the edge at the given coordinate
+    proc place_in_order {names layer_name from to edge} {
+        global block dbu
+        set layer [[ord::get_db_tech] findLayer $layer_name]
+        set grid [$block findTrackGrid $layer]
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+        set depth 0.084
+        set width [expr {[$layer getWidth] / double($dbu)}]
+        set pitch [expr {($to - $from) / [llength $names]}]
+        set index 0
+        foreach name $names {
+            set target [expr {round(($from + ($index + 0.5) * $pitch) * $dbu)}]
+            set nearest [lindex $tracks 0]
+            foreach track $tracks {
+                if {abs($track - $target) < abs($nearest - $target)} { set nearest $track }
+            }
+            set along [expr {$nearest / double($dbu)}]
+            set across [expr {$edge == 0 ? $depth / 2 : $edge - $depth / 2}]
+            if {$vertical} {
+                place_pin -pin_name $name -layer $layer_name -location [list $along $across] \
+                    -pin_size [list $width $depth] -placed_status
+            } else {
+                place_pin -pin_name $name -layer $layer_name -location [list $across $along] \
+                    -pin_size [list $depth $width] -placed_status
+            }
+            incr index
+        }
+    }
+    set north {}
+    set south {}
+    set west {}
+    foreach name $own {
+        if {[string match s_smp_* $name] || [string match s_coef_* $name]} {
+            lappend north $name
+        } elseif {[string match m_sym_* $name]} {
+            lappend south $name
+        } else {
+            lappend west $name
+        }
+    }
+    set north [concat [bit_order [lsearch -all -inline $north s_smp_*]] [bit_order [lsearch -all -inline $north s_coef_*]]]
+    set south [bit_order $south]
+    set center [expr {($core_lx + $core_ux) / 2}]
+    set west_from $core_ly
+    foreach item $place {
+        lassign $item inst
+        set box [$inst getBBox]
+        if {[$box xMin] / double($dbu) - $core_lx < $::env(MIN_CHANNEL)} {
+            set west_from [expr {max($west_from, [$box yMax] / double($dbu) + $halo)}]
+        }
+    }
+    set die_uy [expr {$core_uy + $margin}]
+    set north_from [expr {$center - $::env(NORTH_PIN_SPAN) / 2.0}]
+    set south_from [expr {$center - $::env(SOUTH_PIN_SPAN) / 2.0}]
+    place_in_order $north $::env(PIN_LAYER_VER) $north_from [expr {$north_from + $::env(NORTH_PIN_SPAN)}] $die_uy
+    place_in_order $south $::env(PIN_LAYER_VER) $south_from [expr {$south_from + $::env(SOUTH_PIN_SPAN)}] 0
+    place_in_order [bit_order $west] $::env(PIN_LAYER_HOR) $west_from $core_uy 0
 }
 
 # sizes

@@ -50,7 +50,7 @@ check_power_grid -net VSS -error_file $::env(REPORT_DIR)/pdn_vss.rpt
 # straps there are the released block's own, guide this layout's router only, and the final stage
 # removes them.
 source flow/slot_room.tcl
-puts "pdn: [add_slot_obstructions $block] routing obstructions from $::env(SLOT_OBSTRUCTIONS)"
+puts "pdn: [add_slot_obstructions $block] routing obstructions of the slot"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

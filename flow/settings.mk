@@ -36,6 +36,7 @@ export SLOT_OBSTRUCTIONS = $(PNR_DIR)/slot_obstructions.tcl
 
 # floorplan
 export CORE_UTILIZATION = 46
+export CORE_ASPECT = 4
 export CORE_MARGIN = 1.08
 export STREAM_BUFFER = fakeram_256x128
 export COEF_BUFFER = fakeregfile_64x64

@@ -4,7 +4,11 @@
 # removes exactly these.
 
 # {layer xl yl xh yh} of each obstruction, in the block's database units
+# A layout with a slot of its own (SLOT_OBSTRUCTIONS empty) has none.
 proc slot_boxes {block} {
+    if {$::env(SLOT_OBSTRUCTIONS) eq ""} {
+        return {}
+    }
     source $::env(SLOT_OBSTRUCTIONS)
     set to_dbu [expr {[$block getDefUnits] * 0.001}]
     set boxes {}

@@ -16,8 +16,8 @@ UPRIGHT = {"N", "FN", "S", "FS"}
 HALO_UM = 2.0
 UTILIZATION_PCT = 46.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 4.0
-ASPECT_TOLERANCE = 0.02
+SITE_WIDTH_UM = 0.054
+ROW_HEIGHT_UM = 0.27
 CHAIN_BALANCE = 1.10
 
 NORTH_PORTS = ("s_smp_", "s_coef_")
@@ -141,7 +141,7 @@ def settings(path):
     return values
 
 
-def check_floorplan(result, floorplan, sizes, margin):
+def check_floorplan(result, floorplan, sizes, margin, aspect_target):
     design = Def(floorplan)
     x0, y0, x1, y1 = design.core(margin)
     core_area = (x1 - x0) * (y1 - y0)
@@ -160,9 +160,12 @@ def check_floorplan(result, floorplan, sizes, margin):
     result.check("floorplan/utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE,
                  f"{utilization:.2f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2),"
                  f" target {UTILIZATION_PCT}% +- {UTILIZATION_TOLERANCE}")
-    aspect = (x1 - x0) / (y1 - y0)
-    result.check("floorplan/aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
-                 f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, ratio {aspect:.3f}, target {ASPECT}")
+    # the core's width against the target ratio times its height, within one site and one row
+    width, height = x1 - x0, y1 - y0
+    tolerance = SITE_WIDTH_UM + aspect_target * ROW_HEIGHT_UM
+    result.check("floorplan/aspect", abs(width - aspect_target * height) <= tolerance + 1e-6,
+                 f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {aspect_target:g} within"
+                 f" one site and one row ({tolerance:.3f} um of width)")
 
 
 def check_placed(result, placed, sizes, margin):
@@ -337,7 +340,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", default="flow/settings.mk")
+    parser.add_argument("--settings", action="append", help="settings files, a later one overriding an earlier")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--chains", type=int, default=8)
     parser.add_argument("--core-chains", type=int, default=7)
@@ -348,20 +351,25 @@ def main():
         print(f"FAIL inputs: {arguments.pending} missing")
         return 1
     result = Result(pending_rows(arguments.pending))
-    for path in [arguments.floorplan, arguments.placed, arguments.settings, *arguments.lef]:
+    arguments.settings = arguments.settings or ["flow/settings.mk"]
+    for path in [arguments.floorplan, arguments.placed, *arguments.settings, *arguments.lef]:
         if not os.path.exists(path):
             result.check("inputs", False, f"{path} missing")
     if result.failed:
         print(f"{result.passed} passed, {result.failed} failed")
         return 1
     sizes = lef_sizes(arguments.lef)
-    values = settings(arguments.settings)
-    if "CORE_MARGIN" not in values:
-        result.check("settings/core_margin", False, "CORE_MARGIN not set")
+    values = {}
+    for path in arguments.settings:
+        values.update(settings(path))
+    for name in ("CORE_MARGIN", "CORE_ASPECT"):
+        if name not in values:
+            result.check(f"settings/{name.lower()}", False, f"{name} not set")
+    if result.failed:
         print(f"{result.passed} passed, {result.failed} failed")
         return 1
     margin = float(values["CORE_MARGIN"])
-    check_floorplan(result, arguments.floorplan, sizes, margin)
+    check_floorplan(result, arguments.floorplan, sizes, margin, float(values["CORE_ASPECT"]))
     design = check_placed(result, arguments.placed, sizes, margin)
     check_chains(result, design, arguments.chains, arguments.core_chains)
     check_settings(result, values)

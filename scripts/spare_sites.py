@@ -96,6 +96,8 @@ def main():
     parser.add_argument("--tie", required=True, help="master of the tie cell that holds the cluster's inputs")
     parser.add_argument("--radius", type=float, required=True, help="Manhattan radius that one cluster covers, um")
     parser.add_argument("--margin", type=float, required=True, help="room around the cells that the clusters cover, um")
+    parser.add_argument("--cover-core", action="append", default=[], metavar="DOMAIN",
+                        help="a clock domain whose clusters cover the whole free core, not only the room of its cells")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -281,7 +283,10 @@ def main():
     for domain in ("clk", "pclk"):
         if not centres[domain]:
             raise SystemExit(f"spare_sites: no cell of {domain}")
-        targets = points[near(numpy.array(centres[domain]), args.margin)]
+        if domain in args.cover_core:
+            targets = points
+        else:
+            targets = points[near(numpy.array(centres[domain]), args.margin)]
         chosen = cover(targets, domain)
         anchors = numpy.array(chosen)
         farthest = (numpy.abs(anchors[:, None, 0] - targets[None, :, 0]) +
