@@ -11,9 +11,6 @@ export CORE_ASPECT = 2
 export NORTH_PIN_SPAN = 56
 export SOUTH_PIN_SPAN = 40
 
-# placement
-export LANE_REGIONS = 1
-
 # spare cells
 # Placement leaves parts of the north band empty, and the repairs after the sites are chosen put buffers
 # of long nets there, such as a scan chain's end on its way to the west pins. So the core clock's

@@ -10,11 +10,6 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $::env(REPORT_DIR)/place_legality.rpt
 
-# The lane regions of global placement serve placement only.
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
-
 # timing at the slow corner, ideal clocks
 set reports $::env(REPORT_DIR)
 estimate_parasitics -placement

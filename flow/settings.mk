@@ -83,7 +83,6 @@ export SCAN_KEEP_OUT = u_core_reset.* u_apb_reset.*
 
 # placement
 export PLACE_DENSITY = 0.62
-export LANE_REGIONS = 0
 
 # scan stitching
 export SCAN_CORE_CHAINS = 7

@@ -245,46 +245,6 @@ def check_placed(result, placed, sizes, margin):
     return design
 
 
-def check_lanes(result, design, sizes):
-    """Each lane's registers and clock gates beside its stream buffer, in the column that global placement's
-    lane regions give it: from the buffer's pin edge to the far side of the coefficient buffer, no higher
-    than the stream buffer."""
-    macros = {}
-    for name, (master, location) in design.components.items():
-        match = re.search(r"lane\D*(\d+)", name)
-        if match and master in (STREAM_BUFFER, COEF_BUFFER) and location:
-            macros.setdefault(int(match.group(1)), {})[master] = (location, footprint(location, sizes[master]))
-    columns = {}
-    for lane, found in sorted(macros.items()):
-        if set(found) != {STREAM_BUFFER, COEF_BUFFER}:
-            result.check("lanes/columns", False, f"lane {lane} lacks a stream or coefficient buffer")
-            return
-        (stream_location, stream), (_, coef) = found[STREAM_BUFFER], found[COEF_BUFFER]
-        if stream_location[2] in ("FN", "FS"):
-            columns[lane] = (stream[2] + HALO_UM, coef[2] + HALO_UM, stream[3])
-        else:
-            columns[lane] = (coef[0] - HALO_UM, stream[0] - HALO_UM, stream[3])
-    outside = []
-    counts = dict.fromkeys(columns, 0)
-    for name, (master, location) in design.components.items():
-        match = re.match(r"g_lane\\?\[(\d+)\\?\]\.", name)
-        if not match or not re.match(r"(SDF|DFF|ICG)", master) or location is None or master not in sizes:
-            continue
-        lane = int(match.group(1))
-        if lane not in columns:
-            outside.append(f"{name} of no known lane")
-            continue
-        counts[lane] += 1
-        x0, y0, x1, y1 = footprint(location, sizes[master])
-        low, high, top = columns[lane]
-        if x0 < low - 1e-6 or x1 > high + 1e-6 or y1 > top + 1e-6:
-            outside.append(f"{name} at ({x0:.2f}, {y0:.2f})")
-    detail = ", ".join(f"lane {lane} {low:.2f} to {high:.2f} um, {counts[lane]} registers"
-                       for lane, (low, high, _) in sorted(columns.items()))
-    result.check("lanes/columns", len(columns) == 4 and not outside,
-                 detail if not outside else f"{len(outside)} lane registers outside their column, first {outside[:3]}")
-
-
 def check_chains(result, design, chains, core_chains):
     by_pin = {}
     for net, connections in design.nets.items():
@@ -411,8 +371,6 @@ def main():
     margin = float(values["CORE_MARGIN"])
     check_floorplan(result, arguments.floorplan, sizes, margin, float(values["CORE_ASPECT"]))
     design = check_placed(result, arguments.placed, sizes, margin)
-    if values.get("LANE_REGIONS", "0") != "0":
-        check_lanes(result, design, sizes)
     check_chains(result, design, arguments.chains, arguments.core_chains)
     check_settings(result, values)
     supply = [pin for pin, (_, layers, _) in design.pins.items() if pin in ("VDD", "VSS")]
