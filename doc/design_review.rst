@@ -1051,3 +1051,119 @@ What became of rows 60 to 64 (runs record *Metal-only change*):
   equal to the resynthesized one.
 - 63: ``views/used_spares.tsv`` has a ``held`` column, which the spare check
   holds to the tie net.
+
+Review of the 2:1 derivative
+============================
+
+The specification's section 2:1 derivative and the first layout of the
+derivative (its floorplan, placement, clock tree and global route, with the
+worst paths of each stage) were read by a reviewer who had no part in the plan,
+and worked through six cases: the regenerated symbol from the slicer to the
+farthest lane's multiply-subtract at SS and its hold at FF, each lane's stream
+buffer read data to its multipliers, ``m_sym_tready`` from its south pin to the
+lanes, the drop at the densest SRAM corner of the new grid, the skew between
+the farthest registers and the SRAM clock pins, and the north edge's pin
+density with the port registers' distance from their pins. The reviewer timed
+the paths by class at placement and after the clock tree with the flow's
+corners, and measured the M8 and M9 straps over every macro in both boxes.
+
+Several statements held. Every path of the regenerated symbol met setup and
+hold after the clock tree (at least +29.0 ps at SS and +10.3 ps at FF on the
+lane side). The register at a stream buffer's read pins stands beside them in
+every lane, with no macro between. ``m_sym_tready`` reaches exactly the 42
+endpoints of the table in section Timing plan, no lane register is in its cone
+(the lanes have no stall enable; they are held back by the output FIFO's
+credits), and it kept +37.6 ps at SS. The skew was 64.9 ps at SS after the
+clock tree, under the 68 ps aim. The north edge's 166 pins stand 0.336 to
+0.384 um apart (seven or eight M5 tracks), and the north port registers lie on
+average 9.5 um from their pins. The faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 65
+     - Lane 3's regeneration multiply was placed west of lane 2's stream
+       buffer: 287 of lane 3's registers (``lane_symbol``, ``estimate_sample``,
+       ``product_*``, ``cancel_*``) at x 152 to 172 um while its
+       ``writeback_word`` stands at x 210, so all 128 ``cancel`` to
+       ``writeback_word`` paths cross that buffer (111.0 ps of slack at SS
+       after the clock tree, against 148.6 to 161.0 ps in the other lanes), and
+       global route's tightest spot (97%) lies on the crossing. The section's
+       reason for the arrangement, multipliers beside their own buffer, did not
+       hold for lane 3.
+     - Serious
+     - Lane regions in global placement, each lane's logic held in a column
+       beside its buffer, were tried twice (runs record *2:1 derivative*,
+       attempts 3 and 4). They kept the lanes in place but made the lanes' flop
+       outputs twice as long and left global route with 114 and 50 overflowing
+       edges, so they were taken out again. The specification now says that
+       the lanes' logic spreads towards the middle and over the neighbouring
+       buffer on M5 to M7, and the crossing paths are timed as any other.
+     - Whole sign-off of the derivative (slack at both corners); the runs
+       record's attempts 3 and 4 with their global route figures.
+   * - 66
+     - The combine read path crosses the coefficient buffer in lanes 1 and 2:
+       ``combine_sample`` and the combine multiplier stand in the middle (x 95.4
+       and 140.4 um), and 24 of 32 and 30 of 32 of the paths from
+       ``combine_word`` go over lane 1's and lane 2's coefficient buffers.
+       Slack is 529 ps or more.
+     - Minor
+     - As row 65: the specification no longer says that the path to the
+       register at the multipliers crosses no macro; it says that only the
+       register at the read pins stands beside them.
+     - Whole sign-off of the derivative.
+   * - 67
+     - The output FIFO was placed mid-core, not above the south pins: the
+       symbol output registers stand 45 to 76 um from their pins, and the
+       ``m_sym_tready`` cone reaches 105.6 um from its pin. ``m_sym_tready``
+       (+37.6 ps) and ``m_sym_tlast`` (+54.1 ps) had the smallest port slacks.
+     - Minor
+     - The specification gives the placement as it is and the port slacks;
+       the budgets hold at 889 ps, and the derivative has no 800 ps grade.
+     - Whole sign-off of the derivative (port paths at both corners);
+       ``make GRADE=2x1 tready-fanout``.
+   * - 68
+     - The section compared its 130 um estimate of the slicer-to-lane wire with
+       the placement's longest network net, 117.9 um, which is another net: the
+       fan-out of one slicer decision bit to the four broadcast copies. The
+       copy-to-lane wires are shorter, about 27 um to lane 0's ``lane_symbol``.
+     - Minor
+     - The specification names the net and gives the hops separately.
+     - The project's network check, which names the longest net and its
+       driver.
+   * - 69
+     - The section carried the 4:1 drop over because the straps stay the same,
+       but the M9 straps do not stay over the same places: in the 2:1 box lane
+       0's coefficient buffer lies 10.4 um from the nearest VSS strap (6.0 um in
+       the 4:1 block), so the rail that is short of straps changes from VDD to
+       VSS. The section's densities were also wrong: a stream buffer's power
+       density is 14% of a coefficient buffer's, not half, and the coefficient
+       buffers already have one VDD M8 strap at the 21.6 um pitch.
+     - Minor
+     - The specification gives the straps over each coefficient buffer, the
+       right densities and the drop that sign-off measured on both rails of
+       the derivative.
+     - Whole sign-off of the derivative (drop on VDD and VSS).
+
+What became of rows 65 to 69 (runs record *2:1 derivative*):
+
+- 65 and 66: lane regions (attempts 3 and 4) kept the lanes in their columns and
+  gave 6.7 ps more setup slack, but the lanes' flop outputs went from 69,271 to
+  143,345 um of half-perimeter and global route from none to 114 and 50
+  overflowing edges. The release keeps the free placement. Its whole sign-off
+  passed with +30.9 ps of setup at SS and +6.9 ps of hold at FF, the crossing
+  paths included.
+- 67: the release's symbol output registers stand 42 to 67 um above their pins;
+  sign-off gives ``m_sym_tlast`` +167.9 ps of output setup at SS, and
+  ``m_sym_tready`` reaches the table's registers and gates alone (``make
+  GRADE=2x1 tready-fanout``).
+- 68: the project's network check names the release's longest net, the same
+  slicer fan-out, 132.8 um routed.
+- 69: sign-off measured 1.23% on VDD (lane 3's coefficient buffer) and 0.95% on
+  VSS (lane 0's), against 1.36% and 0.85% in the 1.125 GHz grade.

@@ -447,6 +447,59 @@ For the SoC:
   block's stuck-at faults in our fault simulation, a lower bound for pattern
   generation (runs record *Stuck-at coverage*).
 
+Release 1.5: the 2:1 derivative
+===============================
+
+The derivative is version 3 at 889 ps for a slot twice as wide as tall,
+between the same neighbours. Its function, ports, registers, clocks, resets,
+budgets and test procedure are those of the 1.125 GHz grade, and everything
+above holds for it except the outline, the pins and the supply straps given
+here. Its views are built in ``build/2x1/views/`` (``make GRADE=2x1 views``),
+and the text views are kept in ``views/2x1/``.
+
+The die is 235.44 x 118.80 um (27,970 um2), with a core of 233.28 x 116.64 um
+and a margin of 1.08 um on every side. The parent keeps its own cells,
+blockages and wires on M4 and M5 at least 2 um away from the north, south and
+west edges along the pin spans. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Edge
+     - Ports, in order
+     - Span (um from the south-west corner)
+     - Layer, pitch
+   * - North
+     - ``s_smp_tdata[0]`` to ``[95]``, ``s_smp_tlast``, ``s_smp_tready``,
+       ``s_smp_tvalid``, then ``s_coef_tdata[0]`` to ``[63]``,
+       ``s_coef_tlast``, ``s_coef_tready``, ``s_coef_tvalid``, west to east
+     - x 89.87 to 145.55
+     - M5, 0.336 to 0.384 um
+   * - South
+     - ``m_sym_tdata[0]`` to ``[31]``, ``m_sym_tlast``, ``m_sym_tready``,
+       ``m_sym_tuser[0]`` to ``[12]``, ``m_sym_tvalid``, west to east
+     - x 98.12 to 137.29
+     - M5, 0.82 to 0.86 um
+   * - West
+     - ``clk`` at the south end, then the rest in name order (APB, ``irq``,
+       ``pclk``, ``presetn``, ``rst_n``, scan) northward
+     - y 87.23 to 117.56
+     - M4, 0.29 to 0.34 um
+
+The west pins stand above the lane 0 stream buffer, which occupies the west
+edge from y 1.1 to 85.1 um. The supply pins are the M9 straps, 1.6 um wide at
+21.6 um pitch for each net, running the full height: 11 ``VDD`` straps centred
+at x = 17.28 + 21.6k um and 11 ``VSS`` straps centred at x = 6.48 + 21.6k um.
+The abstract follows the 4:1 grades' rules: M1 to M8 closed (with the bands
+along the pin edges on M4 and M5), and only the supply pins on M9, where the
+SoC's straps land.
+
+The scan chains have the 4:1 grades' lengths and clocks: chains 0 to 6 on
+``clk`` with 1,209, 1,210, 1,209, 1,210, 1,209, 1,210 and 1,210 flops, and
+chain 7 on ``pclk`` with 59. Chains 0, 2, 4 and 7 invert, which differs from
+the 4:1 grades, so the derivative needs patterns of its own.
+
 Test
 ====
 

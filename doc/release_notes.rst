@@ -2,6 +2,42 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.5
+===========
+
+Release 1.5 adds a derivative of version 3 (``ID`` 0x5349_0403) at 889 ps for
+a second slot of the radio unit SoC, twice as wide as tall, between the same
+neighbours. It is laid out from the RTL by the 4:1 grades' flow (``make
+GRADE=2x1``), with the same eight SRAMs, ports, budgets and bounds, in a core
+of 233.28 x 116.64 um (die 27,970 um2). The released 4:1 grades of release
+1.4.1 are unchanged, and ``make signoff`` signs off all three (specification,
+section 2:1 derivative; runs record *2:1 derivative*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 derivative
+   * - Setup at SS func / shift, hold at FF
+     - +30.9 / +35.8 ps, +6.9 ps
+   * - Network group SS / FF, longest routed net
+     - +31.9 / +10.8 ps, 132.8 um
+   * - Skew at SS, registers and SRAM clock pins
+     - 64.0 ps
+   * - Logic power at TT on the workload, SS leakage
+     - 15.8 mW, 0.251 mW
+   * - Cell area serving the function, hold cells, SLVT
+     - 6,237.5 um2, 881, 5.1%
+   * - Static drop VDD / VSS
+     - 1.23% / 0.95%
+   * - Spare clusters, cells
+     - 38, 798 (1.67% of the function's area)
+
+What the SoC gets: views in ``views/2x1/`` and ``build/2x1/views/``, an
+abstract with M1 to M8 closed and the supply pins on M9 as in the 4:1 grades,
+its own pin map, and scan chains of the 4:1 lengths but other polarities
+(integration notes, section Release 1.5: the 2:1 derivative).
+
 Release 1.4.1
 =============
 

@@ -1810,8 +1810,8 @@ taken Manhattan between the pin groups and the middle of the core
 (117.7, 59.4), with the block's origin at the die's south-west corner:
 
 - the network's longest wire, from the slicer and broadcast registers in the
-  middle to the farthest lane's multiply-subtract, which sits beside its stream
-  buffer's read-data pins and its coefficient buffer's read-data pins;
+  middle to the farthest lane's multiply-subtract, taken beside its stream
+  buffer's read-data pins;
 - the north-to-lane distance, from the stream pins in the middle of the north
   edge to the farthest stream buffer's write-data pins.
 
@@ -1849,9 +1849,9 @@ wire crosses the west stream buffer on M5 to M7, as in the 4:1 grades. C brings
 the stream buffer's read pins up to the multipliers but moves them 60 um away
 from the coefficient buffer's read pins, which stay at the south edge, and puts
 the write pins 31 um further from the north edge. A keeps both read ports of a
-lane within about 20 um of its multipliers, and the north band takes the
-ingresses under their pins, the west pins and the clock trunk clear of every
-macro.
+lane within about 30 um of each other at the south end of its datapath, and the
+north band takes the ingresses under their pins, the west pins and the clock
+trunk clear of every macro.
 
 The lanes lie west to east in order, as in the 4:1 grades. From west to east:
 
@@ -1867,15 +1867,14 @@ The lanes lie west to east in order, as in the 4:1 grades. From west to east:
      - Mirrored (MY), pins to the east, on the south edge
    * - Lane 0 datapath
      - 23.7
-     - Multipliers beside the buffer's read pins, coefficient buffer at its
+     - The registers at both buffers' read pins, coefficient buffer at its
        east end with its pins to the west
    * - Lane 1 stream buffer and datapath
      - 20.7 + 23.7
      - As lane 0
    * - Middle
      - 55.6
-     - Reduction tree, slicer, broadcast, sequencer, output FIFO above the
-       south pins
+     - Reduction tree, slicer, broadcast, sequencer, output FIFO
    * - Lane 2 datapath and stream buffer
      - 23.7 + 20.7
      - Mirrored from lane 1, buffer unrotated (R0), pins to the west
@@ -1888,10 +1887,21 @@ The lanes lie west to east in order, as in the 4:1 grades. From west to east:
        synchronizers by the west pins, the clock trunk
 
 The regions share the cell width as the 4:1 grades do (``MIDDLE_SHARE`` 0.37 of
-the 150.4 um left beside the stream buffers). Every lane's buffer has the same
-orientation and the same distance to its lane's multipliers as in the 4:1
-grades, so the read path from a stream buffer through the register at its pins
-to the register at the multipliers crosses no macro.
+the 150.4 um left beside the stream buffers). They place the macros only. The
+placer puts each lane's logic where its wires are shortest, and it spreads the
+lanes towards the middle. The register at a stream buffer's read pins stands
+beside them in every lane, with no macro between. Behind it the paths cross
+macros on M5 to M7: lane 3's regeneration multiply stands west of lane 2's stream buffer, so its
+128 paths from ``cancel`` to ``writeback_word`` cross that buffer, and the
+combine multipliers of lanes 1 and 2 stand in the middle, over their own
+coefficient buffers. These paths are timed like any other (design review,
+rows 65 and 66). Holding each lane in a column beside its buffer during
+placement kept the picture of the table, but doubled the length of the lanes'
+flop outputs and made global route overflow (runs record *2:1 derivative*,
+attempts 3 and 4), so the placement stays free. The output FIFO, likewise,
+stands in the middle column 42 to 67 um above the south pins, and the symbol
+outputs' registers drive their pins over that distance within the 522 ps that
+their budget leaves inside the block.
 
 No stream pin belongs to one lane. The sample ingress takes each beat for the
 lane whose turn it is (beat 0 for lane 0, and so on), and all four lanes take
@@ -1903,10 +1913,13 @@ pops the output FIFO, whose credit register returns a credit one cycle later,
 and the sequencer dispatches a subcarrier-layer to the lanes only while a credit
 is available (section Timing plan lists its endpoints).
 
-The first placement (runs record *2:1 derivative*) put the longest network net
-at 117.9 um against the estimated 130 um, and left the network group 54.8 ps of
-slack at SS with ideal clocks, against 46.3 ps in the 1.125 GHz grade's
-placement.
+The estimate of 130 um is for the wire from the broadcast registers to the
+farthest lane. In the first placement (runs record *2:1 derivative*) the slicer
+and the four broadcast copies stand in the middle, and one slicer decision bit's
+fan-out to the copies is the network's longest net (117.9 um of half-perimeter,
+132.8 um routed). A copy reaches lane 0's ``lane_symbol`` over about 27 um. The
+network group had 54.8 ps of slack at SS with ideal clocks, against 46.3 ps in
+the 1.125 GHz grade's placement.
 
 Pins
 ----
@@ -1939,37 +1952,69 @@ Power grid
 ----------
 
 The grid keeps the 4:1 grades' layers, straps and pitches, with M8 and M9 at
-1.6 um and a 21.6 um pitch, and the macro straps on M5. In the 4:1 grades the
-worst drop lies at the coefficient buffers (9.5 mV, 1.36%, at lane 1's), whose
-model power and 1 mW estimate fall on 234 um2, the densest load in the block.
-A stream buffer carries about half that density and the logic about a quarter.
-The drop at a coefficient buffer depends on the straps within a few pitches of
-it, and the derivative keeps each lane's macros, their straps and the M5 to M7
-grid as they are. The M9 straps carry the SoC's supply along their full length,
-so no point of either box lies more than 10.8 um from one. The 4:1 figure is
-therefore our estimate, with 4.5 mV of the 14 mV budget to spare, and the pitch
-is kept. A pitch of 32.4 um would put points 16.2 um from an M9 strap and
-leave the coefficient buffers to a single M8 strap of each net.
+1.6 um and a 21.6 um pitch from the same core origin, and the macro straps on
+M5. In the 4:1 grades the worst drop lies at the coefficient buffers (9.5 mV,
+1.36%, at lane 1's), whose model power (7.19 mW in the workload run) and 1 mW
+estimate fall on 234 um2, 31 uW/um2. A stream buffer carries 4.4 uW/um2, 14% of
+that, and the logic about 2.5. So the densest SRAM corner is each lane's
+coefficient buffer, and its drop depends on the straps within a pitch or two.
+Each coefficient buffer has one VDD and two VSS M8 straps over it in either box,
+but the M9 straps fall on other places in the 2:1 box, since the macros moved in
+x and the straps did not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient buffer, nearest M9 strap (um)
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - 4:1 block, VDD / VSS
+     - 4.8 / 6.0
+     - 8.9 / 1.9
+     - 10.5 / 0.3
+     - 7.0 / 3.8
+   * - 2:1 box, VDD / VSS
+     - 0.4 / 10.4
+     - 1.6 / 9.2
+     - 4.8 / 6.0
+     - 6.1 / 4.7
+
+No coefficient buffer lies further from an M9 strap of either net than the
+worst of the 4:1 block (10.5 um), so the 4:1 figure bounds both rails, with
+4.5 mV of the 14 mV budget to spare, and the pitch is kept. The rail that is
+shortest of straps changes from VDD to VSS at lane 0. Sign-off measured the
+derivative at 1.23% on VDD (8.6 mV at lane 3's coefficient buffer) and 0.95% on
+VSS (6.7 mV at lane 0's), against 1.36% and 0.85% in the 1.125 GHz grade.
 
 Clock tree
 ----------
 
 ``clk`` enters at the west edge at the foot of the west pins, just above the
-lane 0 stream buffer. The trunk runs east along the north band, clear of every
-macro, and drops to the root in the middle of the core (117.7, 59.4 um). The tree
-builder spreads the tree from there over the box. The farthest register lies
-175 um from the root (117 + 58), against 210 um from the root in the middle of the
-4:1 strip, so the tree needs fewer levels, and no spine along the box is needed.
+lane 0 stream buffer. The trunk of two buffers runs east along the north band,
+clear of every macro, and drops to the root in the middle of the core (117.7,
+59.4 um). The tree builder spreads the tree from there over the box. The
+farthest register lies 175 um from the root (117 + 58), against 210 um from the
+root in the middle of the 4:1 strip, so no spine along the box is needed.
 The stream buffers' clock pins are at the north end of their pin edges, just
 under the band, and the coefficient buffers' at the north end of theirs. The
-SRAM lead, the clock gates and the skew limit are those of the 4:1 grades.
+SRAM lead, the clock gates and the skew limit are those of the 4:1 grades. The
+released layout's skew is 64.0 ps at SS and 41.7 ps at FF over every register
+and SRAM clock pin, against the 80 ps limit and the 75 ps that the check holds
+the flow to.
 
 Spare cells
 -----------
 
 The clusters are placed as in section Spare cells and metal changes, from the
-placement of the derivative with the row height read from the rows. The first
-placement needs 27 clusters, 24 of ``clk`` and 3 of ``pclk``.
+placement of the derivative with the row height read from the rows, except
+that the ``clk`` clusters cover the whole free core. The placement leaves parts
+of the north band empty when the sites are chosen, and the repairs after that
+put buffers of long nets there: in the first layout a buffer on a scan chain's
+way to the west pins stood 40.9 um from the nearest cluster. The derivative has
+38 clusters, 35 of ``clk`` and 3 of ``pclk``, with 798 cells, 1.67% of the
+function's area.
 
 Verification
 ============

@@ -54,3 +54,8 @@ metal_eco_attempt7,tap held a hundred times as hard (flow; 1.25 GHz +10.6 ps),16
 metal_eco_1g125,release 1.4.1's 1.125 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),31.4,0,7.3,0,0,6451.2,7f3cf56
 metal_eco_1g25,release 1.4.1's 1.25 GHz grade: whole sign-off with --record (PASS 31; frozen with base layers),20.0,0,7.4,0,0,6403.4,f191741
 release_1_4_1,make signoff from a clean clone of both grades of the metal-only change (PASS 31 each; same final files and recorded figures as the working builds),31.4,0,7.3,0,0,6451.2,c769091
+derivative_2x1_attempt1,2:1 derivative first layout: final (flow); spare check fails (40.9 um),21.6,0,10.2,0,0,6315.2,5c18b9e
+derivative_2x1_attempt2,2:1 derivative with clk clusters over the whole core: final (flow),23.3,0,10.5,0,0,6341.7,5c18b9e
+derivative_2x1_attempt3,2:1 derivative with lane regions: whole sign-off (PASS 30; logic 16.31 mW; global route overflow 114),33.9,0,9.7,114,0,6362.3,ec01b88
+derivative_2x1_attempt4,2:1 derivative with full-height lane regions: global route (overflow 50),23.2,0,8.9,50,,,ec01b88
+derivative_2x1,2:1 derivative release layout: whole sign-off with --record (PASS 30),30.9,0,6.9,0,0,6341.7,d494241

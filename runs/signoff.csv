@@ -37,6 +37,25 @@ cranberry_sic-1g25,setup_slack_ns,0.027195
 cranberry_sic-1g25,synth_cells,32476
 cranberry_sic-1g25,timed_endpoints,36011
 cranberry_sic-1g25,wire_length_um,276169
+cranberry_sic_2x1,bench_stream_end_ns,62598.3
+cranberry_sic_2x1,bench_stream_start_ns,15811.8
+cranberry_sic_2x1,bench_symbol_cycles,17472
+cranberry_sic_2x1,cell_area_headroom_um2,227.112
+cranberry_sic_2x1,cell_area_um2,6341.69
+cranberry_sic_2x1,core_area_um2,27209.8
+cranberry_sic_2x1,die_area_um2,27970.3
+cranberry_sic_2x1,excepted_endpoints,6574
+cranberry_sic_2x1,exceptions,18
+cranberry_sic_2x1,hold_slack_ns,0.006874
+cranberry_sic_2x1,ir_drop_headroom_pct,0.771143
+cranberry_sic_2x1,logic_power_headroom_mw,0.81082
+cranberry_sic_2x1,max_delays_ns,10.889
+cranberry_sic_2x1,period_ns,0.889
+cranberry_sic_2x1,power_mw,69.2489
+cranberry_sic_2x1,setup_slack_ns,0.030939
+cranberry_sic_2x1,synth_cells,32385
+cranberry_sic_2x1,timed_endpoints,36019
+cranberry_sic_2x1,wire_length_um,259575
 cranberry_sic_metal,bench_stream_end_ns,62598.3
 cranberry_sic_metal,bench_stream_start_ns,15811.8
 cranberry_sic_metal,bench_symbol_cycles,17472
