@@ -1867,8 +1867,8 @@ The lanes lie west to east in order, as in the 4:1 grades. From west to east:
      - Mirrored (MY), pins to the east, on the south edge
    * - Lane 0 datapath
      - 23.7
-     - The registers at both buffers' read pins, coefficient buffer at its
-       east end with its pins to the west
+     - The register at the stream buffer's read pins, coefficient buffer at
+       its east end with its pins to the west
    * - Lane 1 stream buffer and datapath
      - 20.7 + 23.7
      - As lane 0
@@ -1891,10 +1891,10 @@ the 150.4 um left beside the stream buffers). They place the macros only. The
 placer puts each lane's logic where its wires are shortest, and it spreads the
 lanes towards the middle. The register at a stream buffer's read pins stands
 beside them in every lane, with no macro between. Behind it the paths cross
-macros on M5 to M7: lane 3's regeneration multiply stands west of lane 2's stream buffer, so its
-128 paths from ``cancel`` to ``writeback_word`` cross that buffer, and the
-combine multipliers of lanes 1 and 2 stand in the middle, over their own
-coefficient buffers. These paths are timed like any other (design review,
+macros on M5 to M7: lane 3's regeneration multiply stands west of lane 2's
+stream buffer, so its 128 paths from ``cancel`` to ``writeback_word`` cross
+that buffer, and the combine multipliers of lanes 1 and 2 stand in the middle,
+over their own coefficient buffers. These paths are timed like any other (design review,
 rows 65 and 66). Holding each lane in a column beside its buffer during
 placement kept the picture of the table, but doubled the length of the lanes'
 flop outputs and made global route overflow (runs record *2:1 derivative*,
