@@ -5,7 +5,12 @@ Cranberry-SIC release notes
 Release 1.5
 ===========
 
-Release 1.5 adds a derivative of version 3 (``ID`` 0x5349_0403) at 889 ps for
+Release 1.5 is commit b290118. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS for the derivative (30 passed) and for release 1.4.1's two grades
+(31 passed each), with every own script passing, in 146 minutes, and the same
+final files as the working builds (runs record *Release 1.5*).
+
+It adds a derivative of version 3 (``ID`` 0x5349_0403) at 889 ps for
 a second slot of the radio unit SoC, twice as wide as tall, between the same
 neighbours. It is laid out from the RTL by the 4:1 grades' flow (``make
 GRADE=2x1``), with the same eight SRAMs, ports, budgets and bounds, in a core

@@ -59,3 +59,4 @@ derivative_2x1_attempt2,2:1 derivative with clk clusters over the whole core: fi
 derivative_2x1_attempt3,2:1 derivative with lane regions: whole sign-off (PASS 30; logic 16.31 mW; global route overflow 114),33.9,0,9.7,114,0,6362.3,ec01b88
 derivative_2x1_attempt4,2:1 derivative with full-height lane regions: global route (overflow 50),23.2,0,8.9,50,,,ec01b88
 derivative_2x1,2:1 derivative release layout: whole sign-off with --record (PASS 30),30.9,0,6.9,0,0,6341.7,d494241
+release_1_5,make signoff from a clean clone of release 1.4.1's two grades and the 2:1 derivative (PASS 31 / 31 / 30; same final files and recorded figures as the working builds),30.9,0,6.9,0,0,6341.7,b290118
