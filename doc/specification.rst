@@ -1894,8 +1894,8 @@ beside them in every lane, with no macro between. Behind it the paths cross
 macros on M5 to M7: lane 3's regeneration multiply stands west of lane 2's
 stream buffer, so its 128 paths from ``cancel`` to ``writeback_word`` cross
 that buffer, and the combine multipliers of lanes 1 and 2 stand in the middle,
-over their own coefficient buffers. These paths are timed like any other (design review,
-rows 65 and 66). Holding each lane in a column beside its buffer during
+over their own coefficient buffers. These paths are timed like any other
+(design review, rows 65 and 66). Holding each lane in a column beside its buffer during
 placement kept the picture of the table, but doubled the length of the lanes'
 flop outputs and made global route overflow (runs record *2:1 derivative*,
 attempts 3 and 4), so the placement stays free. The output FIFO, likewise,
@@ -1954,9 +1954,10 @@ Power grid
 The grid keeps the 4:1 grades' layers, straps and pitches, with M8 and M9 at
 1.6 um and a 21.6 um pitch from the same core origin, and the macro straps on
 M5. In the 4:1 grades the worst drop lies at the coefficient buffers (9.5 mV,
-1.36%, at lane 1's), whose model power (7.19 mW in the workload run) and 1 mW
-estimate fall on 234 um2, 31 uW/um2. A stream buffer carries 4.4 uW/um2, 14% of
-that, and the logic about 2.5. So the densest SRAM corner is each lane's
+1.36%, at lane 1's), whose model power (6.19 mW in the workload run) and 1 mW
+estimate, 7.19 mW in all, fall on 234 um2, 31 uW/um2. A stream buffer carries
+6.18 mW on 1,404 um2, 4.4 uW/um2 or 14% of that, and the logic about 2.5 uW/um2
+of cell area. So the densest SRAM corner is each lane's
 coefficient buffer, and its drop depends on the straps within a pitch or two.
 Each coefficient buffer has one VDD and two VSS M8 straps over it in either box,
 but the M9 straps fall on other places in the 2:1 box, since the macros moved in
@@ -1982,8 +1983,8 @@ x and the straps did not.
      - 6.1 / 4.7
 
 No coefficient buffer lies further from an M9 strap of either net than the
-worst of the 4:1 block (10.5 um), so the 4:1 figure bounds both rails, with
-4.5 mV of the 14 mV budget to spare, and the pitch is kept. The rail that is
+worst of the 4:1 block (10.5 um), so we took the 4:1 figure as the estimate for
+both rails, with 4.5 mV of the 14 mV budget to spare, and kept the pitch. The rail that is
 shortest of straps changes from VDD to VSS at lane 0. Sign-off measured the
 derivative at 1.23% on VDD (8.6 mV at lane 3's coefficient buffer) and 0.95% on
 VSS (6.7 mV at lane 0's), against 1.36% and 0.85% in the 1.125 GHz grade.
