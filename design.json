@@ -6,7 +6,6 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/stream_buffer.sv",
-    "rtl/coef_buffer.sv",
     "rtl/sample_ingress.sv",
     "rtl/coef_ingress.sv",
     "rtl/lane.sv",
@@ -48,7 +47,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/cranberry_sic_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": ["fakeram_256x128", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_symbol_cycles", "claimed": null},

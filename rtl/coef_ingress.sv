@@ -31,7 +31,7 @@ module coef_ingress
   output logic [COEF_ADDR_BITS-1:0]     coef_write_addr,
   output logic [COEF_WORD_BITS-1:0]     coef_write_data,
 
-  input  logic [1:0]                    read_slot,
+  input  logic [SLOT_BITS-1:0]          read_slot,
   input  logic [1:0]                    read_layer,
   output layer_t                        read_desc,
   output logic [1:0]                    read_last_layer
@@ -59,7 +59,7 @@ module coef_ingress
   // other port halts the block.
   logic [3:0]          port;
   logic [2:0]          layer;
-  logic [1:0]          slot;
+  logic [SLOT_BITS-1:0] slot;
   logic [PRB_BITS-1:0] prb;
   logic [3:0]          port_next;
 
@@ -75,7 +75,7 @@ module coef_ingress
       port <= port_next;
       if (pin_tlast) begin
         layer <= '0;
-        slot <= slot + 2'd1;
+        slot <= slot + 1'b1;
         prb <= (prb == last_prb) ? '0 : prb + 1'b1;
       end else if (port == 4'd15) begin
         layer <= layer + 3'd1;
@@ -86,11 +86,11 @@ module coef_ingress
   // Slots holding a whole PRB, counted from its last beat until the sequencer frees it. The beat taken at
   // this edge is not counted yet, and it can end a PRB only if it is a port 15, so s_coef_tready then also
   // keeps a slot for it.
-  logic [2:0] allocated;
-  logic [2:0] allocated_next;
-  logic       may_end;
+  logic [SLOT_BITS:0] allocated;
+  logic [SLOT_BITS:0] allocated_next;
+  logic               may_end;
 
-  assign allocated_next = allocated + 3'(pin_valid && pin_tlast) - 3'(prb_free);
+  assign allocated_next = allocated + (SLOT_BITS+1)'(pin_valid && pin_tlast) - (SLOT_BITS+1)'(prb_free);
   assign may_end = s_coef_tready && port_next == 4'd15;
 
   always_ff @(posedge clk) begin
@@ -105,7 +105,7 @@ module coef_ingress
     if (!rst_n || restarting) begin
       s_coef_tready <= 1'b0;
     end else begin
-      s_coef_tready <= halted || allocated_next + 3'(may_end) < 3'(COEF_SLOTS);
+      s_coef_tready <= halted || allocated_next + (SLOT_BITS+1)'(may_end) < (SLOT_BITS+1)'(COEF_SLOTS);
     end
   end
 
@@ -115,7 +115,7 @@ module coef_ingress
   logic                in_tlast;
   logic [3:0]          in_port;
   logic [2:0]          in_layer;
-  logic [1:0]          in_slot;
+  logic [SLOT_BITS-1:0] in_slot;
   logic [PRB_BITS-1:0] in_prb;
 
   always_ff @(posedge clk) begin
@@ -187,7 +187,7 @@ module coef_ingress
     coef_write_data <= in_data[COEF_WORD_BITS-1:0];
   end
 
-  // Descriptors and layer counts of the four slots. Their gate opens on a port 0 or a last beat, straight
+  // Descriptors and layer counts of the slots. Their gate opens on a port 0 or a last beat, straight
   // from the tagged registers, and the halt condition stays in the load terms below to keep the enable
   // path short.
   layer_t     layer_table [COEF_SLOTS][MAX_LAYERS];

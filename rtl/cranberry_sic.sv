@@ -117,7 +117,7 @@ module cranberry_sic
   logic                      coef_prb_done;
   logic                      sample_idle;
   logic                      coef_idle;
-  logic [1:0]                desc_slot;
+  logic [SLOT_BITS-1:0]      desc_slot;
   logic [1:0]                desc_layer;
   layer_t                    desc;
   logic [1:0]                desc_last_layer;

@@ -1,11 +1,19 @@
 // Widths, field layouts and register map shared by the Cranberry-SIC modules
+
+// PRB slots of the coefficient buffers, set per build: 4 (version 3, 64-word files) or 8 (the eight-PRB
+// derivative, 128-word files)
+`ifndef CRANBERRY_SIC_COEF_SLOTS
+`define CRANBERRY_SIC_COEF_SLOTS 4
+`endif
+
 package cranberry_sic_pkg;
 
   // sizes
   localparam int PORTS_PER_LANE = 4;
   localparam int SUBCARRIERS = 12;
   localparam int MAX_LAYERS = 4;
-  localparam int COEF_SLOTS = 4;
+  localparam int COEF_SLOTS = `CRANBERRY_SIC_COEF_SLOTS;
+  localparam int SLOT_BITS = COEF_SLOTS == 8 ? 3 : 2;
   localparam int RING_WORDS = 256;
 
   // number formats
@@ -18,7 +26,7 @@ package cranberry_sic_pkg;
 
   // memory addresses
   localparam int RING_ADDR_BITS = 8;
-  localparam int COEF_ADDR_BITS = 6;
+  localparam int COEF_ADDR_BITS = SLOT_BITS + 4;
   localparam int WORD_BITS = 128;
   localparam int COEF_WORD_BITS = 48;
 
@@ -64,6 +72,9 @@ package cranberry_sic_pkg;
   localparam logic [31:0] ID_VALUE = 32'h5349_0403;
   localparam logic [4:0] COMBINE_RESET = 5'd16;
   localparam logic [6:0] SEGMENT_RESET = 7'd90;
+
+  // ID bits 7:4 give the coefficient buffers' depth: 0 for four PRB slots, 1 for eight
+  localparam logic [3:0] ID_DEPTH = COEF_SLOTS == 8 ? 4'd1 : 4'd0;
 
   // interrupt bits
   localparam int IRQ_SMP_FRAME = 0;

@@ -41,7 +41,7 @@ module sequencer
   input  logic                          coef_prb_done,
   input  logic                          sample_idle,
   input  logic                          coef_idle,
-  output logic [1:0]                    desc_slot,
+  output logic [SLOT_BITS-1:0]          desc_slot,
   output logic [1:0]                    desc_layer,
   input  layer_t                        desc,
   input  logic [1:0]                    desc_last_layer,
@@ -105,7 +105,7 @@ module sequencer
       if (reg_addr[11:10] == 2'b01) begin
         reg_rdata = 32'(table_read_data);
       end else if (reg_addr == ADDR_ID) begin
-        reg_rdata = ID_VALUE;
+        reg_rdata = ID_VALUE | {24'b0, ID_DEPTH, 4'b0};
       end else if (reg_addr == ADDR_STATUS) begin
         reg_rdata = {30'b0, busy, halted};
       end else if (reg_addr == ADDR_IRQ_STATUS) begin
@@ -179,7 +179,7 @@ module sequencer
 
   // PRBs complete on each stream and not yet started
   logic [4:0] sample_ready;
-  logic [2:0] coef_ready;
+  logic [SLOT_BITS:0] coef_ready;
   logic       active;
   logic       start;
 
@@ -191,12 +191,12 @@ module sequencer
       coef_ready <= '0;
     end else begin
       sample_ready <= sample_ready + 5'(sample_prb_done) - 5'(start);
-      coef_ready <= coef_ready + 3'(coef_prb_done) - 3'(start);
+      coef_ready <= coef_ready + (SLOT_BITS+1)'(coef_prb_done) - (SLOT_BITS+1)'(start);
     end
   end
 
   // next subcarrier-layer to dispatch
-  logic [1:0]                slot;
+  logic [SLOT_BITS-1:0]      slot;
   logic [1:0]                layer;
   logic [1:0]                last_layer;
   logic [3:0]                subcarrier;
@@ -242,7 +242,7 @@ module sequencer
       end
       if (subcarrier_end && layer_end) begin
         active <= 1'b0;
-        slot <= slot + 2'd1;
+        slot <= slot + 1'b1;
         ring_base <= ring_base + RING_ADDR_BITS'(SUBCARRIERS);
         prb <= segment_end ? '0 : prb + 1'b1;
         index_base <= segment_end ? '0 : index_base + INDEX_BITS'(SUBCARRIERS);
@@ -266,7 +266,7 @@ module sequencer
   logic [STAGES-1:0]         stage_valid;
   logic [STAGES-1:0]         stage_regen;
   logic [RING_ADDR_BITS-1:0] stage_addr [STAGES];
-  logic [1:0]                stage_slot [ESTIMATE_STAGE+1];
+  logic [SLOT_BITS-1:0]      stage_slot [ESTIMATE_STAGE+1];
   logic [1:0]                stage_layer [ESTIMATE_STAGE+1];
   logic [ESTIMATE_STAGE:0]   stage_first;
   layer_t                    stage_desc [SLICE_STAGE+1];

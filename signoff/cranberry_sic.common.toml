@@ -47,6 +47,10 @@ model = ["macros/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,16 @@
+include = ["signoff/cranberry_sic_8prb.limits.toml", "signoff/cranberry_sic.common.toml"]
+name = "cranberry_sic_8prb"
+design = "design_8prb.json"
+patience = 3
+
+# The eight-PRB derivative at 1.125 GHz: version 3 with coefficient buffers of 128 words, which hold eight
+# PRBs ahead (CRANBERRY_SIC_COEF_SLOTS=8 in design_8prb.json, for the RTL and the bench), laid out from the
+# RTL in build/8prb (make GRADE=8prb) for release 1.2's slot.
+
+# It drops into release 1.2's slot where the 1.125 GHz grade stands, and the SoC routes against that
+# release's abstract. Ports, pin shapes, pin order and outline stay those of release 1.2's final layout,
+# read from its boundary view (make boundary).
+[frozen]
+start = "views/release_1_2/cranberry_sic_boundary.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "eight-PRB derivative laid out again for release 1.2's slot"
