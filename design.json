@@ -6,6 +6,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/stream_buffer.sv",
+    "rtl/coef_buffer.sv",
     "rtl/sample_ingress.sv",
     "rtl/coef_ingress.sv",
     "rtl/lane.sv",

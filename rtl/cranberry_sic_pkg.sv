@@ -1,18 +1,17 @@
 // Widths, field layouts and register map shared by the Cranberry-SIC modules
-
-// PRB slots of the coefficient buffers, set per build: 4 (version 3, 64-word files) or 8 (the eight-PRB
-// derivative, 128-word files)
-`ifndef CRANBERRY_SIC_COEF_SLOTS
-`define CRANBERRY_SIC_COEF_SLOTS 4
-`endif
-
 package cranberry_sic_pkg;
 
   // sizes
   localparam int PORTS_PER_LANE = 4;
   localparam int SUBCARRIERS = 12;
   localparam int MAX_LAYERS = 4;
-  localparam int COEF_SLOTS = `CRANBERRY_SIC_COEF_SLOTS;
+  // PRB slots of the coefficient buffers: eight where the build defines CRANBERRY_SIC_EIGHT_PRB (the
+  // eight-PRB derivative), else four (version 3)
+`ifdef CRANBERRY_SIC_EIGHT_PRB
+  localparam int COEF_SLOTS = 8;
+`else
+  localparam int COEF_SLOTS = 4;
+`endif
   localparam int SLOT_BITS = COEF_SLOTS == 8 ? 3 : 2;
   localparam int RING_WORDS = 256;
 

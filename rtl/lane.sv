@@ -180,41 +180,15 @@ module lane
     loaded_port <= cbuf_addr[1:0];
   end
 
-  // Coefficient buffer: {slot, layer, port} words of weight and estimate, 16 words for each PRB slot, in
-  // the 64-word register file for four slots and the 128-word file for eight. Bits 63:48 of every word are
-  // written as zero and never read. The buffer is a generate block of the same name for either depth, so
-  // that the register file's instance name (u_coef_buffer.u_regfile) does not depend on it.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] cbuf_read_word;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  if (COEF_SLOTS == 8) begin : u_coef_buffer
-    fakeregfile_128x64 u_regfile (
-      .wclk      (clk),
-      .wen_in    (coef_write),
-      .waddr_in  (coef_write_addr),
-      .wdata_in  ({16'b0, coef_write_data}),
-      .wmask_in  ({64{1'b1}}),
-      .rclk      (clk),
-      .ren_in    (cbuf_read),
-      .raddr_in  (cbuf_addr),
-      .rdata_out (cbuf_read_word)
-    );
-  end else begin : u_coef_buffer
-    fakeregfile_64x64 u_regfile (
-      .wclk      (clk),
-      .wen_in    (coef_write),
-      .waddr_in  (coef_write_addr),
-      .wdata_in  ({16'b0, coef_write_data}),
-      .wmask_in  ({64{1'b1}}),
-      .rclk      (clk),
-      .ren_in    (cbuf_read),
-      .raddr_in  (cbuf_addr),
-      .rdata_out (cbuf_read_word)
-    );
-  end
-
-  assign cbuf_read_data = cbuf_read_word[COEF_WORD_BITS-1:0];
+  coef_buffer u_coef_buffer (
+    .clk        (clk),
+    .write      (coef_write),
+    .write_addr (coef_write_addr),
+    .write_data (coef_write_data),
+    .read       (cbuf_read),
+    .read_addr  (cbuf_addr),
+    .read_data  (cbuf_read_data)
+  );
 
   // Weights of the combined layer, estimates of the regenerated layer. Each port's weight and estimate
   // has its own gate, which opens only for its load at a layer boundary. The arrays are packed, because
