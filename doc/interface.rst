@@ -10,6 +10,11 @@ be seen at the ports and in the registers. The arithmetic that turns samples and
 coefficients into symbols is in *Cranberry-SIC specification*, section
 Arithmetic.
 
+The block is built in two depths of its coefficient buffers, the four-PRB build
+(version 3) and the eight-PRB derivative. They differ only in how many PRBs the
+coefficient stream can run ahead (see Flow control and Coefficient slots) and
+in the ``ID`` register. Everything else in this document holds for both.
+
 Ports
 =====
 
@@ -375,11 +380,29 @@ Flow control
 
 The two input streams are independent. A sample beat is accepted while its
 lane's stream buffer has room, which holds 21 whole PRBs. A coefficient beat is
-accepted while a PRB slot of the coefficient buffers is free. There are four
-slots, the PRB being processed and three ahead, so the coefficient stream can
-run at most three PRBs ahead of the processing and the sample stream about 20.
-A PRB is processed once both streams have delivered it. Neither source needs to
-know how far the other has got, and nothing is lost while tready is 0.
+accepted while a PRB slot of the coefficient buffers is free. The number of
+slots is fixed by the build and can be read in ``ID``. In the four-PRB build
+there are four slots, the PRB being processed and three ahead, so the
+coefficient stream can run at most three PRBs ahead of the processing and the
+sample stream about 20. The eight-PRB derivative has eight slots, so its
+coefficient stream can run at most seven PRBs ahead. A PRB is processed once
+both streams have delivered it. Neither source needs to know how far the other
+has got, and nothing is lost while tready is 0.
+
+A PRB takes its slot when its last beat (the one with ``s_coef_tlast``) is
+transferred and gives it back when the block starts on its last
+subcarrier-layer, before the PRB's last symbol leaves. ``s_coef_tready`` comes
+from a flop and counts a transferred beat one cycle late, so it keeps the last
+free slot for a beat that may end a PRB. Only the 16th beat of a layer (port 15)
+can end one. While a single slot is free (three PRBs held in the four-PRB build,
+seven in the derivative), ``s_coef_tready`` is 0 in the cycle after each cycle
+in which it is 1 and the next beat to be transferred is a port 15. If that beat
+is transferred with ``s_coef_tlast`` at 1, ``s_coef_tready`` stays 0 until a
+slot is given back. Otherwise it is 1 again in the following cycle, so a port 15
+that does not end the PRB costs one cycle, and while the source holds back a
+port 15 ``s_coef_tready`` is 1 in every other cycle. While the block is halted
+and no restart runs, ``s_coef_tready`` is 1 whatever the slots hold (see Halted
+state and restart).
 
 With both inputs always valid and ``m_sym_tready`` always 1, the block sends one
 symbol every four cycles.
@@ -451,6 +474,12 @@ framing error except coef_desc. While it is halted:
 * PRBs complete on both streams before the halt are still processed and their
   symbols leave. ``STATUS.busy`` stays 1 until the last of them has left.
 
+These are at most as many PRBs as the coefficient buffers have slots, the one in
+process included. A PRB of four layers takes 192 core cycles with
+``m_sym_tready`` at 1, so ``STATUS.busy`` can stay 1 for up to 768 core cycles
+after the halt in the four-PRB build and 1,536 in the eight-PRB derivative, plus
+the few cycles that the last symbol takes to leave.
+
 To restart, software stops both sources at a segment boundary, clears the
 status bits that it has handled and writes 1 to ``CTRL.restart``. If it wants
 the symbols of the PRBs that were complete, it waits for ``STATUS.busy`` = 0
@@ -490,8 +519,9 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
    * - 0x000
      - ID
      - RO
-     - 0x5349_0403
-     - [31:16] 0x5349, [15:8] lanes (4), [7:0] version (3)
+     - 0x5349_0403 (four-PRB build), 0x5349_0413 (eight-PRB build)
+     - [31:16] 0x5349, [15:8] lanes (4), [7:4] coefficient slots (0 for four,
+       1 for eight), [3:0] version (3)
    * - 0x004
      - CTRL
      - WO
@@ -544,6 +574,10 @@ the core domain, so every access crosses. ``paddr[1:0]`` is ignored.
 Bits not listed read 0 and ignore writes. A write to a read-only register is
 ignored and ends with OKAY. An address not in the table (0x024 to 0x3FC and
 0x800 to 0xFFC) ends with ``pslverr`` = 1, ``prdata`` = 0 and no effect.
+
+``ID`` bits 7:4 give the number of coefficient slots and are fixed by the build.
+Values 2 to 15 are not used. Both builds are version 3, so software that checks
+the version compares bits 3:0 with 3, not the whole low byte.
 
 Status and interrupt bits
 -------------------------
@@ -852,3 +886,57 @@ Where requests meet
        subcarrier-layer holds a credit for its FIFO entry.
    * - Core reset while a symbol waits for ``m_sym_tready``
      - ``m_sym_tvalid`` falls and the symbol is lost.
+
+Coefficient slots
+-----------------
+
+The cases below meet on the slots of the coefficient buffers, four in the
+four-PRB build and eight in the eight-PRB derivative. The rows above hold for
+both builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - A coefficient word written into a slot in the core cycle in which the
+       block reads that slot's word of the previous PRB
+     - Cannot happen in either build. A slot is given back only when the block
+       starts on its PRB's last subcarrier-layer, and the first word written
+       into it lands at least 43 core cycles after the last read of the PRB
+       that held it (*Cranberry-SIC specification*, section Eight-PRB
+       derivative).
+   * - A PRB's last beat transferred in the core cycle in which another PRB's
+       slot is given back
+     - Both count, and the number of PRBs held stays the same.
+   * - ``SEGMENT`` written while running with eight PRBs held
+     - As in the row ``SEGMENT`` written while running above. The PRBs held
+       were checked against the old value, but their symbols take their
+       indexes and ``m_sym_tlast`` from the new one. These are up to eight
+       PRBs, against four in the four-PRB build. Slots are taken and given
+       back per PRB whatever its index, so none is lost or taken twice, the
+       block does not hang, and the next restart frees them all.
+   * - ``SEGMENT`` written while halted with ``STATUS.busy`` = 1
+     - The PRBs still processed after the halt take their indexes and
+       ``m_sym_tlast`` from the new value. Software that wants them sent with
+       the old one waits for ``STATUS.busy`` = 0 before the write. This holds
+       in both builds, for up to eight PRBs in the derivative.
+   * - ``CTRL.restart`` while eight PRBs are held
+     - The PRB in process is cut as in the row ``CTRL.restart`` while a PRB is
+       in process, and every PRB held behind it is dropped unread, with one
+       partly received. Every slot is free when ``STATUS.halted`` goes to 0,
+       and the restart still ends within 40 core cycles. Software that wants
+       the held PRBs' symbols waits for ``STATUS.busy`` = 0 before the write.
+   * - coef_frame or coef_index with one slot free (seven PRBs held in the
+       derivative, three in the four-PRB build)
+     - The error lies in the PRB being received, which is dropped at the next
+       restart. The PRBs held are processed as far as their samples have
+       arrived (see Halted state and restart).
+   * - Core reset while eight PRBs are held
+     - They are lost with the rest of the core's contents. ``rst_n`` needs no
+       more than its 45 ``clk`` cycles, and every slot is free after the
+       reset.
+   * - ``presetn`` alone while eight PRBs are held
+     - The core keeps them and processes them. A restart write cut by the
+       reset is treated as in the row Access cut by ``presetn``.

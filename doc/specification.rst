@@ -2017,6 +2017,332 @@ way to the west pins stood 40.9 um from the nearest cluster. The derivative has
 38 clusters, 35 of ``clk`` and 3 of ``pclk``, with 798 cells, 1.67% of the
 function's area.
 
+Eight-PRB derivative
+====================
+
+Release 1.6 serves a channel estimator that sends each PRB's weights and
+estimates up to eight PRBs ahead of its samples. The derivative is version 3
+with deeper coefficient buffers. Each lane's buffer is the 128-word two-port
+register file ``fakeregfile_128x64`` (8.36 x 33.6 um) in place of the 64-word
+``fakeregfile_64x64`` (8.36 x 28.0 um), and it holds eight PRBs instead of
+four. Ports and widths, the four stream buffers, the 889 ps clock, the modes,
+the budgets and the targets are those of version 3, and the block takes the slot
+and pins of release 1.2, where the 1.125 GHz grade stands.
+
+The depth is one build setting, the define ``CRANBERRY_SIC_EIGHT_PRB``, which
+``design_8prb.json`` gives the RTL and the testbench. Without it the block is
+version 3. The package turns it into ``COEF_SLOTS`` (8 or 4) and ``SLOT_BITS``
+(3 or 2), and every slot counter, slot count and coefficient address takes its
+width from these. The four-slot build synthesizes to the netlist of version 3
+byte for byte. Every other section of this specification holds for the
+derivative except where this one says otherwise.
+
+Coefficient buffer
+------------------
+
+A word holds one port's weight and estimate for one layer, laid out as in
+version 3 (section Memories). Each slot takes 16 words, the four layers of the
+lane's four ports, so the address is {slot, layer, port} and grows with the slot
+to ``SLOT_BITS`` + 4 bits, seven at eight slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Address bits
+     - Field
+     - Values
+   * - 6:4
+     - Slot
+     - 0 to 7, taken in the order in which the PRBs arrive
+   * - 3:2
+     - Layer
+     - 0 to 3, in the order received
+   * - 1:0
+     - Port within the lane
+     - 0 to 3, for ports 4b to 4b+3 of lane b
+
+For example the beat of port 14 for layer 2 of the PRB held in slot 5 goes to
+lane 3 at address 101_10_10 in binary, which is 0x5A, word 90 of the 128.
+
+The wrapper ``coef_buffer`` picks the 128-word or the 64-word file by the same
+define. A generate branch on ``COEF_SLOTS`` would have put a block of its own
+into the instance path, so the define is read directly, and the path
+``u_coef_buffer.u_regfile`` is the same in both builds. The four 128-word files
+take 4 x 8.36 x 33.6 = 1,123.6 um2, which is 187.3 um2 more than the 64-word
+files and brings the eight macros to 6,741.5 um2.
+
+Slots and s_coef_tready
+-----------------------
+
+A PRB holds its slot from its last beat until the sequencer frees the slot. The
+coefficient ingress counts the slots held in ``allocated``, which goes up when a
+beat with ``s_coef_tlast`` reaches the pin registers and down with ``prb_free``.
+``s_coef_tready`` is a flop, loaded at every edge with
+
+    ``halted || allocated_next + may_end < COEF_SLOTS``
+
+where ``allocated_next`` is the count after the edge and ``may_end`` is 1 when
+``s_coef_tready`` is 1 and the beat that the edge can take is a port 15. A beat
+is counted one edge after it is taken, and only a port 15 can end a PRB, so the
+last free slot is kept for such a beat. The stream is therefore accepted while
+fewer than eight PRBs are held, as the four-PRB build does at four. With seven
+held, a port 15 that does not end its PRB costs one cycle of ``s_coef_tready``,
+and one that ends it holds ``s_coef_tready`` at 0 until a slot is freed.
+``allocated`` and the sequencer's ``coef_ready`` (PRBs complete on the
+coefficient stream and not yet started) are ``SLOT_BITS`` + 1 bits wide, four
+at eight slots, so that they count up to eight.
+
+The sequencer registers ``prb_free`` at the edge that dispatches a PRB's last
+subcarrier-layer, subcarrier 11 of its last layer. Every coefficient read of the
+PRB is done by then. A layer's weights are read while stage 0 holds its
+subcarrier 0, and a regenerated layer's estimates while stage 3 holds it. The
+last layer is not regenerated, so a PRB's last read is the weight read of its
+last layer. Stage 0 requests one port in each of the four cycles after the
+dispatch of that layer's subcarrier 0, and each request passes the sequencer's
+output register and the lane's register at the file's pins. A beat for the
+freed slot passes the pin register, the tagged register and the write register
+before the register file writes it. We count edges from the one that dispatches
+the last layer's subcarrier 0 (edge 0), at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Event
+     - Edge
+   * - Weights of the last layer, ports 0 to 3, read by the register file
+     - 3 to 6
+   * - Subcarrier 11 of the last layer dispatched 11 frames later,
+       ``prb_free`` registered
+     - 44
+   * - ``allocated`` down, ``s_coef_tready`` registered at 1
+     - 45
+   * - First beat for the freed slot taken into the pin registers
+     - 46
+   * - The beat in the tagged registers
+     - 47
+   * - ``coef_write`` and the address in the write registers
+     - 48
+   * - The word written by the register file
+     - 49
+
+The first write into a freed slot therefore comes at least 49 - 6 = 43 cycles
+after the last read of the PRB that held it, in lane 0, and 4, 8 and 12 cycles
+later in lanes 1 to 3, whose first word is beat 4, 8 or 12 of the PRB. A credit
+stall delays the last dispatch and a slow source delays the beat, and both only
+widen the gap, so a write can never meet a read of the PRB that held the slot.
+The figure is the same at four slots. The descriptor table's entry for the slot
+is read for the last time at edge 44, as the last subcarrier-layer takes its
+descriptor, and the next PRB's first descriptor is written at edge 48.
+
+The slot wrap
+-------------
+
+The ingress and the sequencer take the slots in ring order, each with its own
+counter of ``SLOT_BITS`` bits that wraps at ``COEF_SLOTS`` by itself. Neither
+counter looks at the PRB index or at ``SEGMENT``, and only a core reset or a
+restart clears them, so the ring runs freely across segments. A 91-PRB segment
+is not a multiple of eight and moves the ring on by 91 mod 8 = 3 slots.
+Counting from a reset or a restart, PRB n of segment k takes slot
+(91k + n) mod 8. PRB 90 of the first segment takes slot 2 and PRB 0 of the next
+segment slot 3. PRB 0 of the segments after that takes slots 6, 1, 4, 7, 2 and
+5, and slot 0 again in the ninth segment. The four-PRB build also puts PRB 90 in
+slot 2 and the next PRB 0 in slot 3. Nothing in the block depends on where a
+segment starts in the ring.
+
+Errors and resets with eight PRBs held
+--------------------------------------
+
+Each error and reset acts on the slots as in version 3. The table gives the
+outcome with the buffers full, seven PRBs held whole and the eighth arriving or
+eight held. *Cranberry-SIC interface*, sections Halted state and restart and
+Resets, gives the rules at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Event
+     - Outcome with the buffers full
+   * - coef_frame or coef_index
+     - The error can only be on a beat of the PRB being received, since
+       ``s_coef_tready`` takes no beat of a ninth PRB, so at most seven PRBs
+       are held whole. The block halts and discards that beat and every later
+       one. The PRBs held whole are processed as far as their samples have
+       arrived, and the words of the cut PRB stay unread in its slot until the
+       restart.
+   * - coef_desc
+     - No halt. The beat is written into its slot and the layer runs with port
+       0's descriptor. The other slots are not touched.
+   * - ``CTRL.restart``
+     - Subcarrier-layers not yet dispatched are dropped, so the PRB in process
+       is cut and every PRB held behind it, and one partly received, is dropped
+       unread. ``restarting`` clears the slot counters, ``allocated`` and
+       ``coef_ready``, and the restart waits only for the subcarrier-layers
+       already dispatched, so it ends within 40 core cycles at either depth.
+       The first PRB after it takes slot 0.
+   * - Core reset (``rst_n``)
+     - The slot counters and counts take their reset values at the first edge
+       of the reset, and the held PRBs are lost with the rest of the core's
+       contents. The block comes out halted with every slot free.
+   * - APB reset (``presetn``) alone
+     - The core keeps every PRB held and goes on processing them.
+
+A halt can leave ``allocated`` above the PRBs that the sequencer will free,
+because a beat with ``s_coef_tlast`` is counted as it reaches the pin registers,
+before the check that discards it and the beats behind it. The count then
+reaches at most nine (five in the four-PRB build), which its width holds. It
+does no harm, since ``s_coef_tready`` is 1 while the block is halted and the
+restart clears the count.
+
+Neither reset needs to be longer for the larger slot state. The state that has a
+reset (the slot counters, ``allocated``, ``coef_ready`` and the valid bits in
+front of the register files) is reset synchronously and takes its value at the
+first edge at which the synchronized reset is seen, whatever its width. The
+larger state has no reset and is never cleared: the 128-word files, the
+descriptor table of eight slots and the layer counts. A slot is read only after
+``coef_ready`` has counted its PRB's last beat, and ``coef_ready`` starts from 0,
+so every word read after a reset was written after it. Since nothing is cleared
+word by word, no reset length depends on the depth. The core reset's 45 cycles
+(four ``pclk`` periods) are set by the crossing, because the APB side must see
+the reset through its synchronizer (section Clocks, resets and crossings).
+``presetn``'s four ``pclk`` cycles reset only the APB side of the bridge and
+the ``irq`` register, which hold no slot state.
+
+Software
+--------
+
+``ID`` bits 7:4 give the depth, fixed by the build. Bits 3:0 keep the version,
+3 in both builds, so software that compares the whole low byte with 3 finds
+only the four-PRB build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Build
+     - ``ID``
+     - Bits 7:4
+     - PRB slots
+   * - Four-PRB (version 3)
+     - 0x5349_0403
+     - 0
+     - 4
+   * - Eight-PRB derivative
+     - 0x5349_0413
+     - 1
+     - 8
+
+Flow control is by ``s_coef_tready`` in both builds, so software needs the
+depth only to tell the channel estimator how far ahead it may run. Nothing else
+in the register map differs.
+
+Added registers and cells
+-------------------------
+
+The derivative adds 167 flops to the RTL, counted from the widths of the RTL
+at eight slots. Most of them (144) are the descriptor table's four new
+slots, of four 9-bit layer descriptors each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 20 10 10 10
+
+   * - Unit
+     - Register
+     - Clock
+     - Four slots
+     - Eight slots
+     - Added
+   * - ``coef_ingress``
+     - ``layer_table``, slots x 4 layers x 9 bits
+     - ``u_descriptor_gate``
+     - 144
+     - 288
+     - 144
+   * - ``coef_ingress``
+     - ``last_layer``, slots x 2 bits
+     - ``u_descriptor_gate``
+     - 8
+     - 16
+     - 8
+   * - ``coef_ingress``
+     - ``slot``
+     - free
+     - 2
+     - 3
+     - 1
+   * - ``coef_ingress``
+     - ``allocated``
+     - free
+     - 3
+     - 4
+     - 1
+   * - ``coef_ingress``
+     - ``in_slot``
+     - ``u_tag_gate``
+     - 2
+     - 3
+     - 1
+   * - ``coef_ingress``
+     - ``coef_write_addr``
+     - ``u_write_gate``
+     - 6
+     - 7
+     - 1
+   * - ``sequencer``
+     - ``slot``
+     - ``u_position_gate``
+     - 2
+     - 3
+     - 1
+   * - ``sequencer``
+     - ``stage_slot``, stages 0 to 3
+     - ``u_stage_gate``
+     - 8
+     - 12
+     - 4
+   * - ``sequencer``
+     - ``coef_ready``
+     - free
+     - 3
+     - 4
+     - 1
+   * - ``sequencer``
+     - ``coef_addr``
+     - free
+     - 6
+     - 7
+     - 1
+   * - ``lane`` (four)
+     - ``cbuf_addr``, one per lane
+     - free
+     - 24
+     - 28
+     - 4
+
+By unit this is 156 flops in the coefficient ingress, 7 in the sequencer and one
+in each lane. Of the 167, 159 sit behind the clock gates of section Clocks,
+resets and crossings (the descriptor gate's registers go from 168 to 320 flops,
+the tagged beat from 81 to 82, the write registers from 54 to 55, the position
+from 37 to 38 and the frame stages from 195 to 199), and 8 are clocked in every
+cycle. The register files stay four, one per lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Source
+     - Eight-PRB derivative
+   * - Flops added
+     - RTL
+     - 167 (159 gated, 8 on the free clock)
+   * - Coefficient buffers, four (um2)
+     - Macro size
+     - 1,123.6, 187.3 more than version 3
+
 Verification
 ============
 
