@@ -13,7 +13,7 @@ CHECK_SPEF_SLOW ?=
 CHECK_SPEF_FAST ?=
 
 CHECK_CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
-CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
+CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/$(COEF_BUFFER).sv
 
 .PHONY: checks scan-shift skew slvt network scan-enable leakage path-classes fix-room
 

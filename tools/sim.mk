@@ -2,7 +2,7 @@
 
 SIM_THREADS ?= 4
 XCHECK_DIR ?= build/tb/xcheck
-SIM_MACRO_MODELS = macros/fakeram_256x128.sv macros/fakeregfile_64x64.sv
+SIM_MACRO_MODELS = macros/fakeram_256x128.sv macros/$(COEF_BUFFER).sv
 
 # The kit models its cells at regular threshold only. The LVT clock gate and AO22 that the RTL
 # instantiates behave the same, so renamed copies of those models are made in the build folder.
@@ -21,7 +21,7 @@ $(XCHECK_DIR)/asap7_ao_lvt.v: $(ASAP7_AO_MODEL)
 
 # four-state simulation from an unknown start, which must end with XCHECK PASS
 xcheck: $(XCHECK_DIR)/asap7_seq_lvt.v $(XCHECK_DIR)/asap7_ao_lvt.v
-	poppy sim -nospecify --threads $(SIM_THREADS) --top xcheck_tb \
+	poppy sim -nospecify --threads $(SIM_THREADS) --top xcheck_tb $(addprefix -D ,$(RTL_DEFINES)) \
 	    $(XCHECK_DIR)/asap7_seq_lvt.v $(XCHECK_DIR)/asap7_ao_lvt.v $(SIM_MACRO_MODELS) $(RTL_FILES) tb/xcheck_tb.sv \
 	    > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; false; }
 	grep "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log

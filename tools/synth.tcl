@@ -16,13 +16,13 @@ foreach group {SIMPLE AO OA INVBUF} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_SLVT_SS_nldm_*.lib.gz]
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/$::env(COEF_BUFFER).lib
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef_dir/fakeram_256x128.lef
-read_lef $lef_dir/fakeregfile_64x64.lef
+read_lef $lef_dir/$::env(COEF_BUFFER).lef
 
 # cells kept out
 # DFFHQx4 and the negative-edge, set/reset and latch cells have no scan twin. Scan flops come in at layout.
@@ -43,8 +43,16 @@ set_design_rules -same_polarity
 # every core flop structurally, although scan_mode = 0 masks it.
 set_keep_hierarchy -ports reset_sync
 
-read_rtl -top cranberry_sic {*}$rtl_files
+# build defines of the grade's design description, such as the coefficient buffers' depth
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top cranberry_sic {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
+foreach macro_sdc $::env(MACRO_SDC_FILES) {
+    read_sdc $macro_sdc
+}
 
 # Synthesis times paths 5% later than layout does, to leave room for the wires and repairs to come.
 set_timing_derate -late -cell_delay 1.10

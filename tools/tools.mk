@@ -7,7 +7,8 @@ export LAYOUT_HOOKS ?= tools/hooks.tcl
 
 # synthesis
 define synthesize
-gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \
+RTL_DEFINES='$(RTL_DEFINES)' MACRO_SDC_FILES='$(MACRO_SDC_FILES)' \
+    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \
     > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; false; }
 endef
 
@@ -35,7 +36,7 @@ mkdir -p $(EQ_DIR)/in
 EQ_LAYOUT=$(1) EQ_NETLIST=$(EQ_DIR)/in/net.v laypnr -no_splash -exit tools/eq/netlist.tcl \
     > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; false; }
 gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) \
+    --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) \
     > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; false; }
 cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 sed "s|@LIBERTY@|$(EQ_LIBERTY)|" tools/eq/job.yaml > $(EQ_DIR)/job.yaml
@@ -46,7 +47,7 @@ endef
 # hand-off SDC of one mode, with $(1) the constraints and $(2) the file written
 define handoff_sdc
 STAGE_IN=$(PNR_DIR)/6_final.odb SPEF_SLOW=$(PNR_DIR)/6_final_slow.spef SPEF_FAST=$(PNR_DIR)/6_final_fast.spef \
-    HANDOFF_SOURCE=$(1) HANDOFF_SDC=$(2) \
+    HANDOFF_SOURCE='$(1)' HANDOFF_SDC=$(2) \
     laypnr -no_splash -threads $(PNR_THREADS) -exit flow/handoff_sdc.tcl > $(basename $(2)).log 2>&1 || \
     { tail -30 $(basename $(2)).log; rm -f $(2); false; }
 endef
