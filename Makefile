@@ -1,17 +1,22 @@
 # Cranberry-SIC build
 
 TOP = cranberry_sic
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# layout: the speed grades 1g125 (1.125 GHz) and 1g25 (1.25 GHz) in release 1.2's slot, or the 2:1 derivative
-# 2x1 at 1.125 GHz, each in a build folder of its own
+# layout: the speed grades 1g125 (1.125 GHz) and 1g25 (1.25 GHz) in release 1.2's slot, the 2:1 derivative
+# 2x1 at 1.125 GHz, or the eight-PRB derivative 8prb at 1.125 GHz in release 1.2's slot, each in a build
+# folder of its own
 GRADE ?= 1g125
-ifeq ($(filter $(GRADE),1g125 1g25 2x1),)
-$(error GRADE is 1g125, 1g25 or 2x1, not $(GRADE))
+ifeq ($(filter $(GRADE),1g125 1g25 2x1 8prb),)
+$(error GRADE is 1g125, 1g25, 2x1 or 8prb, not $(GRADE))
 endif
 
 include flow/settings.mk
 include flow/grade_$(GRADE).mk
+
+# RTL files and defines of the grade's design description
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("defines", [])))')
 
 # each grade's build folder, views, pictures, sign-off variant and bounds
 ifeq ($(GRADE),1g125)
@@ -27,8 +32,8 @@ IMAGE_DIR = doc/images/$(GRADE)
 SIGNOFF_NAME = $(TOP)-$(GRADE)
 export READ_VIEWS_KEY = read_views-$(GRADE)
 endif
-ifeq ($(GRADE),2x1)
-SIGNOFF_NAME = $(TOP)_2x1
+ifneq ($(filter $(GRADE),2x1 8prb),)
+SIGNOFF_NAME = $(TOP)_$(GRADE)
 endif
 GRADE_BUILD := $(BUILD)
 
@@ -42,8 +47,8 @@ SIGNOFF_CONFIG = signoff/$(TOP)_metal.toml
 SIGNOFF_NAME := $(subst $(TOP),$(TOP)_metal,$(SIGNOFF_NAME))
 CLOCK_SKEW_LIMIT = 80
 SPARE_USED = $(BUILD)/pnr/used_spares.tsv
-else ifeq ($(GRADE),2x1)
-SIGNOFF_CONFIG = signoff/$(TOP)_2x1.toml
+else ifneq ($(filter $(GRADE),2x1 8prb),)
+SIGNOFF_CONFIG = signoff/$(TOP)_$(GRADE).toml
 else
 SIGNOFF_CONFIG = signoff/$(TOP).toml
 endif
@@ -63,9 +68,9 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE)
+LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(MACRO_SDC_FILES)
 CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(SHIFT_SDC_FILE) \
-    flow/hold_report.tcl flow/clock_derates.tcl
+    $(MACRO_SDC_FILES) flow/hold_report.tcl flow/clock_derates.tcl
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \
@@ -74,7 +79,7 @@ VIEWS_DIR = $(BUILD)/views
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/grade_$(GRADE).mk
+$(SYNTH_DIR)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(MACRO_SDC_FILES) tools/synth.tcl flow/grade_$(GRADE).mk
 	mkdir -p $(SYNTH_DIR)
 	$(synthesize)
 
@@ -224,11 +229,11 @@ views: $(VIEWS_DIR)/$(TOP).gds
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl flow/clock_derates.tcl \
     tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py flow/settings.mk \
-    $(SDC_FILE) $(SHIFT_SDC_FILE)
+    $(SDC_FILE) $(SHIFT_SDC_FILE) $(MACRO_SDC_FILES)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	$(call handoff_sdc,$(SDC_FILE),$(VIEWS_DIR)/$(TOP)_func.sdc)
-	$(call handoff_sdc,$(SHIFT_SDC_FILE),$(VIEWS_DIR)/$(TOP)_shift.sdc)
+	$(call handoff_sdc,$(strip $(SDC_FILE) $(MACRO_SDC_FILES)),$(VIEWS_DIR)/$(TOP)_func.sdc)
+	$(call handoff_sdc,$(strip $(SHIFT_SDC_FILE) $(MACRO_SDC_FILES)),$(VIEWS_DIR)/$(TOP)_shift.sdc)
 	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func_model.sdc
 	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift_model.sdc
 	$(call write_views,func,slow)

@@ -9,17 +9,19 @@ export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
-                    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+                    $(PLATFORM_DIR)/lef/$(COEF_BUFFER).lef
 export SLOW_LIBS = $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
                    $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
                    $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
                    $(LIB_DIR)/fakeram_256x128.lib \
-                   $(LIB_DIR)/fakeregfile_64x64.lib
+                   $(LIB_DIR)/$(COEF_BUFFER).lib
 export FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))) \
                    $(LIB_DIR)/fakeram_256x128.lib \
-                   $(LIB_DIR)/fakeregfile_64x64.lib
+                   $(LIB_DIR)/$(COEF_BUFFER).lib
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
+# constraints of a grade's own macros, read after each mode's
+export MACRO_SDC_FILES =
 # Synthesis and repair use LVT and SLVT. RVT comes in by threshold recovery and as hold repair's delay cells.
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* \
                         *_ASAP7_75t_R

@@ -10,8 +10,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import lef_sizes  # noqa: E402
 
-STREAM_BUFFER = "fakeram_256x128"
-COEF_BUFFER = "fakeregfile_64x64"
 UPRIGHT = {"N", "FN", "S", "FS"}
 HALO_UM = 2.0
 UTILIZATION_PCT = 46.0
@@ -168,7 +166,7 @@ def check_floorplan(result, floorplan, sizes, margin, aspect_target):
                  f" one site and one row ({tolerance:.3f} um of width)")
 
 
-def check_placed(result, placed, sizes, margin):
+def check_placed(result, placed, sizes, margin, stream_buffer, coef_buffer):
     design = Def(placed)
     die_x0, die_y0, die_x1, die_y1 = design.die
     x0, y0, x1, y1 = design.core(margin)
@@ -176,9 +174,9 @@ def check_placed(result, placed, sizes, margin):
     # macros
     streams, coefs = [], []
     for name, (master, location) in design.components.items():
-        if master == STREAM_BUFFER:
+        if master == stream_buffer:
             streams.append((name, location))
-        elif master == COEF_BUFFER:
+        elif master == coef_buffer:
             coefs.append((name, location))
     result.check("macros/count", len(streams) == 4 and len(coefs) == 4,
                  f"{len(streams)} stream buffers, {len(coefs)} coefficient buffers")
@@ -362,7 +360,7 @@ def main():
     values = {}
     for path in arguments.settings:
         values.update(settings(path))
-    for name in ("CORE_MARGIN", "CORE_ASPECT"):
+    for name in ("CORE_MARGIN", "CORE_ASPECT", "STREAM_BUFFER", "COEF_BUFFER"):
         if name not in values:
             result.check(f"settings/{name.lower()}", False, f"{name} not set")
     if result.failed:
@@ -370,7 +368,7 @@ def main():
         return 1
     margin = float(values["CORE_MARGIN"])
     check_floorplan(result, arguments.floorplan, sizes, margin, float(values["CORE_ASPECT"]))
-    design = check_placed(result, arguments.placed, sizes, margin)
+    design = check_placed(result, arguments.placed, sizes, margin, values["STREAM_BUFFER"], values["COEF_BUFFER"])
     check_chains(result, design, arguments.chains, arguments.core_chains)
     check_settings(result, values)
     supply = [pin for pin, (_, layers, _) in design.pins.items() if pin in ("VDD", "VSS")]

@@ -1,13 +1,10 @@
-# Layout picture from a DEF (DEF_FILE, IMAGE, IMAGE_WIDTH, and HIDE_LAYERS, HIDE_SUPPLIES, HEAT_MAP, with
-# QT_QPA_PLATFORM=offscreen)
+# Layout picture from a DEF (DEF_FILE, IMAGE, IMAGE_WIDTH, the settings' LEF lists, and HIDE_LAYERS,
+# HIDE_SUPPLIES, HEAT_MAP, with QT_QPA_PLATFORM=offscreen)
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeregfile_64x64.lef
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
 read_def $::env(DEF_FILE)
 
 # The rails and straps would hide the cells, so by default the metal layers are left out.

@@ -26,16 +26,6 @@ synth = "$synth/cranberry_sic.v"
 def = "$final.def"
 gds = "$final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
-
 [power]
 workload = "$power_workload"
 

@@ -1,4 +1,4 @@
-include = ["signoff/cranberry_sic_2x1.limits.toml", "signoff/cranberry_sic.common.toml"]
+include = ["signoff/cranberry_sic_2x1.limits.toml", "signoff/cranberry_sic.common.toml", "signoff/cranberry_sic.modes.toml"]
 name = "cranberry_sic_2x1"
 design = "design.json"
 patience = 3

@@ -1,4 +1,4 @@
-include = ["signoff/cranberry_sic_8prb.limits.toml", "signoff/cranberry_sic.common.toml"]
+include = ["signoff/cranberry_sic_8prb.limits.toml", "signoff/cranberry_sic.common.toml", "signoff/cranberry_sic_8prb.modes.toml"]
 name = "cranberry_sic_8prb"
 design = "design_8prb.json"
 patience = 3

@@ -1,4 +1,4 @@
-include = ["signoff/cranberry_sic.limits.toml", "signoff/cranberry_sic.common.toml"]
+include = ["signoff/cranberry_sic.limits.toml", "signoff/cranberry_sic.common.toml", "signoff/cranberry_sic.modes.toml"]
 name = "cranberry_sic_metal$grade"
 design = "design.json"
 patience = 3

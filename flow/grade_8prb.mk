@@ -1,0 +1,21 @@
+# Eight-PRB derivative at 1.125 GHz, in release 1.2's slot
+
+export CLK_PERIOD = 889
+
+# design
+# The RTL takes the eight-slot depth from the defines of its own design description.
+DESIGN_JSON = design_8prb.json
+
+# coefficient buffers of 128 words
+# The register file has only a typical timing view, and the 10% derate that the constraints give the
+# 64-word file is set for it in a constraints file of its own, read after each mode's.
+export COEF_BUFFER = fakeregfile_128x64
+export MACRO_SDC_FILES = constraints/regfile_128x64.sdc
+
+# bounds of the cells that serve the function, and the spare cells' budget (2% of the area bound)
+MAX_CELL_AREA_UM2 = 6440
+MAX_SPARE_AREA_UM2 = 128.8
+MAX_LOGIC_POWER_MW = 16.6
+MAX_LEAKAGE_SS_MW = 0.26
+MAX_HOLD_CELLS = 1200
+MAX_IR_DROP_PCT = 2.0
