@@ -23,6 +23,13 @@ module xcheck_tb;
   logic irq;
   logic [7:0] scan_out;
 
+  // ID of the build: bits 7:4 give the coefficient slots, 1 for eight
+`ifdef CRANBERRY_SIC_EIGHT_PRB
+  localparam logic [31:0] id_value = 32'h5349_0413;
+`else
+  localparam logic [31:0] id_value = 32'h5349_0403;
+`endif
+
   cranberry_sic dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -126,7 +133,7 @@ module xcheck_tb;
 
     // Idle, then reads of ID and SAT_COUNT through the crossing
     repeat (10) @(posedge pclk);
-    read_expect(12'h000, 32'h5349_0403);
+    read_expect(12'h000, id_value);
     read_expect(12'h020, 32'h0000_0000);
     repeat (10) @(posedge pclk);
 
