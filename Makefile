@@ -306,6 +306,20 @@ eq-final: export EQ_RENAME = $(if $(filter 1,$(METAL)),$(PNR_DIR)/metal_eco_rena
 eq-final: $(PNR_DIR)/6_final.odb
 	$(call equivalence,$(PNR_DIR)/6_final.odb)
 
+# The four-slot build's synthesized netlist against version 3's RTL as release 1.4.1 froze it (commit c769091),
+# read from the repository's history
+VERSION_3_COMMIT = c769091
+VERSION_3_RTL = $(BUILD)/version_3_rtl
+
+.PHONY: eq-version-3
+eq-version-3: $(SYNTH_DIR)/$(TOP).v
+	@test -z "$(RTL_DEFINES)" || { echo "eq-version-3: the grade's build defines $(RTL_DEFINES), not version 3"; false; }
+	rm -rf $(VERSION_3_RTL)
+	mkdir -p $(VERSION_3_RTL)
+	git archive $(VERSION_3_COMMIT) design.json rtl | tar -x -C $(VERSION_3_RTL)
+	$(MAKE) eq-netlist EQ_DIR=$(BUILD)/eq_version_3 EQ_INPUT=$(SYNTH_DIR)/$(TOP).v \
+	    RTL_FILES="$$(cd $(VERSION_3_RTL) && python3 -c 'import json; print(" ".join("$(VERSION_3_RTL)/" + name for name in json.load(open("design.json"))["files"]))')"
+
 # early sign-off of the placed layout; PARTIAL is the best verdict that it gives
 EARLY_OUT ?= $(PNR_DIR)/early
 
