@@ -160,6 +160,49 @@ foreach item $place {
 }
 set place $snapped
 
+# A pin under a track of the layer above can also be entered by a via from that layer. The 128-word
+# register file's pins stand 0.144 um apart and 0.024 um from its supply strips, and such vias from
+# neighbouring pins short on M5, so where the grade asks for it each coefficient buffer is moved by less
+# than half a track so that its pin column lies midway between two tracks of that layer.
+if {[info exists ::env(MACRO_PINS_OFF_LAYER)] && $::env(MACRO_PINS_OFF_LAYER) ne ""} {
+    set off_layer [[ord::get_db_tech] findLayer $::env(MACRO_PINS_OFF_LAYER)]
+    set grid [$block findTrackGrid $off_layer]
+    lassign [$grid getGridPatternX 0] track_origin track_count track_step
+    set moved {}
+    foreach item $place {
+        lassign $item inst x y orient
+        set master [$inst getMaster]
+        if {[$master getName] ne $::env(COEF_BUFFER)} {
+            lappend moved $item
+            continue
+        }
+        set pin_x ""
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq $pin_layer} {
+                        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    }
+                }
+            }
+            if {$pin_x ne ""} break
+        }
+        set x_dbu [expr {round($x * $dbu)}]
+        if {$orient eq "MY"} {
+            set column [expr {$x_dbu + [$master getWidth] - $pin_x}]
+        } else {
+            set column [expr {$x_dbu + $pin_x}]
+        }
+        set phase [expr {($column - $track_origin) % $track_step}]
+        set shift [expr {$track_step / 2 - $phase}]
+        lappend moved [list $inst [expr {($x_dbu + $shift) / double($dbu)}] $y $orient]
+        puts [format "floorplan: %s moved %+.3f um, pin column between %s tracks" [$inst getName] \
+            [expr {$shift / double($dbu)}] $::env(MACRO_PINS_OFF_LAYER)]
+    }
+    set place $moved
+}
+
 foreach item $place {
     lassign $item inst x y orient
     place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.4f $y]] \

@@ -11,6 +11,9 @@ DESIGN_JSON = design_8prb.json
 # 64-word file is set for it in a constraints file of its own, read after each mode's.
 export COEF_BUFFER = fakeregfile_128x64
 export MACRO_SDC_FILES = constraints/regfile_128x64.sdc
+# Its pins stand 0.024 um from its supply strips, and where an M5 track runs over the pin column the router
+# enters them from M5, where neighbours short: the floorplan puts the pin column between two M5 tracks.
+export MACRO_PINS_OFF_LAYER = M5
 
 # bounds of the cells that serve the function, and the spare cells' budget (2% of the area bound)
 MAX_CELL_AREA_UM2 = 6440
