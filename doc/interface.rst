@@ -384,8 +384,11 @@ accepted while a PRB slot of the coefficient buffers is free. The number of
 slots is fixed by the build and can be read in ``ID``. In the four-PRB build
 there are four slots, the PRB being processed and three ahead, so the
 coefficient stream can run at most three PRBs ahead of the processing and the
-sample stream about 20. The eight-PRB derivative has eight slots, so its
-coefficient stream can run at most seven PRBs ahead. A PRB is processed once
+sample stream about 20. The eight-PRB derivative has eight slots, the PRB being
+processed and seven ahead, so its coefficient stream can run at most seven PRBs
+ahead of the processing. Measured against the samples, which may not have
+started, the four-PRB build takes up to four whole PRBs of coefficients and the
+derivative up to eight. A PRB is processed once
 both streams have delivered it. Neither source needs to know how far the other
 has got, and nothing is lost while tready is 0.
 
@@ -575,7 +578,8 @@ Bits not listed read 0 and ignore writes. A write to a read-only register is
 ignored and ends with OKAY. An address not in the table (0x024 to 0x3FC and
 0x800 to 0xFFC) ends with ``pslverr`` = 1, ``prdata`` = 0 and no effect.
 
-``ID`` bits 7:4 give the number of coefficient slots and are fixed by the build.
+``ID`` bits 7:4 are a code for the number of coefficient slots, 0 for four and
+1 for eight, fixed by the build.
 Values 2 to 15 are not used. Both builds are version 3, so software that checks
 the version compares bits 3:0 with 3, not the whole low byte.
 
