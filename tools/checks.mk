@@ -56,6 +56,11 @@ skew:
 network:
 	$(call corner_sessions,scripts/network_group.tcl,$(CHECKS_DIR)/network)
 
+# the coefficient buffers' pins and s_coef_tready by name, setup at SS and hold at FF
+.PHONY: coef-paths
+coef-paths:
+	$(call corner_sessions,scripts/coef_paths.tcl,$(CHECKS_DIR)/coef_paths)
+
 # worst slack of the core clock's paths by class, a report for the runs records; an earlier stage is
 # given by CHECK_DB
 path-classes:
