@@ -25,8 +25,27 @@ SYMBOL_BITS = 16
 SOFT_ENTRY_BITS = 6
 SAT_COUNT_BITS = 13
 
+# Coefficient buffer depth: PRB slots of the four-PRB build (version 3) and of the eight-PRB
+# derivative, with the code that ID bits 7:4 give for each
+COEF_SLOTS = 4
+DEPTH_CODES = {4: 0, 8: 1}
+
 # Registers
-ID_VALUE = 0x5349_0403
+ID_PREFIX = 0x5349
+VERSION = 3
+
+
+def depth_code(coef_slots=COEF_SLOTS):
+    if coef_slots not in DEPTH_CODES:
+        raise ValueError(f"the coefficient buffers hold 4 or 8 PRBs, not {coef_slots}")
+    return DEPTH_CODES[coef_slots]
+
+
+def id_value(coef_slots=COEF_SLOTS):
+    return ID_PREFIX << 16 | LANES << 8 | depth_code(coef_slots) << 4 | VERSION
+
+
+ID_VALUE = id_value()
 
 # IRQ_STATUS and IRQ_ENABLE bits
 IRQ_SMP_FRAME = 0
@@ -375,6 +394,51 @@ class InterruptStatus:
     @property
     def irq(self):
         return self.status & self.enable != 0
+
+
+class CoefficientSlots:
+    """PRB slots of the coefficient buffers, a ring that runs on across segments.
+
+    A PRB is held from its last beat until the sequencer dispatches its last subcarrier-layer.
+    With both inputs valid, the coefficient stream can deliver most_ahead whole PRBs that the
+    sample stream has not: the PRB in process and the ones held behind it.
+    """
+
+    def __init__(self, coef_slots=COEF_SLOTS):
+        depth_code(coef_slots)
+        self.slots = coef_slots
+        self.reset()
+
+    @property
+    def most_ahead(self):
+        return self.slots
+
+    def reset(self):
+        """Restart or core reset: the ring back at slot 0 and every PRB dropped."""
+        self.write_slot = 0
+        self.read_slot = 0
+        self.held = 0
+
+    def accepts(self):
+        return self.held < self.slots
+
+    def receive(self):
+        """The last beat of a PRB; returns the slot that it takes."""
+        if not self.accepts():
+            raise OverflowError(f"a PRB received with all {self.slots} slots held")
+        slot = self.write_slot
+        self.write_slot = (slot + 1) % self.slots
+        self.held += 1
+        return slot
+
+    def dispatch(self):
+        """The last subcarrier-layer of the oldest PRB; returns the slot that it frees."""
+        if not self.held:
+            raise ValueError("no PRB is held")
+        slot = self.read_slot
+        self.read_slot = (slot + 1) % self.slots
+        self.held -= 1
+        return slot
 
 
 def segment_counts(symbols):

@@ -241,6 +241,70 @@ class SaturationCount(unittest.TestCase):
         self.assertEqual(model.ID_VALUE & 0xFF, 3)
 
 
+class Depth(unittest.TestCase):
+
+    def test_id_of_each_build(self):
+        self.assertEqual(model.id_value(4), 0x5349_0403)
+        self.assertEqual(model.id_value(8), 0x5349_0413)
+        for slots in (4, 8):
+            value = model.id_value(slots)
+            self.assertEqual(value >> 16, 0x5349)
+            self.assertEqual((value >> 8) & 0xFF, model.LANES)
+            self.assertEqual(value & 0xF, 3)
+        self.assertEqual((model.id_value(4) >> 4) & 0xF, 0)
+        self.assertEqual((model.id_value(8) >> 4) & 0xF, 1)
+
+    def test_other_depths_are_refused(self):
+        for slots in (0, 2, 5, 7, 16):
+            with self.assertRaises(ValueError):
+                model.id_value(slots)
+            with self.assertRaises(ValueError):
+                model.CoefficientSlots(slots)
+
+    def test_most_ahead(self):
+        self.assertEqual(model.CoefficientSlots().most_ahead, 4)
+        self.assertEqual(model.CoefficientSlots(4).most_ahead, 4)
+        self.assertEqual(model.CoefficientSlots(8).most_ahead, 8)
+
+    def test_next_prb_waits_for_a_free_slot(self):
+        for slots in (4, 8):
+            ring = model.CoefficientSlots(slots)
+            self.assertEqual([ring.receive() for _ in range(slots)], list(range(slots)))
+            self.assertFalse(ring.accepts())
+            with self.assertRaises(OverflowError):
+                ring.receive()
+            self.assertEqual(ring.dispatch(), 0)
+            self.assertTrue(ring.accepts())
+            self.assertEqual(ring.receive(), 0)
+            self.assertFalse(ring.accepts())
+
+    def test_ring_runs_across_segments(self):
+        # A 91-PRB segment ends in slot 90 mod slots, and the next segment goes on from there.
+        for slots, last, first in ((4, 2, 3), (8, 2, 3)):
+            ring = model.CoefficientSlots(slots)
+            taken = []
+            for _ in range(91 + 1):
+                if not ring.accepts():
+                    ring.dispatch()
+                taken.append(ring.receive())
+            self.assertEqual(taken[90], last)
+            self.assertEqual(taken[91], first)
+
+    def test_reset_drops_every_prb(self):
+        for slots in (4, 8):
+            ring = model.CoefficientSlots(slots)
+            for _ in range(slots + 3):
+                if not ring.accepts():
+                    ring.dispatch()
+                ring.receive()
+            ring.reset()
+            self.assertEqual(ring.held, 0)
+            self.assertEqual(ring.receive(), 0)
+            self.assertEqual(ring.dispatch(), 0)
+            with self.assertRaises(ValueError):
+                ring.dispatch()
+
+
 SEG_DONE = 1 << model.IRQ_SEG_DONE
 SEG_SAT = 1 << model.IRQ_SEG_SAT
 

@@ -15,7 +15,12 @@ module cranberry_sic_tb;
   localparam logic [11:0] ADDR_SAT_COUNT = 12'h020;
   localparam logic [11:0] ADDR_SOFT_TABLE = 12'h400;
 
-  localparam logic [31:0] ID_VALUE = 32'h5349_0403;
+  // Coefficient slots of the build, from the design's package. The ID and the lead that each depth must
+  // give are set here, apart from the design.
+  localparam int COEF_SLOTS = cranberry_sic_pkg::COEF_SLOTS;
+  localparam logic [31:0] ID_VALUE = COEF_SLOTS == 8 ? 32'h5349_0413 : 32'h5349_0403;
+  localparam int MOST_PRBS_AHEAD = COEF_SLOTS == 8 ? 8 : 4;
+
   localparam logic [31:0] STATUS_HALTED = 32'h1;
   localparam logic [31:0] STATUS_BUSY = 32'h2;
   localparam logic [31:0] COMBINE_RESET = 32'd16;
@@ -717,6 +722,7 @@ module cranberry_sic_tb;
       check_reset_ports();
       check_stream_rules();
       if (sym_fire) check_symbol();
+      watch_slots();
       if (sat_restart_now && !sym_fire && rst_low_samples == 0) begin
         run_low = 0;
         run_high = 0;
@@ -1121,7 +1127,9 @@ module cranberry_sic_tb;
     $display("coefficients ran up to %0d whole PRBs ahead of the samples; %0d sample and %0d coefficient cycles held back",
              most_lead, smp_refused, coef_refused);
     if (coef_refused == 0) fail("s_coef_tready never held the coefficient stream back");
-    if (most_lead > 4) fail($sformatf("coefficients of %0d PRBs were taken ahead of their samples, more than four slots hold", most_lead));
+    if (most_lead > MOST_PRBS_AHEAD) begin
+      fail($sformatf("coefficients of %0d PRBs were taken ahead of their samples, more than %0d slots hold", most_lead, COEF_SLOTS));
+    end
     wait_idle();
     read_expect(ADDR_STATUS, 32'h0);
   endtask
@@ -2827,6 +2835,264 @@ module cranberry_sic_tb;
     $display("sat cut: the segment after the core reset counted %0d", sat_low);
   endtask
 
+  // Coefficient slots. The coefficient stream of whole segments from segment 0 is queued at once, and the
+  // samples are let through PRB by PRB, so that the coefficients run as far ahead as the slots allow.
+  localparam int SLOT_HOLD_CYCLES = 64;
+
+  bit slot_watch = 1'b0;
+  int slot_prbs = 0;
+  int smp_prbs_released = 0;
+  int watch_prb = 0;
+  int watch_sym_prb = 0;
+
+  // Per PRB of the queue: the cycle of its first coefficient beat, the cycles that beat waited and the
+  // cycles refused after it, and the cycles of its last sample beat and last symbol
+  longint prb_first_cycle [MAX_PRBS];
+  int prb_waited [MAX_PRBS];
+  int prb_stalled [MAX_PRBS];
+  longint smp_done_cycle [MAX_PRBS];
+  longint sym_done_cycle [MAX_PRBS];
+
+  function automatic void watch_slots();
+    if (!slot_watch) return;
+    while (watch_prb < slot_prbs && coef_sent >= coef_prb_start[watch_prb + 1]) watch_prb++;
+    if (watch_prb < slot_prbs) begin
+      if (coef_waiting && coef_sent == coef_prb_start[watch_prb]) prb_waited[watch_prb]++;
+      else if (coef_waiting) prb_stalled[watch_prb]++;
+      if (coef_fire && coef_sent == coef_prb_start[watch_prb]) prb_first_cycle[watch_prb] = cycle;
+    end
+    if (smp_fire && smp_sent % 48 == 47) smp_done_cycle[smp_sent / 48] = cycle;
+    while (watch_sym_prb < slot_prbs && sym_next >= sym_prb_start[watch_sym_prb + 1]) begin
+      sym_done_cycle[watch_sym_prb] = cycle;
+      watch_sym_prb++;
+    end
+  endfunction
+
+  function automatic int prb_layers(int prb);
+    return (coef_prb_start[prb + 1] - coef_prb_start[prb]) / 16;
+  endfunction
+
+  function automatic void slot_stream_start(int segments);
+    queue_clear();
+    set_pace(0, 0, 0, 0);
+    expect_segments(0, segments);
+    for (int i = 0; i < coef_segment_start[segments]; i++) queue_coef(case_coef[i]);
+    slot_prbs = segments * case_prbs;
+    smp_prbs_released = 0;
+    watch_prb = 0;
+    watch_sym_prb = 0;
+    foreach (prb_first_cycle[i]) begin
+      prb_first_cycle[i] = -1;
+      prb_waited[i] = 0;
+      prb_stalled[i] = 0;
+      smp_done_cycle[i] = -1;
+      sym_done_cycle[i] = -1;
+    end
+    coef_prbs_in = 0;
+    most_lead = 0;
+    slot_watch = 1'b1;
+  endfunction
+
+  function automatic void release_samples(int count);
+    if (smp_prbs_released + count > slot_prbs) count = slot_prbs - smp_prbs_released;
+    for (int i = 48 * smp_prbs_released; i < 48 * (smp_prbs_released + count); i++) queue_smp(case_smp[i]);
+    smp_prbs_released += count;
+  endfunction
+
+  // The coefficient stream must deliver exactly 'expected' PRBs and then hold the next one back.
+  task automatic expect_held(int expected, string where);
+    int waited = 0;
+
+    if (expected > slot_prbs) expected = slot_prbs;
+    while (coef_sent < coef_prb_start[expected]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40000) begin
+        fail($sformatf("%s: %0d coefficient PRBs taken in %0d cycles, not %0d", where, watch_prb, waited, expected));
+      end
+    end
+    if (expected == slot_prbs) return;
+    clk_edges(SLOT_HOLD_CYCLES);
+    if (coef_sent != coef_prb_start[expected] || !(s_coef_tvalid && !s_coef_tready)) begin
+      fail($sformatf("%s: beat %0d of PRB %0d was taken with %0d PRBs held and %0d slots", where,
+                     coef_sent - coef_prb_start[expected], expected, expected - smp_prbs_released, COEF_SLOTS));
+    end
+  endtask
+
+  // While a single slot is free, s_coef_tready falls for one cycle after each port 15, so the first beat of
+  // every layer after the first waits one cycle. No other beat of the PRB waits.
+  function automatic void check_intake(int prb, int held);
+    int expected;
+
+    expected = held == COEF_SLOTS - 1 ? prb_layers(prb) - 1 : 0;
+    if (prb_stalled[prb] != expected) begin
+      fail($sformatf("PRB %0d of %0d layers, taken with %0d PRBs held, waited %0d cycles after its first beat, not %0d",
+                     prb, prb_layers(prb), held, prb_stalled[prb], expected));
+    end
+  endfunction
+
+  // The PRB that waits behind a full set of slots takes the slot given back when the sequencer starts on
+  // the last subcarrier-layer of the oldest PRB, so its first beat comes after that PRB's samples and
+  // 4 cycles for each subcarrier-layer before the last one, and before that PRB's last symbol has left.
+  function automatic void check_free(int prb);
+    int oldest;
+    longint earliest;
+
+    oldest = prb - COEF_SLOTS;
+    earliest = smp_done_cycle[oldest] + 4 * (12 * prb_layers(oldest) - 1);
+    $display("slots: PRB %0d in slot %0d, first beat %0d cycles after the last sample of PRB %0d, %0d before its last symbol",
+             prb, prb % COEF_SLOTS, prb_first_cycle[prb] - smp_done_cycle[oldest], oldest,
+             sym_done_cycle[oldest] - prb_first_cycle[prb]);
+    if (prb_first_cycle[prb] < earliest) begin
+      fail($sformatf("PRB %0d was taken %0d cycles after the last sample of PRB %0d, whose slot it takes, before %0d subcarrier-layers",
+                     prb, prb_first_cycle[prb] - smp_done_cycle[oldest], oldest, 12 * prb_layers(oldest)));
+    end
+    if (sym_done_cycle[oldest] >= 0 && prb_first_cycle[prb] > sym_done_cycle[oldest]) begin
+      fail($sformatf("PRB %0d was taken %0d cycles after the last symbol of PRB %0d, whose slot it takes",
+                     prb, prb_first_cycle[prb] - sym_done_cycle[oldest], oldest));
+    end
+  endfunction
+
+  // With no samples the coefficient stream fills every slot, with no PRB waiting for its first beat, and
+  // then holds back.
+  task automatic fill_slots(string where);
+    expect_held(COEF_SLOTS, where);
+    for (int prb = 0; prb < COEF_SLOTS; prb++) begin
+      if (prb_waited[prb] != 0) fail($sformatf("%s: PRB %0d waited %0d cycles with %0d PRBs held", where, prb, prb_waited[prb], prb));
+      check_intake(prb, prb);
+    end
+  endtask
+
+  // The samples of one more PRB, which frees its slot for the PRB held back
+  task automatic step_slots(string where);
+    int prb;
+
+    prb = smp_prbs_released + COEF_SLOTS;
+    release_samples(1);
+    expect_held(prb + 1, where);
+    sat_check_pending();
+    if (prb < slot_prbs) begin
+      check_intake(prb, COEF_SLOTS - 1);
+      check_free(prb);
+    end
+  endtask
+
+  task automatic finish_slots(int smp_gap = 0);
+    set_pace(smp_gap, 0, 0, 0);
+    release_samples(slot_prbs);
+    wait_sources();
+    wait_symbols();
+    set_pace(0, 0, 0, 0);
+    slot_watch = 1'b0;
+    if (most_lead != MOST_PRBS_AHEAD) begin
+      fail($sformatf("coefficients ran up to %0d PRBs ahead of their samples, not the %0d that %0d slots hold",
+                     most_lead, MOST_PRBS_AHEAD, COEF_SLOTS));
+    end
+  endtask
+
+  // A full set of slots, then samples PRB by PRB, each freeing the slot that the waiting PRB is written
+  // into at once, and the rest with both streams valid. The layers case has PRBs of one to four layers.
+  task automatic test_slots();
+    string cases [2] = '{"layers", "modulations"};
+    int steps;
+
+    foreach (cases[c]) begin
+      load_case(cases[c]);
+      if (case_segments * case_prbs < COEF_SLOTS + 4) fail($sformatf("the slots test needs %0d PRBs", COEF_SLOTS + 4));
+      configure_case();
+      restart_block();
+      slot_stream_start(case_segments);
+      fill_slots({"slots, ", case_name});
+      steps = c == 0 ? case_segments * case_prbs : 4;
+      for (int k = 0; k < steps; k++) step_slots({"slots, ", case_name});
+      finish_slots();
+      $display("slots: case %s exact with %0d PRBs held", case_name, COEF_SLOTS);
+      core_reset();
+      wait_apb_after_core_reset();
+    end
+  endtask
+
+  // Two segments of 91 PRBs, so that the ring of slots wraps inside a segment and the next segment goes on
+  // from slot 91 mod COEF_SLOTS. The slots stay full from PRB 80 to the first PRBs of the next segment.
+  task automatic test_slot_wrap();
+    load_case("workload");
+    if (case_segments < 2 || case_prbs != 91) fail("the slot wrap test needs two segments of 91 PRBs");
+    configure_case();
+    restart_block();
+    slot_stream_start(2);
+    fill_slots("slot wrap");
+    release_samples(80 - COEF_SLOTS);
+    expect_held(80, "slot wrap, to PRB 80");
+    while (smp_prbs_released < case_prbs + 12) step_slots("slot wrap");
+    finish_slots(30);
+    $display("slot wrap: two segments of %0d PRBs exact, across slot %0d to slot %0d", case_prbs,
+             (case_prbs - 1) % COEF_SLOTS, case_prbs % COEF_SLOTS);
+  endtask
+
+  // Each reset alone, at its minimum length, with every slot held and started at each cycle of the
+  // transfer of the PRB that takes a freed slot, then an access in the first cycle after it. The core reset
+  // drops every PRB, so that the next restart fills every slot again. The core keeps its PRBs through the
+  // APB reset and sends them.
+  task automatic test_slot_resets();
+    int span;
+    int prb;
+    int waited;
+    logic [31:0] data;
+    apb_outcome_t outcome;
+
+    load_case("short");
+    if (case_segments * case_prbs < COEF_SLOTS + 2) fail($sformatf("the slot reset test needs %0d PRBs", COEF_SLOTS + 2));
+    configure_case();
+    prb = COEF_SLOTS;
+    span = 16 * prb_layers(prb) + prb_layers(prb) + 1;
+    for (int c = 0; c < 2; c++) begin
+      for (int offset = 0; offset <= span; offset++) begin
+        restart_block();
+        slot_stream_start(case_segments);
+        fill_slots("slot resets");
+        release_samples(1);
+        waited = 0;
+        do begin
+          @(negedge clk);
+          waited++;
+          if (waited > 4000) fail($sformatf("slot resets: no slot freed for PRB %0d in %0d cycles", prb, waited));
+        end while (!(s_coef_tvalid && s_coef_tready && coef_sent == coef_prb_start[prb]));
+        repeat (offset) @(posedge clk);
+
+        if (c == 0) begin
+          core_reset();
+          apb_read(ADDR_ID, data, outcome);
+          if (outcome == APB_ABANDONED) fail("the access after the core reset was abandoned");
+          if (outcome == APB_OKAY && data !== ID_VALUE) fail($sformatf("ID read right after a core reset returned 0x%08h", data));
+          sym_limit = sym_next;
+          slot_watch = 1'b0;
+          wait_apb_after_core_reset();
+          read_expect(ADDR_STATUS, STATUS_HALTED);
+          wait_sources();
+          configure_case(1'b0);
+        end else begin
+          @(posedge clk);
+          #(clk_skew_ns);
+          presetn = 1'b0;
+          psel = 1'b0;
+          penable = 1'b0;
+          pclk_edges(APB_RESET_CYCLES);
+          presetn = 1'b1;
+          apb_first_after_reset = 1'b1;
+          apb_read(ADDR_ID, data, outcome);
+          if (outcome != APB_OKAY || data !== ID_VALUE) begin
+            fail($sformatf("ID read in the first cycle after an APB reset ended %s with 0x%08h, not 0x%08h", outcome.name(), data, ID_VALUE));
+          end
+          finish_slots();
+          read_expect(ADDR_COMBINE, case_shift);
+          read_expect(ADDR_SEGMENT, case_last_prb);
+          read_expect(ADDR_STATUS, 32'h0, STATUS_HALTED);
+        end
+      end
+    end
+    $display("slot resets: %0d core resets and %0d APB resets, each with %0d PRBs held", span + 1, span + 1, COEF_SLOTS);
+  endtask
+
   // Main
 
   initial begin : main
@@ -2844,7 +3110,9 @@ module cranberry_sic_tb;
     clk_low_ns = period_ps / 1000.0 - clk_high_ns;
     clk_skew_ns = $floor(period_ps / 4.0) / 1000.0;
     pclk_phase_ns = real'(random32() % 1000) / 100.0;
-    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns", test_name, seed, period_ns, pclk_phase_ns);
+    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.2f ns, %0d coefficient slots", test_name, seed, period_ns,
+             pclk_phase_ns, COEF_SLOTS);
+    if (COEF_SLOTS != 4 && COEF_SLOTS != 8) fail($sformatf("the design is built with %0d coefficient slots, not 4 or 8", COEF_SLOTS));
 
     // A run may name several tests, separated by commas.
     from = 0;
@@ -2859,7 +3127,8 @@ module cranberry_sic_tb;
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
           "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat",
-          "seg_sat_clear", "seg_sat_bits": deadline_ns += 150000.0;
+          "seg_sat_clear", "seg_sat_bits", "slots", "slot_wrap": deadline_ns += 150000.0;
+        "slot_resets": deadline_ns += 600000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
@@ -2921,6 +3190,9 @@ module cranberry_sic_tb;
         "seg_sat": test_seg_sat();
         "seg_sat_clear": test_seg_sat_clear();
         "seg_sat_bits": test_seg_sat_bits();
+        "slots": test_slots();
+        "slot_wrap": test_slot_wrap();
+        "slot_resets": test_slot_resets();
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     end
