@@ -414,6 +414,12 @@ module lane
               && !($past(combine_read, 20) && $past(ram_addr, 20) == ram_addr))
         else $error("lane combine read of address %0d while its write-back is pending", ram_addr);
     end
+    // A PRB's slot is written again only well after its last read, so the coefficient buffer never reads
+    // and writes one word in a cycle. Its model would return the old word there and hide the overlap.
+    if (checks_armed && rst_n && cbuf_read && coef_write) begin
+      assert (cbuf_addr != coef_write_addr)
+        else $error("lane coefficient buffer read and written at word %0d in one cycle", cbuf_addr);
+    end
   end
   /* verilator lint_on TICKCOUNT */
 `endif
