@@ -1,7 +1,7 @@
 # Command lines of the project's own simulations (Poppy)
 
 SIM_THREADS ?= 4
-XCHECK_DIR ?= build/tb/xcheck
+XCHECK_DIR ?= $(BUILD)/tb/xcheck
 SIM_MACRO_MODELS = macros/fakeram_256x128.sv macros/$(COEF_BUFFER).sv
 
 # The kit models its cells at regular threshold only. The LVT clock gate and AO22 that the RTL
@@ -29,7 +29,7 @@ xcheck: $(XCHECK_DIR)/asap7_seq_lvt.v $(XCHECK_DIR)/asap7_ao_lvt.v
 # saturation count wrap assertion of the symbol egress unit, on the unit alone
 # Poppy exits 1 on every $error, and the testbench makes the assertion fire on purpose, so the verdict is
 # taken from the log by counting the messages of each step.
-SAT_WRAP_DIR ?= build/tb/sat_wrap
+SAT_WRAP_DIR ?= $(BUILD)/tb/sat_wrap
 SAT_WRAP_RTL ?= rtl/cranberry_sic_pkg.sv rtl/clock_gate.sv rtl/sym_egress.sv
 
 $(SAT_WRAP_DIR)/asap7_seq_lvt.v: $(ASAP7_SEQ_MODEL)
