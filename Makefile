@@ -108,7 +108,8 @@ $(SLOT_OBSTRUCTIONS): $(RELEASED_ABSTRACT) scripts/slot.py scripts/netlist.py
 	    -rd layers="$(SLOT_LAYERS)" -rd tcl=$@ > $(basename $@).log 2>&1 || { cat $(basename $@).log; rm -f $@; false; }
 endif
 
-$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(LAYOUT_SCRIPTS)
+$(PNR_DIR)/2_2_pdn.odb: $(PNR_DIR)/2_1_floorplan.odb flow/pdn.tcl flow/slot_room.tcl flow/pin_columns.tcl $(SLOT_OBSTRUCTIONS) \
+    $(LAYOUT_SCRIPTS)
 	$(call layout_stage,pdn,$<,2_2_pdn)
 
 $(PNR_DIR)/2_3_scan_swap.odb: $(PNR_DIR)/2_2_pdn.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS)
@@ -206,7 +207,8 @@ $(PNR_DIR)/5_5_metal_eco.odb: $(ECO_EDITS) flow/metal_eco.tcl flow/slot_room.tcl
 final: $(PNR_DIR)/6_final.odb gds
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl flow/slot_room.tcl $(SLOT_OBSTRUCTIONS) $(CORNER_SCRIPTS)
+$(PNR_DIR)/6_final.odb: $(FINAL_IN) flow/final.tcl flow/slot_room.tcl flow/pin_columns.tcl $(SLOT_OBSTRUCTIONS) \
+    $(CORNER_SCRIPTS)
 	$(call layout_stage,final,$<,6_final)
 
 # The cells keep their own layouts as instances. The SRAM models have none and stay black boxes.
@@ -466,16 +468,24 @@ SIGNOFF_JOBS ?= 8
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_DEFINES) -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff/$(SIGNOFF_NAME)
 
-signoff:
+# Release 1.4.1's two grades and the two derivatives are two streams, which make -j 2 runs side by side
+# (with SIGNOFF_JOBS=4, so that the two faults checks fit in memory together).
+.PHONY: signoff-metal signoff-derivatives
+signoff: signoff-metal signoff-derivatives
+
+signoff-metal:
 	$(MAKE) METAL=1 GRADE=1g125 signoff-grade
 	$(MAKE) METAL=1 GRADE=1g25 signoff-grade
+
+signoff-derivatives:
 	$(MAKE) GRADE=2x1 signoff-grade
+	$(MAKE) GRADE=8prb signoff-grade
 
 # the slot check is for a layout in release 1.2's slot
 signoff-grade: gds views
 	$(MAKE) signoff-run
 	$(MAKE) checks check-layout xcheck read-views parent-route eq-final tready-fanout sat-wrap \
-	    $(if $(RELEASED_ABSTRACT),slot-check) power-report spare-check
+	    $(if $(RELEASED_ABSTRACT),slot-check) power-report spare-check $(if $(filter 8prb,$(GRADE)),coef-paths)
 
 # The layers that differ between two GDS files of the block, which are the masks to remake. A base layer
 # must not differ: make mask-compare MASK_BEFORE=release_1_4.gds MASK_AFTER=release_1_4_1.gds

@@ -6,11 +6,13 @@ add_shift_mode
 set reports $::env(REPORT_DIR)
 set out $::env(STAGE_OUT)
 
-# The slot's routing obstructions guided this layout's router only, and are no part of the block.
+# The routing obstructions of the slot and over the pin columns guided this layout's router only, and are no
+# part of the block.
 source flow/slot_room.tcl
+source flow/pin_columns.tcl
 set block [ord::get_db_block]
 set slot {}
-foreach box [slot_boxes $block] {
+foreach box [concat [slot_boxes $block] [pin_column_boxes $block]] {
     dict set slot $box 1
 }
 set removed 0
@@ -23,9 +25,9 @@ foreach obstruction [$block getObstructions] {
     }
 }
 if {$removed != [dict size $slot]} {
-    error "final: $removed of the slot's [dict size $slot] routing obstructions found"
+    error "final: $removed of the [dict size $slot] routing obstructions of the slot and the pin columns found"
 }
-puts "final: $removed routing obstructions of the slot removed, [llength [$block getObstructions]] others kept"
+puts "final: $removed routing obstructions of the slot and the pin columns removed, [llength [$block getObstructions]] others kept"
 
 # checks
 check_placement -verbose -report_file_name $reports/final_legality.rpt

@@ -112,21 +112,27 @@ set cell_width [expr {$width - 4 * $stream_region}]
 set middle [expr {$::env(MIDDLE_SHARE) * $cell_width}]
 set lane_width [expr {($cell_width - $middle) / 4.0}]
 set stream_y $core_ly
+# A grade may hold the coefficient buffers above a given y, so that the grid's straps over their supply
+# strips begin no lower than a released layout's did.
+set coef_y $core_ly
+if {[info exists ::env(COEF_BUFFER_MIN_Y)] && $::env(COEF_BUFFER_MIN_Y) ne ""} {
+    set coef_y [expr {max($core_ly, $::env(COEF_BUFFER_MIN_Y))}]
+}
 
 set x $core_lx
 set place {}
 lappend place [list [dict get $stream_buffers 0] [expr {$x + $halo}] $stream_y MY]
 set x [expr {$x + $stream_region + $lane_width}]
-lappend place [list [dict get $coef_buffers 0] [expr {$x - $halo - $coef_width}] $core_ly R0]
+lappend place [list [dict get $coef_buffers 0] [expr {$x - $halo - $coef_width}] $coef_y R0]
 lappend place [list [dict get $stream_buffers 1] [expr {$x + $halo}] $stream_y MY]
 set x [expr {$x + $stream_region + $lane_width}]
-lappend place [list [dict get $coef_buffers 1] [expr {$x - $halo - $coef_width}] $core_ly R0]
+lappend place [list [dict get $coef_buffers 1] [expr {$x - $halo - $coef_width}] $coef_y R0]
 set x [expr {$x + $middle}]
-lappend place [list [dict get $coef_buffers 2] [expr {$x + $halo}] $core_ly MY]
+lappend place [list [dict get $coef_buffers 2] [expr {$x + $halo}] $coef_y MY]
 set x [expr {$x + $lane_width}]
 lappend place [list [dict get $stream_buffers 2] [expr {$x + $halo}] $stream_y R0]
 set x [expr {$x + $stream_region}]
-lappend place [list [dict get $coef_buffers 3] [expr {$x + $halo}] $core_ly MY]
+lappend place [list [dict get $coef_buffers 3] [expr {$x + $halo}] $coef_y MY]
 set x [expr {$x + $lane_width}]
 lappend place [list [dict get $stream_buffers 3] [expr {$x + $halo}] $stream_y R0]
 
@@ -159,49 +165,6 @@ foreach item $place {
     lappend snapped [list $inst $x [expr {$y_dbu / double($dbu)}] $orient]
 }
 set place $snapped
-
-# A pin under a track of the layer above can also be entered by a via from that layer. The 128-word
-# register file's pins stand 0.144 um apart and 0.024 um from its supply strips, and such vias from
-# neighbouring pins short on M5, so where the grade asks for it each coefficient buffer is moved by less
-# than half a track so that its pin column lies midway between two tracks of that layer.
-if {[info exists ::env(MACRO_PINS_OFF_LAYER)] && $::env(MACRO_PINS_OFF_LAYER) ne ""} {
-    set off_layer [[ord::get_db_tech] findLayer $::env(MACRO_PINS_OFF_LAYER)]
-    set grid [$block findTrackGrid $off_layer]
-    lassign [$grid getGridPatternX 0] track_origin track_count track_step
-    set moved {}
-    foreach item $place {
-        lassign $item inst x y orient
-        set master [$inst getMaster]
-        if {[$master getName] ne $::env(COEF_BUFFER)} {
-            lappend moved $item
-            continue
-        }
-        set pin_x ""
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] in {POWER GROUND}} continue
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    if {[$box getTechLayer] eq $pin_layer} {
-                        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-                    }
-                }
-            }
-            if {$pin_x ne ""} break
-        }
-        set x_dbu [expr {round($x * $dbu)}]
-        if {$orient eq "MY"} {
-            set column [expr {$x_dbu + [$master getWidth] - $pin_x}]
-        } else {
-            set column [expr {$x_dbu + $pin_x}]
-        }
-        set phase [expr {($column - $track_origin) % $track_step}]
-        set shift [expr {$track_step / 2 - $phase}]
-        lappend moved [list $inst [expr {($x_dbu + $shift) / double($dbu)}] $y $orient]
-        puts [format "floorplan: %s moved %+.3f um, pin column between %s tracks" [$inst getName] \
-            [expr {$shift / double($dbu)}] $::env(MACRO_PINS_OFF_LAYER)]
-    }
-    set place $moved
-}
 
 foreach item $place {
     lassign $item inst x y orient

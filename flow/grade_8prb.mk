@@ -12,8 +12,13 @@ DESIGN_JSON = design_8prb.json
 export COEF_BUFFER = fakeregfile_128x64
 export MACRO_SDC_FILES = constraints/regfile_128x64.sdc
 # Its pins stand 0.024 um from its supply strips, and where an M5 track runs over the pin column the router
-# enters them from M5, where neighbours short: the floorplan puts the pin column between two M5 tracks.
-export MACRO_PINS_OFF_LAYER = M5
+# enters them from M5, where neighbours short: M5 is closed over each pin column until the final stage.
+export PIN_COLUMN_LAYER = M5
+# Its lowest VSS and VDD strips lie 0.048 and 0.432 um lower in the file than the 64-word file's, and the
+# grid's M5 straps over them begin at these strips. Release 1.2's straps began at 1.152 um (VSS) and
+# 1.920 um (VDD), and the slot's room on M5 reaches up to them in places, so the files stand at 1.536 um,
+# where the VDD straps begin as release 1.2's did and the VSS straps higher.
+export COEF_BUFFER_MIN_Y = 1.536
 
 # bounds of the cells that serve the function, and the spare cells' budget (2% of the area bound)
 MAX_CELL_AREA_UM2 = 6440

@@ -51,6 +51,8 @@ check_power_grid -net VSS -error_file $::env(REPORT_DIR)/pdn_vss.rpt
 # removes them.
 source flow/slot_room.tcl
 puts "pdn: [add_slot_obstructions $block] routing obstructions of the slot"
+source flow/pin_columns.tcl
+puts "pdn: [add_pin_column_obstructions $block] routing obstructions over the coefficient buffers' pin columns"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

@@ -35,41 +35,12 @@ signoff_partial() {
 mkdir -p build/ci
 rm -f build/ci/*.status
 
-# The 1.25 GHz grade's flow through placement, its equivalence and its early sign-off run beside the
-# other steps, in their own build folder, and are reported as one step at the end. The 2:1 derivative's
-# flow through placement and its early sign-off follow them in the same job, so that the two flows do
-# not share the cores with each other.
-(
-    ( make GRADE=1g25 ci-flow && make GRADE=1g25 eq && make GRADE=1g25 early EARLY_OUT=build/ci/early_1g25
-      status=$?; echo "grade 1g25 steps ended in $SECONDS s"; exit $status ) > build/ci/grade_1g25.log 2>&1
-    echo $? > build/ci/grade_1g25.status
-    ( make GRADE=2x1 ci-flow && make GRADE=2x1 early EARLY_OUT=build/ci/early_2x1
-      status=$?; echo "derivative 2x1 steps ended in $SECONDS s"; exit $status ) > build/ci/derivative_2x1.log 2>&1
-    echo $? > build/ci/derivative_2x1.status
-) &
-layouts_pid=$!
-
-step model python3 model/test_model.py
-step cases python3 model/make_cases.py --check
-# Eight jobs at most: the faults check builds a bench for each fault, about 3 GB each.
-step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml -j 8 \
-    --only lock,design,bench,coverage,mutants,faults --out build/ci/function
-step flow make ci-flow
-step tready make tready-fanout TREADY_NETLIST=build/synth/cranberry_sic.v
-step equivalence make eq
-step early signoff_partial build/ci/early.log signoff/cranberry_sic.toml \
-    --early build/pnr/3_3_place.def --out build/ci/early
-step layout make check-layout
-step spares make spare-check SPARE_LAYOUT=build/pnr/3_3_place
-step eco-netlist make eco-netlist
-step xcheck make xcheck
-step sat-wrap make sat-wrap
-
-# the background job's steps, by the status that each wrote
-layout_steps() {
+# the background jobs' steps, by the status that each wrote
+background_step() {
     local name=$1
     local log=$2
     local status
+    echo "=== $name"
     status=$(cat "build/ci/$name.status" 2>/dev/null)
     if [ "$status" = "0" ]; then
         passed=$((passed + 1))
@@ -83,15 +54,50 @@ layout_steps() {
     fi
 }
 
+# The two flows through placement, each with its equivalence and early sign-off, run one after the other in
+# the background while the function checks run. CI places the eight-PRB derivative and the 1.125 GHz grade.
+# The other released layouts (the 1.25 GHz grade and the 2:1 derivative) are placed by make signoff only.
+(
+    ( make GRADE=8prb ci-flow && make GRADE=8prb eq && make GRADE=8prb early EARLY_OUT=build/ci/early_8prb
+      status=$?; echo "derivative 8prb steps ended in $SECONDS s"; exit $status ) > build/ci/layout_8prb.log 2>&1
+    echo $? > build/ci/layout_8prb.status
+    ( make ci-flow && make eq && make early EARLY_OUT=build/ci/early
+      status=$?; echo "grade 1g125 steps ended in $SECONDS s"; exit $status ) > build/ci/layout_1g125.log 2>&1
+    echo $? > build/ci/layout_1g125.status
+) &
+layouts_pid=$!
+
+# Version 3's function checks and the eight-PRB derivative's run side by side, six jobs each. The faults
+# check builds a bench for each fault, about 3 GB each, so the fault patches, version 3's among them, are
+# planted in the derivative's build only; make signoff plants them in every layout's.
+(
+    signoff_partial build/ci/function_8prb.log signoff/cranberry_sic_8prb.toml -j 6 \
+        --only design,bench,coverage,mutants,faults --out build/ci/function_8prb > /dev/null 2>&1
+    echo $? > build/ci/function_8prb.status
+) &
+function_8prb_pid=$!
+
+step model python3 model/test_model.py
+step cases python3 model/make_cases.py --check
+step function signoff_partial build/ci/function.log signoff/cranberry_sic.toml -j 6 \
+    --only lock,design,bench,coverage,mutants --out build/ci/function
+wait $function_8prb_pid
+background_step function_8prb build/ci/function_8prb.log
+step xcheck make xcheck
+step xcheck-8prb make GRADE=8prb xcheck
+step sat-wrap make sat-wrap
+
 wait $layouts_pid
-echo "=== flow, equivalence and early sign-off of the 1.25 GHz grade"
-layout_steps grade_1g25 build/ci/grade_1g25.log
-step layout-1g25 make GRADE=1g25 check-layout
-step spares-1g25 make GRADE=1g25 spare-check SPARE_LAYOUT=build/1g25/pnr/3_3_place
-echo "=== flow and early sign-off of the 2:1 derivative"
-layout_steps derivative_2x1 build/ci/derivative_2x1.log
-step layout-2x1 make GRADE=2x1 check-layout
-step spares-2x1 make GRADE=2x1 spare-check SPARE_LAYOUT=build/2x1/pnr/3_3_place
+background_step layout_8prb build/ci/layout_8prb.log
+background_step layout_1g125 build/ci/layout_1g125.log
+step tready make tready-fanout TREADY_NETLIST=build/synth/cranberry_sic.v
+step tready-8prb make GRADE=8prb tready-fanout TREADY_NETLIST=build/8prb/synth/cranberry_sic.v
+step version-3 make eq-version-3
+step layout make check-layout
+step layout-8prb make GRADE=8prb check-layout
+step spares make spare-check SPARE_LAYOUT=build/pnr/3_3_place
+step spares-8prb make GRADE=8prb spare-check SPARE_LAYOUT=build/8prb/pnr/3_3_place
+step eco-netlist make eco-netlist
 
 if [ $failed -gt 0 ]; then
     echo "failed: ${failures[*]}"
