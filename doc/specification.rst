@@ -2245,48 +2245,56 @@ The derivative takes the 1.125 GHz grade's arrangement in release 1.2's slot
 (die 339.12 x 86.40 um, core 336.96 x 84.24 um) with the same scripts, which
 find the macros and their sizes by query. The stream buffers stand on the south
 edge at the outer end of each lane, and each coefficient buffer stands upright
-on the south edge at the lane's inner end, with its pins facing the lane's
-datapath (west in lanes 0 and 1, east in lanes 2 and 3). The files keep their x
-and their y of 1.104 um, so they now reach 34.70 um instead of 29.10 um.
+near the south edge at the lane's inner end, with its pins facing the lane's
+datapath (west in lanes 0 and 1, east in lanes 2 and 3). The files keep the
+grade's x, and they stand at y = 1.536 um instead of 1.104 um, for the slot's
+sake (below), so they reach 35.14 um instead of 29.10 um.
 
-With its 2 um halo a file blocks 12.36 x 35.6 = 440.0 um2 of rows, 69.2 um2 more
-than the 64-word file, or 276.9 um2 for the four. The rows above a file go from
-36.70 to 85.32 um, which is 180 rows instead of 200, and the lane's datapath
-loses these 20 rows over the file's width only. The files of lanes 0 and 3 stand
+With its 2 um halo a file blocks 12.36 x 36.06 = 445.6 um2 of the core, 74.5 um2
+more than the 64-word file, or 298.1 um2 for the four. The rows above a file
+start at 37.26 um, which leaves 178 rows instead of 200, and the lane's datapath
+loses these 22 rows over the file's width only. The files of lanes 0 and 3 stand
 3.98 um from the next lane's stream buffer. That channel is all halo and holds
-no rows, so it is only a routing channel, now 5.6 um longer. The files of lanes 1
+no rows, so it is only a routing channel, now 6.0 um longer. The files of lanes 1
 and 2 face the middle region with their backs. The starting utilization is 44.74%
 (cells 5,958 um2 and macros 6,742 um2 in the core of 28,386 um2), outside the
 target of 46% +- 1 for the same reason as the 4:1 grades' (section Floorplan,
 Outline).
 
+The grid's M5 straps over a file begin at its lowest supply strip of each net.
+In the 128-word file these strips lie 0.048 um (VSS) and 0.432 um (VDD) lower in
+the file than in the 64-word file, and at the grade's y the straps reached into
+the room that release 1.2's abstract leaves the SoC's router on M5, which in
+places comes up to where release 1.2's own straps began (1.152 um for VSS and
+1.920 um for VDD). At y = 1.536 um the VDD straps begin at 1.920 um, as release
+1.2's did, and the VSS straps at 1.536 um, above release 1.2's. The grade sets
+this with ``COEF_BUFFER_MIN_Y``.
+
 The 128-word file's pins stand 0.144 um apart, and its M4 supply strips begin
 0.048 um from the pin edge (0.096 um in the 64-word file). In lanes 0 and 2 an
-M5 track ran over the pin column, and the router entered the pins from M5, where
-neighbouring pins shorted: the first layout ended detailed routing with 621
-violations, all at these two pin edges. The floorplan therefore moves each file
-by under half a track (+0.022, +0.005, +0.019 and +0.002 um in lanes 0 to 3) so
-that its pin column lies midway between two M5 tracks. The derivative sets this
-with ``MACRO_PINS_OFF_LAYER``, and the 4:1 grades, whose files routed clean as
-placed, keep their placement.
+M5 track runs over the pin column, and in the first layout the router entered
+those pins from M5, where neighbouring pins shorted: detailed routing ended with
+621 violations, all at these two pin edges. Moving the files by under half a
+track cured that but moved their M5 straps into the slot's room. So the grid
+stage closes M5 over each file's pin column (the column and half an M5 pitch on
+each side, over the file's pin span) with a routing obstruction, which the
+final stage removes, and the pins are entered on M4 as in the 64-word file. The
+grade sets this with ``PIN_COLUMN_LAYER``.
 
 Over each file the macro grid's M5 straps (0.216 um at a 1.08 um pitch) cross
 its 44 M4 strips of each net, seven straps a net, and the core's M6 straps,
 which alternate between the nets every 2.7 um, cross the file 13 times instead
-of 11. The core's M5 straps stop at the halo. The top of the taller file's halo
-(36.70 um) lies 0.016 um below the row boundary at 36.72 um, so that row's M2
-VSS rail has no via up over the 13 to 16 um beside each file (*Cranberry-SIC
-design review*). The drop analysis counts 1 mW for each 128-word file, as for
-the 64-word file, because the two Liberty views give the same clock-pin energy
-and leakage.
+of 11. The core's M5 straps stop at the halo. The drop analysis counts 1 mW for
+each 128-word file, as for the 64-word file, because the two Liberty views give
+the same clock-pin energy and leakage.
 
 The read data leave the file's pin column on M4 and go to the lane's weight and
 estimate registers, which feed the multipliers. The 48 data pins span 6.9 um of
-the pin edge instead of 4.6 um. On the routed layout the read data nets are 17.8
-to 22.1 um long on average in the four lanes, the longest 46.0 um, against 18.7
-to 19.5 um and 45.8 um in release 1.4's layout of the 1.125 GHz grade. The read
-address and enable nets, from the registers at the file's pins, are 2.2 to
-4.2 um long.
+the pin edge instead of 4.6 um. On the routed layout the 48 read data nets of a
+lane are 22.1 to 28.7 um long on average in the four lanes, the longest 46.2 um,
+against 25.0 to 26.0 um and 45.8 um in release 1.4's layout of the 1.125 GHz
+grade. The read address and enable nets, from the registers at the file's pins,
+are 2.2 to 8.0 um long.
 
 Added registers and cells
 -------------------------

@@ -39,10 +39,10 @@ set_load 5 [get_ports *]
 # port budgets against the mean clock arrival
 # The tree is built, so the clocks are propagated.
 set_propagated_clock [all_clocks]
-# clk mean arrival 330.7 ps at SS and 195.8 ps at FF, this register within 10.7 ps
-set core_edge [list -clock clk -reference_pin [get_pins {u_slicer.g_bank[3].entries[85]$_DFFE_PP_/CLK}]]
-# pclk mean arrival 137.9 ps at SS and 78.3 ps at FF, this register within 3.6 ps
-set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.u_ack_sync.stage1$_SDFF_PP1_/CLK}]]
+# clk mean arrival 322.8 ps at SS and 189.6 ps at FF, this register within 8.1 ps
+set core_edge [list -clock clk -reference_pin [get_pins {g_lane[1].u_lane.hold_data[21]$_DFF_P_/CLK}]]
+# pclk mean arrival 122.5 ps at SS and 69.5 ps at FF, this register within 3.4 ps
+set apb_edge [list -clock pclk -reference_pin [get_pins {u_apb_bridge.prdata[4]$_SDFF_PP0_/CLK}]]
 
 # north edge, sample and coefficient streams
 set north_inputs [get_ports {s_smp_tdata[*] s_smp_tvalid s_smp_tlast s_coef_tdata[*] s_coef_tvalid s_coef_tlast}]
