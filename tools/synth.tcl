@@ -50,9 +50,6 @@ foreach define $::env(RTL_DEFINES) {
 }
 read_rtl -top cranberry_sic {*}$defines {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
-foreach macro_sdc $::env(MACRO_SDC_FILES) {
-    read_sdc $macro_sdc
-}
 
 # Synthesis times paths 5% later than layout does, to leave room for the wires and repairs to come.
 set_timing_derate -late -cell_delay 1.10

@@ -7,7 +7,7 @@ export LAYOUT_HOOKS ?= tools/hooks.tcl
 
 # synthesis
 define synthesize
-RTL_DEFINES='$(RTL_DEFINES)' MACRO_SDC_FILES='$(MACRO_SDC_FILES)' \
+RTL_DEFINES='$(RTL_DEFINES)' \
     gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SDC_FILE) $(RTL_FILES) \
     > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; false; }
 endef
