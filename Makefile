@@ -68,9 +68,9 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 
-LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(MACRO_SDC_FILES)
+LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE)
 CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(SHIFT_SDC_FILE) \
-    $(MACRO_SDC_FILES) flow/hold_report.tcl flow/clock_derates.tcl
+    flow/hold_report.tcl flow/clock_derates.tcl
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \
@@ -79,7 +79,7 @@ VIEWS_DIR = $(BUILD)/views
 # synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
 
-$(SYNTH_DIR)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) $(MACRO_SDC_FILES) tools/synth.tcl flow/grade_$(GRADE).mk
+$(SYNTH_DIR)/$(TOP).v: $(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/grade_$(GRADE).mk
 	mkdir -p $(SYNTH_DIR)
 	$(synthesize)
 
@@ -231,11 +231,11 @@ views: $(VIEWS_DIR)/$(TOP).gds
 
 $(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds flow/views.tcl flow/handoff_sdc.tcl flow/clock_derates.tcl \
     tools/abstract.tcl scripts/abstract_lef.py scripts/model_sdc.py scripts/view_note.py flow/settings.mk \
-    $(SDC_FILE) $(SHIFT_SDC_FILE) $(MACRO_SDC_FILES)
+    $(SDC_FILE) $(SHIFT_SDC_FILE)
 	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
-	$(call handoff_sdc,$(strip $(SDC_FILE) $(MACRO_SDC_FILES)),$(VIEWS_DIR)/$(TOP)_func.sdc)
-	$(call handoff_sdc,$(strip $(SHIFT_SDC_FILE) $(MACRO_SDC_FILES)),$(VIEWS_DIR)/$(TOP)_shift.sdc)
+	$(call handoff_sdc,$(SDC_FILE),$(VIEWS_DIR)/$(TOP)_func.sdc)
+	$(call handoff_sdc,$(SHIFT_SDC_FILE),$(VIEWS_DIR)/$(TOP)_shift.sdc)
 	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_func_model.sdc
 	python3 scripts/model_sdc.py $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP)_shift_model.sdc
 	$(call write_views,func,slow)

@@ -27,8 +27,8 @@ set_timing_derate -late -net_delay 1.05
 # The SRAM macros have only a typical timing view, so they take 10% instead of 5%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$::env(COEF_BUFFER)]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$::env(COEF_BUFFER)]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]

@@ -7,10 +7,7 @@ export CLK_PERIOD = 889
 DESIGN_JSON = design_8prb.json
 
 # coefficient buffers of 128 words
-# The register file has only a typical timing view, and the 10% derate that the constraints give the
-# 64-word file is set for it in a constraints file of its own, read after each mode's.
 export COEF_BUFFER = fakeregfile_128x64
-export MACRO_SDC_FILES = constraints/regfile_128x64.sdc
 # Its pins stand 0.024 um from its supply strips, and where an M5 track runs over the pin column the router
 # enters them from M5, where neighbours short: M5 is closed over each pin column until the final stage.
 export PIN_COLUMN_LAYER = M5

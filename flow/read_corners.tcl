@@ -28,9 +28,6 @@ if {![info exists ::clock_tree_built]} {
 # stage that reads the constraints again does it here, so the guard band goes with them.
 proc read_functional_constraints {} {
     read_sdc -mode func $::env(SDC_FILE)
-    foreach sdc $::env(MACRO_SDC_FILES) {
-        read_sdc -mode func $sdc
-    }
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -64,9 +61,6 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 # The shift mode joins for hold repair and reports. Its setup at 10 ns needs no repair.
 proc add_shift_mode {} {
     read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-    foreach sdc $::env(MACRO_SDC_FILES) {
-        read_sdc -mode shift $sdc
-    }
     define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
 }

@@ -20,9 +20,6 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 # The scan swap replaces instances that the constraints name, so that stage reads none.
 if {![info exists read_constraints] || $read_constraints} {
     read_sdc $::env(SDC_FILE)
-    foreach sdc $::env(MACRO_SDC_FILES) {
-        read_sdc $sdc
-    }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -1,6 +1,5 @@
 # One corner of a layout database for the project's own timing checks
-# (CHECK_DB, CHECK_CORNER slow or fast, CHECK_SDC, MACRO_SDC_FILES, CHECK_WORK, and CHECK_SPEF if parasitics
-# are given)
+# (CHECK_DB, CHECK_CORNER slow or fast, CHECK_SDC, CHECK_WORK, and CHECK_SPEF if parasitics are given)
 
 proc item {ok name figure} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $figure"
@@ -23,9 +22,6 @@ set dbu [$block getDefUnits]
 # Behind the tree the port budgets count from the mean clock arrival, as sign-off reads them.
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
-foreach sdc $::env(MACRO_SDC_FILES) {
-    read_sdc $sdc
-}
 set_propagated_clock [all_clocks]
 
 # parasitics

@@ -1,12 +1,11 @@
-# Modes of the eight-PRB derivative
-# The 128-word coefficient buffers take their derates from a file read after each mode's constraints.
+# Modes of the eight-PRB derivative, whose 128-word coefficient buffers take the constraints' SRAM derate
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "constraints/regfile_128x64.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
+sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "$clk_period", COEF_BUFFER = "fakeregfile_128x64" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/regfile_128x64.sdc"]
-vars = { CLK_PERIOD = "$clk_period" }
+sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD = "$clk_period", COEF_BUFFER = "fakeregfile_128x64" }
