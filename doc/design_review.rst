@@ -1167,3 +1167,96 @@ What became of rows 65 to 69 (runs record *2:1 derivative*):
   slicer fan-out, 132.8 um routed.
 - 69: sign-off measured 1.23% on VDD (lane 3's coefficient buffer) and 0.95% on
   VSS (lane 0's), against 1.36% and 0.85% in the 1.125 GHz grade.
+
+Review of the eight-PRB derivative
+==================================
+
+A reviewer with no part in the derivative's plan read the specification's
+section Eight-PRB derivative, the interface's flow control, registers and
+coefficient slots, the RTL at eight slots and the first placement's figures
+and worst paths, and worked six cases through them: the same-slot write and
+read, a core reset alone with eight PRBs held and a coefficient PRB half
+written, the 91-PRB segment's end at the slot wrap, ``s_coef_tready`` from the
+slot counters to its pin, the 128-word file's read address and data, and the
+drop at the coefficient buffers' corner of the grid. No fault of the RTL was
+found. The first write into a freed slot comes 43 cycles after the last read of
+the PRB that held it, also for a one-layer PRB and with credit stalls, and 4, 8
+and 12 cycles later in lanes 1 to 3. A core reset clears every slot count, and
+the state that it does not reset is read only after a new PRB is counted, so the
+45-cycle minimum stands. Both slot counters wrap at eight by themselves across
+a 91-PRB segment, and the index check, ``last_layer`` and ``coef_ready`` hold at
+the wrap. The 4-bit sum in the ``s_coef_tready`` compare reaches at most 10 and
+``allocated`` at most 9 after a framing error. The register file's pins carry 7
+address bits from end to end, and every step reads its 10% derate. Each file has
+seven M5 straps a net, and every M4 supply strip of each net gets its vias. The
+faults below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 70
+     - No run covered the derivative's slots: the run list of
+       ``design_8prb.json`` was that of ``design.json``, so neither the
+       reservation with seven PRBs held, nor the wrap at eight slots, nor a
+       reset with eight held was checked. Separately, the register file's model
+       returns the old word when a read and a write meet on one word in a
+       cycle, which is the word that the read wants, so a collapsed gap would
+       still give exact symbols.
+     - Serious
+     - The tests ``slots``, ``slot_wrap`` and ``slot_resets`` (testbench, on
+       both builds) and nine fault patches of the slot counters, the
+       ``s_coef_tready`` compare, the slot counts and the ``ID`` depth code. The
+       lane asserts that its coefficient buffer is never read and written at
+       one word in a cycle.
+     - The derivative's bench runs; the assertion fired on the fault patch
+       ``slot_two_bits``.
+   * - 71
+     - The interface said that the derivative's coefficient stream runs at most
+       seven PRBs ahead, but with no samples sent the block takes eight whole
+       PRBs, as the specification says.
+     - Minor
+     - The interface gives both: seven ahead of the PRB in process, eight
+       ahead of the samples (four and three in the four-PRB build).
+     - The ``slots`` run, which fills exactly as many slots as the build has.
+   * - 72
+     - The interface's text said that ``ID`` bits 7:4 give the number of
+       coefficient slots, while the derivative reads 1 there and the register
+       table gives a code.
+     - Minor
+     - The text names the field a code, 0 for four slots and 1 for eight.
+     - The ``registers`` run, which reads the whole ``ID``.
+   * - 73
+     - A comment of the derivative's sign-off configuration named the define of
+       an earlier RTL (``CRANBERRY_SIC_COEF_SLOTS``), with which a build gets the
+       four-slot block without a warning.
+     - Minor
+     - The comment names ``CRANBERRY_SIC_EIGHT_PRB``.
+     - None needed.
+   * - 74
+     - With the files at the grade's y, the top of a file's halo (36.70 um) lay
+       0.016 um below the row boundary at 36.72 um, and the grid stage left
+       that row's M2 ``VSS`` rail without a via up over 13 to 16 um beside
+       each file.
+     - Minor
+     - The release layout's files stand at y 1.536 um for the slot's room
+       (specification, section Eight-PRB derivative, Floorplan), so the halo
+       ends at 37.14 um, and the grid stage reports no such rail.
+     - The grid stage's log of the release layout; the drop in the whole
+       sign-off.
+   * - 75
+     - The drop analysis keeps 1 mW for each 128-word file only because the
+       two Liberty views are equal. The 1 mW stands for what the models leave
+       out, which may grow with twice the words. Release 1.2's worst node lay
+       at a coefficient buffer (12.63 mV), and 2 mW a file would give a linear
+       bound of 2.06%.
+     - Minor
+     - None in the design: the specification's limits count 1 mW a file, and
+       the specification calls the drop an estimate. Sign-off's figure is
+       given with the place of its worst node.
+     - Whole sign-off of the derivative (drop on VDD and VSS).

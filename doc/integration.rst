@@ -500,6 +500,57 @@ The scan chains have the 4:1 grades' lengths and clocks: chains 0 to 6 on
 chain 7 on ``pclk`` with 59. Chains 0, 2, 4 and 7 invert, which differs from
 the 4:1 grades, so the derivative needs patterns of its own.
 
+Release 1.6: the eight-PRB derivative
+=====================================
+
+The derivative is version 3 with coefficient buffers of 128 words, for a
+channel estimator that sends each PRB's weights and estimates up to eight PRBs
+ahead of its samples. It drops into release 1.2's slot where the 1.125 GHz
+grade stands, with the same outline, pins, pin order, supply pins, abstract
+rules, budgets, clocks, resets and test procedure, so everything above holds
+for it except what this section gives. Its views are built in
+``build/8prb/views/`` (``make GRADE=8prb views``), and the text views are kept
+in ``views/8prb/``.
+
+How far ahead the channel estimator may send. The block takes a PRB's
+coefficient beats while fewer than eight PRBs are held, counting the one in
+process. With the samples not yet started it takes eight whole PRBs of
+coefficients, and while a PRB is processed, seven beyond it. The ninth PRB's
+beats are held back by ``s_coef_tready`` until a slot frees, which happens as
+the block starts the last subcarrier-layer of its oldest PRB. The four-PRB
+grades take four and three. Nothing else in the streams changes, and a source
+that keeps to the four-PRB lead works unchanged.
+
+How software tells the depth. ``ID`` reads 0x5349_0413 in the derivative and
+0x5349_0403 in the four-PRB grades. Bits 7:4 are the depth code (0 for four
+PRB slots, 1 for eight), and bits 3:0 are the version (3), so software that
+checks the version compares bits 3:0, not the whole low byte. Step 2 of the
+start above reads ``ID`` for this.
+
+Memories for the SoC's memory views. The block holds eight macros, which the
+SoC's views must bind and whose layouts the SoC merges into the GDS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+   * - ``g_lane[0..3].u_lane.u_stream_buffer.u_ram``
+     - ``fakeram_256x128``, single port
+     - 16.72 x 84.0
+   * - ``g_lane[0..3].u_lane.u_coef_buffer.u_regfile``
+     - ``fakeregfile_128x64``, two port
+     - 8.36 x 33.6
+
+The register files stand at y = 1.536 um, 0.432 um higher than the 64-word
+files of the 1.125 GHz grade, and reach 35.14 um. Their pin edges face the
+lanes' datapaths as before. The scan chains have the lengths 1,233, 1,233,
+1,234, 1,233, 1,234, 1,233 and 1,234 on ``clk`` (chains 0 to 6) and 59 on
+``pclk`` (chain 7). Chains 0, 1, 3, 5 and 7 invert, so the derivative needs
+patterns of its own.
+
 Test
 ====
 
