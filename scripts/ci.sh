@@ -67,12 +67,12 @@ background_step() {
 ) &
 layouts_pid=$!
 
-# Version 3's function checks and the eight-PRB derivative's run side by side, six jobs each. The faults
-# check builds a bench for each fault, about 3 GB each, so the fault patches, version 3's among them, are
-# planted in the derivative's build only; make signoff plants them in every layout's.
+# Version 3's function checks and the eight-PRB derivative's run side by side, six jobs each. The fault
+# patches are left to make signoff: the faults check builds a bench for each of the 31, and took longer
+# than the rest of CI together.
 (
     signoff_partial build/ci/function_8prb.log signoff/cranberry_sic_8prb.toml -j 6 \
-        --only design,bench,coverage,mutants,faults --out build/ci/function_8prb > /dev/null 2>&1
+        --only design,bench,coverage,mutants --out build/ci/function_8prb > /dev/null 2>&1
     echo $? > build/ci/function_8prb.status
 ) &
 function_8prb_pid=$!
