@@ -56,6 +56,25 @@ cranberry_sic_2x1,setup_slack_ns,0.030939
 cranberry_sic_2x1,synth_cells,32385
 cranberry_sic_2x1,timed_endpoints,36019
 cranberry_sic_2x1,wire_length_um,259575
+cranberry_sic_8prb,bench_stream_end_ns,62598.3
+cranberry_sic_8prb,bench_stream_start_ns,15811.8
+cranberry_sic_8prb,bench_symbol_cycles,17472
+cranberry_sic_8prb,cell_area_headroom_um2,150.261
+cranberry_sic_8prb,cell_area_um2,6418.54
+cranberry_sic_8prb,core_area_um2,24891.9
+cranberry_sic_8prb,die_area_um2,29300
+cranberry_sic_8prb,excepted_endpoints,6574
+cranberry_sic_8prb,exceptions,18
+cranberry_sic_8prb,hold_slack_ns,0.010165
+cranberry_sic_8prb,ir_drop_headroom_pct,0.943429
+cranberry_sic_8prb,logic_power_headroom_mw,0.77134
+cranberry_sic_8prb,max_delays_ns,10.889
+cranberry_sic_8prb,period_ns,0.889
+cranberry_sic_8prb,power_mw,69.2866
+cranberry_sic_8prb,setup_slack_ns,0.031251
+cranberry_sic_8prb,synth_cells,32667
+cranberry_sic_8prb,timed_endpoints,36703
+cranberry_sic_8prb,wire_length_um,275542
 cranberry_sic_metal,bench_stream_end_ns,62598.3
 cranberry_sic_metal,bench_stream_start_ns,15811.8
 cranberry_sic_metal,bench_symbol_cycles,17472
