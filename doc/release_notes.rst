@@ -2,6 +2,49 @@
 Cranberry-SIC release notes
 ===============================
 
+Release 1.6
+===========
+
+Release 1.6 adds an eight-PRB derivative of version 3. Each lane's coefficient
+buffer is the 128x64 register file (``fakeregfile_128x64``, 8.36 x 33.6 um), so
+the channel estimator may send each PRB's weights and estimates up to eight
+PRBs ahead of its samples. Everything else is version 3: ports and widths, the
+stream buffers, clocks, modes, budgets and targets, in release 1.2's slot with
+its outline, pins and pin order, where the 1.125 GHz grade stands. ``ID`` reads
+0x5349_0413, whose bits 7:4 give the depth (specification, section Eight-PRB
+derivative; interface, Flow control and Coefficient slots). The depth is one
+build define, and the four-slot build is version 3 byte for byte. The released
+layouts of releases 1.4.1 and 1.5 are unchanged and rebuild as before.
+
+The release is open: the derivative's working build (commit 8a217ee) gave
+SIGNOFF PASS with 31 passed and every own script passing, but ``make
+signoff`` from a clean clone of the release commit has not been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Eight-PRB derivative
+   * - Setup at SS func / shift, hold at FF
+     - +20.6 / +42.0 ps, +10.2 ps
+   * - Network group SS / FF, longest routed net
+     - +20.2 / +10.7 ps, 204.3 um
+   * - Skew at SS, registers and SRAM clock pins
+     - 67.4 ps
+   * - Logic power at TT on the workload, SS leakage
+     - 15.81 mW, 0.2525 mW
+   * - Cell area serving the function, hold cells, SLVT
+     - 6,319.9 um2, 870, 5.1%
+   * - Static drop VDD / VSS
+     - 1.06% / 0.66%
+   * - Spare clusters, cells
+     - 36, 756 (1.56% of the function's area)
+
+What the SoC gets: views in ``views/8prb/`` and ``build/8prb/views/``, release
+1.2's abstract rules and pins, the macro list with the 128-word files, and
+scan chains of their own lengths and polarities (integration notes, section
+Release 1.6: the eight-PRB derivative).
+
 Release 1.5
 ===========
 

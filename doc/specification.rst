@@ -2400,6 +2400,17 @@ cycle. The register files stay four, one per lane.
    * - Coefficient buffers, four (um2)
      - Macro size
      - 1,123.6, 187.3 more than version 3
+   * - Standard cells after synthesis
+     - Synthesis, same script and constraints
+     - 32,667 against 32,385, 282 more (167 flops and 115 logic cells of the
+       wider counters and compares and the descriptor table's load and read)
+   * - Synthesized area, macros included (um2)
+     - Synthesis
+     - 11,824.3 against 11,592.4, 231.9 more (187.3 of register files, 44.6
+       of cells)
+   * - The added flops in the final layout
+     - Final netlist, by name
+     - 167 ``SDFHx1_ASAP7_75t_R``, 60.9 um2, 0.66 uW of leakage at SS
 
 Verification
 ============

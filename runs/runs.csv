@@ -60,3 +60,8 @@ derivative_2x1_attempt3,2:1 derivative with lane regions: whole sign-off (PASS 3
 derivative_2x1_attempt4,2:1 derivative with full-height lane regions: global route (overflow 50),23.2,0,8.9,50,,,ec01b88
 derivative_2x1,2:1 derivative release layout: whole sign-off with --record (PASS 30),30.9,0,6.9,0,0,6341.7,d494241
 release_1_5,make signoff from a clean clone of release 1.4.1's two grades and the 2:1 derivative (PASS 31 / 31 / 30; same final files and recorded figures as the working builds),30.9,0,6.9,0,0,6341.7,b290118
+derivative_8prb_attempt1,eight-PRB derivative with the grade's floorplan: detailed route (621 violations at the pin edges of lanes 0 and 2),19.7,0,10.4,0,621,,34cfc05
+derivative_8prb_attempt2,eight-PRB derivative with the files moved by under half a track: final (flow; slot check failed on M5),30.0,0,10.3,0,0,6441.4,e6d424d
+derivative_8prb_attempt3,eight-PRB derivative with M5 closed over the pin columns and the files at y 1.152 um: final (flow; slot check failed on M5),28.8,0,10.1,0,0,6423.0,uncommitted
+derivative_8prb_margin30,eight-PRB derivative release layout with the grade's 30 ps recovery margin: whole sign-off (PASS 31; power report failed on SS leakage 0.2611 mW),31.3,0,10.2,0,0,6418.5,78b7047
+derivative_8prb,eight-PRB derivative release layout: whole sign-off with --record (PASS 31),20.6,0,10.2,0,0,6418.5,8a217ee

@@ -66,12 +66,12 @@ cranberry_sic_8prb,die_area_um2,29300
 cranberry_sic_8prb,excepted_endpoints,6574
 cranberry_sic_8prb,exceptions,18
 cranberry_sic_8prb,hold_slack_ns,0.010165
-cranberry_sic_8prb,ir_drop_headroom_pct,0.943429
-cranberry_sic_8prb,logic_power_headroom_mw,0.77134
+cranberry_sic_8prb,ir_drop_headroom_pct,0.943571
+cranberry_sic_8prb,logic_power_headroom_mw,0.789134
 cranberry_sic_8prb,max_delays_ns,10.889
 cranberry_sic_8prb,period_ns,0.889
-cranberry_sic_8prb,power_mw,69.2866
-cranberry_sic_8prb,setup_slack_ns,0.031251
+cranberry_sic_8prb,power_mw,69.2688
+cranberry_sic_8prb,setup_slack_ns,0.020625
 cranberry_sic_8prb,synth_cells,32667
 cranberry_sic_8prb,timed_endpoints,36703
 cranberry_sic_8prb,wire_length_um,275542
