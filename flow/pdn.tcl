@@ -52,7 +52,7 @@ check_power_grid -net VSS -error_file $::env(REPORT_DIR)/pdn_vss.rpt
 source flow/slot_room.tcl
 puts "pdn: [add_slot_obstructions $block] routing obstructions of the slot"
 source flow/pin_columns.tcl
-puts "pdn: [add_pin_column_obstructions $block] routing obstructions over the coefficient buffers' pin columns"
+puts "pdn: [add_obstructions $block [pin_column_boxes $block]] routing obstructions over the coefficient buffers' pin columns"
 
 write_db $::env(STAGE_OUT).odb
 write_def $::env(STAGE_OUT).def

@@ -2,8 +2,8 @@
 # Where a track of that layer runs over a register file's pin column, the router may enter the pins from
 # it, and the 128-word file's pins stand only 0.144 um apart and 0.024 um from its supply strips, so such
 # entries of neighbouring pins short. A grade that sets PIN_COLUMN_LAYER closes that layer over each
-# column, so the pins are entered on their own layer. The power grid stage lays these obstructions and the
-# final stage removes exactly these.
+# column, so the pins are entered on their own layer. The power grid stage lays these obstructions (with
+# add_obstructions of flow/slot_room.tcl) and the final stage removes exactly these.
 
 # {layer xl yl xh yh} of each obstruction, in the block's database units
 proc pin_column_boxes {block} {
@@ -27,15 +27,4 @@ proc pin_column_boxes {block} {
             [tcl::mathfunc::min {*}$ys] [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [tcl::mathfunc::max {*}$ys]]
     }
     return $boxes
-}
-
-# lays the obstructions on the block, and returns how many
-proc add_pin_column_obstructions {block} {
-    set tech [ord::get_db_tech]
-    set boxes [pin_column_boxes $block]
-    foreach box $boxes {
-        lassign $box layer xl yl xh yh
-        odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh
-    }
-    return [llength $boxes]
 }

@@ -19,13 +19,17 @@ proc slot_boxes {block} {
     return $boxes
 }
 
-# lays the slot's obstructions on the block, and returns how many
-proc add_slot_obstructions {block} {
+# lays routing obstructions of {layer xl yl xh yh} boxes on the block, and returns how many
+proc add_obstructions {block boxes} {
     set tech [ord::get_db_tech]
-    set boxes [slot_boxes $block]
     foreach box $boxes {
         lassign $box layer xl yl xh yh
         odb::dbObstruction_create $block [$tech findLayer $layer] $xl $yl $xh $yh
     }
     return [llength $boxes]
+}
+
+# lays the slot's obstructions on the block, and returns how many
+proc add_slot_obstructions {block} {
+    return [add_obstructions $block [slot_boxes $block]]
 }

@@ -3073,12 +3073,7 @@ module cranberry_sic_tb;
         end else begin
           @(posedge clk);
           #(clk_skew_ns);
-          presetn = 1'b0;
-          psel = 1'b0;
-          penable = 1'b0;
-          pclk_edges(APB_RESET_CYCLES);
-          presetn = 1'b1;
-          apb_first_after_reset = 1'b1;
+          apb_reset_now();
           apb_read(ADDR_ID, data, outcome);
           if (outcome != APB_OKAY || data !== ID_VALUE) begin
             fail($sformatf("ID read in the first cycle after an APB reset ended %s with 0x%08h, not 0x%08h", outcome.name(), data, ID_VALUE));
