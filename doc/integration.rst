@@ -234,7 +234,8 @@ asserted and released in any order.
      - Minimum length
      - What it resets
    * - ``rst_n``
-     - 45 ``clk`` cycles (40 ns, four ``pclk`` periods)
+     - Four ``pclk`` periods (40 ns), which is 45 ``clk`` cycles at 889 ps
+       and 50 at 800 ps
      - The whole core. The block then waits, halted, for a restart from
        software.
    * - ``presetn``
@@ -265,8 +266,9 @@ Start after power-up:
 
 1. Hold ``rst_n`` and ``presetn`` for their minimum lengths with both clocks
    running, then release them.
-2. Wait four ``pclk`` cycles, then read ``ID`` and check that it is
-   0x5349_0402.
+2. Wait four ``pclk`` cycles, then read ``ID`` and check that bits 31:8 are
+   0x534904 and bits 3:0 are 3 (0x5349_0403, or 0x5349_0413 in the eight-PRB
+   derivative).
 3. Write the soft-table entries of every bank that a soft layer will use.
 4. Write ``COMBINE``, ``SEGMENT`` and ``IRQ_ENABLE``.
 5. With both sources stopped at a segment boundary, write 1 to

@@ -455,14 +455,21 @@ left out of the stream (for example one without layers) makes the next PRB's
 index one too high.
 
 The beat that carries a halting error is discarded, and the block is halted
-from that beat on. A PRB is complete on a stream when all its beats were
-accepted before the error. PRBs complete on both streams are still processed and
-their symbols sent. Anything else is dropped at the next restart. The segment
-with the error therefore ends without ``m_sym_tlast``. For example an early
-``s_smp_tlast`` on the last beat of PRB 5 (beat 287) leaves PRBs 0 to 4 to be
-processed, as far as their coefficients have arrived, and PRB 5 is dropped.
+from that beat on. The error's bit and ``STATUS.halted`` are set at the second
+``clk`` edge after the edge that transfers the bad beat, and both tready signals
+are 1 from the third. A PRB is complete on a stream when all its beats were
+accepted before the error. A beat of the other stream transferred at the same
+edge as the bad beat is discarded too. PRBs complete on both streams are still
+processed and their symbols sent. Anything else is dropped at the next restart.
+The segment with the error therefore ends without ``m_sym_tlast``. For example
+an early ``s_smp_tlast`` on the last beat of PRB 5 (beat 287) leaves PRBs 0 to 4
+to be processed, as far as their coefficients have arrived, and PRB 5 is
+dropped.
 
 Errors on both streams in the same cycle set both bits and cause one halt.
+A beat on port 0 with an early ``s_coef_tlast`` and a wrong PRB index sets
+coef_frame and coef_index and halts once. A 65th beat sets coef_frame alone,
+and a beat with a halting error never sets coef_desc, because it is discarded.
 Further errors are not checked while the block is halted.
 
 Halted state and restart
@@ -494,6 +501,8 @@ before the write. The restart then runs as follows:
 2. The stream and coefficient buffers are emptied and the ingress and sequencer
    state is cleared. Both input tready signals are 0 meanwhile, for at most 40
    core cycles from the core cycle in which the write is performed.
+   ``STATUS.halted`` is 1 from the edge that ends that core cycle until step 3,
+   also when the block was running.
 3. ``STATUS.halted`` goes to 0. Each ingress takes its next beat as the first
    beat of a segment (sample subcarrier 0 beat 0, coefficient PRB 0 layer 0
    port 0).
@@ -595,8 +604,10 @@ Status and interrupt bits
    * - halted
      - The block discards its inputs and waits for a restart.
    * - busy
-     - A PRB complete on both streams has symbols that have not yet left the
-       output FIFO.
+     - A PRB complete on both streams, or work cut by a restart, has symbols
+       that have not yet left the output FIFO. The bit is 1 from the third
+       ``clk`` edge after the beat that completes such a PRB, and 0 from the
+       edge that transfers the last such symbol.
    * - smp_frame
      - Sample framing error, see Framing.
    * - coef_frame
@@ -740,7 +751,8 @@ Resets
      - Minimum length
      - Effect
    * - ``rst_n``
-     - 45 ``clk`` cycles, which is four ``pclk`` periods (40 ns)
+     - Four ``pclk`` periods (40 ns), which is 45 ``clk`` cycles at 889 ps
+       and 50 at 800 ps
      - Every core register goes to its reset value. The stream buffers, the
        coefficient buffers and the output FIFO are emptied, and their contents
        are lost. The block comes out of reset halted. The soft table keeps its
@@ -751,12 +763,14 @@ Resets
        in progress is abandoned. The core keeps running and keeps every
        register.
 
-Both clocks must run while either reset is asserted. The resets are asynchronous
-inputs and each is taken in through a two-flop synchronizer on its own clock, so
-a reset takes effect two or three edges of that clock after the input falls and
-ends two or three edges after it rises. Both can be asserted and released in any
-order. The minimum lengths let the APB side see a core reset through its own
-synchronizer and let the four-phase handshake between the clocks settle.
+Both clocks must run while either reset is asserted. Outside the resets
+``pclk`` may stop between accesses, and ``irq`` then follows when it runs
+again. The resets are asynchronous inputs and each is taken in through a
+two-flop synchronizer on its own clock, so a reset takes effect two or three
+edges of that clock after the input falls and ends two or three edges after it
+rises. Both can be asserted and released in any order. The minimum lengths let
+the APB side see a core reset through its own synchronizer and let the
+four-phase handshake between the clocks settle.
 
 .. list-table::
    :header-rows: 1
@@ -769,7 +783,8 @@ synchronizer and let the four-phase handshake between the clocks settle.
      - After ``presetn``
    * - ``s_smp_tready``, ``s_coef_tready``
      - 0 from at most three ``clk`` edges after ``rst_n`` falls
-     - 1 (halted, discarding) until a restart
+     - 1 (halted, discarding) from the third or fourth ``clk`` edge after
+       ``rst_n`` rises, until a restart
      - Not affected
      - Not affected
    * - ``m_sym_tvalid``, ``m_sym_tlast``
@@ -778,8 +793,10 @@ synchronizer and let the four-phase handshake between the clocks settle.
      - Not affected
      - Not affected
    * - ``pready``, ``pslverr``, ``prdata``
-     - Each access ends at once with ``pslverr`` = 1, ``prdata`` = 0 and no
-       effect, once the APB side has seen the reset
+     - An access whose setup phase starts four ``pclk`` cycles or more after
+       ``rst_n`` falls, and six or more after ``presetn`` rises, ends in its
+       first access-phase cycle with ``pslverr`` = 1, ``prdata`` = 0 and no
+       effect.
      - Normal from four ``pclk`` cycles after ``rst_n`` rises
      - 0, no access is accepted
      - An access may start in the first ``pclk`` cycle after ``presetn``
@@ -829,7 +846,10 @@ Where requests meet
    * - APB read of a soft-table entry while a layer reads it
      - The read returns the entry, and the layer is not affected.
    * - Register read or write while the core is in reset
-     - Ends at once with ``pslverr`` = 1, ``prdata`` = 0 and no effect.
+     - An access whose setup phase starts four ``pclk`` cycles or more after
+       ``rst_n`` falls, and six or more after ``presetn`` rises, ends in its
+       first access-phase cycle with ``pslverr`` = 1, ``prdata`` = 0 and no
+       effect.
    * - Access under way when a core reset starts
      - Ends with OKAY if the core performed it before the reset, otherwise with
        ``pslverr`` = 1 and ``prdata`` = 0. A performed write to a register is
@@ -916,16 +936,17 @@ both builds.
      - Both count, and the number of PRBs held stays the same.
    * - ``SEGMENT`` written while running with eight PRBs held
      - As in the row ``SEGMENT`` written while running above. The PRBs held
-       were checked against the old value, but their symbols take their
-       indexes and ``m_sym_tlast`` from the new one. These are up to eight
-       PRBs, against four in the four-PRB build. Slots are taken and given
-       back per PRB whatever its index, so none is lost or taken twice, the
-       block does not hang, and the next restart frees them all.
+       were checked against the old value. Their indexes and ``m_sym_tlast``
+       are not specified. These are up to eight PRBs, against four in the
+       four-PRB build. Slots are taken and given back per PRB whatever its
+       index, so none is lost or taken twice, the block does not hang, and the
+       next restart frees them all.
    * - ``SEGMENT`` written while halted with ``STATUS.busy`` = 1
-     - The PRBs still processed after the halt take their indexes and
-       ``m_sym_tlast`` from the new value. Software that wants them sent with
-       the old one waits for ``STATUS.busy`` = 0 before the write. This holds
-       in both builds, for up to eight PRBs in the derivative.
+     - The PRBs still processed after the halt were checked against the old
+       value. Their indexes and ``m_sym_tlast`` are not specified. Software
+       that wants them sent with the old one waits for ``STATUS.busy`` = 0
+       before the write. This holds in both builds, for up to eight PRBs in the
+       derivative.
    * - ``CTRL.restart`` while eight PRBs are held
      - The PRB in process is cut as in the row ``CTRL.restart`` while a PRB is
        in process, and every PRB held behind it is dropped unread, with one

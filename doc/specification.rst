@@ -780,8 +780,9 @@ and of the FIFO's read pointer, count and credits and the output register's
 valid and last flops. Section Timing plan lists them all.
 
 The minimum reset lengths follow from these crossings. The core reset must last
-four ``pclk`` periods (45 core cycles), so that the APB side always sees it
-through its synchronizer and drops any request before the core leaves reset.
+four ``pclk`` periods (40 ns), which is 45 ``clk`` cycles at 889 ps and 50 at
+800 ps, so that the APB side always sees it through its synchronizer and drops
+any request before the core leaves reset.
 ``presetn`` must last four ``pclk`` cycles. *Cranberry-SIC interface*, section
 Resets, gives what each reset does at the ports.
 
