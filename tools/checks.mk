@@ -19,7 +19,7 @@ CHECK_MACRO_MODELS = macros/fakeram_256x128.sv macros/$(COEF_BUFFER).sv
 
 checks: scan-shift skew slvt network scan-enable
 
-# scan shift through every chain, four-state, without cell delays
+# scan shift through every chain with rst_n at 0 and at 1, four-state, without cell delays
 CHECK_SCAN_DIR = $(CHECKS_DIR)/scan
 
 scan-shift:
@@ -28,7 +28,7 @@ scan-shift:
 	    --lef $(CELL_LEFS) $(MACRO_LEFS) --models $(CHECK_CELL_MODELS) --work $(CHECK_SCAN_DIR) --timeout $(CHECK_TIMEOUT) \
 	    --simulate "poppy sim -nospecify --timescale 1ns/1ps --threads $(CHECK_THREADS) --top scan_shift_tb \
 	        $(CHECK_SCAN_DIR)/cells.v $(CHECK_MACRO_MODELS) $(CHECK_NETLIST) scripts/scan_shift_tb.sv \
-	        +stimulus=$(CHECK_SCAN_DIR)/stimulus.mem +response=$(CHECK_SCAN_DIR)/response.txt"
+	        +stimulus=$(CHECK_SCAN_DIR)/stimulus.mem"
 
 # SLVT share of the final netlist
 slvt:
