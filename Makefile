@@ -70,7 +70,7 @@ include tools/checks.mk
 
 LAYOUT_SCRIPTS = flow/read_design.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE)
 CORNER_SCRIPTS = $(LAYOUT_HOOKS) flow/read_corners.tcl flow/timing_report.tcl flow/clock_report.tcl flow/settings.mk flow/grade_$(GRADE).mk $(SDC_FILE) $(SHIFT_SDC_FILE) \
-    flow/hold_report.tcl flow/clock_derates.tcl
+    $(LAYOUT_SHIFT_SDC_FILE) flow/hold_report.tcl flow/clock_derates.tcl
 VIEWS_DIR = $(BUILD)/views
 
 .PHONY: synth floorplan place cts global-route route recovery eco final gds views ci-flow eq eq-final early picture clean-layout \

@@ -60,7 +60,7 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
 
 # The shift mode joins for hold repair and reports. Its setup at 10 ns needs no repair.
 proc add_shift_mode {} {
-    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    read_sdc -mode shift $::env(LAYOUT_SHIFT_SDC_FILE)
     define_scene shift_slow -mode shift -liberty $::env(SLOW_LIBS)
     define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
 }

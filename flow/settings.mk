@@ -20,6 +20,7 @@ export FAST_LIBS = $(subst _SS_,_FF_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))
                    $(LIB_DIR)/$(COEF_BUFFER).lib
 export SDC_FILE = constraints/func.sdc
 export SHIFT_SDC_FILE = constraints/shift.sdc
+export LAYOUT_SHIFT_SDC_FILE = constraints/shift_layout.sdc
 # Synthesis and repair use LVT and SLVT. RVT comes in by threshold recovery and as hold repair's delay cells.
 export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFLQ* DFFASRHQN* DHLx* DLLx* *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_* \
                         *_ASAP7_75t_R

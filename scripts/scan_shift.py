@@ -174,6 +174,61 @@ def invert(bits):
     return bits.translate(str.maketrans("01", "10"))
 
 
+def simulate(args, results, work, level, cycles, traced):
+    log = work / f"simulation_rst_n{level}.log"
+    response_path = work / f"response_rst_n{level}.txt"
+    command = shlex.split(args.simulate) + [f"+rst_n={level}", f"+response={response_path}"]
+    start = time.time()
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout).returncode
+    except subprocess.TimeoutExpired:
+        results.item(f"simulation rst_n={level}", False, f"timed out after {args.timeout} s, see {log}")
+        return
+    except OSError as error:
+        results.item(f"simulation rst_n={level}", False, f"cannot start: {error}")
+        return
+    seconds = time.time() - start
+    lines = response_path.read_text().split() if response_path.is_file() else []
+    finished = f"scan_shift_tb: {cycles} cycles with rst_n at {level}" in log.read_text()
+    if status != 0 or not finished or len(lines) != cycles:
+        results.item(f"simulation rst_n={level}", False,
+                     f"exit {status}, {len(lines)} of {cycles} cycles recorded, see {log}")
+        return
+    if any(len(line) != CHAINS for line in lines):
+        results.item(f"simulation rst_n={level}", False, f"response lines are not {CHAINS} bits wide")
+        return
+    results.item(f"simulation rst_n={level}", True, f"{cycles} cycles of 10 ns in {seconds:.0f} s")
+
+    # chains
+    for index, (flops, inversions) in sorted(traced.items()):
+        length = len(flops)
+        inverting = inversions % 2 == 1
+        polarity = "inverting" if inverting else "non-inverting"
+        observed = "".join(line[CHAINS - 1 - index] for line in lines)
+        fixed, pseudo_random = patterns(length, args.seed * 100 + index)
+        for label, word, start_cycle in (("0011", fixed, length), ("random", pseudo_random, 2 * length)):
+            expected = invert(word) if inverting else word
+            seen = observed[start_cycle:start_cycle + length]
+            wrong = [cycle for cycle, (a, b) in enumerate(zip(seen, expected)) if a != b]
+            if not wrong:
+                figure = f"{length} bits out after exactly {length} cycles, {polarity}"
+            else:
+                figure = (f"{len(wrong)} of {length} bits wrong ({polarity} expected), "
+                          f"first at cycle {start_cycle + wrong[0]}")
+                if label == "random":
+                    found = observed.find(expected)
+                    other = observed.find(invert(expected))
+                    if found >= 0:
+                        figure += f", the word comes out after {found - length} cycles"
+                    elif other >= 0:
+                        figure += f", the word comes out inverted after {other - length} cycles"
+                    else:
+                        figure += ", the word never comes out whole"
+            results.item(f"chain {index} {label} rst_n={level}", not wrong, figure)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
@@ -184,13 +239,15 @@ def main():
     parser.add_argument("--simulate", required=True, help="simulator command line")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rst-n", nargs="+", choices=("0", "1"), default=["0", "1"],
+                        help="levels of rst_n to shift at, one simulation each")
     args = parser.parse_args()
 
     results = Results()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    for stale in ("cells.v", "stimulus.mem", "response.txt", "simulation.log"):
-        (work / stale).unlink(missing_ok=True)
+    for stale in [work / "cells.v", work / "stimulus.mem", *work.glob("response*.txt"), *work.glob("simulation*.log")]:
+        stale.unlink(missing_ok=True)
 
     # netlist and chain order
     for path in [args.netlist, args.chains, *args.lef, *args.models]:
@@ -265,58 +322,9 @@ def main():
         results.item("cell models", False, f"no kit model for {', '.join(missing[:5])}")
         return results.close()
 
-    # simulation
-    log = work / "simulation.log"
-    start = time.time()
-    try:
-        with open(log, "w") as output:
-            status = subprocess.run(shlex.split(args.simulate), stdout=output, stderr=subprocess.STDOUT,
-                                    timeout=args.timeout).returncode
-    except subprocess.TimeoutExpired:
-        results.item("simulation", False, f"timed out after {args.timeout} s, see {log}")
-        return results.close()
-    except OSError as error:
-        results.item("simulation", False, f"cannot start: {error}")
-        return results.close()
-    seconds = time.time() - start
-    response_path = work / "response.txt"
-    lines = response_path.read_text().split() if response_path.is_file() else []
-    finished = f"scan_shift_tb: {cycles} cycles" in log.read_text()
-    if status != 0 or not finished or len(lines) != cycles:
-        results.item("simulation", False,
-                     f"exit {status}, {len(lines)} of {cycles} cycles recorded, see {log}")
-        return results.close()
-    if any(len(line) != CHAINS for line in lines):
-        results.item("simulation", False, f"response lines are not {CHAINS} bits wide")
-        return results.close()
-    results.item("simulation", True, f"{cycles} cycles of 10 ns in {seconds:.0f} s")
-
-    # chains
-    for index, (flops, inversions) in sorted(traced.items()):
-        length = len(flops)
-        inverting = inversions % 2 == 1
-        polarity = "inverting" if inverting else "non-inverting"
-        observed = "".join(line[CHAINS - 1 - index] for line in lines)
-        fixed, pseudo_random = patterns(length, args.seed * 100 + index)
-        for label, word, start_cycle in (("0011", fixed, length), ("random", pseudo_random, 2 * length)):
-            expected = invert(word) if inverting else word
-            seen = observed[start_cycle:start_cycle + length]
-            wrong = [cycle for cycle, (a, b) in enumerate(zip(seen, expected)) if a != b]
-            if not wrong:
-                figure = f"{length} bits out after exactly {length} cycles, {polarity}"
-            else:
-                figure = (f"{len(wrong)} of {length} bits wrong ({polarity} expected), "
-                          f"first at cycle {start_cycle + wrong[0]}")
-                if label == "random":
-                    found = observed.find(expected)
-                    other = observed.find(invert(expected))
-                    if found >= 0:
-                        figure += f", the word comes out after {found - length} cycles"
-                    elif other >= 0:
-                        figure += f", the word comes out inverted after {other - length} cycles"
-                    else:
-                        figure += ", the word never comes out whole"
-            results.item(f"chain {index} {label}", not wrong, figure)
+    # One simulation for each level of rst_n. The test procedure holds it at 0 while the chains shift.
+    for level in args.rst_n:
+        simulate(args, results, work, level, cycles, traced)
 
     return results.close()
 

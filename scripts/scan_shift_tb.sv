@@ -1,4 +1,4 @@
-// Scan shift of the layout netlist: scan_in from a stimulus file, scan_out recorded every cycle
+// Scan shift of the layout netlist: scan_in from a stimulus file, scan_out recorded every cycle, rst_n held at +rst_n
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -8,6 +8,7 @@ module scan_shift_tb;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic [7:0] scan_in = '0;
+  logic rst_n;
 
   logic s_smp_tready;
   logic s_coef_tready;
@@ -29,7 +30,7 @@ module scan_shift_tb;
 
   cranberry_sic dut (
     .clk(clk),
-    .rst_n(1'b1),
+    .rst_n(rst_n),
     .pclk(pclk),
     .presetn(1'b1),
     .s_smp_tdata('0),
@@ -64,8 +65,9 @@ module scan_shift_tb;
   // others on clk. scan_in changes while both clocks are low, and scan_out is read just before the
   // rising edge, so line N of the response holds the chains' outputs after N rising edges.
   initial begin
-    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file)) begin
-      $fatal(1, "scan_shift_tb: +stimulus= and +response= are needed");
+    if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("response=%s", response_file)
+        || !$value$plusargs("rst_n=%b", rst_n)) begin
+      $fatal(1, "scan_shift_tb: +stimulus=, +response= and +rst_n= are needed");
     end
     for (int index = 0; index < MAX_CYCLES; index++) begin
       stimulus[index] = 'x;
@@ -93,7 +95,7 @@ module scan_shift_tb;
     if (cycles == 0) begin
       $fatal(1, "scan_shift_tb: no stimulus in %s", stimulus_file);
     end
-    $display("scan_shift_tb: %0d cycles", cycles);
+    $display("scan_shift_tb: %0d cycles with rst_n at %b", cycles, rst_n);
     $finish;
   end
 

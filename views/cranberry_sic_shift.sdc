@@ -14,9 +14,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 # scan_mode = 1 passes both resets straight from their ports and opens the scan_in and scan_out gates.
 set_case_analysis 1 [get_ports scan_mode]
-# The resets are held inactive while the chains shift, because through the bypass they would clear every flop.
-set_case_analysis 1 [get_ports rst_n]
-# Same for the APB reset.
+# The test procedure holds the core reset asserted while the chains shift. Every flop takes its reset
+# synchronously through its data input, which scan_en deselects, so the chains shift through it.
+set_case_analysis 0 [get_ports rst_n]
+# The test procedure holds the APB reset inactive while the chains shift.
 set_case_analysis 1 [get_ports presetn]
 
 # on-chip variation
