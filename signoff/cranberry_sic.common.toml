@@ -84,8 +84,17 @@ reason = "held in core flops until the acknowledge has crossed; the APB side tak
 
 [[allow]]
 what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pwdata[*]"]
-reason = "registers are word-addressed, so paddr[1:0] are ignored, and pwdata bits above each register's fields are not stored"
+names = ["paddr[0]", "paddr[1]",
+         "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]",
+         "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+         "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word-addressed, so paddr[1:0] are ignored, and no register field is wider than SEGMENT.last_prb's 7 bits, which leaves pwdata[31:7] unstored"
+
+# a stored pwdata bit left unread in the final layout
+[[fault]]
+name = "pwdata_bit_unread"
+build = "python3 tests/faults/pwdata_bit_unread.py $final.def"
+fails = "structure"
 
 # hand-off views kept in views/ (make update-views), equal to the ones that make views writes
 [[rebuilt]]
