@@ -332,6 +332,11 @@ module cranberry_sic
   );
 
   // output stream
+  // A SEGMENT write while running only disarms the saturation count's bound check in simulation.
+  logic segment_rewrite;
+
+  assign segment_rewrite = reg_access && reg_write && reg_addr == ADDR_SEGMENT && !halted;
+
   sym_egress u_sym_egress (
     .clk              (clk),
     .rst_n            (core_rst_n),
@@ -342,6 +347,7 @@ module cranberry_sic
     .push_last        (sym_last),
     .push_saturated   (symbol_saturated),
     .restart          (restart),
+    .segment_rewrite  (segment_rewrite),
     .dispatch         (dispatch),
     .credit_available (credit_available),
     .segment_done     (segment_done),

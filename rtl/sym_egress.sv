@@ -17,6 +17,7 @@ module sym_egress
   input  logic        push_last,
   input  logic        push_saturated,
   input  logic        restart,
+  input  logic        segment_rewrite,
   input  logic        dispatch,
   output logic        credit_available,
   output logic        segment_done,
@@ -232,9 +233,24 @@ module sym_egress
     end
   end
 
+  // A segment counts at most 6,144 symbols and eight of a cut segment. A write of SEGMENT while running
+  // can lengthen the segment beyond that, so the bound is not checked from such a write until the next
+  // restart or core reset.
+  localparam int SAT_BOUND = 128 * SUBCARRIERS * MAX_LAYERS + DEPTH;
+
+  logic bound_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (checks_armed && rst_n && pop && out_saturated && (segment_end || !restart)) begin
-      assert (sat_running != '1) else $error("saturation count wrapped");
+    if (!rst_n || restart) begin
+      bound_armed <= 1'b1;
+    end else if (segment_rewrite) begin
+      bound_armed <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && bound_armed && rst_n && pop && out_saturated && (segment_end || !restart)) begin
+      assert (int'(sat_running) < SAT_BOUND) else $error("saturation count over its bound");
     end
   end
 `endif

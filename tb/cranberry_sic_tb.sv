@@ -504,6 +504,7 @@ module cranberry_sic_tb;
   bit sym_ignore = 1'b0;
   int sym_received = 0;
   int sym_ignored = 0;
+  int sym_ignored_ends = 0;
   longint tlast_cycle [$];
   realtime tlast_edge_ns = 0.0;
 
@@ -633,6 +634,7 @@ module cranberry_sic_tb;
     got = {2'b00, m_sym_tlast, m_sym_tuser, m_sym_tdata};
     if (sym_ignore) begin
       sym_ignored++;
+      if (m_sym_tlast) sym_ignored_ends++;
       sat_transfer(0, 1, m_sym_tlast);
       return;
     end
@@ -2341,6 +2343,117 @@ module cranberry_sic_tb;
     end
   endtask
 
+  // SEGMENT written while a segment runs. A segment of 128 saturating PRBs has SEGMENT set to 50 after 52 PRBs
+  // have left, when the block's PRB counter is past PRB 50, and the sources send PRBs 0 to 127 and 0 to 50. The
+  // segment's symbols, tlast and SAT_COUNT are not specified, but it must end with no hang, and after a restart one
+  // segment of the fullscale case must be exact.
+  localparam int REWRITE_FIRST_LAST_PRB = 127;
+  localparam int REWRITE_LAST_PRB = 50;
+  localparam int REWRITE_PRBS = REWRITE_FIRST_LAST_PRB + REWRITE_LAST_PRB + 2;
+  localparam int REWRITE_AFTER_PRBS = 52;
+  localparam int REWRITE_STALL_CYCLES = 20000;
+
+  // Four hard layers of full-scale samples (2047, -2048), weights (2047, 0) and estimates 0
+  function automatic void queue_saturating_prb(int index, bit last);
+    logic [15:0] descriptor;
+
+    for (int beat = 0; beat < 48; beat++) queue_smp({3'b000, last && beat == 47, {4{12'h800, 12'h7FF}}});
+    for (int layer = 0; layer < 4; layer++) begin
+      descriptor = {5'b00000, 2'(layer), 2'(layer), 7'(index)};
+      for (int port = 0; port < 16; port++) queue_coef({3'b000, layer == 3 && port == 15, descriptor, 24'h0, 24'h0007FF});
+    end
+  endfunction
+
+  // Symbols that the bench does not check, up to a count of them and of their segment ends
+  task automatic wait_ignored(int symbols, int ends, string what);
+    int waited = 0;
+    int last = sym_ignored;
+    while (sym_ignored < symbols || sym_ignored_ends < ends) begin
+      @(negedge clk);
+      if (sym_ignored != last) begin
+        last = sym_ignored;
+        waited = 0;
+      end else begin
+        waited++;
+      end
+      if (waited > REWRITE_STALL_CYCLES) begin
+        fail($sformatf("%s: no symbol for %0d core cycles, after %0d symbols and %0d segment ends", what,
+                       REWRITE_STALL_CYCLES, sym_ignored, sym_ignored_ends));
+      end
+    end
+  endtask
+
+  task automatic test_seg_rewrite();
+    logic [31:0] data;
+    logic [31:0] segments_before;
+    int first;
+    int ends;
+    int symbols;
+    int case_ends;
+
+    core_reset();
+    wait_apb_after_core_reset();
+
+    // The soft table of the recovery segment, then the long segment's settings
+    load_case("fullscale");
+    if (case_prbs != 4) fail("the SEGMENT rewrite test needs case fullscale in segments of 4 PRBs");
+    write_soft_table();
+    write_ok(ADDR_COMBINE, 32'd0);
+    write_ok(ADDR_SEGMENT, REWRITE_FIRST_LAST_PRB);
+    read_expect(ADDR_COMBINE, 32'd0);
+    read_expect(ADDR_SEGMENT, REWRITE_FIRST_LAST_PRB);
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    restart_block();
+
+    // PRBs 0 to 127 and 0 to 50, with s_smp_tlast on the last beat
+    first = sym_ignored;
+    ends = sym_ignored_ends;
+    sym_ignore = 1'b1;
+    queue_clear();
+    set_pace(0, 0, 0, 0);
+    for (int prb = 0; prb < REWRITE_PRBS; prb++) queue_saturating_prb(prb % 128, prb == REWRITE_PRBS - 1);
+
+    wait_ignored(first + 48 * REWRITE_AFTER_PRBS, ends, "before the SEGMENT write");
+    write_ok(ADDR_SEGMENT, REWRITE_LAST_PRB);
+    $display("seg rewrite: SEGMENT set to %0d after %0d symbols", REWRITE_LAST_PRB, sym_ignored - first);
+    wait_sources();
+    wait_ignored(first, ends + 1, "the lengthened segment does not end");
+    symbols = sym_ignored - first;
+    wait_idle();
+
+    // seg_done and SEG_COUNT for every segment end, and SAT_COUNT readable
+    read_ok(ADDR_STATUS, data);
+    $display("seg rewrite: the segment ended after %0d symbols, %0d segment ends, %0d symbols in all, STATUS 0x%08h",
+             symbols, sym_ignored_ends - ends, sym_ignored - first, data);
+    read_expect(ADDR_SEG_COUNT, segments_before + 32'(sym_ignored_ends - ends), 32'hFFFF);
+    read_ok(ADDR_IRQ_STATUS, data);
+    $display("seg rewrite: IRQ_STATUS 0x%08h", data);
+    if (!(data & IRQ_SEG_DONE)) fail($sformatf("IRQ_STATUS reads 0x%08h after the lengthened segment, without seg_done", data));
+    read_ok(ADDR_SAT_COUNT, data);
+    $display("seg rewrite: SAT_COUNT reads %0d", data);
+    if (data[31:16] != '0) fail($sformatf("SAT_COUNT reads 0x%08h, with bits above bit 15 set", data));
+
+    // Recovery with the case's own settings
+    write_ok(ADDR_SEGMENT, case_last_prb);
+    write_ok(ADDR_COMBINE, case_shift);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    read_expect(ADDR_SEGMENT, case_last_prb);
+    read_expect(ADDR_COMBINE, case_shift);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    sym_ignore = 1'b0;
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    restart_block();
+    case_ends = tlast_cycle.size();
+    stream_segment(0);
+    if (tlast_cycle.size() != case_ends + 1) fail($sformatf("%0d segment ends in the recovery segment", tlast_cycle.size() - case_ends));
+    wait_idle();
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
+    read_expect(ADDR_SAT_COUNT, case_sat[0]);
+    read_expect(ADDR_IRQ_STATUS, case_sat[0] != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
+    $display("seg rewrite: case %s segment 0 exact after the restart", case_name);
+  endtask
+
   // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
   // a COMBINE write, then its read-back, or a lone COMBINE read, at one pclk edge from three before to eight
   // after rst_n rises. Each sweep starts the reset one core cycle later against pclk, so twelve sweeps cover a
@@ -3122,7 +3235,7 @@ module cranberry_sic_tb;
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
           "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat",
-          "seg_sat_clear", "seg_sat_bits", "slots", "slot_wrap": deadline_ns += 150000.0;
+          "seg_sat_clear", "seg_sat_bits", "seg_rewrite", "slots", "slot_wrap": deadline_ns += 150000.0;
         "slot_resets": deadline_ns += 600000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
@@ -3185,6 +3298,7 @@ module cranberry_sic_tb;
         "seg_sat": test_seg_sat();
         "seg_sat_clear": test_seg_sat_clear();
         "seg_sat_bits": test_seg_sat_bits();
+        "seg_rewrite": test_seg_rewrite();
         "slots": test_slots();
         "slot_wrap": test_slot_wrap();
         "slot_resets": test_slot_resets();

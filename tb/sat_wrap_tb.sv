@@ -1,4 +1,4 @@
-// Saturation count wrap check of sym_egress, on the unit alone
+// Saturation count bound check of sym_egress, on the unit alone
 `timescale 1ns/1ps
 
 module sat_wrap_tb;
@@ -12,6 +12,7 @@ module sat_wrap_tb;
   logic push_last = 1'b0;
   logic push_saturated = 1'b0;
   logic restart = 1'b0;
+  logic segment_rewrite = 1'b0;
   logic dispatch = 1'b0;
   logic m_sym_tready = 1'b0;
 
@@ -34,6 +35,7 @@ module sat_wrap_tb;
     .push_last(push_last),
     .push_saturated(push_saturated),
     .restart(restart),
+    .segment_rewrite(segment_rewrite),
     .dispatch(dispatch),
     .credit_available(credit_available),
     .segment_done(segment_done),
@@ -126,6 +128,13 @@ module sat_wrap_tb;
     check("sat_running at the transfer", running_seen, preset);
   endtask
 
+  // a write of SEGMENT performed while running
+  task automatic pulse_rewrite();
+    segment_rewrite = 1'b1;
+    @(negedge clk);
+    segment_rewrite = 1'b0;
+  endtask
+
   initial begin
     #2000;
     $display("SATWRAP FAIL: no end after 2000 ns");
@@ -151,40 +160,77 @@ module sat_wrap_tb;
     m_sym_tready = 1'b0;
     check("sat_count of the segment", sat_count, 13'd4);
 
-    // one below the wrap, then the segment ends on an unsaturated symbol
-    begin_step("below_wrap", 0);
+    // up to the bound, then the segment ends on an unsaturated symbol
+    begin_step("at_bound", 0);
     send(1'b1, 1'b0);
-    take_from(13'h1FFE, 1'b0);
-    check("sat_running below the wrap", dut.sat_running, 13'h1FFF);
+    take_from(13'd6151, 1'b0);
+    check("sat_running at the bound", dut.sat_running, 13'd6152);
     send(1'b0, 1'b1);
     wait_output();
     take(1'b0);
-    check("sat_count at all ones", sat_count, 13'h1FFF);
+    check("sat_count at the bound", sat_count, 13'd6152);
 
-    // wrap inside a segment
+    // over the bound inside a segment
+    begin_step("over_bound", 1);
+    send(1'b1, 1'b0);
+    take_from(13'd6152, 1'b0);
+    check("sat_running over the bound", dut.sat_running, 13'd6153);
+
+    // over the bound on the last symbol, in the cycle that takes SAT_COUNT
+    begin_step("over_bound_last", 1);
+    send(1'b1, 1'b1);
+    take_from(13'd6152, 1'b0);
+    check("sat_count over the bound", sat_count, 13'd6153);
+    check("sat_running after the segment", dut.sat_running, '0);
+
+    // the 13-bit wrap
     begin_step("wrap", 1);
     send(1'b1, 1'b0);
     take_from(13'h1FFF, 1'b0);
     check("sat_running after the wrap", dut.sat_running, '0);
 
-    // wrap on the last symbol, in the cycle that takes SAT_COUNT
-    begin_step("wrap_last", 1);
-    send(1'b1, 1'b1);
-    take_from(13'h1FFF, 1'b0);
-    check("sat_count after the wrap", sat_count, '0);
-    check("sat_running after the segment", dut.sat_running, '0);
-
-    // A restart with the transfer clears the count, so it leaves no wrap behind.
+    // A restart with the transfer clears the count, so it leaves nothing over the bound.
     begin_step("restart", 0);
     send(1'b1, 1'b0);
-    take_from(13'h1FFF, 1'b1);
+    take_from(13'd6152, 1'b1);
     check("sat_running after the restart", dut.sat_running, '0);
 
     // a restart that meets the last symbol still counts it
     begin_step("restart_last", 1);
     send(1'b1, 1'b1);
-    take_from(13'h1FFF, 1'b1);
-    check("sat_count after the restart", sat_count, '0);
+    take_from(13'd6152, 1'b1);
+    check("sat_count after the restart", sat_count, 13'd6153);
+
+    // A write of SEGMENT while running disarms the check, also at the wrap and on the last symbol.
+    begin_step("rewrite", 0);
+    pulse_rewrite();
+    send(1'b1, 1'b0);
+    take_from(13'd6152, 1'b0);
+    send(1'b1, 1'b0);
+    take_from(13'h1FFF, 1'b0);
+    send(1'b1, 1'b1);
+    take_from(13'd7000, 1'b0);
+    check("sat_count while disarmed", sat_count, 13'd7001);
+
+    // a restart arms it again
+    begin_step("rearm_restart", 1);
+    restart = 1'b1;
+    @(negedge clk);
+    restart = 1'b0;
+    send(1'b1, 1'b0);
+    take_from(13'd6152, 1'b0);
+
+    // and so does a core reset
+    begin_step("rearm_reset", 1);
+    pulse_rewrite();
+    send(1'b1, 1'b0);
+    take_from(13'd6152, 1'b0);
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    send(1'b1, 1'b0);
+    take_from(13'd6152, 1'b0);
 
     repeat (4) @(negedge clk);
     $display("SATWRAP END %0d steps, %0d symbols", steps, symbols);
