@@ -1,4 +1,4 @@
-# Verdict of the saturation wrap testbench from Poppy's log, with the exit status given as status
+# Verdict of the saturation bound testbench from Poppy's log, with the exit status given as status
 
 function close_step() {
     if (step != "" && fired != expected) {
@@ -25,7 +25,7 @@ function close_step() {
 
 # Poppy prints "ERROR: FILE:LINE: MESSAGE" for every $error and goes on, so the assertion's messages
 # are counted in the window of each step line.
-/^ERROR: .*: saturation count wrapped$/ {
+/^ERROR: .*: saturation count over its bound$/ {
     total++
     if (step == "") {
         print "SATWRAP FAIL: assertion fired outside a step: " $0
@@ -61,5 +61,5 @@ END {
     if (failures > 0 || steps == 0) {
         exit 1
     }
-    printf "SATWRAP PASS: %d steps, the saturation count wrap flagged %d times and only where expected\n", steps, total
+    printf "SATWRAP PASS: %d steps, the saturation count bound flagged %d times and only where expected\n", steps, total
 }

@@ -26,7 +26,7 @@ xcheck: $(XCHECK_DIR)/asap7_seq_lvt.v $(XCHECK_DIR)/asap7_ao_lvt.v
 	    > $(XCHECK_DIR)/xcheck.log 2>&1 || { tail -20 $(XCHECK_DIR)/xcheck.log; false; }
 	grep "^XCHECK PASS" $(XCHECK_DIR)/xcheck.log
 
-# saturation count wrap assertion of the symbol egress unit, on the unit alone
+# saturation count bound assertion of the symbol egress unit, on the unit alone
 # Poppy exits 1 on every $error, and the testbench makes the assertion fire on purpose, so the verdict is
 # taken from the log by counting the messages of each step.
 SAT_WRAP_DIR ?= $(BUILD)/tb/sat_wrap
