@@ -559,17 +559,20 @@ What became of rows 36 to 40:
   its behaviour. The sat_update run now holds ``m_sym_tready`` at 0 on the last
   symbol, and then on the last eight, across a restart write and checks
   ``SAT_COUNT`` against the stated rule (1 and 8 of the segment's 25).
-- 37: the assertion now also covers the cycle of the update and a restart that
-  meets the last symbol. It still checks the 13-bit wrap rather than 6,152,
-  because a write of ``SEGMENT`` while running, which the registers run makes,
-  can lengthen a segment; the specification says so. The synthesized netlist
-  is unchanged. The sat_bound run reaches 6,152 (eight saturated symbols left
-  by a restart, then 6,144) with no assertion. The second run is the sat-wrap
-  simulation of the symbol egress unit alone: it forces the running count to
-  0x1FFE and 0x1FFF ahead of saturated transfers and sees the assertion fire
-  exactly where it must, at the wrap with and without ``m_sym_tlast`` and at a
-  restart that meets the last symbol, and nowhere else. It forces the wrap,
-  not 6,152, since the assertion checks the wrap.
+- 37: the assertion checks at every transfer of a saturated symbol, the cycle
+  of the update and a restart that meets the last symbol included, that the
+  running count plus the flag stays within 6,152. A write of ``SEGMENT``
+  performed while the block runs disarms it until the next restart or core
+  reset, because such a write can lengthen the segment (the registers run makes
+  one, and the seg_rewrite run lengthens a segment to 179 PRBs of saturated
+  symbols and then restarts). The synthesized netlists are unchanged. The
+  sat_bound run reaches 6,152 (eight saturated symbols left by a restart, then
+  6,144) with no assertion. The second run is the sat-wrap simulation of the
+  symbol egress unit alone: it forces the running count to 6,151, 6,152 and
+  0x1FFF ahead of saturated transfers and sees the assertion fire exactly where
+  it must, over the bound with and without ``m_sym_tlast``, at the wrap and at
+  a restart that meets the last symbol, not after a ``SEGMENT`` write while
+  running, and again after the next restart or core reset.
 - 38: the RTL keeps its next values, and the specification lists the 26 count
   flops among what ``m_sym_tready`` reaches. The proposed RTL was tried: its
   synthesis built the read multiplexer differently, the patch's read paths
@@ -990,9 +993,9 @@ by 0.4 to 0.8 ps, their worst hold at FF by at most 1.6 ps (25.2 ps at
        flops load 0, and raises it for capture (integration notes, section
        Test). The specification states what scan leaves untested, and the
        notes that the patterns are made again.
-     - The project's scan shift simulation of the 1.125 GHz grade's final
-       netlist with ``rst_n`` held at 0 (25 passed). No ATPG run: the project
-       has no ATPG tool.
+     - The project's scan shift simulation of each layout's final netlist,
+       with ``rst_n`` held at 0 and at 1. No ATPG run: the project has no ATPG
+       tool.
    * - 61
      - The inverter on ``segment_done``'s inverted output loads the flop that
        starts the segment counter's carry, which became each grade's worst
@@ -1031,8 +1034,9 @@ by 0.4 to 0.8 ps, their worst hold at FF by at most 1.6 ps (25.2 ps at
 What became of rows 60 to 64 (runs record *Metal-only change*):
 
 - 60: the integration notes' test procedure holds ``rst_n`` at 0 during shift,
-  and the chains shift through it (scratch run of the project's scan shift
-  simulation with the testbench's ``rst_n`` tied to 0). After the release, ``make
+  and the chains shift through it. The scan shift simulation in ``make
+  signoff`` shifts every chain of every layout with ``rst_n`` at 0 and at 1,
+  and the shift mode's constraints hold it at 0. After the release, ``make
   stuck-at`` put a figure on what scan leaves: 35 of the new logic's 172 pin
   faults (35 of 192) detected by random capture patterns, and every gate that
   feeds only the two flops undetected (runs record *Stuck-at coverage*).

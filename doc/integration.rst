@@ -60,8 +60,9 @@ nothing from the sign-off installation.
 Each corner has two Liberty models of the same cell, ``cranberry_sic``. The
 functional model has ``clk`` at 889 ps (800 ps in the 1.25 GHz grade) with ``scan_en`` and ``scan_mode`` held
 at 0, so ``scan_in``, ``scan_out`` and ``scan_en`` have no arcs. The shift model
-has both clocks at 10 ns, ``scan_mode`` at 1, the resets held inactive and
-``scan_en`` free. It carries setup and hold of ``scan_in[0]`` to ``[6]`` against
+has both clocks at 10 ns, ``scan_mode`` at 1, ``rst_n`` at 0 and ``presetn``
+at 1 as the test controller holds them while the chains shift, and ``scan_en``
+free. It carries setup and hold of ``scan_in[0]`` to ``[6]`` against
 ``clk`` and of ``scan_in[7]`` against ``pclk``, clock-to-output of
 ``scan_out[0]`` to ``[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, and
 setup and hold of ``scan_en`` against both clocks. Both models leave out the
@@ -441,7 +442,7 @@ For the SoC:
   the test controller holds ``rst_n`` at 0 during the shift (``scan_mode`` passes
   it straight to the registers) and both then hold 0 at capture. The chains
   shift with ``rst_n`` at 0 as they do at 1 (project's scan shift simulation of
-  the 1.125 GHz grade's final netlist with ``rst_n`` held at 0). Test patterns
+  each layout's final netlist at both levels). Test patterns
   of release 1.4 must be made again, since ``ID`` bit 0 now reads 1 and
   ``core_irq`` and ``read_hold[5]`` see the new flops. Scan does not test the
   new flops and the logic ahead of them (specification, section Version 3 in

@@ -206,8 +206,10 @@ into ``SAT_COUNT`` and the running count returns to 0. The cycle in which a
 write of 1 to ``CTRL.restart`` is performed clears the running count. The
 sequencer returns ``SAT_COUNT`` at 0x020 through its register read mux, with
 bits 31:13 at 0. The cycles of these updates are given in *Cranberry-SIC
-interface*, section Saturation count. The RTL asserts that the running count
-never wraps.
+interface*, section Saturation count. The RTL asserts at every transfer of a
+saturated symbol that the running count plus the flag stays within 6,152. A
+write of ``SEGMENT`` performed while the block runs can lengthen the segment,
+so it disarms the check until the next restart or core reset.
 
 Version 3 adds ``IRQ_STATUS.seg_sat``. The sequencer sets it with seg_done, from
 the segment end that ``sym_egress`` registers for seg_done, when ``SAT_COUNT``
@@ -807,9 +809,15 @@ n is odd.
 ``scan_mode`` makes each ``reset_sync`` pass its reset input straight through,
 and gates ``scan_in`` and ``scan_out``, so both are constant in ``func``. In
 ``func`` the constraints hold ``scan_en`` and ``scan_mode`` at 0 by case
-analysis. In ``shift`` they hold both at 1 and clock ``clk`` and ``pclk`` at
-10 ns. A scan-shift simulation of the final netlist flushes a pattern through
-every chain.
+analysis. In ``shift`` they hold both at 1, hold ``rst_n`` at 0 and
+``presetn`` at 1 as the test controller does while the chains shift, and clock
+``clk`` and ``pclk`` at 10 ns. Every flop takes its reset through its data
+input, which ``scan_en`` deselects, so the chains shift through the reset. The
+layout stages time the shift mode with ``rst_n`` at 1 instead, which keeps every
+functional path live and so times all that the test procedure's mode times and
+more. The sign-off and the hand-off SDC use the procedure's mode. A scan-shift
+simulation of the final netlist flushes a pattern through every chain, once
+with ``rst_n`` at 0 and once at 1.
 
 Since both modes hold ``scan_en`` constant, neither times the tree that carries
 it to every scan flop's SE pin and every clock gate's test enable. The tester
@@ -2438,15 +2446,22 @@ mid-segment whose leftovers count in the next segment, and a core reset
 mid-segment. The sat_bound run leaves eight saturated symbols of a cut segment
 in the output FIFO by a restart and sends a segment of 128 PRBs x 4 layers with
 every symbol saturated behind them (case saturation_bound), which must read
-6,152. The registers run reads ``ID`` as 0x5349_0403, checks that a read of
+6,152. The seg_rewrite run sends 179 PRBs of saturated symbols under ``SEGMENT``
+= 127 and writes ``SEGMENT`` = 50 after 52 PRBs have left, past PRB 50, so the
+segment runs on to its ``s_smp_tlast`` with 8,592 saturated symbols. That
+segment's symbols and count are not specified, but it must end with no hang and
+no assertion, and after a restart segment 0 of the fullscale case must come out
+exact. The registers run reads ``ID`` as 0x5349_0403, checks that a read of
 0x020 ends with OKAY and that a write there is ignored, and that 0x024 and 0x028
 end with ``pslverr`` = 1 and ``prdata`` = 0. Not covered: a core reset that
 meets the update, whose outcome cannot be told apart at the ports, since
 ``SAT_COUNT`` is 0 through the reset either way. Apart from the testbench, the
-sat-wrap simulation of ``sym_egress`` alone forces the running count to 0x1FFE
-and 0x1FFF ahead of saturated transfers and expects the RTL's assertion to fire
-exactly at the wrap, with and without ``m_sym_tlast``, and at a restart that
-meets the last symbol.
+sat-wrap simulation of ``sym_egress`` alone forces the running count to 6,151,
+6,152 and 0x1FFF ahead of saturated transfers and expects the RTL's assertion to
+fire exactly where the count passes 6,152, with and without ``m_sym_tlast``, at
+the wrap and at a restart that meets the last symbol. It must not fire after a
+write of ``SEGMENT`` while running, and must fire again after the next restart
+or core reset.
 
 The model sets seg_sat with seg_done, one core cycle after the update, when the
 count just taken is not 0, and keeps ``IRQ_ENABLE`` and the interrupt beside it.

@@ -65,8 +65,20 @@ copies lived in the build folder and are not kept.
    * - ``make sat-wrap``
      - copies of the symbol egress unit with the count's assertion removed, its compare moved to
        0x1FFE, its restart exemption removed or inverted, and ``SAT_COUNT`` taken without the last
-       symbol's flag; a missing RTL file
+       symbol's flag; a missing RTL file (the earlier wrap check)
      - ``SATWRAP FAIL`` in each case, for example ``SATWRAP FAIL: step wrap fired 0 times, expected 1``
+   * - ``make sat-wrap`` (bound of 6,152)
+     - copies of the symbol egress unit with the ``SEGMENT`` write's disarm removed, and with the
+       compare back at the 13-bit wrap
+     - ``SATWRAP FAIL: step rewrite fired 3 times, expected 0``; ``SATWRAP FAIL: step over_bound fired
+       0 times, expected 1`` and four more steps
+   * - ``make scan-shift`` (``rst_n`` at 0 and 1)
+     - the 2:1 derivative's final netlist with ``segment_count[3]``'s SE on the net of ``rst_n``'s
+       port buffer
+     - chain 2 fails at ``rst_n`` = 0 (605 of 1,209 bits wrong) and passes at 1; 40 passed, 2 failed
+   * - Sign-off fault ``pwdata_bit_unread`` (structure with the ``pwdata[31:7]`` waiver)
+     - the final DEF with ``pwdata[6]``'s load moved to ``pwdata[7]``
+     - ``fail unread_input: ... pwdata[6]``; the old ``pwdata[*]`` waiver passed the same DEF
    * - ``make tready-fanout``
      - copies of the specification without the credits row and with the ``SAT_COUNT`` count at 12;
        the final netlist with an extra flop on the ``m_sym_tready`` net, and with the port renamed;
