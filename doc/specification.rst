@@ -813,7 +813,11 @@ analysis. In ``shift`` they hold both at 1, hold ``rst_n`` at 0 and
 ``presetn`` at 1 as the test controller does while the chains shift, and clock
 ``clk`` and ``pclk`` at 10 ns. Every flop takes its reset through its data
 input, which ``scan_en`` deselects, so the chains shift through the reset. The
-layout stages time the shift mode with ``rst_n`` at 1 instead, which keeps every
+shift constraints also hold every clock gate's enable at 1. The kit's gate model
+takes its output from the enable alone, although ``scan_en`` opens the gate, and
+with ``rst_n`` at 0 the enables of the soft-table banks and the APB read hold
+are constant 0, so the analysis would otherwise stop their clocks. The layout
+stages time the shift mode with ``rst_n`` at 1 instead, which keeps every
 functional path live and so times all that the test procedure's mode times and
 more. The sign-off and the hand-off SDC use the procedure's mode. A scan-shift
 simulation of the final netlist flushes a pattern through every chain, once

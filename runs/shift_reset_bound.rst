@@ -37,6 +37,30 @@ final DEF and GDS are the released ones. Only the shift SDC and the shift Libert
 change, because arcs that ``rst_n`` at 0 holds constant drop out (578 timing groups in the 2:1
 derivative's slow shift model against 582).
 
+The first whole sign-off with these constraints (release 1.6's run from a clean clone of commit
+ad9717f, stopped after the first two layouts' timing checks) failed two checks in the 1.125 GHz grade and
+the 2:1 derivative:
+
+.. code-block:: text
+
+   FAIL  exceptions   2 of 3 items passed
+         fail paths: 2 of 18 exceptions match no path in any mode: set_max_delay at
+         constraints/shift.sdc:64, set_false_path at constraints/shift.sdc:68
+   FAIL  constrained  18 of 19 items passed
+         fail input_delay/func: 2 inputs have no set_input_delay: scan_in[0], scan_in[4]
+
+Both came from the clock gates. The kit's gate model takes its output from ENA alone, and with
+``rst_n`` at 0 the enables of the four soft-table banks and of the APB read hold are constant 0. The
+analysis then stopped those five gated clocks (74 of 79 gates carried a clock), although ``scan_en``
+holds every gate open. The chains through the soft table lost their launching clock, and the only paths
+from ``pclk`` to ``clk`` left at ``rst_n`` = 0, which end at the soft table's flops (it has no reset),
+went with them. The shift constraints now hold every gate's enable at 1, and the layout stages' file
+lifts that again, so the layout constraints are the ones the released layouts were made with. After the
+change all 79 gates carry a clock in the shift analysis of the 2:1 derivative. A first try that also
+took the two ``pclk`` exceptions out of the shift mode left the soft table's write paths timed as
+synchronous, and sign-off's hold at FF failed on 1,317 of 17,594 endpoints (``reg_wdata[3]`` to
+``u_slicer.g_bank[2].entries[87]``, -61.5 ps), so they stay.
+
 The scan shift simulation (``make scan-shift``) now shifts every chain twice, with ``rst_n`` at 0 and at
 1, 42 items against 25. On the 2:1 derivative's final netlist both pass. With ``segment_count[3]``'s SE
 pin moved to the net of ``rst_n``'s port buffer, chain 2 fails at 0 and passes at 1:

@@ -19,6 +19,10 @@ set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports rst_n]
 # The test procedure holds the APB reset inactive while the chains shift.
 set_case_analysis 1 [get_ports presetn]
+# The kit's clock gate model takes its output from ENA alone, although SE opens the gate. With rst_n at 0
+# the enables of the soft-table banks and the APB read hold are constant 0, and the analysis would stop
+# their clocks, so every gate's enable is held at 1 as scan_en holds the gate open.
+set_case_analysis 1 [get_pins *u_icg/ENA]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -62,7 +66,8 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 
 # clock crossings
 # clk and pclk stay asynchronous in this mode, and the functional crossings keep the bound that they
-# have in the functional mode.
+# have in the functional mode. With rst_n at 0 the paths from pclk end at flops without a reset, such as
+# the soft table's.
 set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks pclk]
 # Same bound in the other direction.
 set_max_delay -ignore_clock_latency 889 -from [get_clocks pclk] -to [get_clocks clk]
