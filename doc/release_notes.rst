@@ -16,9 +16,11 @@ derivative; interface, Flow control and Coefficient slots). The depth is one
 build define, and the four-slot build is version 3 byte for byte. The released
 layouts of releases 1.4.1 and 1.5 are unchanged and rebuild as before.
 
-The release is open: the derivative's working build (commit 8a217ee) gave
-SIGNOFF PASS with 31 passed and every own script passing, but ``make
-signoff`` from a clean clone of the release commit has not been run.
+Release 1.6 is commit 567771f. ``make signoff`` from a clean clone of it gave
+SIGNOFF PASS for the eight-PRB derivative (31 passed), for release 1.4.1's two
+grades (31 passed each) and for release 1.5's 2:1 derivative (30 passed), with
+every own script passing, in 214 minutes, and the released final files of
+every layout (runs record *Release 1.6*).
 
 .. list-table::
    :header-rows: 1
@@ -44,6 +46,22 @@ What the SoC gets: views in ``views/8prb/`` and ``build/8prb/views/``, release
 1.2's abstract rules and pins, the macro list with the 128-word files, and
 scan chains of their own lengths and polarities (integration notes, section
 Release 1.6: the eight-PRB derivative).
+
+What changed for every layout, with no change to a netlist or a layout:
+
+- The hand-off shift SDC holds ``rst_n`` at 0 and ``presetn`` at 1, as the
+  test procedure does while the chains shift, and every clock gate's enable at
+  1. The shift Liberty models lose the arcs that ``rst_n`` at 0 holds
+  constant. The functional views, the LEF, the netlist and the SPEF are
+  unchanged.
+- The saturation count's assertion checks the bound of 6,152 and stays quiet
+  after a write of ``SEGMENT`` while running, until the next restart or core
+  reset, so an SoC simulation that makes such a write no longer stops.
+- The integration notes' start-up check of ``ID`` accepts 0x5349_0403 and
+  0x5349_0413, and the core reset's length is given for both periods (four
+  ``pclk`` periods, 45 ``clk`` cycles at 889 ps and 50 at 800 ps). The
+  interface states the framing, restart and refused-access cycles that a
+  testbench needs.
 
 Release 1.5
 ===========

@@ -65,3 +65,4 @@ derivative_8prb_attempt2,eight-PRB derivative with the files moved by under half
 derivative_8prb_attempt3,eight-PRB derivative with M5 closed over the pin columns and the files at y 1.152 um: final (flow; slot check failed on M5),28.8,0,10.1,0,0,6423.0,uncommitted
 derivative_8prb_margin30,eight-PRB derivative release layout with the grade's 30 ps recovery margin: whole sign-off (PASS 31; power report failed on SS leakage 0.2611 mW),31.3,0,10.2,0,0,6418.5,78b7047
 derivative_8prb,eight-PRB derivative release layout: whole sign-off with --record (PASS 31),20.6,0,10.2,0,0,6418.5,8a217ee
+release_1_6,make signoff from a clean clone of release 1.6 (PASS 31 / 31 / 30 / 31 for the two 4:1 grades and the 2:1 and eight-PRB derivatives; released final files; shift mode at rst_n 0),20.6,0,10.2,0,0,6418.5,567771f
