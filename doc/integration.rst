@@ -63,8 +63,9 @@ at 0, so ``scan_in``, ``scan_out`` and ``scan_en`` have no arcs. The shift model
 has both clocks at 10 ns, ``scan_mode`` at 1, ``rst_n`` at 0 and ``presetn``
 at 1 as the test controller holds them while the chains shift, every clock
 gate's enable at 1 (``scan_en`` holds the gates open, which the kit's gate model
-does not see), and ``scan_en`` free. It carries setup and hold of ``scan_in[0]`` to ``[6]`` against
-``clk`` and of ``scan_in[7]`` against ``pclk``, clock-to-output of
+does not see), and ``scan_en`` free. It carries setup and hold of
+``scan_in[0]`` to ``[6]`` against ``clk`` and of ``scan_in[7]`` against
+``pclk``, clock-to-output of
 ``scan_out[0]`` to ``[6]`` from ``clk`` and of ``scan_out[7]`` from ``pclk``, and
 setup and hold of ``scan_en`` against both clocks. Both models leave out the
 clock-crossing exceptions. Their clock tree paths carry no on-chip-variation
