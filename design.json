@@ -40,7 +40,7 @@
       "+test=registers,seg_sat,seg_sat_bits",
       "+test=framing +seed=1",
       "+test=core_reset,sat_cut,sat_bound +seed=1",
-      "+test=apb_reset,seg_rewrite +seed=1",
+      "+test=apb_reset,seg_rewrite,seg_halt_rewrite +seed=1",
       "+test=reset_sweep,slot_resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=seg_done_clear,seg_sat_clear",
       "+test=apb_after_core_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7"

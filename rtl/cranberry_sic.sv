@@ -332,10 +332,10 @@ module cranberry_sic
   );
 
   // output stream
-  // A SEGMENT write while running only disarms the saturation count's bound check in simulation.
+  // A SEGMENT write only disarms the saturation count's bound check in simulation.
   logic segment_rewrite;
 
-  assign segment_rewrite = reg_access && reg_write && reg_addr == ADDR_SEGMENT && !halted;
+  assign segment_rewrite = reg_access && reg_write && reg_addr == ADDR_SEGMENT;
 
   sym_egress u_sym_egress (
     .clk              (clk),

@@ -233,9 +233,9 @@ module sym_egress
     end
   end
 
-  // A segment counts at most 6,144 symbols and eight of a cut segment. A write of SEGMENT while running
-  // can lengthen the segment beyond that, so the bound is not checked from such a write until the next
-  // restart or core reset.
+  // A segment counts at most 6,144 symbols and eight of a cut segment. A write of SEGMENT while PRBs are
+  // still processed, running or halted, can lengthen the segment beyond that, so the bound is not checked
+  // from any SEGMENT write until the next restart or core reset.
   localparam int SAT_BOUND = 128 * SUBCARRIERS * MAX_LAYERS + DEPTH;
 
   logic bound_armed = 1'b0;

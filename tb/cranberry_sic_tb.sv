@@ -2454,6 +2454,115 @@ module cranberry_sic_tb;
     $display("seg rewrite: case %s segment 0 exact after the restart", case_name);
   endtask
 
+  // SEGMENT written while halted with STATUS.busy at 1. A segment of 128 saturating PRBs and the first COEF_SLOTS
+  // PRBs of the next one are sent whole, and m_sym_tready falls after 6,000 symbols, so the sequencer stops in
+  // PRB 125 with the slots full. An early s_smp_tlast in the next PRB halts the block, and SEGMENT is set to 50
+  // while the held PRBs wait. Their indexes and tlast are not specified, but every PRB complete on both streams
+  // must leave with no hang, busy must fall, and after a restart one segment of the fullscale case must be exact.
+  localparam int HALT_REWRITE_HOLD_SYMBOLS = 6000;
+  localparam int HALT_REWRITE_SETTLE_CYCLES = 2000;
+  localparam int HALT_REWRITE_EARLY_BEAT = 7;
+
+  task automatic test_seg_halt_rewrite();
+    logic [31:0] data;
+    logic [31:0] segments_before;
+    int first;
+    int ends;
+    int held_symbols;
+    int complete_prbs;
+    int case_ends;
+
+    core_reset();
+    wait_apb_after_core_reset();
+
+    // The soft table of the recovery segment, then the long segment's settings
+    load_case("fullscale");
+    if (case_prbs != 4) fail("the halted SEGMENT rewrite test needs case fullscale in segments of 4 PRBs");
+    write_soft_table();
+    write_ok(ADDR_SEGMENT, REWRITE_FIRST_LAST_PRB);
+    write_ok(ADDR_COMBINE, 32'd0);
+    write_ok(ADDR_IRQ_ENABLE, IRQ_ALL);
+    read_expect(ADDR_SEGMENT, REWRITE_FIRST_LAST_PRB);
+    read_expect(ADDR_COMBINE, 32'd0);
+    read_expect(ADDR_IRQ_ENABLE, IRQ_ALL);
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    restart_block();
+
+    // PRBs 0 to 127 with s_smp_tlast on the last beat, then PRBs 0 to COEF_SLOTS - 1
+    first = sym_ignored;
+    ends = sym_ignored_ends;
+    sym_ignore = 1'b1;
+    queue_clear();
+    set_pace(0, 0, 0, 0);
+    for (int prb = 0; prb < 128 + COEF_SLOTS; prb++) queue_saturating_prb(prb % 128, prb == REWRITE_FIRST_LAST_PRB);
+
+    // Demapper stalled until the slots are full
+    wait_ignored(first + HALT_REWRITE_HOLD_SYMBOLS, ends, "before m_sym_tready falls");
+    sym_hold_off = 1'b1;
+    clk_edges(HALT_REWRITE_SETTLE_CYCLES);
+    held_symbols = sym_ignored - first;
+    complete_prbs = coef_sent / 64;
+    $display("seg halt rewrite: m_sym_tready at 0 after %0d symbols, coefficients of %0d PRBs taken, %0d of %0d sample beats",
+             held_symbols, complete_prbs, smp_sent, smp_queued);
+    if (held_symbols / 48 != 125) fail($sformatf("the sequencer stopped after %0d symbols, not in PRB 125", held_symbols));
+    if (smp_sent != smp_queued) fail("the samples of the held PRBs were not all taken");
+    if (coef_sent == coef_queued) fail("every coefficient was taken, so the slots are not full");
+    if (!m_sym_tvalid) fail("no symbol waits for m_sym_tready");
+    read_expect(ADDR_STATUS, STATUS_BUSY);
+
+    // Early s_smp_tlast in the next PRB, then both sources stop
+    for (int beat = 0; beat < 48; beat++) queue_smp({3'b000, beat == HALT_REWRITE_EARLY_BEAT, {4{12'h800, 12'h7FF}}});
+    wait_sources();
+    read_ok(ADDR_STATUS, data);
+    $display("seg halt rewrite: STATUS 0x%08h after the early tlast", data);
+    if (data !== (STATUS_HALTED | STATUS_BUSY)) fail($sformatf("STATUS reads 0x%08h at the halt, not halted and busy", data));
+    read_expect(ADDR_IRQ_STATUS, IRQ_SMP_FRAME);
+    wait_irq(1'b1);
+    if (sym_ignored - first != held_symbols) fail("a symbol left while m_sym_tready was held at 0");
+
+    write_ok(ADDR_SEGMENT, REWRITE_LAST_PRB);
+    read_expect(ADDR_SEGMENT, REWRITE_LAST_PRB);
+    read_expect(ADDR_STATUS, STATUS_HALTED | STATUS_BUSY);
+    $display("seg halt rewrite: SEGMENT set to %0d while halted and busy", REWRITE_LAST_PRB);
+
+    // The PRBs complete on both streams drain, and no more
+    sym_hold_off = 1'b0;
+    wait_ignored(first + 48 * complete_prbs, ends, "the held PRBs do not drain");
+    wait_idle();
+    read_expect(ADDR_STATUS, STATUS_HALTED);
+    $display("seg halt rewrite: %0d symbols after the halt, %0d segment ends, %0d symbols in all",
+             sym_ignored - first - held_symbols, sym_ignored_ends - ends, sym_ignored - first);
+    if (sym_ignored - first != 48 * complete_prbs) begin
+      fail($sformatf("%0d symbols left, not the %0d of the %0d PRBs complete on both streams", sym_ignored - first,
+                     48 * complete_prbs, complete_prbs));
+    end
+    read_expect(ADDR_SEG_COUNT, segments_before + 32'(sym_ignored_ends - ends), 32'hFFFF);
+    read_ok(ADDR_IRQ_STATUS, data);
+    $display("seg halt rewrite: IRQ_STATUS 0x%08h", data);
+    if ((data & ~(IRQ_SEG_DONE | IRQ_SEG_SAT)) !== IRQ_SMP_FRAME) fail($sformatf("IRQ_STATUS reads 0x%08h after the drain", data));
+    if (((data & IRQ_SEG_DONE) != 0) != (sym_ignored_ends != ends)) fail($sformatf("IRQ_STATUS reads 0x%08h after %0d segment ends", data, sym_ignored_ends - ends));
+
+    // Recovery with the case's own settings
+    write_ok(ADDR_SEGMENT, case_last_prb);
+    write_ok(ADDR_COMBINE, case_shift);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    read_expect(ADDR_SEGMENT, case_last_prb);
+    read_expect(ADDR_COMBINE, case_shift);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    sym_ignore = 1'b0;
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    restart_block();
+    case_ends = tlast_cycle.size();
+    stream_segment(0);
+    if (tlast_cycle.size() != case_ends + 1) fail($sformatf("%0d segment ends in the recovery segment", tlast_cycle.size() - case_ends));
+    wait_idle();
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
+    read_expect(ADDR_SAT_COUNT, case_sat[0]);
+    read_expect(ADDR_IRQ_STATUS, case_sat[0] != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
+    $display("seg halt rewrite: case %s segment 0 exact after the restart", case_name);
+  endtask
+
   // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
   // a COMBINE write, then its read-back, or a lone COMBINE read, at one pclk edge from three before to eight
   // after rst_n rises. Each sweep starts the reset one core cycle later against pclk, so twelve sweeps cover a
@@ -3234,8 +3343,8 @@ module cranberry_sic_tb;
     foreach (tests[i]) begin
       case (tests[i])
         "workload", "stalls", "registers", "framing", "core_reset", "apb_reset", "reset_sweep", "seg_done_clear",
-          "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat",
-          "seg_sat_clear", "seg_sat_bits", "seg_rewrite", "slots", "slot_wrap": deadline_ns += 150000.0;
+          "apb_after_core_reset", "saturation", "sat_update", "sat_cut", "sat_bound", "seg_sat", "seg_sat_clear",
+          "seg_sat_bits", "seg_rewrite", "seg_halt_rewrite", "slots", "slot_wrap": deadline_ns += 150000.0;
         "slot_resets": deadline_ns += 600000.0;
         "modulations", "fullscale", "layers": deadline_ns += 60000.0;
         default: fail($sformatf("unknown test '%s'", tests[i]));
@@ -3299,6 +3408,7 @@ module cranberry_sic_tb;
         "seg_sat_clear": test_seg_sat_clear();
         "seg_sat_bits": test_seg_sat_bits();
         "seg_rewrite": test_seg_rewrite();
+        "seg_halt_rewrite": test_seg_halt_rewrite();
         "slots": test_slots();
         "slot_wrap": test_slot_wrap();
         "slot_resets": test_slot_resets();
