@@ -493,9 +493,10 @@ read mux) matches the synthesized netlist. The faults below remain.
        update included and a restart without the last symbol left out, that
        the running count plus the flag stays within 6,152. The specification
        then says that the count stays within the bound rather than that it
-       never wraps. A write of ``SEGMENT`` while running can make a longer
-       segment, which the registers run does, so the check is disarmed from
-       such a write until the next restart.
+       never wraps. A write of ``SEGMENT`` while running, or while halted
+       with ``STATUS.busy`` = 1, can make a longer segment, which the
+       registers run does, so every ``SEGMENT`` write disarms the check until
+       the next restart.
      - The bench's sat_bound check sends a segment of 128 PRBs x 4 layers with
        every symbol saturated after a restart that leaves eight saturated
        symbols, which must read 6,152 with no assertion. A second run forces
@@ -561,18 +562,21 @@ What became of rows 36 to 40:
   ``SAT_COUNT`` against the stated rule (1 and 8 of the segment's 25).
 - 37: the assertion checks at every transfer of a saturated symbol, the cycle
   of the update and a restart that meets the last symbol included, that the
-  running count plus the flag stays within 6,152. A write of ``SEGMENT``
-  performed while the block runs disarms it until the next restart or core
-  reset, because such a write can lengthen the segment (the registers run makes
-  one, and the seg_rewrite run lengthens a segment to 179 PRBs of saturated
-  symbols and then restarts). The synthesized netlists are unchanged. The
-  sat_bound run reaches 6,152 (eight saturated symbols left by a restart, then
-  6,144) with no assertion. The second run is the sat-wrap simulation of the
-  symbol egress unit alone: it forces the running count to 6,151, 6,152 and
-  0x1FFF ahead of saturated transfers and sees the assertion fire exactly where
-  it must, over the bound with and without ``m_sym_tlast``, at the wrap and at
-  a restart that meets the last symbol, not after a ``SEGMENT`` write while
-  running, and again after the next restart or core reset.
+  running count plus the flag stays within 6,152. Every performed write of
+  ``SEGMENT`` disarms it until the next restart or core reset, because a write
+  while the block runs, or while it is halted with ``STATUS.busy`` = 1, can
+  lengthen the segment. The registers run makes one such segment, the
+  seg_rewrite run lengthens a segment to 179 PRBs of saturated symbols by a
+  write while running, and the seg_halt_rewrite run by a write while halted
+  with PRBs waiting in the slots, and both then restart. The synthesized
+  netlists are unchanged. The sat_bound run reaches 6,152 (eight saturated
+  symbols left by a restart, then 6,144) with no assertion. The second run is
+  the sat-wrap simulation of the symbol egress unit alone: it forces the
+  running count to 6,151, 6,152 and 0x1FFF ahead of saturated transfers and
+  sees the assertion fire exactly where it must, over the bound with and
+  without ``m_sym_tlast``, at the wrap and at a restart that meets the last
+  symbol, not after a ``SEGMENT`` write, and again after the next restart or
+  core reset.
 - 38: the RTL keeps its next values, and the specification lists the 26 count
   flops among what ``m_sym_tready`` reaches. The proposed RTL was tried: its
   synthesis built the read multiplexer differently, the patch's read paths

@@ -714,7 +714,9 @@ A segment has at most 128 PRBs x 12 subcarriers x 4 layers = 6,144 symbols, and
 at most eight symbols of a cut segment, as many as the output FIFO holds, can
 join it. The count therefore stays within 6,152, which fits 13 bits, and bits
 15:13 of ``SAT_COUNT`` always read 0. A write of ``SEGMENT`` while the block
-runs, which software does not make, can lengthen a segment beyond that.
+runs, or while it is halted with ``STATUS.busy`` = 1, can lengthen a segment
+beyond that, because a PRB index already past the new value runs on until it
+meets the value again.
 
 Soft table
 ----------

@@ -208,8 +208,9 @@ sequencer returns ``SAT_COUNT`` at 0x020 through its register read mux, with
 bits 31:13 at 0. The cycles of these updates are given in *Cranberry-SIC
 interface*, section Saturation count. The RTL asserts at every transfer of a
 saturated symbol that the running count plus the flag stays within 6,152. A
-write of ``SEGMENT`` performed while the block runs can lengthen the segment,
-so it disarms the check until the next restart or core reset.
+write of ``SEGMENT`` made while the block runs, or while it is halted with PRBs
+still processed, can lengthen the segment, so every performed write of
+``SEGMENT`` disarms the check until the next restart or core reset.
 
 Version 3 adds ``IRQ_STATUS.seg_sat``. The sequencer sets it with seg_done, from
 the segment end that ``sym_egress`` registers for seg_done, when ``SAT_COUNT``
@@ -2455,7 +2456,14 @@ every symbol saturated behind them (case saturation_bound), which must read
 segment runs on to its ``s_smp_tlast`` with 8,592 saturated symbols. That
 segment's symbols and count are not specified, but it must end with no hang and
 no assertion, and after a restart segment 0 of the fullscale case must come out
-exact. The registers run reads ``ID`` as 0x5349_0403, checks that a read of
+exact. The seg_halt_rewrite run sends PRBs 0 to 127 and the next segment's
+first PRBs, one for each slot, all saturated, holds ``m_sym_tready`` at 0 after
+6,000 symbols, so that the sequencer stops in PRB 125 with the slots full, and
+halts the block by an early ``s_smp_tlast`` in the next PRB. With ``STATUS`` at
+0x3 it writes ``SEGMENT`` = 50 and releases the stream. Every PRB complete on
+both streams must leave, with no hang and no assertion, ``STATUS.busy`` must
+fall, and after a restart segment 0 of the fullscale case must come out exact.
+The registers run reads ``ID`` as 0x5349_0403, checks that a read of
 0x020 ends with OKAY and that a write there is ignored, and that 0x024 and 0x028
 end with ``pslverr`` = 1 and ``prdata`` = 0. Not covered: a core reset that
 meets the update, whose outcome cannot be told apart at the ports, since
@@ -2464,8 +2472,7 @@ sat-wrap simulation of ``sym_egress`` alone forces the running count to 6,151,
 6,152 and 0x1FFF ahead of saturated transfers and expects the RTL's assertion to
 fire exactly where the count passes 6,152, with and without ``m_sym_tlast``, at
 the wrap and at a restart that meets the last symbol. It must not fire after a
-write of ``SEGMENT`` while running, and must fire again after the next restart
-or core reset.
+write of ``SEGMENT``, and must fire again after the next restart or core reset.
 
 The model sets seg_sat with seg_done, one core cycle after the update, when the
 count just taken is not 0, and keeps ``IRQ_ENABLE`` and the interrupt beside it.
