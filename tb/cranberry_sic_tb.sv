@@ -2383,13 +2383,37 @@ module cranberry_sic_tb;
     end
   endtask
 
+  // Segment 0 of the loaded case, exact after a restart with the case's own settings
+  task automatic recover_case_segment(string what);
+    logic [31:0] segments_before;
+    int case_ends;
+
+    write_ok(ADDR_SEGMENT, case_last_prb);
+    write_ok(ADDR_COMBINE, case_shift);
+    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
+    read_expect(ADDR_SEGMENT, case_last_prb);
+    read_expect(ADDR_COMBINE, case_shift);
+    read_expect(ADDR_IRQ_STATUS, 32'h0);
+    sym_ignore = 1'b0;
+    read_ok(ADDR_SEG_COUNT, segments_before);
+    restart_block();
+    case_ends = tlast_cycle.size();
+    stream_segment(0);
+    if (tlast_cycle.size() != case_ends + 1) fail($sformatf("%0d segment ends in the recovery segment", tlast_cycle.size() - case_ends));
+    wait_idle();
+    read_expect(ADDR_STATUS, 32'h0);
+    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
+    read_expect(ADDR_SAT_COUNT, case_sat[0]);
+    read_expect(ADDR_IRQ_STATUS, case_sat[0] != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
+    $display("%s: case %s segment 0 exact after the restart", what, case_name);
+  endtask
+
   task automatic test_seg_rewrite();
     logic [31:0] data;
     logic [31:0] segments_before;
     int first;
     int ends;
     int symbols;
-    int case_ends;
 
     core_reset();
     wait_apb_after_core_reset();
@@ -2433,25 +2457,7 @@ module cranberry_sic_tb;
     $display("seg rewrite: SAT_COUNT reads %0d", data);
     if (data[31:16] != '0) fail($sformatf("SAT_COUNT reads 0x%08h, with bits above bit 15 set", data));
 
-    // Recovery with the case's own settings
-    write_ok(ADDR_SEGMENT, case_last_prb);
-    write_ok(ADDR_COMBINE, case_shift);
-    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
-    read_expect(ADDR_SEGMENT, case_last_prb);
-    read_expect(ADDR_COMBINE, case_shift);
-    read_expect(ADDR_IRQ_STATUS, 32'h0);
-    sym_ignore = 1'b0;
-    read_ok(ADDR_SEG_COUNT, segments_before);
-    restart_block();
-    case_ends = tlast_cycle.size();
-    stream_segment(0);
-    if (tlast_cycle.size() != case_ends + 1) fail($sformatf("%0d segment ends in the recovery segment", tlast_cycle.size() - case_ends));
-    wait_idle();
-    read_expect(ADDR_STATUS, 32'h0);
-    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
-    read_expect(ADDR_SAT_COUNT, case_sat[0]);
-    read_expect(ADDR_IRQ_STATUS, case_sat[0] != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
-    $display("seg rewrite: case %s segment 0 exact after the restart", case_name);
+    recover_case_segment("seg rewrite");
   endtask
 
   // SEGMENT written while halted with STATUS.busy at 1. A segment of 128 saturating PRBs and the first COEF_SLOTS
@@ -2470,7 +2476,6 @@ module cranberry_sic_tb;
     int ends;
     int held_symbols;
     int complete_prbs;
-    int case_ends;
 
     core_reset();
     wait_apb_after_core_reset();
@@ -2542,25 +2547,7 @@ module cranberry_sic_tb;
     if ((data & ~(IRQ_SEG_DONE | IRQ_SEG_SAT)) !== IRQ_SMP_FRAME) fail($sformatf("IRQ_STATUS reads 0x%08h after the drain", data));
     if (((data & IRQ_SEG_DONE) != 0) != (sym_ignored_ends != ends)) fail($sformatf("IRQ_STATUS reads 0x%08h after %0d segment ends", data, sym_ignored_ends - ends));
 
-    // Recovery with the case's own settings
-    write_ok(ADDR_SEGMENT, case_last_prb);
-    write_ok(ADDR_COMBINE, case_shift);
-    write_ok(ADDR_IRQ_STATUS, IRQ_ALL);
-    read_expect(ADDR_SEGMENT, case_last_prb);
-    read_expect(ADDR_COMBINE, case_shift);
-    read_expect(ADDR_IRQ_STATUS, 32'h0);
-    sym_ignore = 1'b0;
-    read_ok(ADDR_SEG_COUNT, segments_before);
-    restart_block();
-    case_ends = tlast_cycle.size();
-    stream_segment(0);
-    if (tlast_cycle.size() != case_ends + 1) fail($sformatf("%0d segment ends in the recovery segment", tlast_cycle.size() - case_ends));
-    wait_idle();
-    read_expect(ADDR_STATUS, 32'h0);
-    read_expect(ADDR_SEG_COUNT, segments_before + 1, 32'hFFFF);
-    read_expect(ADDR_SAT_COUNT, case_sat[0]);
-    read_expect(ADDR_IRQ_STATUS, case_sat[0] != 0 ? IRQ_SEG_DONE | IRQ_SEG_SAT : IRQ_SEG_DONE);
-    $display("seg halt rewrite: case %s segment 0 exact after the restart", case_name);
+    recover_case_segment("seg halt rewrite");
   endtask
 
   // Accesses across the release of a core reset. Each trial holds rst_n low for its minimum length and opens
