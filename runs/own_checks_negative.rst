@@ -62,6 +62,16 @@ copies lived in the build folder and are not kept.
      - ``BENCH FAIL: SAT_COUNT reads 25 after a segment end, expected 8``, in the trial with the last
        eight symbols held (sign-off's bench check on a copy of the working tree, run
        ``+test=saturation,sat_update``)
+   * - Bench, seg_halt_rewrite test (``SEGMENT`` written while halted and busy)
+     - the RTL of commit 37b3c7a, whose bound check stayed armed after a ``SEGMENT`` write made while
+       halted
+     - ``sym_egress.sv:253: Assertion failed ... saturation count over its bound`` at 114.39 us, in
+       both builds under both simulators (sign-off's bench check and a run of the apb_reset run's
+       tests alone)
+   * - Bench, seg_halt_rewrite test
+     - the sequencer's ``STATUS.busy`` read as 0 while halted (copy of the working tree)
+     - ``BENCH FAIL: STATUS reads 0x00000001 at the halt, not halted and busy``, the apb_reset run
+       alone of the 12 (sign-off's bench check, four-slot build)
    * - ``make sat-wrap``
      - copies of the symbol egress unit with the count's assertion removed, its compare moved to
        0x1FFE, its restart exemption removed or inverted, and ``SAT_COUNT`` taken without the last
