@@ -66,3 +66,4 @@ derivative_8prb_attempt3,eight-PRB derivative with M5 closed over the pin column
 derivative_8prb_margin30,eight-PRB derivative release layout with the grade's 30 ps recovery margin: whole sign-off (PASS 31; power report failed on SS leakage 0.2611 mW),31.3,0,10.2,0,0,6418.5,78b7047
 derivative_8prb,eight-PRB derivative release layout: whole sign-off with --record (PASS 31),20.6,0,10.2,0,0,6418.5,8a217ee
 release_1_6,make signoff from a clean clone of release 1.6 (PASS 31 / 31 / 30 / 31 for the two 4:1 grades and the 2:1 and eight-PRB derivatives; released final files; shift mode at rst_n 0),20.6,0,10.2,0,0,6418.5,567771f
+segment_write_halted,make signoff from a clean clone of 371ec96 after the SEGMENT write mend (PASS 31 / 31 / 30 / 31 for the two 4:1 grades and the 2:1 and eight-PRB derivatives; released final files; netlists unchanged),20.6,0,10.2,0,0,6418.5,371ec96

@@ -83,3 +83,62 @@ exactly the PRBs complete on both streams before the halt to leave (section Halt
 which rests on the coefficient source having stalled 2,000 cycles before the halt. The early
 ``s_smp_tlast`` is tried on beat 7 alone, the stop in PRB 125 rests on the output FIFO's depth and
 credits, and a hang is caught by the bench's limit of 20,000 core cycles without a symbol.
+
+Sign-off
+--------
+
+A clean clone of commit 371ec96 under the project's parent folder, with no ``build/`` and an empty home
+folder, ran ``make -j 2 signoff SIGNOFF_JOBS=4 SIGNOFF_OPTIONS=--record`` once, in 234 minutes, as
+release 1.6's run did: one stream rebuilt release 1.4's base of each 4:1 grade and made the metal-only
+change, the other laid out the 2:1 and eight-PRB derivatives from the RTL, and each layout got its GDS,
+views, the sign-off command and the own scripts. It ended with exit 0, and ``--record`` left ``runs/signoff.csv`` as it was. A first start from commit
+33b6e0b was stopped after 24 minutes, before any check, when the testbench's recovery steps were made one
+task (commit 7210e48). A clean clone of 371ec96 with an empty home folder passed CI, 17 of 17 steps, in
+880 s.
+
+.. code-block:: text
+
+   1.125 GHz grade (release 1.4.1)
+   PASS  rebuilt 7 of 7, frozen 5 of 5, bench 16 of 16, faults 23 of 23
+   SIGNOFF PASS cranberry_sic_metal: 31 passed; not applicable: antenna, levels, record
+   own scripts: scan shift 42 passed; XCHECK PASS; SATWRAP PASS (10 steps); eq-final EQUIVALENT;
+   check_parent, tready_fanout, power_report PASS; layout check 13 passed, 1 open (utilization 44.10%)
+
+   1.25 GHz grade (release 1.4.1)
+   PASS  rebuilt 7 of 7, frozen 5 of 5, bench 16 of 16, faults 23 of 23
+   SIGNOFF PASS cranberry_sic_metal-1g25: 31 passed; not applicable: antenna, levels, record
+   own scripts as the 1.125 GHz grade's, all passing; layout check 13 passed, 1 open (utilization)
+
+   2:1 derivative (release 1.5)
+   PASS  rebuilt 7 of 7, bench 16 of 16, faults 23 of 23
+   SIGNOFF PASS cranberry_sic_2x1: 30 passed; not applicable: frozen, antenna, levels, record
+   own scripts all passing; layout check 14 passed (45.77%)
+
+   Eight-PRB derivative (release 1.6)
+   PASS  rebuilt 7 of 7, frozen 4 of 4, bench 16 of 16, faults 32 of 32
+   SIGNOFF PASS cranberry_sic_8prb: 31 passed; not applicable: antenna, levels, record
+   own scripts all passing, coef-paths included; layout check 13 passed, 1 open (utilization 44.74%)
+
+Each layout's final DEF and GDS are the released ones (SHA-256, first 16 digits):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - 6_final.def
+     - 6_final.gds
+   * - 1.125 GHz (release 1.4.1)
+     - 407da6f2197301f7
+     - ad5182241c190501
+   * - 1.25 GHz (release 1.4.1)
+     - ef423e416ce29edd
+     - 77b55538d0096be9
+   * - 2:1 derivative (release 1.5)
+     - 891f4440f5b882d8
+     - f1fef22917b0bf31
+   * - Eight-PRB derivative
+     - 226865daefecc272
+     - 5ccdb96f0a0e6819
+
+No ECO, metal change or patch was made for this mend, so none is kept. As in release 1.6: no ATPG, no TT
+views, the GDS view is not read back, and the trial parent routes on M2 to M7 only.
