@@ -91,10 +91,11 @@ A clean clone of commit 371ec96 under the project's parent folder, with no ``bui
 folder, ran ``make -j 2 signoff SIGNOFF_JOBS=4 SIGNOFF_OPTIONS=--record`` once, in 234 minutes, as
 release 1.6's run did: one stream rebuilt release 1.4's base of each 4:1 grade and made the metal-only
 change, the other laid out the 2:1 and eight-PRB derivatives from the RTL, and each layout got its GDS,
-views, the sign-off command and the own scripts. It ended with exit 0, and ``--record`` left ``runs/signoff.csv`` as it was. A first start from commit
-33b6e0b was stopped after 24 minutes, before any check, when the testbench's recovery steps were made one
-task (commit 7210e48). A clean clone of 371ec96 with an empty home folder passed CI, 17 of 17 steps, in
-880 s.
+views, the sign-off command and the own scripts. It ended with exit 0, and ``--record`` left
+``runs/signoff.csv`` as it was. A first start from commit 33b6e0b was stopped after 24 minutes, still in
+its layout stages when last read 8 minutes earlier, when the testbench's recovery steps were made one task
+(commit 7210e48). Its log was overwritten by the second run, so what it reached is not known. A clean
+clone of 371ec96 with an empty home folder passed CI, 17 of 17 steps, in 880 s.
 
 .. code-block:: text
 
